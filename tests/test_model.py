@@ -407,3 +407,195 @@ def test_add_against_fractions():
         if (a >> 23) & 0xFF == 0xFF or (b >> 23) & 0xFF == 0xFF:
             continue
         assert m.fp32_add(a, b) == slow_add(a, b), (hex(a), hex(b))
+
+
+# Behavioural model of the top and the tile
+
+def unit_block(code, scale):
+    return m.pack_block([code] + [0] * 31, scale)
+
+
+def tile_beat():
+    """Beat where tile (r, c) computes exactly 2^(r + 4c)."""
+    grads = [unit_block(ONE_E5M2, 127 + row) for row in range(m.ROWS)]
+    acts = [unit_block(ONE_E4M3, 127 + 4 * column) for column in range(m.COLS)]
+    return m.pack_beat(grads, acts)
+
+
+def fp32_power(exponent):
+    return (exponent + 127) << 23
+
+
+def run_passes(model, count):
+    words = []
+    for _ in range(count):
+        for _ in range(model.next_length()):
+            words.extend(model.beat(tile_beat())[2])
+    return words
+
+
+def trailer_fields(word):
+    data = word.data
+    return {"sub_id": data >> 56, "scale": data >> 48 & 0xFF, "special": data >> 46 & 1,
+            "clear": data >> 45 & 1, "fmt": data >> 44 & 1, "mask": data >> 32 & 0xFFF,
+            "amax": data & 0xFFFFFFFF}
+
+
+def test_word_order_and_trailer():
+    model = m.TopModel()
+    model.packet(m.pack_packet({m.PASS_LEN: 1}))
+    words = run_passes(model, 1)
+    assert len(words) == m.WORDS_PER_PASS
+    # word 6j + m is {tile 2m + 1, tile 2m}, tile k = 4r + c gives 2^(r + 4c)
+    for acc in range(16):
+        for memory in range(6):
+            word = words[6 * acc + memory]
+            low, high = 2 * memory, 2 * memory + 1
+            assert word.data & 0xFFFFFFFF == fp32_power(low // 4 + 4 * (low % 4))
+            assert word.data >> 32 == fp32_power(high // 4 + 4 * (high % 4))
+            assert word.first == (acc == 0 and memory == 0)
+            assert word.last == 0
+    trailer = trailer_fields(words[96])
+    assert words[96].last == 1
+    # amax is 2^14 from tile (2, 3); E4M3 next scale 14 + 127 - 8
+    assert trailer == {"sub_id": 0, "scale": 133, "special": 0, "clear": 0, "fmt": 0,
+                       "mask": 0xFFF, "amax": fp32_power(14)}
+
+
+def test_marker_and_enabled_count():
+    model = m.TopModel()
+    model.packet(m.pack_packet({m.PASS_LEN: 3, m.TILE_EN + 4: 0, m.TILE_EN + 11: 0}))
+    markers = []
+    for beat in range(48):
+        marker, enabled, _ = model.beat(tile_beat())
+        assert enabled == 10
+        markers.append(marker)
+    assert markers.index(1) == 32 and sum(markers) == 1
+
+
+def test_disabled_tiles_give_zero_and_no_amax():
+    model = m.TopModel()
+    model.packet(m.pack_packet({m.PASS_LEN: 1, m.TILE_EN + 11: 0}))
+    words = run_passes(model, 1)
+    assert words[5].data >> 32 == 0
+    trailer = trailer_fields(words[96])
+    assert trailer["mask"] == 0x7FF
+    # largest enabled tile is (1, 3): 2^13
+    assert trailer["amax"] == fp32_power(13)
+
+
+def test_zero_mask_pass():
+    model = m.TopModel()
+    model.packet(m.pack_packet({**{m.TILE_EN + k: 0 for k in range(12)}, m.PASS_LEN: 1}))
+    words = run_passes(model, 1)
+    assert all(word.data == 0 for word in words[:96])
+    trailer = trailer_fields(words[96])
+    assert trailer["amax"] == 0 and trailer["scale"] == 127 and trailer["mask"] == 0
+
+
+def test_packet_write_mask_and_errors():
+    model = m.TopModel()
+    # only masked registers change
+    data = m.pack_packet({m.PASS_LEN: 9}) | (5 << (32 * m.SUB_ID + 32))
+    model.packet(data)
+    assert model.registers[m.PASS_LEN] == 9 and model.registers[m.SUB_ID] == 0
+    # a refused length keeps the old value and sets flag 1, even next to ERR_CLR
+    model.packet(m.pack_packet({m.PASS_LEN: 0x100, m.ERR_CLR: 1}))
+    assert model.registers[m.PASS_LEN] == 9 and model.errors == m.ERROR_PASS_LEN
+    model.packet(m.pack_packet({m.ERR_CLR: 1}))
+    assert model.errors == 0
+    # an address with no register sets flag 2
+    model.packet(m.pack_packet({}, extra_mask=1 << 31))
+    assert model.errors == m.ERROR_ADDRESS
+    # a strobe with bit 0 low does nothing
+    model.packet(m.pack_packet({m.ERR_CLR: 2}))
+    assert model.errors == m.ERROR_ADDRESS
+
+
+def test_sub_id_sweep():
+    # the example of the interface specification: 4, 5, 6, 4, 5
+    model = m.TopModel()
+    model.packet(m.pack_packet({m.PASS_LEN: 1, m.SUB_ID: 4, m.SUB_STEP: 1, m.SUB_FIRST: 4,
+                                m.SUB_LAST: 6}))
+    words = run_passes(model, 5)
+    ids = [trailer_fields(word)["sub_id"] for word in words if word.last]
+    assert ids == [4, 5, 6, 4, 5]
+    # a step of 0 holds the id, and a step over 255 wraps mod 256
+    model.packet(m.pack_packet({m.SUB_ID: 250, m.SUB_STEP: 10, m.SUB_LAST: 255}))
+    words = run_passes(model, 3)
+    assert [trailer_fields(word)["sub_id"] for word in words if word.last] == [250, 4, 14]
+
+
+def test_history_and_next_scale():
+    model = m.TopModel()
+    model.packet(m.pack_packet({m.PASS_LEN: 1}))
+    amax_values = [fp32_power(exponent) for exponent in (20, 3, 5, 1, 2, 7)]
+    scales = []
+    for amax in amax_values:
+        # a beat where every tile gives 1.0 scaled to amax
+        exponent = (amax >> 23) - 127
+        block = unit_block(ONE_E5M2, 127 + exponent)
+        beat = m.pack_beat([block] * 3, [unit_block(ONE_E4M3, 127)] * 4)
+        for _ in range(16):
+            words = model.beat(beat)[2]
+        scales.append(trailer_fields(words[-1])["scale"])
+    # largest of the last four: 20, 20, 20, 20, 5, 7 less emax 8
+    assert scales == [139, 139, 139, 139, 124, 126]
+
+
+def test_hist_clr_pending_and_at_once():
+    model = m.TopModel()
+    model.packet(m.pack_packet({m.PASS_LEN: 1}))
+    run_passes(model, 1)
+    # inside a pass the clear is pending for the next pass
+    model.beat(tile_beat())
+    model.packet(m.pack_packet({m.HIST_CLR: 1}))
+    words = run_passes(model, 1)
+    assert trailer_fields(words[-1])["clear"] == 0
+    words = run_passes(model, 1)
+    assert trailer_fields(words[-1])["clear"] == 1
+    # right after a pass the outcome depends on timing, so the model refuses it
+    with pytest.raises(ValueError):
+        model.packet(m.pack_packet({m.HIST_CLR: 1}))
+    # after a long gap it acts at once and nothing is pending
+    model.idle(m.HIST_CLR_SETTLE_CYCLES)
+    model.packet(m.pack_packet({m.HIST_CLR: 1}))
+    assert model.history == {} and not model.clear_pending
+    words = run_passes(model, 1)
+    assert trailer_fields(words[-1])["clear"] == 0
+
+
+def test_reset_cuts_a_pass():
+    model = m.TopModel()
+    model.packet(m.pack_packet({m.PASS_LEN: 2, m.SUB_ID: 7, m.TILE_EN + 0: 0}))
+    words = []
+    for _ in range(16 + 3):
+        words.extend(model.beat(tile_beat())[2])
+    # the first three accumulators of the last K-block are listed, no trailer
+    assert len(words) == 18 and not any(word.last for word in words)
+    assert model.reset().brk == 1
+    assert model.registers == m.RESET_VALUES and model.history == {}
+    words = run_passes(model, 1)
+    trailer = trailer_fields(words[-1])
+    assert len(words) == 97 and trailer["sub_id"] == 0 and trailer["mask"] == 0xFFF
+
+
+def test_tile_accumulates_and_drains():
+    tile = m.TileModel()
+    one = unit_block(ONE_E5M2, 127)
+    act = unit_block(ONE_E4M3, 127)
+    assert tile.beat(3, 1, 0, 1, one, act) is None
+    assert tile.beat(3, 0, 0, 0, one, act) is None
+    assert tile.beat(3, 0, 1, 1, one, act) == (3, 0x40000000)
+    with pytest.raises(ValueError):
+        m.TileModel().beat(0, 0, 1, 1, one, act)
+
+
+def test_run_tile_reset_break():
+    one = unit_block(ONE_E5M2, 127)
+    act = unit_block(ONE_E4M3, 127)
+    ops = [m.TileOp(0, 0, acc, 1, 1, 1, one, act) for acc in range(4)]
+    ops.append(m.TileOp(1))
+    ops.append(m.TileOp(0, 0, 0, 1, 1, 1, one, act))
+    results = m.run_tile(ops)
+    assert [(result.acc, result.brk) for result in results] == [(0, 0), (1, 0), (2, 0), (3, 0), (0, 1), (0, 0)]
