@@ -201,6 +201,8 @@ def next_scale(history_max, next_fmt):
         return 255
     if history_max == 0:
         return 127
+    # The clamp at 254 is never reached from a finite h, whose biased
+    # exponent is at most 254, but it is kept as specified.
     scale = (history_max >> 23) - EMAX[next_fmt]
     return min(max(scale, 0), 254)
 

@@ -61,7 +61,7 @@ def main():
             if same:
                 matched += 1
             else:
-                problems.append("%s: differs from the generator from line %d on"
+                problems.append("%s: differs from the generator from line %d on (line 0 is the count)"
                                 % (path, first_difference(new, old)))
 
     for problem in problems:
