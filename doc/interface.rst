@@ -4,8 +4,8 @@ Orangelotus-WGA interface
 Orangelotus-WGA takes operand beats and configuration packets on a west valid/ready stream and returns,
 for every pass, 96 result words and a trailer on an east valid/ready stream. Everything here is seen at
 the pins of ``wga_top`` or at the pins of one ``wga_tile``, and is enough to verify either level from the
-outside. All ports are synchronous to the rising edge of ``clk``. Bit numbers count from 0 at the least
-significant bit.
+outside. There is one clock (``clk``) and one reset (``rst_n``), and all ports are synchronous to the
+rising edge of ``clk``. Bit numbers count from 0 at the least significant bit.
 
 Top ports
 ---------
@@ -47,22 +47,22 @@ Top ports
      - out
      - 1
      - west
-     - the beat is taken at this edge if ``w_valid`` is high; driven by a flop
+     - the beat is taken at this edge if ``w_valid`` is high (driven by a flop)
    * - ``e_valid``
      - out
      - 1
      - east
-     - a result word is offered; driven by a flop
+     - a result word is offered (driven by a flop)
    * - ``e_last``
      - out
      - 1
      - east
-     - marks the trailer, the last word of a pass; driven by a flop
+     - marks the trailer, the last word of a pass (driven by a flop)
    * - ``e_data``
      - out
      - 64
      - east
-     - result word or trailer; driven by flops
+     - result word or trailer (driven by flops)
    * - ``e_ready``
      - in
      - 1
@@ -126,9 +126,10 @@ Configuration packets
 
 A configuration packet (``w_type`` = 1) writes the register image through a write mask.
 ``w_data[31:0]`` is the mask, one bit for each register address. The value for register ``a`` lies at
-``w_data[32a+63:32a+32]``, and only its low bits, as wide as the register, are used. Registers whose mask
-bit is 0 keep their value. A set mask bit at an address with no register (21 to 31) writes nothing and sets
-error flag 2.
+``w_data[32a+63:32a+32]``, and only its low bits, as wide as the register, are used. For example, a
+``PASS_LEN`` value of 256 has its low 8 bits at 0 and is refused like 0. Bits above ``w_data[1055]`` are
+not used. Registers whose mask bit is 0 keep their value. A set mask bit at an address with no register
+(21 to 31) writes nothing and sets error flag 2.
 
 Writes land in staged registers. A pass copies the staged values that it uses into its own descriptor when
 its first beat is accepted, so a packet that arrives inside a pass applies to the next pass only. The three
@@ -162,7 +163,7 @@ strobe registers act when their mask bit is set and bit 0 of their value is 1.
      - ``SUB_STEP``
      - 8
      - 0
-     - added to ``SUB_ID`` (mod 256) each time a pass takes it; 0 holds ``SUB_ID``
+     - added to ``SUB_ID`` (mod 256) each time a pass takes it. A value of 0 holds ``SUB_ID``
    * - 15
      - ``SUB_FIRST``
      - 8
@@ -196,12 +197,16 @@ strobe registers act when their mask bit is set and bit 0 of their value is 1.
      - clear ``st_special``
 
 A sweep over sub-blocks needs no packet between passes. For example, with ``SUB_ID`` = 4, ``SUB_STEP`` = 1,
-``SUB_FIRST`` = 4 and ``SUB_LAST`` = 6, consecutive passes take the ids 4, 5, 6, 4, 5 and so on.
+``SUB_FIRST`` = 4 and ``SUB_LAST`` = 6, consecutive passes take the ids 4, 5, 6, 4, 5 and so on. Only a
+pass that takes ``SUB_LAST`` itself returns the sweep to ``SUB_FIRST``. A step that jumps over
+``SUB_LAST`` carries on modulo 256, so with ``SUB_ID`` = 4, ``SUB_FIRST`` = 4, ``SUB_LAST`` = 5 and
+``SUB_STEP`` = 2 the ids run 4, 6, 8 and so on.
 
 ``HIST_CLR`` is kept pending until the next pass whose first beat is accepted takes it into its descriptor.
 That pass clears all 256 entries just before it reads its own entry, so older passes still in flight update
 the history as it was, and the pass itself and all later ones start from empty entries. When no pass is in
-flight as the packet is decoded, the entries are cleared at once and nothing is left pending.
+flight as the packet is decoded, the entries are cleared at once and nothing is left pending, so no
+trailer reports that clear in bit 45.
 
 East words
 ----------
@@ -225,7 +230,7 @@ is the trailer.
    * - [46]
      - a NaN or an infinity is among this pass's results of enabled tiles
    * - [45]
-     - the history was cleared before this pass updated it
+     - the pass took a pending ``HIST_CLR``, so the history was cleared before this pass updated it
    * - [44]
      - ``NEXT_FMT`` of the pass
    * - [43:32]
@@ -237,13 +242,15 @@ Accumulator j of tile (r, c) holds the dot products of beats j, j + 16, j + 32 a
 The feeder orders rows so that this is dW element (4r + j div 4, 4c + j mod 4) of the 12x16 sub-block.
 
 The amax of a pass is the largest magnitude among the 16 results of every enabled tile, taken as the
-largest of ``x & 0x7FFFFFFF`` compared as unsigned integers. It is 0 when no tile is enabled. Each sub-block
-has a history entry of four FP32 amax values, newest in bits [31:0]. At the end of a pass, its amax is
-shifted in at the bottom and the oldest value drops out. An entry never written since reset or a clear
-reads as four zeros. h is the largest magnitude of the four values after the update, and the next scale is
+largest of ``x & 0x7FFFFFFF`` compared as unsigned integers. It is 0 when no tile is enabled. Each
+sub-block has a history entry of four FP32 amax values, newest in bits [31:0]. At the end of a pass, its
+amax is shifted in at the bottom and the oldest value drops out. Passes update the history in pass order,
+so a pass reads its entry as every older pass left it, even when they share a sub-block id. An entry never
+written since reset or a clear reads as four zeros. h is the largest magnitude of the four values after
+the update, and the next scale is
 
-- 255 when h is a NaN or an infinity (h >= 0x7F800000);
-- 127 when h is 0;
+- 255 when h is a NaN or an infinity (h >= 0x7F800000),
+- 127 when h is 0,
 - otherwise the biased exponent of h less emax, clamped to 0 to 254. This is floor(log2(h)) - emax + 127.
 
 Numerics
@@ -261,8 +268,8 @@ use the format's minimum exponent. The E8M0 scale X stands for 2^(X - 127), and 
    A_i = (-1)^s_i floor(M_i x 2^(33 - d)).
 3. S is the sum of the A_i, exact in 46-bit two's complement.
 4. The dot product is S x 2^(E_max - 38 + X_a + X_g - 254), rounded to FP32 to nearest, ties to even, with
-   an unbounded exponent. A result of 2^128 or more after rounding is an infinity of its sign, and one
-   below 2^-126 is a zero of its sign. S = 0 gives +0.
+   an unbounded exponent. A result of magnitude 2^128 or more after rounding is an infinity of its sign,
+   and one of magnitude below 2^-126 is a zero of its sign. S = 0 gives +0.
 5. A NaN element or NaN scale, an infinity times a zero, or infinities of both signs give NaN, which is
    always 0x7FC00000. Otherwise an E5M2 infinity gives an infinity of its product's sign.
 6. The accumulation is an IEEE FP32 add, to nearest, ties to even, with zeros in place of subnormal inputs
@@ -275,9 +282,10 @@ Latency and throughput
 ----------------------
 
 Edges are counted from the edge (0) that accepts the beat that completes a pass's accumulator 0, which is
-beat 16(n - 1). With ``e_ready`` high, the pass's first result word is on the east pins after edge 16 and
-is sampled by the receiver at edge 17, so the latency is 17 cycles. It never exceeds 22 cycles while
-``e_ready`` is high from that acceptance on, whatever the pass length and whatever came before.
+beat 16(n - 1). With ``e_ready`` high and no older word waiting, the pass's first result word is on the
+east pins after edge 16 and is sampled by the receiver at edge 17, so the latency is 17 cycles (18 with
+``LANES`` = 16). It never exceeds 22 cycles while ``e_ready`` is high from that acceptance on, whatever the
+pass length and whatever came before.
 
 The design holds this bound by flow control. Beat 16(n - 1) of a pass is accepted only when every older
 pass has all of its results in the result memories and its trailer ready, and at most 20 older words are
@@ -285,13 +293,16 @@ still unsent. When this holds, older words leave one per cycle ahead of the new 
 
 With all tiles enabled and passes of n >= 7 K-blocks back to back, the west port accepts one operand
 beat every cycle, which is 384 MACs per cycle. A pass lasts 16n >= 112 cycles and sends 97 words, so the
-east port keeps up. At n <= 6 the east port cannot keep up, and the west port stalls.
+east port keeps up. At n <= 6 the east port cannot keep up, and the west port stalls. With ``LANES`` = 16
+a beat takes two cycles, which gives 192 MACs per cycle, and a pass of 32n cycles lets the east port keep
+up from n = 4.
 
 Flow control at the west port
 -----------------------------
 
-``w_ready`` is a flop, so each condition below is decided one cycle ahead and holds for any beat,
-configuration packets too.
+``w_ready`` is a flop, so it is decided one cycle ahead, before the port knows whether the next word is an
+operand beat or a configuration packet. Each condition below therefore holds back packets as well as
+beats.
 
 - ``w_ready`` is low during reset and stays low for the first cycles after it (below).
 - It is low for the two cycles after an accepted configuration packet, so that the next beat sees the
@@ -311,10 +322,11 @@ When requests meet
 - ``HIST_CLR`` during a drain leaves the draining pass's history update alone and applies to the next pass.
   Two ``HIST_CLR`` writes before the next pass start act as one.
 - A pass with no tile enabled still sends 96 words of +0.0 and a trailer with amax 0.
-- ``ERR_CLR`` in the same cycle as a new error leaves the flag set. So does ``SPECIAL_CLR`` with a new
-  special trailer.
-- ``SUB_ID`` written while the sweep steps: a write by a packet always wins, since a packet and a first
-  beat are never accepted in the same cycle.
+- ``ERR_CLR`` in the same cycle as a new error leaves the flag set, and this includes an error caused by
+  the packet that carries the ``ERR_CLR``. ``SPECIAL_CLR`` with a new special trailer also leaves the flag
+  set.
+- A packet that writes ``SUB_ID`` while a sweep steps always wins, so the next pass takes the written
+  value. A packet and a first beat are never accepted in the same cycle.
 - Back-pressure on the east port fills the four slots, after which the west port stalls at the next pass's
   first beat. No word is lost or repeated.
 
@@ -329,25 +341,33 @@ All four are driven by flops.
    * - output
      - high
    * - ``st_busy``
-     - from the cycle after a pass's first beat is accepted until the cycle after its trailer is accepted
+     - from the cycle after a pass's first beat is accepted. It is low again from the cycle after the
+       trailer of the last pass in flight is accepted
    * - ``st_done``
      - for the one cycle after each accepted trailer
    * - ``st_error``
-     - while any error flag is set: 0, an enabled tile's ``res_valid`` disagreed with a drain strobe; 1, a
-       refused ``PASS_LEN``; 2, a write to an address with no register
+     - while any error flag is set. Flag 0 is set when an enabled tile's ``res_valid`` disagreed with a
+       drain strobe, flag 1 by a refused ``PASS_LEN`` and flag 2 by a write to an address with no register
    * - ``st_special``
      - from the cycle after a trailer with bit 46 set is accepted until ``SPECIAL_CLR``
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It must be held low for at least 8 rising edges of ``clk``. Reset
-clears every slot, the beat count, the configuration registers (to the values above), the error and special
-flags and the history (every entry then reads as zeros). A pass that was in flight is lost, and words not
-yet sent are not sent. ``e_valid`` and ``w_ready`` are low from the first edge that samples ``rst_n`` low,
-and ``w_ready`` rises no later than the fourth edge after the first edge that samples ``rst_n`` high. A beat
-may be offered from the first cycle after reset. Scan shift (``scan_en`` = 1) is only used with the
-functional state discarded afterwards.
+``rst_n`` is synchronous and active low. It must be held low for at least 8 rising edges of ``clk``, with
+the clock running. The block has one clock and one reset, so a reset always covers all of it, the twelve
+tiles included. Reset clears every slot, the beat count, the configuration registers (to the values
+above), a pending ``HIST_CLR``, the error and special flags and the history (every entry then reads as
+zeros). A pass that was in flight is lost, and words not yet sent are not sent. A beat that moves at the
+first edge that samples ``rst_n`` low is lost in the same way. No word from before a reset is sent after
+it.
+
+``e_valid`` and ``w_ready`` are low from the first edge that samples ``rst_n`` low, and ``w_ready`` rises
+no later than the fourth edge after the first edge that samples ``rst_n`` high. At the end of a reset of
+the minimum length, ``e_last`` and the four status outputs are low too, and only ``e_data`` and
+``scan_out`` hold no defined value. A beat may be offered from the first cycle after reset, and it moves
+once ``w_ready`` is high. Scan shift (``scan_en`` = 1) is only used with the functional state discarded
+afterwards, so a reset must follow it before functional use.
 
 Tile ports
 ----------
@@ -393,7 +413,7 @@ one cycle with ``op_valid`` high, and beats are at least ``BEAT_CYCLES`` cycles 
      - in
      - 1
      - west
-     - the tile is enabled in the beat's pass; a beat with ``op_en`` low is ignored
+     - the tile is enabled in the beat's pass. A beat with ``op_en`` low is ignored
    * - ``op_grad``
      - in
      - 264
@@ -428,13 +448,19 @@ one cycle with ``op_valid`` high, and beats are at least ``BEAT_CYCLES`` cycles 
      - in, out
      - 4
      - south
-     - scan chains; each ``scan_out`` leaves through a lockup latch
+     - scan chains. Each ``scan_out`` leaves through a lockup latch
 
 A beat presented in the cycle before edge t, with ``op_valid``, ``op_en`` and ``op_last`` high, gives
 ``res_valid`` high with its accumulator in the cycle after edge t + ``TILE_LATENCY`` (11 with ``LANES`` =
 32, 12 with 16). The outputs come straight from flops. ``res_valid`` is low in every other cycle, and
-``res_acc`` and ``res_data`` then hold no defined value. The tile is reset by its ``rst_n`` input held low
-for at least 6 edges, and takes a beat from the first cycle after that.
+``res_acc`` and ``res_data`` then hold no defined value.
+
+The tile is reset by its ``rst_n`` input held low for at least 6 edges. Reset discards every beat inside
+the tile, and ``res_valid`` is low from the sixth edge that samples ``rst_n`` low at the latest, so it is
+low at the end of a reset of the minimum length. The tile takes beats presented from the cycle after the
+first edge that samples ``rst_n`` high. A beat presented earlier, while ``rst_n`` is low or in the cycle
+that ends at that edge, is not taken. After reset the accumulators hold no defined value, so each one must
+be written by a beat with ``op_first`` high before a beat adds to it.
 
 Scan
 ----
@@ -442,3 +468,7 @@ Scan
 Top chain i runs from ``scan_in[i]`` through tile chains 2(i mod 2) and 2(i mod 2) + 1 of tile i div 2,
 and then through a share of the top's own flops, to ``scan_out[i]``. Scan flops have only an inverted
 output, so a chain inverts wherever two flops meet. Until scan is inserted, ``scan_out`` is 0 in the RTL.
+
+The block has two modes. In ``func``, ``scan_en`` is 0 and ``clk`` runs at 943 ps. In ``shift``,
+``scan_en`` is 1 and ``clk`` runs at 10 ns. Every clock gate passes the clock while ``scan_en`` is 1, so
+each chain shifts one flop per edge.

@@ -1,0 +1,118 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements by reviewers who had no part in it, and this
+table keeps the result. Rows R11 to R13 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - R1
+     - The tile's root clock gate starts closed after idle, so T0 misses the first beat. A tile that the
+       next pass disables freezes with ten beats of the current pass inside, and a reset with ``op_en``
+       low reaches nothing below the gate.
+     - high
+     - T0 banks, the valid pipeline and the tile's reset register sit above the root gate. The root
+       enable register loads reset, ``op_valid`` and ``op_en``, or any stage valid, and the stage valids
+       carry no ``op_en`` term.
+     - tile runs ``idle_disable`` and ``reset``, top run ``half``. Planned: the four-state reset
+       simulation
+   * - R2
+     - With back-to-back passes at n = 7, the next pass takes the staged sub-block id before the
+       finishing pass updates its history, so that amax lands in the wrong entry. With ``e_ready`` low
+       over four passes, or at n = 1 back to back, a trailer carries the amax and scale of a later pass.
+       At a mask change the W0 banks miss the first beat.
+     - high
+     - A descriptor for each slot (sub-block id, format, tile mask, history clear) is written at the
+       pass's first beat. Collection, amax and egress index by slot, ``op_en`` travels with each beat,
+       and the W0 bank enables at a first beat use the staged mask.
+     - top runs ``workload``, ``config``, ``half``, ``short`` and ``backpressure``
+   * - R3
+     - At power-up with ``rst_n`` low for 4 cycles, every gate enable is 0, so the gated flops that have a
+       reset never see an edge.
+     - high
+     - Every gate enable that covers flops with a reset also takes the registered reset. The minimum
+       reset lengths (8 edges at the top, 6 at the tile) are derived in the specification.
+     - top run ``reset``, tile run ``reset``. Planned: the four-state reset simulation
+   * - R4
+     - At n = 1 with a reused slot and beat 1 eight cycles after beat 0, the egress reads accumulator 1
+       one cycle before it is written and sends the old pass's word.
+     - high
+     - Each slot counts its drained accumulators, and the egress reads accumulator j only when the count
+       exceeds j. The trailer waits for the slot's amax and scale.
+     - top run ``gaps``
+   * - R5
+     - With a tile mask of zero no tile sends ``res_valid``, so the pass never completes. The four slots
+       fill and ``w_ready`` stays low, which also blocks the packet that could fix the mask.
+     - high
+     - The top makes the drain strobes from a 13-stage copy of the beat control, writes +0.0 for
+       disabled tiles and sets error flag 0 when an enabled tile disagrees with a strobe.
+     - top run ``zeromask``
+   * - R6
+     - Back-to-back passes at n = 6 fall one word further behind with each pass, so the seventh sees a
+       latency of 23 cycles. At n = 1 it reaches 98.
+     - high
+     - Beat 16(n - 1) is accepted only when at most 20 older words are unsent, decided one cycle ahead.
+     - top runs ``short`` and ``latency``, and the worst latency printed by ``workload``
+   * - R7
+     - A 63 um north band has 984 M6 tracks, too few for all 1,056 activation wires. Over row 0 they
+       would take 1,344 of 1,406 tracks (96%), with no room left for the straps to the tiles' M5
+       supply pins.
+     - high
+     - The activation wires are spread over the north band and the three row bands, 264 in each, and turn
+       onto M7 over their column. M6 stays at about 40% or less at every cut, and the west pins are
+       ordered to match.
+     - planned: the top's global route, with the overflow map and the use of each layer at the west cut
+       in the run record
+   * - R8
+     - A sub-block sweep with one packet per pass at n = 7 gives 384 x 112 / 113 = 380.6 MACs per cycle.
+     - medium
+     - ``SUB_STEP`` advances the sub-block id at each pass start, so a sweep needs no packet between
+       passes.
+     - top run ``workload``, which must print 384
+   * - R9
+     - The history memory is 84 um tall, more than the north band, so it would reach down over the upper
+       stack of result memories.
+     - low
+     - The east strip is filled from the north-east corner down with the history memory, three result
+       memories, the egress window and three result memories.
+     - planned: the floorplan check in CI (macro placement and overlap)
+   * - R10
+     - Counted from the clock pin with 350 ps of insertion delay, the status outputs arrive at 449 ps
+       against a budget of 415 ps.
+     - not a fault
+     - No change. Port budgets count from the mean clock arrival at the port registers, which the chip
+       balances. The top's registers stay within 30 ps of that arrival, and the integration notes publish
+       the insertion delay.
+     - planned: the sign-off port budget and skew checks of the top, and the skew and insertion delay
+       check
+   * - R11
+     - A packet accepted at edge 0 and a pass's first beat at edge 1 would meet gate enables loaded from
+       registers a cycle earlier. The W0 activation banks would then follow the old tile mask and the
+       ``w_ready`` decision the old ``PASS_LEN``.
+     - high
+     - ``w_ready`` is held low for the two cycles after each accepted packet.
+     - top run ``config``
+   * - R12
+     - At ``PASS_LEN`` = 1, pass A sends beats 0 to 12, waits 100 cycles, and then beats 13 to 15 arrive
+       together with pass B's first beat. Only 19 of A's words are unsent, so the 20-word rule admits B,
+       whose first word then comes out after 33 cycles.
+     - high
+     - Beat 16(n - 1) also waits until every older pass has all of its results in the result memories
+       and its trailer ready.
+     - top run ``latency``
+   * - R13
+     - The top's IR analysis would carry no current for the twelve tiles, which hold 95% of the cells, and
+       so would report far too little drop.
+     - high
+     - The power that each tile draws in its routed run is applied at that instance's supply pins in
+       the top's analysis. A project check fails if any tile instance draws no current.
+     - planned: the top's IR run and the summed IR check
+
+A run named here is the one that must show the fix. Whether it passes is recorded with the runs.

@@ -1,0 +1,151 @@
+Orangelotus-WGA integration notes
+=================================
+
+``wga_top`` is handed to chip integration as one hard block that contains its twelve ``wga_tile``
+instances and seven memory macros. The chip carries 64 copies, one in each compute cluster. Each copy
+takes operand beats from the cluster's feeder on the west edge, returns results on the east edge, reports
+status to the cluster sequencer on the north edge and has its scan and clock pins on the south edge. The
+outline is planned at about 459 x 353 um (an estimate until the tile's first synthesis sets the tile
+side). The ports, formats and registers are given in the interface specification (``interface.rst``).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the routed top with the tiles merged in
+   * - LEF
+     - the abstract of the top, with its signal pins, its supply pins on M9 and its routing blockages up
+       to M9
+   * - Liberty
+     - a timing model of the top for each corner, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
+   * - netlist
+     - the Verilog netlist of the top and of the tile
+   * - SPEF
+     - the parasitics of the top and of the tile for each corner
+   * - SDC
+     - one constraint file for each mode, ``func`` and ``shift``
+
+The kit has no drawn layout for its fakeram and fakeregfile macros, so they are empty cells in the GDS,
+placed by name. Their Liberty views have a single typical corner (0.7 V, 25 C), so the timing of any
+path to or from a memory is an estimate at both corners.
+
+Clock
+-----
+
+The block has one clock pin, ``clk``, at the middle of the south edge. It runs at 943 ps in ``func`` and
+at 10 ns in ``shift``. Inside, a balanced trunk drives the twelve tiles, and the top's registers are
+balanced to the tiles' flop arrival within 30 ps.
+
+The port budgets below count from the mean clock arrival at the port registers. The chip must therefore
+drive ``clk`` early by the block's insertion delay, so that the port registers see the same edge as the
+chip registers they talk to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - insertion delay, ``clk`` pin to the mean arrival at the port registers, slow corner
+     - not yet measured (it is taken from the routed top)
+   * - insertion delay, fast corner
+     - not yet measured
+   * - spread of the port registers around that mean
+     - 30 ps at most (the design limit)
+
+Port timing
+-----------
+
+The external delays are the limits of the specification. Each input is driven by a
+``BUFx4_ASAP7_75t_R``, and each port carries a 5 fF load. The last column is the part of the cycle left
+to the block, before derates, after the external delay and the setup uncertainty of 28 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+     - left to the block
+   * - west (``w_valid``, ``w_type``, ``w_data``, ``w_ready``)
+     - ``func``
+     - 425 ps
+     - 425 ps
+     - 490 ps
+   * - east (``e_valid``, ``e_last``, ``e_data``, ``e_ready``)
+     - ``func``
+     - 375 ps
+     - 375 ps
+     - 540 ps
+   * - status (``st_busy``, ``st_done``, ``st_error``, ``st_special``)
+     - ``func``
+     - none (outputs only)
+     - 500 ps
+     - 415 ps
+   * - every other port (``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - ``func``
+     - 500 ps
+     - 500 ps
+     - 415 ps
+   * - every port
+     - ``shift``
+     - 4 ns (40% of 10 ns)
+     - 4 ns (40% of 10 ns)
+     - 5,972 ps
+
+The west budget assumes that the feeder's output buffer abuts the west edge. All outputs except
+``scan_out`` come straight from flops.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it resets the whole block, the tiles included. The chip must
+hold it low for at least 8 rising edges of ``clk`` with the clock running. ``w_ready`` and ``e_valid``
+are low from the first edge that samples ``rst_n`` low, and ``w_ready`` rises no later than the fourth
+edge after the first edge that samples it high. A pass in flight is lost, and so is a beat taken at the
+first edge of the reset. After scan shift the functional state is undefined, so a reset must follow
+before the block is used again.
+
+Power
+-----
+
+The block has one supply (``VDD``, with ``VSS`` as ground) on an M8/M9 mesh, and the chip connects to it
+on M9. The static IR analysis feeds the supply at points on M9 on a 50 um grid for each rail, so the chip
+grid must reach the block at least that densely. Of the 3% drop allowed for each rail, 2.5% is taken by
+the top down to the tiles' pins and 0.5% inside the tiles. The limit covers the block from its M9 feed
+points down, so the drop in the chip grid comes on top of it.
+
+The power of one copy at full load, idle and half load comes from the power report of the routed top and
+is not yet measured. The chip total is 64 times the figure for the load that the clusters run.
+
+Operating the block
+-------------------
+
+The cluster sequencer and the feeder must respect the following rules. Each is given in full in the
+interface specification.
+
+- A beat moves only at an edge where ``w_valid`` and ``w_ready`` are both high. The feeder holds
+  ``w_valid`` and ``w_data`` until then and never assumes that a beat was taken.
+- A configuration packet applies to the passes whose first beat is accepted after it. A packet inside a
+  pass changes only later passes, and ``w_ready`` is low for two cycles after each packet.
+- The registers cannot be read back, so the sequencer keeps a copy. The write mask lets one packet
+  change any subset of them, for example one tile enable.
+- For a sweep over sub-blocks, ``SUB_STEP``, ``SUB_FIRST`` and ``SUB_LAST`` advance the sub-block id at
+  each pass, so no packet is needed between passes. The west port then takes a beat every cycle for
+  passes of 7 or more K-blocks.
+- ``st_busy`` is high while a pass is in flight, and ``st_done`` pulses once for each trailer that the
+  east receiver takes.
+- ``st_error`` stays high until an ``ERR_CLR`` packet. It reports a refused ``PASS_LEN``, a write to an
+  address with no register, or a tile whose result strobe disagreed with the top (also flagged in bit 47
+  of that pass's trailer).
+- ``st_special`` stays high after a trailer that reported a NaN or an infinity until a ``SPECIAL_CLR``
+  packet.
+- The east receiver may hold ``e_ready`` low at any time. The block then fills its four result slots and
+  stops the west port at the next pass's first beat, and no word is lost. The latency of 17 cycles, and
+  the bound of 22, hold only while ``e_ready`` is high.
+- ``scan_en`` must be 0 in functional operation. Each copy has 24 scan chains.
