@@ -457,10 +457,10 @@ A beat presented in the cycle before edge t, with ``op_valid``, ``op_en`` and ``
 
 The tile is reset by its ``rst_n`` input held low for at least 6 edges. Reset discards every beat inside
 the tile, and ``res_valid`` is low from the sixth edge that samples ``rst_n`` low at the latest, so it is
-low at the end of a reset of the minimum length. The tile takes beats presented from the cycle after the
-first edge that samples ``rst_n`` high. A beat presented earlier, while ``rst_n`` is low or in the cycle
-that ends at that edge, is not taken. After reset the accumulators hold no defined value, so each one must
-be written by a beat with ``op_first`` high before a beat adds to it.
+low at the end of a reset of the minimum length. The tile takes beats from the first cycle after reset,
+which is the cycle that ends at the first edge that samples ``rst_n`` high. A beat presented while
+``rst_n`` is low is not taken. After reset the accumulators hold no defined value, so each one must be
+written by a beat with ``op_first`` high before a beat adds to it.
 
 Scan
 ----

@@ -511,6 +511,10 @@ held. No stale value can leave, because a stage is used only behind its valid bi
 written by ``op_first`` before any add, the egress reads a word only after it has drained in the current
 pass, and the history is read through the valid vector.
 
+One exception keeps the tile usable in the first cycle after reset. The operand stage (T0 valid and
+beat control) clears on the tile's ``rst_n`` pin itself rather than on the reset register, which is one
+edge late, so that a beat sampled at the first edge that sees ``rst_n`` high is taken.
+
 After ``rst_n`` rises, the top leaves reset one edge before the tiles, and ``w_ready`` rises no later than
 the fourth edge after the first edge that samples ``rst_n`` high. The first beat reaches the tiles after
 they have left reset.
