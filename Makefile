@@ -1,0 +1,7 @@
+# Implementation flows of both levels, run from the project's root
+
+.PHONY: FORCE
+FORCE:
+
+include flow/tile/tile.mk
+-include flow/top/top.mk

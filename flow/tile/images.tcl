@@ -1,0 +1,24 @@
+# wga_tile pictures after global route: placement, and routing congestion
+set build $::env(TILE_BUILD)
+read_db $build/grt.odb
+file mkdir $build/images
+
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+# Placement, cells and pins without the supply grid
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -width 1000 $build/images/place.png
+
+# Congestion from the global route's grid, which the database keeps
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing rebuild
+save_image -area $area -width 1000 $build/images/congestion.png

@@ -1,0 +1,40 @@
+# wga_tile placement: global placement, scan stitch, repair and legalisation
+source flow/common/kit.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+set build $::env(TILE_BUILD)
+set_thread_count 4
+
+read_db $build/floorplan.odb
+read_kit_liberty SS
+read_sdc flow/constraints/wga_tile.func.sdc
+set_kit_parasitics
+set_routing_layers -signal M2-M5 -clock M4-M5
+# The cells that synthesis left out stay out of repair too
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+
+# Global placement
+#
+# A target density of 0.60 over the 0.52 start leaves the placer room to
+# spread cells where routing demand is high
+global_placement -timing_driven -routability_driven -density 0.60
+write_db $build/place_global.odb
+
+# Scan chains by location, snaking through quarters of the core
+scan_stitch [ports_in_order scan_in*] [ports_in_order scan_out*] \
+  DLLx1_ASAP7_75t_L 1.35 $build/reports/scan_chains.txt
+global_connect
+
+# Electrical repair and legalisation
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_tap_distance 30 $build/reports/place_taps.txt
+
+# Placement figures
+estimate_parasitics -placement
+report_stage_timing $build/reports/place_timing.txt
+report_design_area
+write_db $build/place.odb

@@ -1,0 +1,72 @@
+# wga_tile implementation: ORFS synthesis, then the project's own OpenROAD stages
+
+TILE_BUILD ?= build/wga_tile
+TILE_PACKAGE ?= rtl/wga_pkg.sv
+TILE_RTL = $(TILE_PACKAGE) $(sort $(wildcard rtl/wga_tile*.sv)) rtl/wga_clock_gate.sv
+TILE_SDC = $(wildcard flow/constraints/wga_tile*.sdc)
+TILE_COMMON = $(wildcard flow/common/*.tcl)
+TILE_THREADS = 4
+
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on the command
+# line. DFFHQx4 has no scan twin, which leaves flops to DFFHQN and so to SDFH.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TILE_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
+  WORK_HOME=$(abspath $(TILE_BUILD))/orfs \
+  TILE_PACKAGE=$(abspath $(TILE_PACKAGE)) \
+  DONT_USE_CELLS='$(TILE_DONT_USE)' \
+  YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
+
+TILE_OPENROAD = TILE_BUILD=$(TILE_BUILD) /usr/bin/time -f 'elapsed %e s, peak memory %M kB' \
+  openroad -no_init -threads $(TILE_THREADS) -exit
+
+# A stage's stamp holds a hash of its input files and settings. It is rewritten
+# only when the hash changes, so a stage is redone for content, never for dates.
+define tile_stamp
+	@mkdir -p $(@D) $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-synth-lanes16
+tile-synth: $(TILE_BUILD)/synth.odb
+tile-floorplan: $(TILE_BUILD)/floorplan.odb
+tile-place: $(TILE_BUILD)/place.odb
+tile-grt: $(TILE_BUILD)/grt.odb
+
+$(TILE_BUILD)/synth.stamp: FORCE
+	$(call tile_stamp,$(TILE_RTL) flow/tile/config.mk flow/tile/synth.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_DONT_USE) $(TILE_THREADS) $(shell yosys -V))
+
+$(TILE_BUILD)/synth.odb: $(TILE_BUILD)/synth.stamp
+	$(TILE_ORFS) clean_synth > $(TILE_BUILD)/logs/synth_orfs.log 2>&1
+	$(TILE_ORFS) $(abspath $(TILE_BUILD))/orfs/results/asap7/wga_tile/base/1_2_yosys.v >> $(TILE_BUILD)/logs/synth_orfs.log 2>&1
+	$(TILE_OPENROAD) flow/tile/synth.tcl > $(TILE_BUILD)/logs/synth.log 2>&1
+
+$(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/synth.odb FORCE
+	$(call tile_stamp,$< flow/tile/floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS))
+
+$(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp
+	$(TILE_OPENROAD) flow/tile/floorplan.tcl > $(TILE_BUILD)/logs/floorplan.log 2>&1
+
+$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/floorplan.odb FORCE
+	$(call tile_stamp,$< flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS))
+
+$(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
+	$(TILE_OPENROAD) flow/tile/place.tcl > $(TILE_BUILD)/logs/place.log 2>&1
+
+$(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/place.odb FORCE
+	$(call tile_stamp,$< flow/tile/grt.tcl flow/tile/images.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS))
+
+$(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.stamp
+	$(TILE_OPENROAD) flow/tile/grt.tcl > $(TILE_BUILD)/logs/grt.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -gui flow/tile/images.tcl > $(TILE_BUILD)/logs/images.log 2>&1
+
+# The sizing option: synthesis alone, from a copy of the package with LANES = 16
+build/wga_tile_lanes16/wga_pkg.sv: rtl/wga_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/localparam int LANES = 32;/localparam int LANES = 16;/' $< > $@
+	grep -q 'LANES = 16;' $@
+
+tile-synth-lanes16: build/wga_tile_lanes16/wga_pkg.sv
+	$(MAKE) tile-synth TILE_BUILD=build/wga_tile_lanes16 TILE_PACKAGE=$<
