@@ -2,7 +2,7 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements by reviewers who had no part in it, and this
-table keeps the result. Rows R11 to R13 come from a second review of the plan.
+table keeps the result. Rows R11 to R13 come from a second review of the plan, and R14 from the first bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -114,5 +114,13 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan.
      - The power that each tile draws in its routed run is applied at that instance's supply pins in
        the top's analysis. A project check fails if any tile instance draws no current.
      - planned: the top's IR run and the summed IR check
+   * - R14
+     - The plan expects east back-pressure to fill all four slots. With the latency rule of R6, beat
+       16(n - 1) of a pass waits while more than 20 older words are unsent, so a fourth pass can never
+       start behind three waiting ones, and a test that waits for four slots never ends.
+     - low
+     - No change to the design. The specification now states that back-pressure stops the west port at
+       that beat with at most three passes in flight. The fourth slot is kept as planned.
+     - top run ``backpressure``, which requires the stall at that beat with three passes in flight
 
 A run named here is the one that must show the fix. Whether it passes is recorded with the runs.

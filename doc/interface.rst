@@ -327,8 +327,9 @@ When requests meet
   set.
 - A packet that writes ``SUB_ID`` while a sweep steps always wins, so the next pass takes the written
   value. A packet and a first beat are never accepted in the same cycle.
-- Back-pressure on the east port fills the four slots, after which the west port stalls at the next pass's
-  first beat. No word is lost or repeated.
+- Back-pressure on the east port stalls the west port at beat 16(n - 1) of the next pass, by the latency
+  rule, once more than 20 older words wait. At most three passes are then in flight, so back-pressure alone
+  never fills the fourth slot. No word is lost or repeated.
 
 Status outputs
 --------------

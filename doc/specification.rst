@@ -664,8 +664,8 @@ cover the targets that it does not measure. Results are recorded with the runs, 
      - steady passes with tile columns 2 and 3 disabled for the half-load activity, entered from and
        left to full load on consecutive passes
    * - ``backpressure``
-     - ``e_ready`` low until all four slots are full, then random. The west port stalls at the next first
-       beat, and no word is lost or repeated
+     - ``e_ready`` low for the first 1500 cycles, then high. The west port stalls at beat 16(n - 1) of the
+       next pass with three passes in flight, and no word is lost or repeated
    * - ``short``
      - back-to-back passes of n = 1, 5 and 6, with the latency checked on every pass
    * - ``gaps``

@@ -549,8 +549,9 @@ module wga_tb;
       fail("idle: east words came");
       return;
     end
-    if (test_name == "backpressure" && full_stall_cycles == 0) begin
-      fail("backpressure: the west port never stalled with four passes in flight");
+    if (test_name == "backpressure" && (marker_stall_cycles == 0 || most_in_flight != SLOTS - 1)) begin
+      fail($sformatf("backpressure: expected a stall at beat 16(n-1) with %0d passes in flight, saw %0d stalled cycles and at most %0d passes",
+                     SLOTS - 1, marker_stall_cycles, most_in_flight));
       return;
     end
     if (test_name == "config" && !(error_seen_high && error_fell)) begin

@@ -1,0 +1,36 @@
+include = "signoff/wga_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/wga_top/synth.v"
+odb = "build/wga_top/final.odb"
+gds = "build/wga_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/wga_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/wga_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "wga_tile"
+lef = "build/wga_tile/views/wga_tile.lef"
+gds = "build/wga_tile/final.gds"
+lib = { slow = "build/wga_tile/views/wga_tile_slow.lib", fast = "build/wga_tile/views/wga_tile_fast.lib", typical = "build/wga_tile/views/wga_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after floorplan by the project's own scripts"
