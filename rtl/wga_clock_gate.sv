@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit cell
+module wga_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L kit_gate (
+    .GCLK(gated_clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .CLK(clk)
+  );
+
+endmodule
