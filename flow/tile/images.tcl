@@ -17,6 +17,28 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $area -width 1000 $build/images/place.png
 
+# Registers of each pipeline stage in their own colour, group 0 to 7 from T0
+# to the accumulators and R
+set stages {
+  {operand_bank*}
+  {product_bank*}
+  {exponent_bank*}
+  {aligned_bank*}
+  {tree_bank* sum_bank*}
+  {normalized_bank* rounded_bank*}
+  {swap_bank* add_bank*}
+  {accumulators* res_*}
+}
+set group 0
+foreach patterns $stages {
+  foreach pattern $patterns {
+    select -type Inst -name $pattern -highlight $group
+  }
+  incr group
+}
+save_image -area $area -width 1000 $build/images/stages.png
+gui::clear_highlights -1
+
 # Congestion from the global route's grid, which the database keeps
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
