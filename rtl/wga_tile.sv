@@ -39,7 +39,8 @@ module wga_tile
   // the exact sum and its plain sum inverts to the magnitude of a negative one.
   localparam logic [SUM_BITS-1:0] ROW_OFFSET = {1'b0, {(SUM_BITS - 1){1'b1}}};
 
-  // FP32 exponent of the top magnitude bit is E_max + X_a + X_g - 143 less the leading zeros
+  // E_max is held 22 above E_a + E_g, so the top magnitude bit of the sum has
+  // the FP32 exponent E_max + X_a + X_g - 143 less its leading zeros
   localparam logic [9:0] EXPONENT_OFFSET = 10'd143;
 
   typedef struct packed {
@@ -374,7 +375,8 @@ module wga_tile
 
   // Root gate over the product stage and everything after it. It opens at
   // the edge that takes a beat into T0 and stays open until the pipeline is
-  // empty. op_en is left out, so a tile disabled by the next pass still drains.
+  // empty. The stage valids hold it open without op_en, so a tile disabled
+  // by the next pass still drains the current one.
   logic root_clk;
 
   always_ff @(posedge clk) begin

@@ -25,7 +25,7 @@ module wga_tile_add_sum
   assign aligned = shifted[54:29];
   assign sticky = |shifted[28:0];
 
-  // Significand, guard and round bits; the sticky bit sits below them
+  // Significand, guard and round bits, with the sticky bit below them
   wga_tile_adder adder (
     .first({{(SUM_BITS - 26){1'b0}}, big_significand, 2'b0}),
     .second({{(SUM_BITS - 26){1'b0}}, subtract ? ~aligned : aligned}),
