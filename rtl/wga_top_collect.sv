@@ -1,0 +1,162 @@
+// The collection unit makes the drain strobes from a copy of the W0 beat control, delayed so that
+// it reaches C0 at the edge where the tiles' res_* outputs are captured, and never waits for the
+// tiles. At each strobe C0 takes every tile's result, disabled tiles read as +0.0 after C0, and the
+// result memories are written one edge later. An enabled tile whose res_valid or res_acc disagrees
+// with the strobe, or any tile with res_valid and no strobe, raises error flag 0.
+module wga_top_collect
+  import wga_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_q,
+  input  logic                              scan_en,
+
+  input  logic                              drain_valid,
+  input  logic [ACC_BITS-1:0]               drain_acc,
+  input  logic [SLOT_BITS-1:0]              drain_slot,
+  input  logic [SLOTS-1:0][TILES-1:0]       desc_mask,
+
+  input  logic [TILES-1:0]                  res_valid,
+  input  logic [TILES-1:0][ACC_BITS-1:0]    res_acc,
+  input  logic [TILES-1:0][31:0]            res_data,
+
+  output logic                              drain_next,
+  output logic [SLOT_BITS-1:0]              drain_next_slot,
+
+  output logic                              collect_valid,
+  output logic [ACC_BITS-1:0]               collect_acc,
+  output logic [SLOT_BITS-1:0]              collect_slot,
+  output logic [TILES-1:0][31:0]            collect_data,
+
+  output logic                              write_enable,
+  output logic [RESULT_ADDRESS_BITS-1:0]    write_address,
+  output logic [RESULT_MEMS-1:0][RESULT_BITS-1:0] write_data,
+
+  output logic                              pass_error,
+  output logic                              stray_error
+);
+
+  // Strobe copy, stage k loaded at edge k after W0
+  logic [STROBE_STAGES:0]                   stage_valid;
+  logic [STROBE_STAGES:0][ACC_BITS-1:0]     stage_acc;
+  logic [STROBE_STAGES:0][SLOT_BITS-1:0]    stage_slot;
+
+  assign stage_valid[0] = drain_valid;
+  assign stage_acc[0] = drain_acc;
+  assign stage_slot[0] = drain_slot;
+
+  for (genvar stage = 1; stage <= STROBE_STAGES; stage++) begin : gen_stage
+    logic                 valid_q;
+    logic                 stage_clk;
+    logic [ACC_BITS-1:0]  acc_q;
+    logic [SLOT_BITS-1:0] slot_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= stage_valid[stage-1];
+      end
+    end
+
+    wga_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      acc_q <= stage_acc[stage-1];
+      slot_q <= stage_slot[stage-1];
+    end
+
+    assign stage_valid[stage] = valid_q;
+    assign stage_acc[stage] = acc_q;
+    assign stage_slot[stage] = slot_q;
+  end
+
+  // The drained count steps one edge ahead of the memory write, when C0 takes the strobe
+  assign drain_next = stage_valid[STROBE_STAGES-1];
+  assign drain_next_slot = stage_slot[STROBE_STAGES-1];
+
+  assign collect_valid = stage_valid[STROBE_STAGES];
+  assign collect_acc = stage_acc[STROBE_STAGES];
+  assign collect_slot = stage_slot[STROBE_STAGES];
+
+  // C0 gate enables, replicas of the strobe before C0
+  // A tile's C0 bank opens only when the tile is enabled in the strobe's pass, so disabled tiles
+  // leave it still. Their results are replaced by +0.0 after C0 in any case.
+  logic [TILES-1:0] tile_open_q;
+  logic             mask_open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      tile_open_q <= '0;
+      mask_open_q <= 1'b0;
+    end else begin
+      tile_open_q <= {TILES{stage_valid[STROBE_STAGES-2]}} & desc_mask[stage_slot[STROBE_STAGES-2]];
+      mask_open_q <= stage_valid[STROBE_STAGES-2];
+    end
+  end
+
+  // C0 mask of the strobe's pass
+  logic             mask_clk;
+  logic [TILES-1:0] mask_q;
+
+  wga_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_open_q),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask_q <= desc_mask[drain_next_slot];
+  end
+
+  // C0 tile results
+  logic [TILES-1:0] valid_q;
+  logic [TILES-1:0] mismatch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= res_valid;
+    end
+  end
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
+    logic                tile_clk;
+    logic [ACC_BITS-1:0] acc_q;
+    logic [31:0]         data_q;
+
+    wga_clock_gate u_tile_gate (
+      .clk         (clk),
+      .enable      (tile_open_q[tile]),
+      .test_enable (scan_en),
+      .gated_clk   (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      acc_q <= res_acc[tile];
+      data_q <= res_data[tile];
+    end
+
+    assign collect_data[tile] = mask_q[tile] ? data_q : 32'd0;
+    assign mismatch[tile] = mask_q[tile] & (~valid_q[tile] | (acc_q != collect_acc));
+  end
+
+  // Result memory write
+  assign write_enable = collect_valid;
+  assign write_address = {collect_slot, collect_acc};
+
+  for (genvar memory = 0; memory < RESULT_MEMS; memory++) begin : gen_write
+    assign write_data[memory] = {collect_data[2*memory+1], collect_data[2*memory]};
+  end
+
+  // Error checks
+  assign pass_error = collect_valid & |mismatch;
+  assign stray_error = ~collect_valid & |valid_q;
+
+endmodule
