@@ -73,8 +73,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # Power grid
 #
-# M1 and M2 follow the rails. Sparse M3 and M4 straps tie the rails together
-# and the M5 straps, every 5.4 um, are the tile's supply pins for the top.
+# M1 and M2 follow the rails and reach the M5 straps, every 5.4 um, through
+# stacked vias. The M5 straps are the tile's supply pins for the top.
+#
+# Each M4 strap lies right over a rail of its own net. Next to a rail of the
+# other net, a wide M4 strap (72 nm spacing) would block that rail's stacked
+# vias. The rail under a strap loses its own stacks too, so the M3 straps,
+# every 5.4 um halfway between the M5 straps, feed it.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -82,8 +87,8 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offset 4.05
-add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.12 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 5.4 -offset 4.05
+add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.15 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}

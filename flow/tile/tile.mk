@@ -60,6 +60,8 @@ $(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/place.odb FORCE
 
 $(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.stamp
 	$(TILE_OPENROAD) flow/tile/grt.tcl > $(TILE_BUILD)/logs/grt.log 2>&1
+	sed -n '/Final congestion report/,/^Total/p' $(TILE_BUILD)/logs/grt.log > $(TILE_BUILD)/reports/grt_overflow.txt
+	grep -q '^Total' $(TILE_BUILD)/reports/grt_overflow.txt
 	QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -gui flow/tile/images.tcl > $(TILE_BUILD)/logs/images.log 2>&1
 
 # The sizing option: synthesis alone, from a copy of the package with LANES = 16
