@@ -601,7 +601,63 @@ def tile_specials():
     accumulation = lambda index: accumulation_beat(rng, index)  # noqa: E731
     for row, column in ((0, 0), (1, 0), (2, 1)):
         case.run(2, blocks=single(accumulation, row, column))
+
+    # Every special in every lane, since each lane decodes its own
+    lane_specials = [lane_special(rng, lane, kind) for lane in range(m.ELEMENTS) for kind in LANE_SPECIALS]
+    case.run(1, beats=len(lane_specials), blocks=lambda index: lane_specials[index])
+
+    # The sum's leading one at every position of the window
+    case.run(1, beats=48, blocks=lambda index: leading_one_beat(rng, index))
     return case
+
+
+LANE_SPECIALS = ["nan_act", "nan_grad_01", "nan_grad_10", "nan_grad_11", "inf_times_zero", "inf"]
+
+
+def lane_special(rng, lane, kind):
+    """A random block pair with one special element pair in the given lane."""
+    grad = grad_block(rng, 127)
+    act = act_block(rng, 127)
+    sign = rng.getrandbits(1) << 7
+    if kind == "nan_act":
+        act = with_element(act, lane, sign | 0x7F)
+    elif kind.startswith("nan_grad_"):
+        grad = with_element(grad, lane, sign | 0x7C | int(kind[-2:], 2))
+    elif kind == "inf_times_zero":
+        grad = with_element(grad, lane, sign | 0x7C)
+        act = with_element(act, lane, rng.getrandbits(1) << 7)
+    elif kind == "inf":
+        grad = with_element(grad, lane, sign | 0x7C)
+        act = with_element(act, lane, ONE_E4M3 | rng.getrandbits(3))
+    else:
+        raise ValueError(kind)
+    return grad, act
+
+
+def leading_one_beat(rng, index):
+    """Two cancelling products at E_max and one product k binades below, k = index - 2.
+
+    The sum then has its leading one near window bit 39 - k. Index 0 and 1 use
+    full blocks instead, whose sums reach the top bits of the 46-bit range.
+    """
+    if index < 2:
+        grad = m.pack_block([0x7B ^ (0x80 * (index & rng.getrandbits(1)))] * m.ELEMENTS, 127)
+        act = m.pack_block([0x77] * m.ELEMENTS, 127)
+        return grad, act
+    k = index - 2
+    grad_shift = min(k, 29)
+    act_shift = k - grad_shift
+    grad_code = (15 - grad_shift + 15) << 2 | rng.getrandbits(2) if grad_shift < 29 else 0x04 | rng.getrandbits(2)
+    if act_shift == 0:
+        act_code = ONE_E4M3 | rng.getrandbits(3)
+    elif act_shift <= 6:
+        act_code = (7 - act_shift) << 3 | rng.getrandbits(3)
+    else:
+        act_code = 1 << max(0, 9 - act_shift)
+    sign = rng.getrandbits(1) << 7
+    grad = block_of([(0, 0x78), (1, 0xF8), (2, grad_code | sign)], 127)
+    act = block_of([(0, ONE_E4M3), (1, ONE_E4M3), (2, act_code)], 127)
+    return grad, act
 
 
 def tile_reset():
