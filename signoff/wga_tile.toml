@@ -14,6 +14,32 @@ sdc = ["flow/constraints/wga_tile.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/wga_tile.shift.sdc"]
 
+# Port budgets of the hardened tile, derived in its SDC from the broadcast
+# budget: operands and control arrive 600 ps into the cycle, results leave
+# 600 ps before the top's collect register, and each scan_out launches from
+# a lockup latch at the falling edge.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
