@@ -418,6 +418,41 @@ def accumulation_beat(rng, index):
     return grads, acts
 
 
+def all_tiles_lane_special(rng, lane, kind):
+    """Random blocks with one special element pair in the given lane of every tile."""
+    grads, acts = random_blocks(rng, 127, 127)
+    for row in range(m.ROWS):
+        sign = rng.getrandbits(1) << 7
+        if kind.startswith("nan_grad_"):
+            grads[row] = with_element(grads[row], lane, sign | 0x7C | int(kind[-2:], 2))
+        elif kind in ("inf_times_zero", "inf"):
+            grads[row] = with_element(grads[row], lane, sign | 0x7C)
+    for column in range(m.COLS):
+        sign = rng.getrandbits(1) << 7
+        if kind == "nan_act":
+            acts[column] = with_element(acts[column], lane, sign | 0x7F)
+        elif kind == "inf_times_zero":
+            acts[column] = with_element(acts[column], lane, sign)
+        elif kind == "inf":
+            acts[column] = with_element(acts[column], lane, sign | ONE_E4M3 | rng.getrandbits(3))
+    return grads, acts
+
+
+def extreme_beat(rng, index):
+    """Scales near 0 and 254, so that dot products flush or overflow on every tile.
+
+    Every tile gives zero dot products in every K-block for accumulators 0 to
+    3 (zero plus zero) and in the second K-block only for 4 and 5.
+    """
+    extremes = list(range(0, 7)) + list(range(248, 255))
+    grads = [grad_block(rng, rng.choice(extremes)) for _ in range(m.ROWS)]
+    acts = [act_block(rng, rng.choice(extremes)) for _ in range(m.COLS)]
+    acc = index % 16
+    if acc < 4 or (acc < 6 and index // 16 == 1):
+        grads = [m.pack_block([rng.getrandbits(1) << 7 for _ in range(m.ELEMENTS)], 127) for _ in range(m.ROWS)]
+    return grads, acts
+
+
 def top_specials():
     case = TopCase(110)
     rng = case.rng
@@ -430,6 +465,18 @@ def top_specials():
     # Limits of the accumulation
     case.packet({m.PASS_LEN: 2, m.SUB_ID: 2})
     case.finish_pass(blocks=lambda index: accumulation_beat(rng, index))
+    case.packet({m.SPECIAL_CLR: 1})
+
+    # Every special in every lane of every tile
+    sweep = [all_tiles_lane_special(rng, lane, kind) for lane in range(m.ELEMENTS) for kind in LANE_SPECIALS]
+    # Passes of one K-block, so that no sum hides a lane's result
+    case.packet({m.PASS_LEN: 1, m.SUB_ID: 5})
+    case.beats(len(sweep), blocks=lambda index: sweep[index])
+    case.packet({m.SPECIAL_CLR: 1})
+
+    # Scales at both ends of the range, and zero blocks in every K-block or in one
+    case.packet({m.PASS_LEN: 3, m.SUB_ID: 6})
+    case.finish_pass(blocks=lambda index: extreme_beat(rng, index))
     case.packet({m.SPECIAL_CLR: 1})
 
     # Shortest and longest pass
