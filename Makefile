@@ -14,3 +14,25 @@ tile-abstract: $(TILE_BUILD)/wga_tile.lef
 
 $(TILE_BUILD)/wga_tile.lef: $(TILE_BUILD)/place.odb flow/tile/abstract.tcl
 	TILE_BUILD=$(TILE_BUILD) openroad -no_init -no_splash -threads 4 -exit flow/tile/abstract.tcl > $(TILE_BUILD)/logs/abstract.log 2>&1
+
+# Landing checks (the README's test command): model and vectors, benches and
+# mutants at both levels, the tile through global placement with its targets,
+# and the early sign-off of both levels
+.PHONY: ci model-check function-check tile-targets early-check
+ci: model-check function-check tile-targets early-check
+
+model-check:
+	python3 -m pytest -q tests/test_model.py
+	python3 tests/check_cases.py
+
+function-check:
+	signoff run signoff/wga_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function -j 4
+	signoff run signoff/wga_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 4
+
+tile-targets: $(TILE_BUILD)/place.odb
+	TARGETS_DB=$< openroad -no_init -no_splash -exit flow/tile/targets.tcl
+
+early-check: $(TILE_BUILD)/place.odb $(TILE_BUILD)/wga_tile.lef
+	$(MAKE) top-synth
+	signoff run signoff/wga_tile.toml --early $(TILE_BUILD)/place.odb --out build/ci/tile_early -j 4
+	signoff run signoff/wga_top.toml --early build/wga_top/synth.v --out build/ci/top_early -j 4
