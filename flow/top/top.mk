@@ -1,0 +1,61 @@
+# wga_top implementation: ORFS synthesis, then the project's own OpenROAD stages
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/top
+
+TOP_BUILD ?= $(TOP_ROOT)/build/wga_top
+TOP_TILE_LEF ?= $(TOP_ROOT)/build/wga_tile/wga_tile.lef
+TOP_TILE_LIB ?= $(TOP_ROOT)/build/wga_tile/wga_tile.lib
+TOP_FUNC_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.func.sdc
+TOP_SDC ?= $(sort $(wildcard $(TOP_ROOT)/flow/constraints/wga_top*.sdc))
+TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*.sv)) \
+	$(TOP_ROOT)/rtl/wga_result_mem.sv $(TOP_ROOT)/rtl/wga_history_mem.sv $(TOP_ROOT)/rtl/wga_clock_gate.sv
+TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
+TOP_THREADS ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ENV := QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) FUNC_SDC=$(TOP_FUNC_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+TOP_TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+	WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) \
+	VERILOG_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_FUNC_SDC) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_OPENROAD := cd $(TOP_ROOT) && $(TOP_ENV) $(TOP_TIME) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+.PHONY: top-synth top-floorplan top-place top-grt top-force-stamps
+top-synth: $(TOP_BUILD)/synth.odb
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/place.odb
+top-grt: $(TOP_BUILD)/grt.odb
+
+# A stage runs again when the content of its inputs changes, not their dates: each stamp
+# holds the inputs' checksums and is rewritten only when they differ.
+define top_stamp
+$(TOP_BUILD)/stamps/$(1): $(2) top-force-stamps
+	@mkdir -p $$(@D) $(TOP_BUILD)/logs
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call top_stamp,synth,$(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/setup.tcl $(TOP_RTL) $(TOP_SDC) $(TOP_COMMON) $(TOP_TILE_LEF) $(TOP_TILE_LIB),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
+$(eval $(call top_stamp,grt,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
+
+$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
+	rm -f $@
+	mkdir -p $(TOP_BUILD)/reports
+	$(TOP_ORFS) clean_synth > $(TOP_BUILD)/logs/synth_orfs.log 2>&1
+	$(TOP_TIME) $(TOP_ORFS) $(TOP_BUILD)/orfs/results/asap7/wga_top/base/1_2_yosys.v >> $(TOP_BUILD)/logs/synth_orfs.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/synth_orfs.log; exit 1; }
+	$(TOP_OPENROAD) $(TOP_FLOW)/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/synth.log
+
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%
+	rm -f $@
+	$(TOP_OPENROAD) $(TOP_FLOW)/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$*.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/$*.log
+	@test -f $@
