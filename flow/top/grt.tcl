@@ -22,7 +22,8 @@ report_top_timing grt
 # A net crosses a cut on a layer when one of its guides on that layer spans the cut. The
 # tracks are the layer's tracks over the band, less those under the supply straps that
 # cross the cut. The west cut is the west edge of tile column 0, where the broadcast
-# leaves the W0 banks; the others are the middles of the channels and the array's east edge.
+# leaves the W0 banks; over a tile only M6 is open to horizontal wires, so the cuts over
+# the middle of each column show the M6 load that R7 limits.
 set tile_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "wga_tile"} { lappend tile_boxes [$inst getBBox] }
@@ -30,11 +31,17 @@ foreach inst [$block getInsts] {
 set tile_left [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box xMin}]]
 set tile_right [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box xMax}]]
 set column_edges [lsort -integer -unique [lmap box $tile_boxes {$box xMin}]]
-set cuts [list west [expr {$tile_left + 100}]]
-foreach left [lrange $column_edges 1 end] {
-  lappend cuts "channel at [format %.1f [um $left]]" [expr {$left - [dbu 5.0]}]
+set tile_width [expr {[[lindex $tile_boxes 0] xMax] - [[lindex $tile_boxes 0] xMin]}]
+set cuts [list "west edge" [expr {$tile_left + 100}]]
+set column 0
+foreach left $column_edges {
+  if {$column > 0} {
+    lappend cuts "channel $column" [expr {$left - [dbu 4.0]}]
+  }
+  lappend cuts "over column $column" [expr {$left + $tile_width / 2}]
+  incr column
 }
-lappend cuts east [expr {$tile_right - 100}]
+lappend cuts "east edge" [expr {$tile_right - 100}]
 
 # Bands: the tile rows with half a channel on either side, the south channel and the north band
 set row_edges [lsort -integer -unique [lmap box $tile_boxes {$box yMin}]]

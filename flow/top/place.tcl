@@ -79,6 +79,11 @@ foreach inst [$block getInsts] { dict set placed_logic [$inst getName] 1 }
 estimate_parasitics -placement
 repair_design -max_wire_length 100
 detailed_placement
+
+# Setup repair on the placed wires, sizing and rebuffering the repeater chains
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement -verbose
 check_tap_distance 30 $top_build/reports/place_taps.txt
 

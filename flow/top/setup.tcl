@@ -18,12 +18,33 @@ proc load_stage {odb} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
-# Setup slack at the slow corner, kept in the stage's report and printed in the log
+# Setup slack at the slow corner, kept in the stage's report and printed in the log, in
+# total and for each kind of endpoint
 proc report_top_timing {stage} {
-  report_stage_timing $::top_build/reports/$stage.timing.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    >> $::top_build/reports/$stage.timing.rpt
+  set report $::top_build/reports/$stage.timing.rpt
+  report_stage_timing $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   puts [format "%s: WNS %.1f ps, TNS %.1f ps" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+  set tiles [get_cells -filter "ref_name == wga_tile" *]
+  set memories [get_cells -filter "ref_name =~ fake*" -hierarchical *]
+  set endpoints [list \
+    "top registers" [all_registers -data_pins] \
+    "tile inputs" [get_pins -of_objects $tiles -filter "direction == input"] \
+    "memory inputs" [get_pins -of_objects $memories -filter "direction == input"] \
+    "output ports" [get_ports {w_ready e_* st_*}] \
+    "scan_out ports" [get_ports scan_out*]]
+  set out [open $report a]
+  foreach {name pins} $endpoints {
+    set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $out "worst setup slack to $name: $slack ps"
+    puts "$stage: worst setup slack to $name: $slack ps"
+  }
+  close $out
+  foreach {name pins} $endpoints {
+    report_checks -to $pins -path_delay max -fields {slew capacitance fanout} -digits 1 >> $report
+  }
 }
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
