@@ -57,6 +57,7 @@ package wga_pkg;
   localparam int HISTORY_ADDRESS_BITS = 8;
   localparam int HISTORY_BITS = 128;
   localparam int UNSENT_BITS = 9;
+  localparam int FLIGHT_BITS = 3;
   localparam int LATENCY_WORDS = 20;
   localparam int SKID_DEPTH = 3;
 

@@ -1,8 +1,10 @@
 // Orangelotus-WGA top: west ingress and tile broadcast, twelve hardened tiles, collection into six
 // result memories, amax history and next scale, and the east egress with its trailer. Slots of four
-// passes let a pass drain while later passes run, each working from its own descriptor. The tiles
-// are instances u_tile_<row>_<column> and the result memories u_result_mem_<m>, where memory m
-// holds tiles 2m and 2m + 1.
+// passes let a pass drain while later passes run, each working from its own descriptor. Every signal
+// between the west strip (u_ingress, u_config), the east strip (u_collect, u_slots, u_amax, u_egress
+// and the memories) and the north band (u_status) runs from a flop to a flop. The tiles are instances
+// u_tile_<row>_<column> and the result memories u_result_mem_<m>, where memory m holds tiles 2m and
+// 2m + 1.
 module wga_top
   import wga_pkg::*;
 (
@@ -29,15 +31,26 @@ module wga_top
   output logic [TOP_CHAINS-1:0]  scan_out
 );
 
-  // Reset, registered once here and again in every tile
-  logic rst_q;
+  // Reset, registered once here, then again in every strip module and in every tile
+  // Each strip module and each tile takes its reset from a register of its own, loaded from rst_q,
+  // so that the copy can sit beside its flops while rst_q stays by the south pin. The copies are
+  // identical, so they carry keep to stop synthesis from merging them back into one.
+  logic             rst_q;
+  logic [TILES-1:0] tile_reset;
 
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
   end
 
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_reset[tile] <= rst_q;
+    end
+  end
+
   // Ingress and broadcast
-  logic [ROWS-1:0]                 op_valid;
+  logic [TILES-1:0]                op_valid;
   logic [ROWS-1:0]                 op_first;
   logic [ROWS-1:0]                 op_last;
   logic [ROWS-1:0][ACC_BITS-1:0]   op_acc;
@@ -47,8 +60,8 @@ module wga_top
 
   logic                            accept_packet;
   logic                            accept_start;
-  logic                            accept_drain;
-  logic [SLOT_BITS-1:0]            start_slot;
+  logic                            pass_started;
+  logic                            pass_in_flight;
   logic [SLOTS-1:0]                descriptor_open;
   logic                            packet_valid;
   logic [IMAGE_BITS-1:0]           packet_image;
@@ -61,17 +74,9 @@ module wga_top
   logic                            staged_format;
   logic                            clear_pending;
 
-  logic [SLOTS-1:0]                busy;
-  logic [SLOTS-1:0][ACC_BITS:0]    drained;
-  logic [SLOTS-1:0]                slot_error;
-  logic [SLOTS-1:0][TILES-1:0]     desc_mask;
-  logic [SLOTS-1:0][7:0]           desc_sub;
-  logic [SLOTS-1:0]                desc_format;
-  logic [SLOTS-1:0]                desc_clear;
-  logic [SLOTS-1:0]                ready;
-  logic [SLOTS-1:0][31:0]          amax;
-  logic [SLOTS-1:0][7:0]           scale;
-  logic [UNSENT_BITS-1:0]          unsent_words;
+  logic [SLOTS-1:0]                slot_freed;
+  logic [SLOTS-1:0]                slot_ready;
+  logic                            word_sent;
 
   wga_top_ingress u_ingress (
     .clk             (clk),
@@ -84,9 +89,9 @@ module wga_top
     .w_ready         (w_ready),
     .staged_mask     (staged_mask),
     .staged_length   (staged_length),
-    .slot_busy       (busy),
-    .slot_ready      (ready),
-    .unsent_words    (unsent_words),
+    .slot_freed      (slot_freed),
+    .slot_ready      (slot_ready),
+    .word_sent       (word_sent),
     .op_valid        (op_valid),
     .op_first        (op_first),
     .op_last         (op_last),
@@ -96,8 +101,8 @@ module wga_top
     .op_act          (op_act),
     .accept_packet   (accept_packet),
     .accept_start    (accept_start),
-    .accept_drain    (accept_drain),
-    .start_slot      (start_slot),
+    .pass_started    (pass_started),
+    .pass_in_flight  (pass_in_flight),
     .descriptor_open (descriptor_open),
     .packet_valid    (packet_valid),
     .packet_image    (packet_image),
@@ -107,8 +112,7 @@ module wga_top
 
   // Configuration
   logic history_clear;
-  logic length_refused;
-  logic address_unused;
+  logic config_error;
   logic error_clear;
   logic special_clear;
 
@@ -120,37 +124,35 @@ module wga_top
     .accept_start   (accept_start),
     .packet_valid   (packet_valid),
     .packet_image   (packet_image),
-    .pass_started   (|descriptor_open),
-    .pass_in_flight (|busy),
+    .pass_started   (pass_started),
+    .pass_in_flight (pass_in_flight),
     .staged_mask    (staged_mask),
     .staged_length  (staged_length),
     .staged_sub     (staged_sub),
     .staged_format  (staged_format),
     .clear_pending  (clear_pending),
     .history_clear  (history_clear),
-    .length_refused (length_refused),
-    .address_unused (address_unused),
+    .config_error   (config_error),
     .error_clear    (error_clear),
     .special_clear  (special_clear)
   );
 
   // Slots
-  logic                 drain_next;
-  logic [SLOT_BITS-1:0] drain_next_slot;
-  logic                 pass_error;
-  logic                 stray_error;
-  logic                 collect_valid;
-  logic [ACC_BITS-1:0]  collect_acc;
-  logic [SLOT_BITS-1:0] collect_slot;
-  logic                 free;
-  logic [SLOT_BITS-1:0] free_slot;
+  logic                            drain_next;
+  logic [SLOT_BITS-1:0]            drain_next_slot;
+  logic                            pass_error;
+  logic [SLOT_BITS-1:0]            pass_error_slot;
+  logic [SLOTS-1:0][ACC_BITS:0]    drained;
+  logic [SLOTS-1:0]                slot_error;
+  logic [SLOTS-1:0][TILES-1:0]     desc_mask;
+  logic [SLOTS-1:0][7:0]           desc_sub;
+  logic [SLOTS-1:0]                desc_format;
+  logic [SLOTS-1:0]                desc_clear;
 
   wga_top_slots u_slots (
     .clk             (clk),
     .rst_q           (rst_q),
     .scan_en         (scan_en),
-    .accept_start    (accept_start),
-    .start_slot      (start_slot),
     .descriptor_open (descriptor_open),
     .staged_mask     (staged_mask),
     .staged_sub      (staged_sub),
@@ -159,10 +161,8 @@ module wga_top
     .drain_next      (drain_next),
     .drain_next_slot (drain_next_slot),
     .pass_error      (pass_error),
-    .pass_error_slot (collect_slot),
-    .free            (free),
-    .free_slot       (free_slot),
-    .busy            (busy),
+    .pass_error_slot (pass_error_slot),
+    .slot_freed      (slot_freed),
     .drained         (drained),
     .error           (slot_error),
     .desc_mask       (desc_mask),
@@ -180,7 +180,7 @@ module wga_top
 
   wga_tile u_tile_0_0 (
     .clk       (clk),
-    .rst_n     (rst_q),
+    .rst_n     (tile_reset[0]),
     .op_valid  (op_valid[0]),
     .op_first  (op_first[0]),
     .op_last   (op_last[0]),
@@ -197,8 +197,8 @@ module wga_top
   );
   wga_tile u_tile_0_1 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[0]),
+    .rst_n     (tile_reset[1]),
+    .op_valid  (op_valid[1]),
     .op_first  (op_first[0]),
     .op_last   (op_last[0]),
     .op_acc    (op_acc[0]),
@@ -214,8 +214,8 @@ module wga_top
   );
   wga_tile u_tile_0_2 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[0]),
+    .rst_n     (tile_reset[2]),
+    .op_valid  (op_valid[2]),
     .op_first  (op_first[0]),
     .op_last   (op_last[0]),
     .op_acc    (op_acc[0]),
@@ -231,8 +231,8 @@ module wga_top
   );
   wga_tile u_tile_0_3 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[0]),
+    .rst_n     (tile_reset[3]),
+    .op_valid  (op_valid[3]),
     .op_first  (op_first[0]),
     .op_last   (op_last[0]),
     .op_acc    (op_acc[0]),
@@ -248,8 +248,8 @@ module wga_top
   );
   wga_tile u_tile_1_0 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[1]),
+    .rst_n     (tile_reset[4]),
+    .op_valid  (op_valid[4]),
     .op_first  (op_first[1]),
     .op_last   (op_last[1]),
     .op_acc    (op_acc[1]),
@@ -265,8 +265,8 @@ module wga_top
   );
   wga_tile u_tile_1_1 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[1]),
+    .rst_n     (tile_reset[5]),
+    .op_valid  (op_valid[5]),
     .op_first  (op_first[1]),
     .op_last   (op_last[1]),
     .op_acc    (op_acc[1]),
@@ -282,8 +282,8 @@ module wga_top
   );
   wga_tile u_tile_1_2 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[1]),
+    .rst_n     (tile_reset[6]),
+    .op_valid  (op_valid[6]),
     .op_first  (op_first[1]),
     .op_last   (op_last[1]),
     .op_acc    (op_acc[1]),
@@ -299,8 +299,8 @@ module wga_top
   );
   wga_tile u_tile_1_3 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[1]),
+    .rst_n     (tile_reset[7]),
+    .op_valid  (op_valid[7]),
     .op_first  (op_first[1]),
     .op_last   (op_last[1]),
     .op_acc    (op_acc[1]),
@@ -316,8 +316,8 @@ module wga_top
   );
   wga_tile u_tile_2_0 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[2]),
+    .rst_n     (tile_reset[8]),
+    .op_valid  (op_valid[8]),
     .op_first  (op_first[2]),
     .op_last   (op_last[2]),
     .op_acc    (op_acc[2]),
@@ -333,8 +333,8 @@ module wga_top
   );
   wga_tile u_tile_2_1 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[2]),
+    .rst_n     (tile_reset[9]),
+    .op_valid  (op_valid[9]),
     .op_first  (op_first[2]),
     .op_last   (op_last[2]),
     .op_acc    (op_acc[2]),
@@ -350,8 +350,8 @@ module wga_top
   );
   wga_tile u_tile_2_2 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[2]),
+    .rst_n     (tile_reset[10]),
+    .op_valid  (op_valid[10]),
     .op_first  (op_first[2]),
     .op_last   (op_last[2]),
     .op_acc    (op_acc[2]),
@@ -367,8 +367,8 @@ module wga_top
   );
   wga_tile u_tile_2_3 (
     .clk       (clk),
-    .rst_n     (rst_q),
-    .op_valid  (op_valid[2]),
+    .rst_n     (tile_reset[11]),
+    .op_valid  (op_valid[11]),
     .op_first  (op_first[2]),
     .op_last   (op_last[2]),
     .op_acc    (op_acc[2]),
@@ -392,10 +392,15 @@ module wga_top
   end
 
   // Collection
+  logic                                    tail_next;
+  logic                                    collect_valid;
+  logic [ACC_BITS-1:0]                     collect_acc;
+  logic [SLOT_BITS-1:0]                    collect_slot;
   logic [TILES-1:0][31:0]                  collect_data;
-  logic                                    write_enable;
-  logic [RESULT_ADDRESS_BITS-1:0]          write_address;
+  logic [RESULT_MEMS-1:0]                  write_enable;
+  logic [RESULT_MEMS-1:0][RESULT_ADDRESS_BITS-1:0] write_address;
   logic [RESULT_MEMS-1:0][RESULT_BITS-1:0] write_data;
+  logic                                    tile_error;
 
   wga_top_collect u_collect (
     .clk             (clk),
@@ -410,6 +415,7 @@ module wga_top
     .res_data        (res_data),
     .drain_next      (drain_next),
     .drain_next_slot (drain_next_slot),
+    .tail_next       (tail_next),
     .collect_valid   (collect_valid),
     .collect_acc     (collect_acc),
     .collect_slot    (collect_slot),
@@ -418,7 +424,8 @@ module wga_top
     .write_address   (write_address),
     .write_data      (write_data),
     .pass_error      (pass_error),
-    .stray_error     (stray_error)
+    .pass_error_slot (pass_error_slot),
+    .tile_error      (tile_error)
   );
 
   // Result memories
@@ -428,8 +435,8 @@ module wga_top
 
   wga_result_mem u_result_mem_0 (
     .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
+    .write_enable  (write_enable[0]),
+    .write_address (write_address[0]),
     .write_data    (write_data[0]),
     .read_enable   (read_enable[0]),
     .read_address  (read_address),
@@ -437,8 +444,8 @@ module wga_top
   );
   wga_result_mem u_result_mem_1 (
     .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
+    .write_enable  (write_enable[1]),
+    .write_address (write_address[1]),
     .write_data    (write_data[1]),
     .read_enable   (read_enable[1]),
     .read_address  (read_address),
@@ -446,8 +453,8 @@ module wga_top
   );
   wga_result_mem u_result_mem_2 (
     .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
+    .write_enable  (write_enable[2]),
+    .write_address (write_address[2]),
     .write_data    (write_data[2]),
     .read_enable   (read_enable[2]),
     .read_address  (read_address),
@@ -455,8 +462,8 @@ module wga_top
   );
   wga_result_mem u_result_mem_3 (
     .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
+    .write_enable  (write_enable[3]),
+    .write_address (write_address[3]),
     .write_data    (write_data[3]),
     .read_enable   (read_enable[3]),
     .read_address  (read_address),
@@ -464,8 +471,8 @@ module wga_top
   );
   wga_result_mem u_result_mem_4 (
     .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
+    .write_enable  (write_enable[4]),
+    .write_address (write_address[4]),
     .write_data    (write_data[4]),
     .read_enable   (read_enable[4]),
     .read_address  (read_address),
@@ -473,8 +480,8 @@ module wga_top
   );
   wga_result_mem u_result_mem_5 (
     .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
+    .write_enable  (write_enable[5]),
+    .write_address (write_address[5]),
     .write_data    (write_data[5]),
     .read_enable   (read_enable[5]),
     .read_address  (read_address),
@@ -487,6 +494,9 @@ module wga_top
   logic [HISTORY_ADDRESS_BITS-1:0] history_address;
   logic [HISTORY_BITS-1:0]         history_write_data;
   logic [HISTORY_BITS-1:0]         history_read_data;
+  logic [SLOTS-1:0]                ready;
+  logic [SLOTS-1:0][31:0]          amax;
+  logic [SLOTS-1:0][7:0]           scale;
 
   wga_top_amax u_amax (
     .clk                (clk),
@@ -495,20 +505,20 @@ module wga_top
     .collect_valid      (collect_valid),
     .collect_acc        (collect_acc),
     .collect_slot       (collect_slot),
+    .tail_next          (tail_next),
     .collect_data       (collect_data),
     .desc_sub           (desc_sub),
     .desc_format        (desc_format),
     .desc_clear         (desc_clear),
-    .accept_start       (accept_start),
-    .start_slot         (start_slot),
-    .accept_packet      (accept_packet),
     .history_clear      (history_clear),
+    .slot_freed         (slot_freed),
     .history_enable     (history_enable),
     .history_write      (history_write),
     .history_address    (history_address),
     .history_write_data (history_write_data),
     .history_read_data  (history_read_data),
     .ready              (ready),
+    .slot_ready         (slot_ready),
     .amax               (amax),
     .scale              (scale)
   );
@@ -523,6 +533,7 @@ module wga_top
   );
 
   // Egress
+  logic trailer_taken;
   logic trailer_special;
 
   wga_top_egress u_egress (
@@ -534,7 +545,6 @@ module wga_top
     .e_last          (e_last),
     .e_data          (e_data),
     .e_ready         (e_ready),
-    .busy            (busy),
     .drained         (drained),
     .ready           (ready),
     .error           (slot_error),
@@ -547,27 +557,21 @@ module wga_top
     .read_enable     (read_enable),
     .read_address    (read_address),
     .read_data       (read_data),
-    .accept_drain    (accept_drain),
-    .free            (free),
-    .free_slot       (free_slot),
-    .trailer_special (trailer_special),
-    .unsent_words    (unsent_words)
+    .slot_freed      (slot_freed),
+    .word_sent       (word_sent),
+    .trailer_taken   (trailer_taken),
+    .trailer_special (trailer_special)
   );
 
   // Status
   wga_top_status u_status (
     .clk             (clk),
     .rst_q           (rst_q),
-    .accept_start    (accept_start),
-    .start_slot      (start_slot),
-    .busy            (busy),
-    .free            (free),
-    .free_slot       (free_slot),
+    .pass_started    (pass_started),
+    .trailer_taken   (trailer_taken),
     .trailer_special (trailer_special),
-    .pass_error      (pass_error),
-    .stray_error     (stray_error),
-    .length_refused  (length_refused),
-    .address_unused  (address_unused),
+    .tile_error      (tile_error),
+    .config_error    (config_error),
     .error_clear     (error_clear),
     .special_clear   (special_clear),
     .st_busy         (st_busy),

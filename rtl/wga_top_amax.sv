@@ -1,8 +1,9 @@
 // The amax unit takes the largest magnitude of the enabled results at each strobe and over the
-// pass, then updates the sub-block's history entry and computes the next scale. After the pass's
-// last strobe it reads the entry, shifts the pass's amax in at the bottom, writes it back and marks
-// the trailer ready six edges after C0 took that strobe. A 256-bit valid vector in flops marks
-// written entries, so a clear takes one edge and an unwritten entry reads as zeros.
+// pass, one two-input maximum per stage, then updates the sub-block's history entry and computes the
+// next scale. The history read starts at the edge after C0 takes the pass's last strobe and runs
+// beside the maximum tree, so the new entry is written at the seventh edge and the trailer is ready
+// at the ninth. A 256-bit valid vector in flops marks written entries, so a clear takes one edge and
+// an unwritten entry reads as zeros.
 module wga_top_amax
   import wga_pkg::*;
 (
@@ -13,16 +14,15 @@ module wga_top_amax
   input  logic                                collect_valid,
   input  logic [ACC_BITS-1:0]                 collect_acc,
   input  logic [SLOT_BITS-1:0]                collect_slot,
+  input  logic                                tail_next,
   input  logic [TILES-1:0][31:0]              collect_data,
 
   input  logic [SLOTS-1:0][7:0]               desc_sub,
   input  logic [SLOTS-1:0]                    desc_format,
   input  logic [SLOTS-1:0]                    desc_clear,
 
-  input  logic                                accept_start,
-  input  logic [SLOT_BITS-1:0]                start_slot,
-  input  logic                                accept_packet,
   input  logic                                history_clear,
+  input  logic [SLOTS-1:0]                    slot_freed,
 
   output logic                                history_enable,
   output logic                                history_write,
@@ -34,146 +34,251 @@ module wga_top_amax
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [SLOTS-1:0]                    ready,
+  output logic [SLOTS-1:0]                    slot_ready,
   output logic [SLOTS-1:0][31:0]              amax,
   output logic [SLOTS-1:0][7:0]               scale
 );
-
-  localparam int TREE_INPUTS = 4;
-  localparam int TREE_OUTPUTS = TILES / TREE_INPUTS;
 
   function automatic logic [30:0] larger(input logic [30:0] first, input logic [30:0] second);
     return (first > second) ? first : second;
   endfunction
 
-  // Stage A: largest of each group of four tiles
-  logic [TREE_OUTPUTS-1:0][30:0] group_max;
+  // Strip reset, a copy of its own
+  logic reset_q;
 
-  for (genvar group = 0; group < TREE_OUTPUTS; group++) begin : gen_group
-    localparam int FIRST = TREE_INPUTS * group;
-
-    assign group_max[group] = larger(larger(collect_data[FIRST][30:0], collect_data[FIRST+1][30:0]),
-                                     larger(collect_data[FIRST+2][30:0], collect_data[FIRST+3][30:0]));
-  end
-
-  logic a_valid_q;
-  logic a_tail_q;
-
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      a_valid_q <= 1'b0;
-      a_tail_q <= 1'b0;
-    end else begin
-      a_valid_q <= collect_valid;
-      a_tail_q <= collect_valid & (&collect_acc);
-    end
+    reset_q <= rst_q;
   end
 
-  logic [1:0]           a_clk;
-  logic [30:0]          a_max0_q;
-  logic [30:0]          a_max1_q;
-  logic [30:0]          a_max2_q;
-  logic                 a_first_q;
-  logic [SLOT_BITS-1:0] a_slot_q;
+  // Maximum tree: 12 results, then 6, 3, 2 and 1
+  localparam int TREE_STAGES = 4;
 
-  for (genvar half = 0; half < 2; half++) begin : gen_a_gate
+  logic [TREE_STAGES:0]   tree_valid;
+  logic [TREE_STAGES:0]   tree_first;
+  logic [TILES-1:0][30:0] level0;
+  logic [5:0][30:0]       level1;
+  logic [2:0][30:0]       level2;
+  logic [1:0][30:0]       level3;
+  logic [30:0]            level4;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_level0
+    assign level0[tile] = collect_data[tile][30:0];
+  end
+
+  assign tree_valid[0] = collect_valid;
+  assign tree_first[0] = collect_acc == '0;
+
+  for (genvar stage = 1; stage <= TREE_STAGES; stage++) begin : gen_tree_control
+    logic valid_q;
+    logic first_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_q) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= tree_valid[stage-1];
+      end
+      first_q <= tree_first[stage-1];
+    end
+
+    assign tree_valid[stage] = valid_q;
+    assign tree_first[stage] = first_q;
+  end
+
+  // One gate for each 31-bit register of the tree, opened by the stage's incoming valid
+  for (genvar pair = 0; pair < 6; pair++) begin : gen_level1
+    logic        pair_clk;
+    logic [30:0] pair_q;
+
     wga_clock_gate u_gate (
       .clk         (clk),
-      .enable      (collect_valid),
+      .enable      (tree_valid[0]),
       .test_enable (scan_en),
-      .gated_clk   (a_clk[half])
+      .gated_clk   (pair_clk)
     );
+
+    always_ff @(posedge pair_clk) begin
+      pair_q <= larger(level0[2*pair], level0[2*pair+1]);
+    end
+
+    assign level1[pair] = pair_q;
   end
 
-  always_ff @(posedge a_clk[0]) begin
-    a_max0_q <= group_max[0];
-    a_max1_q <= group_max[1];
+  for (genvar pair = 0; pair < 3; pair++) begin : gen_level2
+    logic        pair_clk;
+    logic [30:0] pair_q;
+
+    wga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tree_valid[1]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_q <= larger(level1[2*pair], level1[2*pair+1]);
+    end
+
+    assign level2[pair] = pair_q;
   end
 
-  always_ff @(posedge a_clk[1]) begin
-    a_max2_q <= group_max[2];
-    a_first_q <= collect_acc == '0;
-    a_slot_q <= collect_slot;
+  for (genvar pair = 0; pair < 2; pair++) begin : gen_level3
+    logic        pair_clk;
+    logic [30:0] pair_q;
+
+    wga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tree_valid[2]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_q <= (pair == 0) ? larger(level2[0], level2[1]) : level2[2];
+    end
+
+    assign level3[pair] = pair_q;
   end
 
-  // Stage B: running amax of the pass
+  logic        strobe_clk;
+  logic [30:0] strobe_q;
+
+  wga_clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (tree_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk) begin
+    strobe_q <= larger(level3[0], level3[1]);
+  end
+
+  assign level4 = strobe_q;
+
+  // Running amax of the pass
   logic        run_clk;
   logic [30:0] run_q;
 
   wga_clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (a_valid_q),
+    .enable      (tree_valid[TREE_STAGES]),
     .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
 
   always_ff @(posedge run_clk) begin
-    run_q <= larger(larger(a_max0_q, a_max1_q), larger(a_max2_q, a_first_q ? 31'd0 : run_q));
+    run_q <= tree_first[TREE_STAGES] ? level4 : larger(level4, run_q);
   end
 
-  // History sequence: read at done, merge, write, then scale
-  logic done_q;
-  logic merge_q;
-  logic write_q;
-  logic scale_q;
-  logic clear_go_q;
-  logic enable_q;
-  logic write_enable_q;
+  // History sequence, step k at edge k after C0 takes the pass's last strobe:
+  // 1 read issued, 2 read and any clear of the pass, 3 read data taken, 5 amax final,
+  // 6 entry and slot amax, 7 write, valid bit and half the largest value, 8 largest value,
+  // 9 scale and ready
+  localparam int STEPS = 8;
 
+  logic                 tail_q;
+  logic [STEPS:1]       step_q;
+  logic [SLOT_BITS-1:0] sequence_slot_q;
+
+  // The tail flag is registered beside C0, so it can open the sequence gate
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      done_q <= 1'b0;
-      merge_q <= 1'b0;
-      write_q <= 1'b0;
-      scale_q <= 1'b0;
-      clear_go_q <= 1'b0;
-      enable_q <= 1'b0;
-      write_enable_q <= 1'b0;
+    if (!reset_q) begin
+      tail_q <= 1'b0;
+      step_q <= '0;
     end else begin
-      done_q <= a_tail_q;
-      merge_q <= done_q;
-      write_q <= merge_q;
-      scale_q <= write_q;
-      clear_go_q <= a_tail_q & desc_clear[a_slot_q];
-      enable_q <= a_tail_q | merge_q;
-      write_enable_q <= merge_q;
+      tail_q <= tail_next;
+      step_q <= {step_q[STEPS-1:1], tail_q};
     end
   end
 
   logic                            sequence_clk;
   logic [HISTORY_ADDRESS_BITS-1:0] address_q;
-  logic [SLOT_BITS-1:0]            sequence_slot_q;
 
   wga_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (a_tail_q),
+    .enable      (tail_q),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
 
   always_ff @(posedge sequence_clk) begin
-    address_q <= desc_sub[a_slot_q];
-    sequence_slot_q <= a_slot_q;
+    address_q <= desc_sub[collect_slot];
+    sequence_slot_q <= collect_slot;
+  end
+
+  // Memory pins
+  logic enable_q;
+  logic write_enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      enable_q <= 1'b0;
+      write_enable_q <= 1'b0;
+    end else begin
+      enable_q <= tail_q | step_q[5];
+      write_enable_q <= step_q[5];
+    end
   end
 
   assign history_enable = enable_q;
   assign history_write = write_enable_q;
   assign history_address = address_q;
 
+  // Clears of the valid vector
+  // A HIST_CLR from the west lands in a flop and clears two edges later. The pass's own clear lands
+  // at its read edge, so the entry read by the same pass counts as empty.
+  logic clear_in_q;
+  logic clear_now_q;
+  logic clear_go_q;
+
+  always_ff @(posedge clk) begin
+    clear_in_q <= history_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      clear_now_q <= 1'b0;
+      clear_go_q <= 1'b0;
+    end else begin
+      clear_now_q <= clear_in_q;
+      clear_go_q <= tail_q & desc_clear[collect_slot];
+    end
+  end
+
+  // Entry to mark, decoded one edge ahead of the write
+  logic                  mark_clk;
+  logic [GATE_FLOPS-1:0] mark_bit_q;
+
+  wga_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (step_q[5]),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    for (int index = 0; index < GATE_FLOPS; index++) begin
+      mark_bit_q[index] <= address_q[5:0] == 6'(index);
+    end
+  end
+
   // Valid vector
-  // The pass's clear lands at the read edge, so the entry read by the same pass counts as empty
   logic [HISTORY_ENTRIES-1:0] entry_valid;
-  logic                       read_valid_q;
 
   for (genvar group = 0; group < HISTORY_GROUPS; group++) begin : gen_valid
     localparam int LOW = group * GATE_FLOPS;
 
     logic                  open_q;
+    logic                  mark_q;
     logic                  valid_clk;
     logic [GATE_FLOPS-1:0] valid_q;
 
     always_ff @(posedge clk) begin
-      open_q <= ~rst_q | accept_packet | (a_tail_q & desc_clear[a_slot_q])
-              | (done_q & address_q[HISTORY_ADDRESS_BITS-1:6] == group);
+      open_q <= ~reset_q | clear_in_q | (tail_q & desc_clear[collect_slot])
+              | (step_q[5] & address_q[HISTORY_ADDRESS_BITS-1:6] == group);
+      mark_q <= step_q[5] & address_q[HISTORY_ADDRESS_BITS-1:6] == group;
     end
 
     wga_clock_gate u_valid_gate (
@@ -184,29 +289,51 @@ module wga_top_amax
     );
 
     always_ff @(posedge valid_clk) begin
-      if (!rst_q || clear_go_q || history_clear) begin
+      if (!reset_q || clear_now_q || clear_go_q) begin
         valid_q <= '0;
-      end else if (merge_q && address_q[HISTORY_ADDRESS_BITS-1:6] == group) begin
-        valid_q[address_q[5:0]] <= 1'b1;
+      end else if (mark_q) begin
+        valid_q <= valid_q | mark_bit_q;
       end
     end
 
     assign entry_valid[LOW +: GATE_FLOPS] = valid_q;
   end
 
+  logic read_valid_q;
+
   always_ff @(posedge clk) begin
-    if (done_q) begin
+    if (step_q[1]) begin
       read_valid_q <= entry_valid[address_q] & ~clear_go_q;
     end
   end
 
-  // Per-slot amax, taken one edge after the running amax is final
-  logic [SLOTS-1:0]        amax_open_q;
-  logic [SLOTS-1:0][30:0]  slot_amax;
+  // Read data, shifted up by one value as it is taken
+  logic [2:0]               shifted_clk;
+  logic [HISTORY_BITS-33:0] shifted;
+
+  for (genvar third = 0; third < 3; third++) begin : gen_shifted
+    logic [31:0] third_q;
+
+    wga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step_q[2]),
+      .test_enable (scan_en),
+      .gated_clk   (shifted_clk[third])
+    );
+
+    always_ff @(posedge shifted_clk[third]) begin
+      third_q <= read_valid_q ? history_read_data[32*third +: 32] : 32'd0;
+    end
+
+    assign shifted[32*third +: 32] = third_q;
+  end
+
+  // Per-slot amax, taken when the running amax is final
+  logic [SLOTS-1:0] amax_open_q;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      amax_open_q[slot] <= a_tail_q & a_slot_q == SLOT_BITS'(slot);
+      amax_open_q[slot] <= step_q[4] & sequence_slot_q == SLOT_BITS'(slot);
     end
   end
 
@@ -225,20 +352,18 @@ module wga_top_amax
       amax_q <= run_q;
     end
 
-    assign slot_amax[slot] = amax_q;
     assign amax[slot] = {1'b0, amax_q};
   end
 
-  // Merge: new entry into the memory's write register
+  // New entry into the memory's write register
   logic [HISTORY_BITS-1:0] new_entry;
   logic [1:0]              entry_open_q;
   wire  [HISTORY_BITS-1:0] entry_q;
 
-  assign new_entry = {read_valid_q ? history_read_data[HISTORY_BITS-33:0] : 96'd0,
-                      1'b0, slot_amax[sequence_slot_q]};
+  assign new_entry = {shifted, 1'b0, run_q};
 
   always_ff @(posedge clk) begin
-    entry_open_q <= {2{done_q}};
+    entry_open_q <= {2{step_q[4]}};
   end
 
   for (genvar half = 0; half < 2; half++) begin : gen_entry
@@ -263,19 +388,39 @@ module wga_top_amax
 
   assign history_write_data = entry_q;
 
-  // Largest magnitude in the updated entry
+  // Largest magnitude in the updated entry, over two edges
+  logic [1:0][30:0] big;
+
+  for (genvar half = 0; half < 2; half++) begin : gen_big
+    logic        big_clk;
+    logic [30:0] big_q;
+
+    wga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step_q[6]),
+      .test_enable (scan_en),
+      .gated_clk   (big_clk)
+    );
+
+    always_ff @(posedge big_clk) begin
+      big_q <= larger(entry_q[64*half +: 31], entry_q[64*half+32 +: 31]);
+    end
+
+    assign big[half] = big_q;
+  end
+
   logic        largest_clk;
   logic [30:0] largest_q;
 
   wga_clock_gate u_largest_gate (
     .clk         (clk),
-    .enable      (write_q),
+    .enable      (step_q[7]),
     .test_enable (scan_en),
     .gated_clk   (largest_clk)
   );
 
   always_ff @(posedge largest_clk) begin
-    largest_q <= larger(larger(entry_q[30:0], entry_q[62:32]), larger(entry_q[94:64], entry_q[126:96]));
+    largest_q <= larger(big[0], big[1]);
   end
 
   // Next scale
@@ -296,14 +441,19 @@ module wga_top_amax
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      scale_open_q[slot] <= write_q & sequence_slot_q == SLOT_BITS'(slot);
+      scale_open_q[slot] <= step_q[7] & sequence_slot_q == SLOT_BITS'(slot);
     end
   end
+
+  // A trailer is ready from the edge that writes its scale until its slot is freed. The ready
+  // event tells the west, which counts the trailer as unready until then.
+  logic [SLOTS-1:0] ready_event_q;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_scale
     logic       scale_clk;
     logic [7:0] scale_reg_q;
     logic       ready_q;
+    logic       made_ready;
 
     wga_clock_gate u_scale_gate (
       .clk         (clk),
@@ -316,18 +466,22 @@ module wga_top_amax
       scale_reg_q <= next_scale;
     end
 
+    assign made_ready = step_q[8] & sequence_slot_q == SLOT_BITS'(slot);
+
     always_ff @(posedge clk) begin
-      if (!rst_q) begin
+      if (!reset_q || slot_freed[slot]) begin
         ready_q <= 1'b0;
-      end else if (accept_start && start_slot == SLOT_BITS'(slot)) begin
-        ready_q <= 1'b0;
-      end else if (scale_q && sequence_slot_q == SLOT_BITS'(slot)) begin
-        ready_q <= 1'b1;
+        ready_event_q[slot] <= 1'b0;
+      end else begin
+        ready_q <= ready_q | made_ready;
+        ready_event_q[slot] <= made_ready;
       end
     end
 
     assign scale[slot] = scale_reg_q;
     assign ready[slot] = ready_q;
   end
+
+  assign slot_ready = ready_event_q;
 
 endmodule

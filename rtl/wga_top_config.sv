@@ -1,7 +1,8 @@
 // The configuration unit decodes a packet from the W0 banks in the cycle after it is accepted and
 // writes the staged registers through the packet's mask. It also steps the sub-block sweep when a
-// pass takes SUB_ID, and holds a HIST_CLR for the next pass while any pass is in flight. The strobe
-// registers and the error events leave as one-cycle signals for the status and amax units.
+// pass takes SUB_ID, and holds a HIST_CLR for the next pass while the ingress counts any pass in
+// flight. The strobes and the error events leave through flops, since they cross to the east strip
+// and the north band.
 module wga_top_config
   import wga_pkg::*;
 (
@@ -23,11 +24,18 @@ module wga_top_config
   output logic                  clear_pending,
 
   output logic                  history_clear,
-  output logic                  length_refused,
-  output logic                  address_unused,
+  output logic                  config_error,
   output logic                  error_clear,
   output logic                  special_clear
 );
+
+  // Strip reset, a copy of its own
+  logic reset_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_q <= rst_q;
+  end
 
   // Decode
   logic [31:0]                write;
@@ -46,15 +54,39 @@ module wga_top_config
   end
 
   logic length_write;
+  logic length_refused;
+  logic address_unused;
   logic strobe_history;
 
   assign length_write = write[ADDR_PASS_LEN] & (value[ADDR_PASS_LEN][7:0] != 8'd0);
   assign length_refused = write[ADDR_PASS_LEN] & (value[ADDR_PASS_LEN][7:0] == 8'd0);
   assign address_unused = |write[31:REGISTERS];
   assign strobe_history = write[ADDR_HIST_CLR] & value[ADDR_HIST_CLR][0];
-  assign history_clear = strobe_history & ~pass_in_flight;
-  assign error_clear = write[ADDR_ERR_CLR] & value[ADDR_ERR_CLR][0];
-  assign special_clear = write[ADDR_SPECIAL_CLR] & value[ADDR_SPECIAL_CLR][0];
+
+  // Strobes and error events
+  logic history_clear_q;
+  logic config_error_q;
+  logic error_clear_q;
+  logic special_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      history_clear_q <= 1'b0;
+      config_error_q <= 1'b0;
+      error_clear_q <= 1'b0;
+      special_clear_q <= 1'b0;
+    end else begin
+      history_clear_q <= strobe_history & ~pass_in_flight;
+      config_error_q <= length_refused | address_unused;
+      error_clear_q <= write[ADDR_ERR_CLR] & value[ADDR_ERR_CLR][0];
+      special_clear_q <= write[ADDR_SPECIAL_CLR] & value[ADDR_SPECIAL_CLR][0];
+    end
+  end
+
+  assign history_clear = history_clear_q;
+  assign config_error = config_error_q;
+  assign error_clear = error_clear_q;
+  assign special_clear = special_clear_q;
 
   // Gate enables, opened through reset so the reset values land
   logic register_open_q;
@@ -63,8 +95,8 @@ module wga_top_config
   logic sweep_clk;
 
   always_ff @(posedge clk) begin
-    register_open_q <= ~rst_q | accept_packet;
-    sweep_open_q <= ~rst_q | accept_packet | accept_start;
+    register_open_q <= ~reset_q | accept_packet;
+    sweep_open_q <= ~reset_q | accept_packet | accept_start;
   end
 
   wga_clock_gate u_register_gate (
@@ -90,7 +122,7 @@ module wga_top_config
   logic             format_q;
 
   always_ff @(posedge register_clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       mask_q <= '1;
       length_q <= 8'd7;
       step_q <= 8'd0;
@@ -128,7 +160,7 @@ module wga_top_config
   logic       pending_q;
 
   always_ff @(posedge sweep_clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       sub_q <= 8'd0;
       pending_q <= 1'b0;
     end else begin

@@ -2,8 +2,8 @@
 // 0 to 5, then sends the trailer, one word per cycle. Accumulator j of a slot is read only after the
 // slot has drained more than j accumulators, and the trailer only once the amax unit marks it ready.
 // A read issued at one edge lands two edges later, so a three-word skid buffer behind E0 takes the
-// words in flight when e_ready drops. A read is issued only while fewer than four words are in E0,
-// the skid buffer or on their way.
+// words in flight when e_ready drops, and a read is issued only while fewer than four words are held.
+// Sent words and taken trailers leave as registered events for the west strip and the north band.
 module wga_top_egress
   import wga_pkg::*;
 (
@@ -17,7 +17,6 @@ module wga_top_egress
   output logic [RESULT_BITS-1:0]                  e_data,
   input  logic                                    e_ready,
 
-  input  logic [SLOTS-1:0]                        busy,
   input  logic [SLOTS-1:0][ACC_BITS:0]            drained,
   input  logic [SLOTS-1:0]                        ready,
   input  logic [SLOTS-1:0]                        error,
@@ -32,12 +31,19 @@ module wga_top_egress
   output logic [RESULT_ADDRESS_BITS-1:0]          read_address,
   input  logic [RESULT_MEMS-1:0][RESULT_BITS-1:0] read_data,
 
-  input  logic                                    accept_drain,
-  output logic                                    free,
-  output logic [SLOT_BITS-1:0]                    free_slot,
-  output logic                                    trailer_special,
-  output logic [UNSENT_BITS-1:0]                  unsent_words
+  output logic [SLOTS-1:0]                        slot_freed,
+  output logic                                    word_sent,
+  output logic                                    trailer_taken,
+  output logic                                    trailer_special
 );
+
+  // Strip reset, a copy of its own
+  logic reset_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_q <= rst_q;
+  end
 
   localparam int MEM_BITS = 3;
   localparam int TRAILER = RESULT_MEMS;
@@ -57,15 +63,16 @@ module wga_top_egress
   logic [SKID_BITS-1:0] count_q;
   logic [2:0]           held;
 
-  assign item_ready = busy[slot_q]
-                    & ((mem_q == MEM_BITS'(TRAILER)) ? ready[slot_q] : drained[slot_q] > {1'b0, acc_q});
+  // A slot's drained count and ready flag clear when its trailer is taken, so an empty slot offers
+  // nothing
+  assign item_ready = (mem_q == MEM_BITS'(TRAILER)) ? ready[slot_q] : drained[slot_q] > {1'b0, acc_q};
   // e_ready is kept out of the issue decision and off the read-address path. That costs the third
   // skid entry, since a word may leave E0 at the same edge as the next read is issued.
   assign held = 3'(e_valid_q) + 3'(count_q) + 3'(land_q) + 3'(issue_q);
   assign issue = item_ready & (held < 3'(HELD_WORDS));
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       slot_q <= '0;
       acc_q <= '0;
       mem_q <= '0;
@@ -88,7 +95,7 @@ module wga_top_egress
   logic [MEM_BITS-1:0]            issue_mem_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       issue_q <= 1'b0;
       read_enable_q <= '0;
     end else begin
@@ -112,7 +119,7 @@ module wga_top_egress
   logic [SLOT_BITS-1:0] land_slot_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       land_q <= 1'b0;
     end else begin
       land_q <= issue_q;
@@ -168,7 +175,7 @@ module wga_top_egress
   assign write_next = push ? advance(write_q) : write_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       count_q <= '0;
       head_q <= '0;
       write_q <= '0;
@@ -241,11 +248,11 @@ module wga_top_egress
 
   // e_valid drops at the first edge that samples rst_n low, so rst_n is used here directly
   always_ff @(posedge clk) begin
-    e_valid_q <= rst_n & rst_q & (~e0_free | (count_q != '0) | land_q);
+    e_valid_q <= rst_n & reset_q & (~e0_free | (count_q != '0) | land_q);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       e_last_q <= 1'b0;
     end else if (take_skid) begin
       e_last_q <= skid_last_q[head_q];
@@ -258,26 +265,39 @@ module wga_top_egress
   assign e_last = e_last_q;
   assign e_data = e_data_q;
 
-  // Slot release and unsent words
-  logic [SLOT_BITS-1:0]   tail_q;
-  logic [UNSENT_BITS-1:0] unsent_q;
+  // Slot release, sent words and taken trailers
+  logic                 free;
+  logic [SLOT_BITS-1:0] tail_q;
+  logic [SLOTS-1:0]     freed_q;
+  logic                 sent_q;
+  logic                 taken_q;
+  logic                 special_q;
 
   assign free = pop & e_last_q;
-  assign free_slot = tail_q;
-  assign trailer_special = e_data_q[46];
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!reset_q) begin
       tail_q <= '0;
-      unsent_q <= '0;
+      freed_q <= '0;
+      sent_q <= 1'b0;
+      taken_q <= 1'b0;
+      special_q <= 1'b0;
     end else begin
       if (free) begin
         tail_q <= tail_q + 1'b1;
       end
-      unsent_q <= unsent_q + (accept_drain ? UNSENT_BITS'(WORDS_PER_PASS) : '0) - UNSENT_BITS'(pop);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        freed_q[slot] <= free & tail_q == SLOT_BITS'(slot);
+      end
+      sent_q <= pop;
+      taken_q <= free;
+      special_q <= free & e_data_q[46];
     end
   end
 
-  assign unsent_words = unsent_q;
+  assign slot_freed = freed_q;
+  assign word_sent = sent_q;
+  assign trailer_taken = taken_q;
+  assign trailer_special = special_q;
 
 endmodule

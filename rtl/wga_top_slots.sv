@@ -1,7 +1,8 @@
-// The four result slots: which are busy, how many accumulators each has drained, its error bit and
-// the descriptor that its pass copied from the staged registers at the first beat. A slot is taken
-// at its pass's first beat and freed when the egress sees its trailer accepted. The descriptor is
-// written one edge after the first beat, from a one-hot W0 flag that also opens the slot's gate.
+// The four result slots in the east strip: how many accumulators each has drained, its error bit and
+// the descriptor that its pass copied from the staged registers. The descriptor is written one edge
+// after the pass's first beat, from a one-hot W0 flag that opens the slot's gate, so both the flag
+// and the staged values cross the die from flops. The count and the error bit clear when the slot's
+// trailer is taken, which is always before the west can start a new pass in it.
 module wga_top_slots
   import wga_pkg::*;
 (
@@ -9,8 +10,6 @@ module wga_top_slots
   input  logic                              rst_q,
   input  logic                              scan_en,
 
-  input  logic                              accept_start,
-  input  logic [SLOT_BITS-1:0]              start_slot,
   input  logic [SLOTS-1:0]                  descriptor_open,
   input  logic [TILES-1:0]                  staged_mask,
   input  logic [7:0]                        staged_sub,
@@ -21,10 +20,8 @@ module wga_top_slots
   input  logic [SLOT_BITS-1:0]              drain_next_slot,
   input  logic                              pass_error,
   input  logic [SLOT_BITS-1:0]              pass_error_slot,
-  input  logic                              free,
-  input  logic [SLOT_BITS-1:0]              free_slot,
+  input  logic [SLOTS-1:0]                  slot_freed,
 
-  output logic [SLOTS-1:0]                  busy,
   output logic [SLOTS-1:0][ACC_BITS:0]      drained,
   output logic [SLOTS-1:0]                  error,
   output logic [SLOTS-1:0][TILES-1:0]       desc_mask,
@@ -33,30 +30,26 @@ module wga_top_slots
   output logic [SLOTS-1:0]                  desc_clear
 );
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
-    logic                start;
-    logic                busy_q;
-    logic [ACC_BITS:0]   drained_q;
-    logic                error_q;
+  // Strip reset, a copy of its own
+  logic reset_q;
 
-    assign start = accept_start & start_slot == SLOT_BITS'(slot);
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_q <= rst_q;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    logic [ACC_BITS:0] count_q;
+    logic              error_q;
 
     // Slot state
     always_ff @(posedge clk) begin
-      if (!rst_q) begin
-        busy_q <= 1'b0;
-        drained_q <= '0;
-        error_q <= 1'b0;
-      end else if (start) begin
-        busy_q <= 1'b1;
-        drained_q <= '0;
+      if (!reset_q || slot_freed[slot]) begin
+        count_q <= '0;
         error_q <= 1'b0;
       end else begin
-        if (free && free_slot == SLOT_BITS'(slot)) begin
-          busy_q <= 1'b0;
-        end
         if (drain_next && drain_next_slot == SLOT_BITS'(slot)) begin
-          drained_q <= drained_q + 1'b1;
+          count_q <= count_q + 1'b1;
         end
         if (pass_error && pass_error_slot == SLOT_BITS'(slot)) begin
           error_q <= 1'b1;
@@ -85,8 +78,7 @@ module wga_top_slots
       clear_q <= clear_pending;
     end
 
-    assign busy[slot] = busy_q;
-    assign drained[slot] = drained_q;
+    assign drained[slot] = count_q;
     assign error[slot] = error_q;
     assign desc_mask[slot] = mask_q;
     assign desc_sub[slot] = sub_q;
