@@ -122,5 +122,14 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - No change to the design. The specification now states that back-pressure stops the west port at
        that beat with at most three passes in flight. The fourth slot is kept as planned.
      - top run ``backpressure``, which requires the stall at that beat with three passes in flight
+   * - R15
+     - The first top RTL made ``st_busy`` and the unsent-word count from ``w_valid`` in one cycle, and
+       placed the flops in the north band and the east strip. At placement these paths missed 943 ps by
+       up to 570 ps, since the pin and the flop lie about 450 um apart.
+     - high
+     - Every signal between the west strip, the east strip and the north band now runs from a register
+       to a register. The status outputs follow their events by three cycles instead of one, and the
+       specification says so. Latency and throughput are unchanged.
+     - top trial placement (``runs/top_trial_placement.rst``) and every top bench run
 
 A run named here is the one that must show the fix. Whether it passes is recorded with the runs.

@@ -334,7 +334,9 @@ When requests meet
 Status outputs
 --------------
 
-All four are driven by flops.
+All four are driven by flops in the north band. The events behind them happen in the west and east
+strips, so each event is registered where it happens and again beside the status flops, and the status flops
+add one more, which puts the outputs three cycles after their event.
 
 .. list-table::
    :header-rows: 1
@@ -342,15 +344,15 @@ All four are driven by flops.
    * - output
      - high
    * - ``st_busy``
-     - from the cycle after a pass's first beat is accepted. It is low again from the cycle after the
-       trailer of the last pass in flight is accepted
+     - from the third cycle after a pass's first beat is accepted. It is low again from the third
+       cycle after the trailer of the last pass in flight is accepted
    * - ``st_done``
-     - for the one cycle after each accepted trailer
+     - for one cycle, the third after each accepted trailer
    * - ``st_error``
      - while any error flag is set. Flag 0 is set when an enabled tile's ``res_valid`` disagreed with a
        drain strobe, flag 1 by a refused ``PASS_LEN`` and flag 2 by a write to an address with no register
    * - ``st_special``
-     - from the cycle after a trailer with bit 46 set is accepted until ``SPECIAL_CLR``
+     - from the third cycle after a trailer with bit 46 set is accepted until ``SPECIAL_CLR``
 
 Reset
 -----

@@ -115,6 +115,14 @@ module wga_tb;
   bit status_due;
   bit busy_expected;
   bit done_expected;
+  bit busy_mid;
+  bit done_mid;
+  bit special_mid;
+  bit special_unknown_mid;
+  bit busy_late;
+  bit done_late;
+  bit special_late;
+  bit special_unknown_late;
   bit error_expected;
   bit special_expected;
   bit special_unknown;
@@ -492,29 +500,37 @@ module wga_tb;
     error_expected = 0;
     special_expected = 0;
     special_unknown = 0;
+    busy_mid = 0;
+    done_mid = 0;
+    special_mid = 0;
+    special_unknown_mid = 0;
+    busy_late = 0;
+    done_late = 0;
+    special_late = 0;
+    special_unknown_late = 0;
   endtask
 
-  // Status outputs, one cycle after the edge that decided them
+  // Status outputs, three edges after the edge that decided them
   task automatic check_status();
     if ($isunknown({st_busy, st_done, st_error, st_special})) begin
       fail($sformatf("cycle %0d: status outputs unknown (busy %b done %b error %b special %b)",
                      edge_count, st_busy, st_done, st_error, st_special));
       return;
     end
-    if (st_busy !== busy_expected) begin
-      fail($sformatf("cycle %0d: st_busy expected %0b, seen %0b", edge_count, busy_expected, st_busy));
+    if (st_busy !== busy_late) begin
+      fail($sformatf("cycle %0d: st_busy expected %0b, seen %0b", edge_count, busy_late, st_busy));
       return;
     end
-    if (st_done !== done_expected) begin
-      fail($sformatf("cycle %0d: st_done expected %0b, seen %0b", edge_count, done_expected, st_done));
+    if (st_done !== done_late) begin
+      fail($sformatf("cycle %0d: st_done expected %0b, seen %0b", edge_count, done_late, st_done));
       return;
     end
     if (edge_count > error_settle_until && st_error !== error_expected) begin
       fail($sformatf("cycle %0d: st_error expected %0b, seen %0b", edge_count, error_expected, st_error));
       return;
     end
-    if (edge_count > special_settle_until && !special_unknown && st_special !== special_expected) begin
-      fail($sformatf("cycle %0d: st_special expected %0b, seen %0b", edge_count, special_expected, st_special));
+    if (edge_count > special_settle_until && !special_unknown_late && st_special !== special_late) begin
+      fail($sformatf("cycle %0d: st_special expected %0b, seen %0b", edge_count, special_late, st_special));
       return;
     end
     if (st_done) done_pulses++;
@@ -644,6 +660,14 @@ module wga_tb;
       check_status();
       if (failed) return;
     end
+    busy_late = busy_mid;
+    done_late = done_mid;
+    special_late = special_mid;
+    special_unknown_late = special_unknown_mid;
+    busy_mid = busy_expected;
+    done_mid = done_expected;
+    special_mid = special_expected;
+    special_unknown_mid = special_unknown;
     done_expected = 0;
 
     // West beat at this edge
@@ -763,6 +787,14 @@ module wga_tb;
     status_due = 0;
     busy_expected = 0;
     done_expected = 0;
+    busy_mid = 0;
+    done_mid = 0;
+    special_mid = 0;
+    special_unknown_mid = 0;
+    busy_late = 0;
+    done_late = 0;
+    special_late = 0;
+    special_unknown_late = 0;
     error_expected = 0;
     special_expected = 0;
     special_unknown = 0;
