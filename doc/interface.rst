@@ -335,8 +335,8 @@ Status outputs
 --------------
 
 All four are driven by flops in the north band. The events behind them happen in the west and east
-strips, so each event is registered where it happens and again beside the status flops, and the status flops
-add one more, which puts the outputs three cycles after their event.
+strips, about 450 um away, so each event passes a register where it happens and another beside the
+status flops. The outputs therefore follow their events by three cycles.
 
 .. list-table::
    :header-rows: 1
