@@ -13,7 +13,10 @@ TILE_BUILD ?= build/wga_tile
 tile-abstract: $(TILE_BUILD)/wga_tile.lef
 
 $(TILE_BUILD)/wga_tile.lef: $(TILE_BUILD)/place.odb flow/tile/abstract.tcl
-	TILE_BUILD=$(TILE_BUILD) openroad -no_init -no_splash -threads 4 -exit flow/tile/abstract.tcl > $(TILE_BUILD)/logs/abstract.log 2>&1
+	for corner in SS FF TT; do \
+	  TILE_BUILD=$(TILE_BUILD) ABSTRACT_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit flow/tile/abstract.tcl \
+	    > $(TILE_BUILD)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
 
 # Landing checks (the README's test command): model and vectors, benches and
 # mutants at both levels, the tile through global placement with its targets,
@@ -35,4 +38,6 @@ tile-targets: $(TILE_BUILD)/place.odb
 early-check: $(TILE_BUILD)/place.odb $(TILE_BUILD)/wga_tile.lef
 	$(MAKE) top-synth
 	signoff run signoff/wga_tile.toml --early $(TILE_BUILD)/place.odb --out build/ci/tile_early -j 4
-	signoff run signoff/wga_top.toml --early build/wga_top/synth.v --out build/ci/top_early -j 4
+	signoff run signoff/wga_top.toml --early build/wga_top/synth.v --out build/ci/top_early -j 4 \
+	  -D tile_slow_lib=$(TILE_BUILD)/wga_tile.lib -D tile_fast_lib=$(TILE_BUILD)/wga_tile_fast.lib \
+	  -D tile_typical_lib=$(TILE_BUILD)/wga_tile_typical.lib

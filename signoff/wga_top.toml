@@ -2,6 +2,12 @@ include = "signoff/wga_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The tile's timing views; CI points all three at the placed abstract
+[vars]
+tile_slow_lib = "build/wga_tile/views/wga_tile_slow.lib"
+tile_fast_lib = "build/wga_tile/views/wga_tile_fast.lib"
+tile_typical_lib = "build/wga_tile/views/wga_tile_typical.lib"
+
 [files]
 synth = "build/wga_top/synth.v"
 odb = "build/wga_top/final.odb"
@@ -27,7 +33,7 @@ model = ["sim/fakeram_256x128.sv"]
 name = "wga_tile"
 lef = "build/wga_tile/views/wga_tile.lef"
 gds = "build/wga_tile/final.gds"
-lib = { slow = "build/wga_tile/views/wga_tile_slow.lib", fast = "build/wga_tile/views/wga_tile_fast.lib", typical = "build/wga_tile/views/wga_tile_typical.lib" }
+lib = { slow = "$tile_slow_lib", fast = "$tile_fast_lib", typical = "$tile_typical_lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
