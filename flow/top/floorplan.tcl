@@ -18,7 +18,7 @@ set tile_height [um [$tile_master getHeight]]
 set grid_x 0.432
 set grid_y 2.16
 
-# Outline, derived from the tile side s (s = 90 gives 455.3 x 349.9 um):
+# Outline, derived from the tile side s (s = 88.83 gives 450.1 x 345.6 um):
 #   tile pitch      s + 10 snapped down to the grid, so no channel exceeds 10 um
 #   west strip      about 20 um for the ingress and the W0 banks
 #   array           4s + 3 channels wide, 3s + 2 channels tall
@@ -26,7 +26,7 @@ set grid_y 2.16
 #   width           west + array + east = 4s + 95
 #   south channel   about 10 um under row 2 for the clock trunk, reset and scan wiring
 #   height          width / 1.3; the north band takes what is left above row 0
-#                   (height - 3s - 20 - 10, about 50 um at s = 90)
+#                   (height - 3s - two channels - south channel, 51.6 um at s = 88.83)
 set pitch_x [snap_down [expr {$tile_width + 10.0}] $grid_x]
 set pitch_y [snap_down [expr {$tile_height + 10.0}] $grid_y]
 set west_strip [snap 20.0 $grid_x]
@@ -148,6 +148,25 @@ foreach inst $results number {0 1 2 3 4 5} {
 set egress_low $lower_top
 set egress_high $upper_bottom
 puts [format "Egress window %.3f to %.3f um" $egress_low $egress_high]
+
+# Every macro inside the die, on the manufacturing grid, and clear of the others (R9)
+set macros [concat $tiles $history $results]
+set die [$block getDieArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "[$inst getName] reaches outside the die"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    }
+  }
+}
 
 # Rows and taps
 # A halo of 1.08 um (four rows) keeps cells off the macro edges and their pins.
@@ -274,7 +293,8 @@ proc tile_pin_y {pin} {
 # run to their tiles' north edges:
 #   column 3 in row band 1, column 2 in row band 0, column 1 in the north band,
 #   column 0 in row band 2
-# which keeps every W0 to T0 route near 500 um at s = 90. Their pins fill the band
+# which keeps every W0 to T0 run under about 520 um (column 3: about 380 um east and
+# 140 um north to row 0). Their pins fill the band
 # between the gradient pins, bit 0 lowest.
 set half_channel [expr {($pitch_y - $tile_height) / 2}]
 foreach row {0 1 2} {

@@ -8,10 +8,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The platform's 25% track reduction on every layer leaves room for the detours of
 # detailed routing. With -allow_congestion the run still ends with reports and a map.
 # Each extra iteration takes over a minute here, so the search stops after 20; what
-# overflow is left then is reported, not hidden.
+# overflow is left then is reported, not hidden. Resistance-aware layer assignment of the
+# 20% most critical nets lifts the long broadcast and control wires off the thin M2/M3
+# (-138 ps to -8 ps at the top's registers), for about four times the run time.
 set_global_routing_layer_adjustment M2-M7 0.25
 tee -file $top_build/reports/grt_usage.rpt {
   global_route -congestion_iterations 20 -allow_congestion -verbose \
+    -resistance_aware -critical_nets_percentage 20 \
     -congestion_report_file $top_build/reports/grt_congestion.rpt
 }
 

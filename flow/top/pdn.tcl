@@ -5,16 +5,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M6 and M7 straps at 10.8 um take about 7% of the tracks over a tile and leave the rest
-# to the broadcast and drain wires. The M8/M9 mesh is 10 um, so a feed point on every
-# 50 um grid point lands on a strap: VDD centres at x = 5 + 10k um, VSS at x = 10k um.
+# to the broadcast and drain wires. The M8/M9 mesh has a 10 um pitch in die coordinates,
+# so feed points on a 50 um grid land on straps: VDD centres at x (M9) and y (M8) = 5 + 10k um,
+# VSS centres at 10k um. Offsets count from the core origin (0.432, 0.54).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.46 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.568 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

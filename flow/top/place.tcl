@@ -69,6 +69,41 @@ dict for {chain net} $scan_in_nets {
   $scan_in disconnect
   $scan_in connect $net
 }
+
+# Each chain now runs from its tile pin into one scan flop and leaves through a lockup latch,
+# and each scan_in port is back on its tile. The stitch report names the lent port as the
+# start, so the real start is added to it.
+set chain_report [open $top_build/reports/scan_chains.txt a]
+puts $chain_report "\nchain starts (the stitch above names scan_in\[i\], lent for the stitch)"
+for {set chain 0} {$chain < 24} {incr chain} {
+  set start_net [$block findNet "top_chain_start_$chain"]
+  set loads {}
+  set drivers {}
+  foreach iterm [$start_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { lappend loads $iterm }
+  }
+  if {[llength $drivers] != 1 || [llength $loads] != 1 || [[$loads getMTerm] getName] ne "SI"
+      || [llength [$start_net getBTerms]] != 0} {
+    error "top chain $chain does not run from one tile pin into one scan flop"
+  }
+  set end_driver {}
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend end_driver [[[$iterm getInst] getMaster] getName] }
+  }
+  if {[llength $end_driver] != 1 || ![string match DLL* [lindex $end_driver 0]]} {
+    error "scan_out\[$chain\] is not driven by its lockup latch alone"
+  }
+  set tile_loads {}
+  foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+    lappend tile_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[llength $tile_loads] != 1 || ![string match "u_tile_*/scan_in*" [lindex $tile_loads 0]]} {
+    error "scan_in\[$chain\] does not reach its tile alone: $tile_loads"
+  }
+  set driver [lindex $drivers 0]
+  puts $chain_report "top chain $chain: from [[$driver getInst] getName]/[[$driver getMTerm] getName] to scan_out\[$chain\]"
+}
+close $chain_report
 global_connect
 
 # Repeaters
