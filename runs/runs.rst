@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something. Times are at the slow corner (SS) in functional mode, with the
+flow's estimated parasitics up to global route and extracted ones after detailed routing. Hold is at the
+fast corner (FF). A blank cell was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile LANES = 32 and 16
+     - tile
+     - a10ec17
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,617.8 and 2,631.1
+     - ``tile_sizing.rst``
+   * - tile trial
+     - tile
+     - a10ec17, flow 512a9a8
+     - global route
+     - 0 (worst +48.2)
+     - 0
+     -
+     - 0
+     -
+     - 3,899 with scan
+     - ``tile_trial_placement.rst``
+   * - top, first RTL
+     - top
+     - 0531d2d, flow 8de3bd5
+     - placement
+     - -338.2
+     - -22,220
+     -
+     -
+     -
+     - 1,970.9
+     - ``top_trial_placement.rst``
+   * - top, registered crossings
+     - top
+     - e9b9947, flow 8de3bd5
+     - placement
+     - -329.1 (-99.0 off scan outputs)
+     - -5,354
+     -
+     -
+     -
+     - 2,167.6
+     - ``top_trial_placement.rst``

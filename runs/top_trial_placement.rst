@@ -1,0 +1,70 @@
+Top trial placement and the registered crossings
+================================================
+
+The top was placed with the project's flow (``make top-place``, flow of commit 8de3bd5) on the tile's
+placed abstract, with ideal clocks and estimated wires at the slow corner. The die is a 1.3:1 rectangle
+with the 4 x 3 tile array in 10 um channels, the ingress in a west strip, the memories, collection and
+egress in an east strip and the status in the north band.
+
+First RTL
+---------
+
+The first top RTL (commit 0531d2d) passed every bench run but combined signals from the west strip, the
+east strip and the north band in one cycle. After setup repair the placed top read:
+
+::
+
+   wns max -338.16
+   tns max -22220.33
+   w_valid (input)  u_status.st_busy$_SDFF_PN0_/D  -295.6
+
+with 98 failing endpoints, 74 of them not on scan outputs. Before the flow repaired setup after
+placement it read -567.9 ps with 422 failing. The cause was structural: ``w_valid`` fed the unsent-word
+counter and ``st_busy`` about 450 um away, and the collection compared twelve tiles' ``res_acc`` with the
+strobe and set the slot's error flag in the same cycle.
+
+Fix
+---
+
+Commit e9b9947 registers every crossing between the three areas at both ends, keeps a local count of
+its own events in the side that decides (``w_ready`` only holds low longer while the other side's news
+is in flight), and pipelines the collection compare, the amax tree and the history valid decode. The
+status outputs now follow their events by three cycles instead of one (design review R15). The bench
+passes all twelve runs with 384 MACs per cycle and a latency of 17 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+     - worst not on a scan output (ps)
+   * - 0531d2d
+     - 13,864
+     - 3,692
+     - -338.2
+     - -22.2
+     - 98
+     - -295.6
+   * - e9b9947
+     - 14,934
+     - 4,376
+     - -329.1
+     - -5.4
+     - 29
+     - -99.0
+
+Register to register inside the top now has +47 ps, paths into the tiles +1.2 ps, into the memories
++341 ps and to the output ports +156 ps. What still fails:
+
+- The 24 ``scan_out`` ports in functional mode. Each chain of the top ends on a lockup latch that
+  launches at the falling edge (471 ps), against the 500 ps output budget. A top chain must end on a
+  flop; the scan stitch of the top is still to be changed.
+- Five ``w_valid`` to ``op_valid`` flops, which the placer put in the east strip, since the flow does not
+  yet fence the modules into their strips. Moving them to the west strip on a copy of the database and
+  repairing again left only ``scan_out`` failing.
+
+SLVT is 16.6% of the top's cells after synthesis.
