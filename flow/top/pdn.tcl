@@ -28,8 +28,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells wga_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M5 M6}
 
-# Memories: M5 straps cross their M4 supply pins
+# Memories: M5 straps every 1.08 um cross their M4 supply pins. The result memories are
+# only 8.36 um wide, so the core's 5.4 um straps would feed each through one or two columns
+# of vias.
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram_256x128} -voltage_domains CORE
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen

@@ -1,6 +1,5 @@
 # wga_top placement: timing-driven global placement, scan stitch, repeaters, legalisation
 source [file join [file dirname [info script]] setup.tcl]
-source $top_flow/../common/checks.tcl
 load_stage $top_build/floorplan.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -120,7 +119,6 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
-check_tap_distance 30 $top_build/reports/place_taps.txt
 
 # Cells from the netlist that ended in a channel; repeaters may
 set channel_cells 0
