@@ -63,3 +63,25 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      - 2,167.6
      - ``top_trial_placement.rst``
+   * - top global route
+     - top
+     - e9b9947, flow 41b2c42
+     - global route
+     - -241.4 (-3.0 off scan outputs)
+     - -4,373
+     -
+     - 0
+     -
+     - 2,167.6 before repair
+     - ``top_trial_placement.rst``
+   * - tile clock tree and route
+     - tile
+     - a10ec17, flow of this landing
+     - detailed route
+     - -40.0 (extracted)
+     - -127
+     - +3.0
+     - 0
+     - 0
+     - 4,255
+     - this table; the ECO stage that follows crashed once and had not finished

@@ -68,3 +68,24 @@ Register to register inside the top now has +47 ps, paths into the tiles +1.2 ps
   repairing again left only ``scan_out`` failing.
 
 SLVT is 16.6% of the top's cells after synthesis.
+
+Global route
+------------
+
+With the flow of commit 41b2c42 (setup repair after placement, resistance-aware routing of the most
+critical nets, M1 to M5 obstructions over the tiles) global route ends with no overflow. M6, which
+carries the broadcast east, uses at most 29.5% of its free tracks at any cut, against the plan's 40%.
+
+::
+
+   wns max -241.37
+   tns max -4373.19
+   M6   2629115   621883   23.65%   0 / 0 / 0
+
+Without the ``scan_out`` ports the worst path is -3 ps, on paths into the tiles, which the top still
+charges with the tile's own clock insertion because its clock is ideal at this stage.
+
+.. image:: wga_top_grt.png
+
+The twelve tiles in their 10 um channels, the operand pins along the west edge, the history memory and
+the six result memories down the east edge with the egress pins between them.

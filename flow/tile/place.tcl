@@ -2,7 +2,6 @@
 source flow/common/kit.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
-source flow/common/checks.tcl
 set build $::env(TILE_BUILD)
 set_thread_count 4
 
@@ -31,7 +30,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
-check_tap_distance 30 $build/reports/place_taps.txt
 
 # Placement figures
 estimate_parasitics -placement

@@ -3,7 +3,9 @@
 TILE_BUILD ?= build/wga_tile
 TILE_PACKAGE ?= rtl/wga_pkg.sv
 TILE_RTL = $(TILE_PACKAGE) $(sort $(wildcard rtl/wga_tile*.sv)) rtl/wga_clock_gate.sv
-TILE_SDC = $(wildcard flow/constraints/wga_tile*.sdc)
+# The views' SDC is read only by the views stage
+TILE_SDC = $(filter-out %.views.sdc,$(wildcard flow/constraints/wga_tile*.sdc))
+TILE_VIEWS_SDC = flow/constraints/wga_tile.views.sdc
 TILE_COMMON = $(wildcard flow/common/*.tcl)
 TILE_THREADS = 4
 
@@ -30,10 +32,16 @@ define tile_stamp
 endef
 
 .PHONY: tile-synth tile-floorplan tile-place tile-grt tile-synth-lanes16
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
 tile-synth: $(TILE_BUILD)/synth.odb
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-place: $(TILE_BUILD)/place.odb
 tile-grt: $(TILE_BUILD)/grt.odb
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-route: $(TILE_BUILD)/route.odb
+tile-eco: $(TILE_BUILD)/eco.odb
+tile-final: $(TILE_BUILD)/final.gds
+tile-views: $(TILE_BUILD)/views/wga_tile.lef
 
 $(TILE_BUILD)/synth.stamp: FORCE
 	$(call tile_stamp,$(TILE_RTL) flow/tile/config.mk flow/tile/synth.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_DONT_USE) $(TILE_THREADS) $(shell yosys -V))
@@ -63,6 +71,43 @@ $(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.stamp
 	sed -n '/Final congestion report/,/^Total/p' $(TILE_BUILD)/logs/grt.log > $(TILE_BUILD)/reports/grt_overflow.txt
 	grep -q '^Total' $(TILE_BUILD)/reports/grt_overflow.txt
 	QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -gui flow/tile/images.tcl > $(TILE_BUILD)/logs/images.log 2>&1
+
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.odb FORCE
+	$(call tile_stamp,$< flow/tile/cts.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS))
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
+	$(TILE_OPENROAD) flow/tile/cts.tcl > $(TILE_BUILD)/logs/cts.log 2>&1
+
+# Detailed routing runs on 8 threads, in the route and ECO stages
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.odb FORCE
+	$(call tile_stamp,$< flow/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),8)
+
+$(TILE_BUILD)/route.odb: private TILE_THREADS = 8
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
+	$(TILE_OPENROAD) flow/tile/route.tcl > $(TILE_BUILD)/logs/route.log 2>&1
+
+$(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/route.odb FORCE
+	$(call tile_stamp,$< $(TILE_BUILD)/route.spef flow/tile/eco.tcl $(TILE_COMMON) $(TILE_SDC),8)
+
+$(TILE_BUILD)/eco.odb: private TILE_THREADS = 8
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
+	$(TILE_OPENROAD) flow/tile/eco.tcl > $(TILE_BUILD)/logs/eco.log 2>&1
+
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/eco.odb FORCE
+	$(call tile_stamp,$< flow/tile/final.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS) $(shell klayout -v))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.stamp
+	$(TILE_OPENROAD) flow/tile/final.tcl > $(TILE_BUILD)/logs/final.log 2>&1
+
+# Each corner's timing model comes from a session of its own
+$(TILE_BUILD)/views.stamp: $(TILE_BUILD)/final.gds FORCE
+	$(call tile_stamp,$< $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/tile/views.tcl $(TILE_COMMON) $(TILE_VIEWS_SDC),$(TILE_THREADS))
+
+$(TILE_BUILD)/views/wga_tile.lef: $(TILE_BUILD)/views.stamp
+	@mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	  TILE_CORNER=$$corner $(TILE_OPENROAD) flow/tile/views.tcl > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # The sizing option: synthesis alone, from a copy of the package with LANES = 16
 build/wga_tile_lanes16/wga_pkg.sv: rtl/wga_pkg.sv

@@ -1,0 +1,52 @@
+# wga_tile final database: fill, supply connections, netlist, parasitics and GDS
+set build $::env(TILE_BUILD)
+set_thread_count 4
+
+read_db $build/eco.odb
+
+# Fill
+#
+# Plain fillers only, because the decap cells carry M1 shapes that can break
+# spacing to the wires that are already routed beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+report_design_area
+
+# Database, DEF and netlist
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
+
+# Parasitics for the views
+set platform $::env(FLOW_HOME)/platforms/asap7
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+
+# GDS
+#
+# KLayout finds the technology's LEF files relative to the DEF, so the layer
+# setup is written next to final.def. From anywhere else the signal vias drop
+# out of the stream with only a warning. The DEF's cells are then replaced by
+# the kit's own layouts and kept as instances.
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+set gds_files {}
+foreach vt {L R SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt \
+  --output $build/final.lyt \
+  --lef-files {*}$lefs \
+  --reference-dir $build >@ stdout 2>@ stderr
+exec klayout -zz \
+  -rd design_name=wga_tile \
+  -rd in_def=$build/final.def \
+  -rd in_files=[join $gds_files " "] \
+  -rd seal_file= \
+  -rd out_file=$build/final.gds \
+  -rd tech_file=$build/final.lyt \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
