@@ -139,7 +139,7 @@ interface specification.
   each pass, so no packet is needed between passes. The west port then takes a beat every cycle for
   passes of 7 or more K-blocks.
 - ``st_busy`` is high while a pass is in flight, and ``st_done`` pulses once for each trailer that the
-  east receiver takes.
+  east receiver takes. Both follow their event by three cycles, as the interface specification states.
 - ``st_error`` stays high until an ``ERR_CLR`` packet. It reports a refused ``PASS_LEN``, a write to an
   address with no register, or a tile whose result strobe disagreed with the top (also flagged in bit 47
   of that pass's trailer).

@@ -43,7 +43,7 @@ The design has two levels. ``wga_tile`` is hardened once and placed twelve times
      - drain strobes, C0 registers, result memory writes, drained counts
    * - amax and history
      - top
-     - north band
+     - east strip
      - amax of each pass, history entry update, next scale
    * - egress
      - top
@@ -289,8 +289,11 @@ A few micrometres of margin at the die edges, set by the floorplan scripts, brin
 die grows by 4 um in width for each um of tile side.
 
 Tile (r, c) has index 4r + c. Row 0 is the northern row and column 0 the western column. The west strip
-holds the ingress and the seven W0 banks next to the west pins. The north band holds the packet decode,
-the staged registers, the status outputs, the amax unit and the history valid vector.
+holds the ingress and the seven W0 banks next to the west pins. The packet decode and the staged registers
+sit in the west strip with the ingress, since the packet arrives through W0. The amax unit and the
+history valid vector sit in the east strip beside the history memory. The north band holds the status
+outputs, which are registered at both ends of every crossing (design review R15), and spare room for
+repeaters.
 
 The east strip is filled from the north-east corner down, with all macros flush with the east edge at R0
 so that its pins face west:
