@@ -32,7 +32,7 @@ Each figure names its run; `runs/runs.rst` lists the runs with their commits and
 | coverage, lines and branches | 90% | passes | passes | `signoff --only coverage` |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,934 and 19 macros | `runs/tile_sizing.rst`, `runs/top_trial_placement.rst` |
 | `LANES` | 16 to 32 | 32 (16 gives 19,927 cells) | | `runs/tile_sizing.rst` |
-| setup WNS / TNS at SS, placement | issue target: within 47 ps | 0 / 0 (worst +63.5 ps) | -329.1 ps / -5.4 ns | `runs/tile_trial_placement.rst`, `runs/top_trial_placement.rst` |
+| setup WNS / TNS at SS, placement | within 5% of the period (47 ps) for the trial | 0 / 0 (worst +63.5 ps) | -329.1 ps / -5.4 ns | `runs/tile_trial_placement.rst`, `runs/top_trial_placement.rst` |
 | setup WNS / TNS at SS, after routing | 0 | -40.0 ps / -127 ps (extracted) | not routed | tile route run, flow `flow/tile/route.tcl` |
 | hold at FF | 0 | +3.0 ps after routing | not run | tile route run |
 | setup WNS / TNS at SS, global route | 0 | 0 / 0 (worst +48.2 ps) | -241.4 ps / -4.37 ns; -3.0 ps without the `scan_out` ports | top global route, flow 41b2c42 |
