@@ -85,3 +85,14 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 4,255
      - this table; the ECO stage that follows crashed once and had not finished
+   * - top, chains end on flops
+     - top
+     - e9b9947, flow of this landing
+     - placement
+     - -99.0
+     - -344
+     -
+     -
+     -
+     -
+     - ``top_trial_placement.rst``

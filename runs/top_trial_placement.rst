@@ -89,3 +89,18 @@ charges with the tile's own clock insertion because its clock is ideal at this s
 
 The twelve tiles in their 10 um channels, the operand pins along the west edge, the history memory and
 the six result memories down the east edge with the egress pins between them.
+
+Scan chains ending on a flop
+----------------------------
+
+Each top chain ended on a lockup latch, which launches ``scan_out`` at the falling edge (471 ps) against
+the 500 ps functional output budget. The stitch now lets the last flop drive the port, since the tester
+samples it directly and no other clock branch follows. The next placement (same RTL) read:
+
+::
+
+   wns max -98.95
+   tns max -343.79
+   w_valid (input)  u_ingress.op_valid[11]$_DFF_P_/D  -98.95
+
+Only five ``op_valid`` flops fail, the ones that the unfenced placer put far from ``w_valid``.

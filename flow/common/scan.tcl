@@ -164,20 +164,30 @@ proc scan_stitch {in_ports out_ports latch_master band_um report} {
       lappend names [$inst getName]
     }
 
-    # Lockup latch beside the last flop, legalised later
+    # Lockup latch beside the last flop, legalised later. With no latch master
+    # the last flop drives the port itself.
     set last [lindex $ordered end 3]
-    set scan_out [[$block findBTerm [lindex $out_ports $chain]] getNet]
+    set port [$block findBTerm [lindex $out_ports $chain]]
+    set scan_out [$port getNet]
     drop_drivers $scan_out
-    set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_$chain"]
-    [$latch findITerm D] connect $previous
-    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    [$latch findITerm Q] connect $scan_out
-    lassign [$last getLocation] x y
-    $latch setLocation $x $y
-    $latch setPlacementStatus PLACED
+    if {$latch_master eq ""} {
+      $port disconnect
+      $port connect $previous
+      odb::dbNet_destroy $scan_out
+      set through [$last getName]
+    } else {
+      set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_$chain"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      [$latch findITerm Q] connect $scan_out
+      lassign [$last getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      set through [$latch getName]
+    }
 
     puts $out [format "chain %d: %d flops, %s to %s through %s, %.0f um between flops" $chain [llength $names] \
-      [lindex $in_ports $chain] [lindex $out_ports $chain] [$latch getName] [ord::dbu_to_microns $length]]
+      [lindex $in_ports $chain] [lindex $out_ports $chain] $through [ord::dbu_to_microns $length]]
     lappend orders $names
   }
   foreach entry [unscanned_registers] {

@@ -62,14 +62,16 @@ foreach entry [lsort -integer -index 0 $chain_order] {
   lappend chain_starts "scan_in\[$chain\]"
   lappend chain_ends "scan_out\[$chain\]"
 }
-scan_stitch $chain_starts $chain_ends DLLx1_ASAP7_75t_L 10.0 $top_build/reports/scan_chains.txt
+# A top chain ends on a flop, not a lockup latch: a latch would launch scan_out at the
+# falling edge, after the functional output budget. The tester samples the port directly.
+scan_stitch $chain_starts $chain_ends "" 10.0 $top_build/reports/scan_chains.txt
 dict for {chain net} $scan_in_nets {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   $scan_in disconnect
   $scan_in connect $net
 }
 
-# Each chain now runs from its tile pin into one scan flop and leaves through a lockup latch,
+# Each chain now runs from its tile pin into one scan flop and leaves from its last flop,
 # and each scan_in port is back on its tile. The stitch report names the lent port as the
 # start, so the real start is added to it.
 set chain_report [open $top_build/reports/scan_chains.txt a]
@@ -89,8 +91,8 @@ for {set chain 0} {$chain < 24} {incr chain} {
   foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { lappend end_driver [[[$iterm getInst] getMaster] getName] }
   }
-  if {[llength $end_driver] != 1 || ![string match DLL* [lindex $end_driver 0]]} {
-    error "scan_out\[$chain\] is not driven by its lockup latch alone"
+  if {[llength $end_driver] != 1 || ![string match SDFH* [lindex $end_driver 0]]} {
+    error "scan_out\[$chain\] is not driven by its last scan flop alone"
   }
   set tile_loads {}
   foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {

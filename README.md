@@ -15,8 +15,8 @@ on the left, the seven memories down the east edge, status on the north edge.*
 
 **Status: not signed off.** The RTL, reference model and testbenches are complete and pass at both
 levels. The tile is routed with no DRC marker but misses 943 ps by 40 ps at the slow corner. The top is
-placed and globally routed with no overflow; it meets 943 ps within 3 ps except at its 24 scan
-outputs, which miss by up to 241 ps. No level has been
+placed with its scan chains ending on flops, and misses 943 ps at placement by 99 ps on a few
+`w_valid` paths. No level has been
 through a full sign-off run yet.
 
 ## Targets and measured results
@@ -32,7 +32,7 @@ Each figure names its run; `runs/runs.rst` lists the runs with their commits and
 | coverage, lines and branches | 90% | passes | passes | `signoff --only coverage` |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,934 and 19 macros | `runs/tile_sizing.rst`, `runs/top_trial_placement.rst` |
 | `LANES` | 16 to 32 | 32 (16 gives 19,927 cells) | | `runs/tile_sizing.rst` |
-| setup WNS / TNS at SS, placement | within 5% of the period (47 ps) for the trial | 0 / 0 (worst +63.5 ps) | -329.1 ps / -5.4 ns | `runs/tile_trial_placement.rst`, `runs/top_trial_placement.rst` |
+| setup WNS / TNS at SS, placement | within 5% of the period (47 ps) for the trial | 0 / 0 (worst +63.5 ps) | -99.0 ps / -344 ps (flow of this landing) | `runs/tile_trial_placement.rst`, `runs/top_trial_placement.rst` |
 | setup WNS / TNS at SS, after routing | 0 | -40.0 ps / -127 ps (extracted) | not routed | tile route run, flow `flow/tile/route.tcl` |
 | hold at FF | 0 | +3.0 ps after routing | not run | tile route run |
 | setup WNS / TNS at SS, global route | 0 | 0 / 0 (worst +48.2 ps) | -241.4 ps / -4.37 ns; -3.0 ps without the `scan_out` ports | top global route, flow 41b2c42 |
@@ -72,11 +72,11 @@ Open:
 
 - Tile setup after routing: -40 ps at SS on the operand-to-product and product-to-exponent paths in the
   congested north-west quarter. The ECO stage on the routed database has not run to completion.
-- Top setup: the 24 `scan_out` ports miss by up to 241 ps at global route in functional mode, because
-  each top chain ends on a lockup latch that launches at the falling edge against the specification's
-  500 ps output budget; a top chain must end on a flop. Everything else is within 3 ps at global route.
-  The modules are not yet fenced into their strips, and the configuration and amax logic sit in the east
-  strip rather than the north band.
+- Top setup at placement: -99 ps on five `w_valid` to `op_valid` flops that the placer puts in the
+  east strip, since the modules are not yet fenced into their strips. Until this landing each top chain
+  ended on a lockup latch that launched `scan_out` at the falling edge, 241 ps past the specification's
+  500 ps output budget at global route; the chains now end on their last flop, and the placement after
+  that change has no `scan_out` path failing.
 - Top IR drop: a first estimate with an assumed 15 mW per tile gave about 6% at the result memories
   against the 2.5% share; the grid is not yet sized for it.
 - Not yet run at either level: the full sign-off, the top's clock tree and routing, the tile's final
