@@ -96,3 +96,14 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - ``top_trial_placement.rst``
+   * - top global route, chains end on flops
+     - top
+     - e9b9947, flow 2f83c8e
+     - global route
+     - -0.98
+     - -0.98
+     -
+     - 0
+     -
+     -
+     - ``top_trial_placement.rst``

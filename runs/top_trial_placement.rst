@@ -104,3 +104,15 @@ samples it directly and no other clock branch follows. The next placement (same 
    w_valid (input)  u_ingress.op_valid[11]$_DFF_P_/D  -98.95
 
 Only five ``op_valid`` flops fail, the ones that the unfenced placer put far from ``w_valid``.
+
+Global route with the chains on flops
+-------------------------------------
+
+Global route of that placement, with repair first, ends with no overflow and M6 at most 29.1% of the
+free tracks at any cut:
+
+::
+
+   wns max -0.98
+   tns max -0.98
+   u_ingress.gen_bank[6].gen_group[3].group_q[24]$_DFF_P_/QN  u_tile_0_3/op_act[183]  -0.98

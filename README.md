@@ -15,8 +15,7 @@ on the left, the seven memories down the east edge, status on the north edge.*
 
 **Status: not signed off.** The RTL, reference model and testbenches are complete and pass at both
 levels. The tile is routed with no DRC marker but misses 943 ps by 40 ps at the slow corner. The top is
-placed with its scan chains ending on flops, and misses 943 ps at placement by 99 ps on a few
-`w_valid` paths. No level has been
+placed and globally routed with no overflow, at -1 ps of setup slack at the slow corner (ideal clock). No level has been
 through a full sign-off run yet.
 
 ## Targets and measured results
@@ -35,8 +34,8 @@ Each figure names its run; `runs/runs.rst` lists the runs with their commits and
 | setup WNS / TNS at SS, placement | within 5% of the period (47 ps) for the trial | 0 / 0 (worst +63.5 ps) | -99.0 ps / -344 ps (flow of this landing) | `runs/tile_trial_placement.rst`, `runs/top_trial_placement.rst` |
 | setup WNS / TNS at SS, after routing | 0 | -40.0 ps / -127 ps (extracted) | not routed | tile route run, flow `flow/tile/route.tcl` |
 | hold at FF | 0 | +3.0 ps after routing | not run | tile route run |
-| setup WNS / TNS at SS, global route | 0 | 0 / 0 (worst +48.2 ps) | -241.4 ps / -4.37 ns; -3.0 ps without the `scan_out` ports | top global route, flow 41b2c42 |
-| global-route overflow | 0 | 0 | 0 (M6 at most 29.5% of the free tracks at any cut) | tile and top global route |
+| setup WNS / TNS at SS, global route | 0 | 0 / 0 (worst +48.2 ps) | -0.98 ps / -0.98 ps | top global route, flow 2f83c8e |
+| global-route overflow | 0 | 0 | 0 (M6 at most 29.1% of the free tracks at any cut) | tile and top global route |
 | detailed-route DRC | 0 | 0 | not routed | tile route run |
 | clock tree (tile) | slew at most 60 ps | 42.4 ps at SS, insertion 374 ps (SS) and 215 ps (FF), skew 99 ps | not built | tile clock-tree run |
 | SLVT share of cells | at most 25% | 21.5% (synthesis), 16.2% after the tree | 16.6% (synthesis) | |
@@ -46,8 +45,8 @@ Each figure names its run; `runs/runs.rst` lists the runs with their commits and
 | idle / half power, gated flops | 15%, 58%, 90% | 96% of flops gated in the RTL | 92% in the RTL | power not run |
 | DRC, LVS, antenna at sign-off | clean | not run | not run | |
 
-Figures for the top's placement come from its RTL of commit e9b9947 with the flow of commit 8de3bd5,
-and its global route from the same RTL with the flow of commit 41b2c42. The tile's clock-tree and route figures come from one run of `flow/tile/cts.tcl` and
+Figures for the top's placement and global route come from its RTL of commit e9b9947 with the flow of
+commit 2f83c8e. The tile's clock-tree and route figures come from one run of `flow/tile/cts.tcl` and
 `flow/tile/route.tcl` on the RTL of commit a10ec17, before the ECO stage was added.
 
 ## What is closed and what is open
@@ -72,11 +71,9 @@ Open:
 
 - Tile setup after routing: -40 ps at SS on the operand-to-product and product-to-exponent paths in the
   congested north-west quarter. The ECO stage on the routed database has not run to completion.
-- Top setup at placement: -99 ps on five `w_valid` to `op_valid` flops that the placer puts in the
-  east strip, since the modules are not yet fenced into their strips. Until this landing each top chain
-  ended on a lockup latch that launched `scan_out` at the falling edge, 241 ps past the specification's
-  500 ps output budget at global route; the chains now end on their last flop, and the placement after
-  that change has no `scan_out` path failing.
+- Top setup: -99 ps at placement on five `w_valid` to `op_valid` flops that the placer puts in the
+  east strip, since the modules are not yet fenced into their strips; repair before global route brings
+  the top to -0.98 ps (one `op_act` path into tile (0,3)). Clocks are still ideal at the top.
 - Top IR drop: a first estimate with an assumed 15 mW per tile gave about 6% at the result memories
   against the 2.5% share; the grid is not yet sized for it.
 - Not yet run at either level: the full sign-off, the top's clock tree and routing, the tile's final
