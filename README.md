@@ -15,8 +15,8 @@ on the left, the seven memories down the east edge, status on the north edge.*
 
 **Status: not signed off.** The RTL, reference model and testbenches are complete and pass at both
 levels. The tile is routed with no DRC marker but misses 943 ps by 40 ps at the slow corner. The top is
-placed and globally routed with no overflow, at -1 ps of setup slack at the slow corner (ideal clock). No level has been
-through a full sign-off run yet.
+placed and globally routed with no overflow, at -1 ps of setup slack at the slow corner with an ideal
+clock. No level has been through a full sign-off run yet.
 
 ## Targets and measured results
 
