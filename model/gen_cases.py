@@ -511,6 +511,13 @@ def top_reset():
     case.finish_pass()
     case.reset(gap=4)
     case.finish_pass()
+
+    # An entry written before a reset reads as zeros after it, so a pass on the same id with values
+    # about 2^-40 as large takes its scale from its own amax alone
+    case.idle(200)
+    case.reset()
+    case.packet({m.PASS_LEN: 1})
+    case.finish_pass(blocks=lambda index: random_blocks(case.rng, 107, 107))
     return case
 
 
