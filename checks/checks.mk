@@ -1,0 +1,46 @@
+# The project's own checks beside sign-off: scan shift, four-state reset and layout targets
+# Each script ends with CHECK PASS or CHECK FAIL and writes its report under $(CHECKS_OUT).
+
+CHECKS_OUT ?= build/checks
+CHECK_TILE_BUILD ?= build/wga_tile
+CHECK_TOP_BUILD ?= build/wga_top
+CHECK_SIGNOFF ?= build/signoff
+# Set to "estimate" to time a top without extracted parasitics
+CHECK_TOP_SPEF ?= $(CHECK_TOP_BUILD)/final.spef
+
+.PHONY: own-checks check-reset-tile check-reset-top check-scan-tile check-scan-top check-layout check-ir-sum
+
+# Every check runs even after a failure, and the target fails if any did
+OWN_CHECKS = check-reset-tile check-reset-top check-scan-tile check-scan-top check-layout check-ir-sum
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+check-reset-tile:
+	python3 checks/reset/reset_check.py --level tile --out $(CHECKS_OUT)/reset
+
+check-reset-top:
+	python3 checks/reset/reset_check.py --level top --out $(CHECKS_OUT)/reset
+
+check-scan-tile:
+	python3 checks/scan/scan_check.py --level tile --out $(CHECKS_OUT)/scan \
+	  --tile-netlist $(CHECK_TILE_BUILD)/final.v --tile-chains $(CHECK_TILE_BUILD)/reports/scan_chains.txt
+
+check-scan-top:
+	python3 checks/scan/scan_check.py --level top --out $(CHECKS_OUT)/scan \
+	  --tile-netlist $(CHECK_TILE_BUILD)/final.v --tile-chains $(CHECK_TILE_BUILD)/reports/scan_chains.txt \
+	  --top-netlist $(CHECK_TOP_BUILD)/final.v --top-chains $(CHECK_TOP_BUILD)/reports/scan_chains.txt
+
+check-layout:
+	python3 checks/layout/layout_check.py --out $(CHECKS_OUT)/layout \
+	  --tile-odb $(CHECK_TILE_BUILD)/final.odb --tile-spef $(CHECK_TILE_BUILD)/final.spef \
+	  --tile-slow-lib $(CHECK_TILE_BUILD)/views/wga_tile_slow.lib \
+	  --tile-fast-lib $(CHECK_TILE_BUILD)/views/wga_tile_fast.lib \
+	  --top-odb $(CHECK_TOP_BUILD)/final.odb --top-spef $(CHECK_TOP_SPEF)
+
+check-ir-sum:
+	python3 checks/layout/ir_sum.py --out $(CHECKS_OUT)/layout \
+	  --tile-report $(CHECK_SIGNOFF)/wga_tile/report.json --top-report $(CHECK_SIGNOFF)/wga_top/report.json
