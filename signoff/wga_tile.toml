@@ -45,3 +45,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after floorplan by the project's own scripts"
+
+# Each scan chain leaves the tile through a DLLx1 lockup latch, open while
+# clk is low, so that the next chain, clocked up to half a period later at
+# the top, still captures this edge's bit.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each of the four scan chains (DLLx1)"

@@ -17,7 +17,7 @@ foreach {corner kit_corner} {slow SS fast FF} {
   }
 }
 
-read_sdc flow/constraints/wga_tile.func.sdc
+read_sdc flow/constraints/wga_tile.flow.sdc
 set_kit_parasitics
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
@@ -51,8 +51,54 @@ detailed_placement
 # The SDC places the port budgets at the register nearest the mean clock
 # arrival once the tree is built, so it is read again before repair.
 set ::clock_tree_built 1
-read_sdc flow/constraints/wga_tile.func.sdc
+read_sdc flow/constraints/wga_tile.flow.sdc
 estimate_parasitics -placement
+
+# Lockup latches near the mean arrival
+#
+# Each lockup latch drives a scan_out port, so its clock must arrive within
+# 5% of the period of the port registers' mean, but the builder clusters it
+# with the last flop of its chain, often on a late leaf. It is moved to the
+# tree net within 25 um whose driver output arrives closest to 10 ps before
+# the mean, which leaves room for the new wire.
+set mean [mean_clock_arrival clk slow]
+set block [ord::get_db_block]
+set lockups [open $build/reports/cts_lockup.txt w]
+foreach latch [get_cells scan_lockup_*] {
+  set name [get_full_name $latch]
+  set clock_pin [get_pins $name/CLK]
+  set before [get_property $clock_pin arrival_max_rise]
+  set box [[$block findInst $name] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set best ""
+  set best_error [expr {abs($before - $mean)}]
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_box [[$driver getInst] getBBox]
+    set driver_x [$driver_box xMin]
+    set driver_y [$driver_box yMin]
+    if {abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu 25]} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set error [expr {abs($arrival + 10 - $mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $best
+  }
+  estimate_parasitics -placement
+  puts $lockups [format "%s mean %.1f before %.1f after %.1f ps" $name $mean $before \
+    [get_property $clock_pin arrival_max_rise]]
+}
+close $lockups
+detailed_placement
 report_stage_timing $build/reports/cts_before_repair_timing.txt
 
 # Setup and hold repair

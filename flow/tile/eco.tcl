@@ -1,4 +1,4 @@
-# wga_tile timing ECO on the routed tile: repair on extracted parasitics, then route again
+# wga_tile timing ECO on the routed tile: threshold-voltage swaps on extracted parasitics
 source flow/common/kit.tcl
 set build $::env(TILE_BUILD)
 set_thread_count 8
@@ -18,7 +18,7 @@ foreach {corner kit_corner} {slow SS fast FF} {
 }
 
 set ::clock_tree_built 1
-read_sdc flow/constraints/wga_tile.func.sdc
+read_sdc flow/constraints/wga_tile.flow.sdc
 set_kit_parasitics
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
@@ -26,41 +26,78 @@ read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
 report_stage_timing $build/reports/eco_before_timing.txt
 
-# Repair
+# Threshold-voltage swaps
 #
-# Setup is repaired by sizing alone, so that every net keeps the wire that
-# the SPEF describes. The margin of 10 ps covers the new route below, which
-# moves slack by a few ps on paths that the ECO leaves alone. Hold buffers
-# add new nets, which the repair sees without wires, so hold is read again
-# after extraction. The global router must be started before any cell
-# changes, or its callbacks crash on the first resized cell.
-global_route -start_incremental
-repair_timing -setup -setup_margin 10 -sequence sizeup,swap -verbose
-repair_timing -hold -hold_margin 6 -verbose
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-
-# Route again
-#
-# Guides from the incremental route count the old wires as blockages, and
-# detailed routing from them did not converge (4,300 markers after seven
-# passes). Every signal wire is removed, and the tile is routed again as in
-# the route stage.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# A cell on a failing path is swapped for its SLVT twin, which has the same
+# layout, so that every routed wire stays valid and nothing is routed again.
+# The slowest cell of the worst path goes first, until setup has 5 ps in hand
+# or no cell of that path is left to swap. A swap that takes hold at the fast
+# corner below 6 ps, or below where it was, is taken back. Resizing and a new route of the tile were tried first:
+# the route took 104 minutes and moved the worst path from -40 to -86 ps,
+# because the lanes' long nets took other detours.
+set setup_margin 5
+set hold_margin 6
+set slvt_limit 0.24
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match *_SL $master]} {
+    incr slvt
   }
 }
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $build/reports/eco_congestion.rpt
 
-detailed_route -verbose 1 \
-  -output_drc $build/reports/eco_drc.rpt \
-  -drc_report_iter_step 5
-check_antennas -report_file $build/reports/eco_antennas.txt
+set swaps [open $build/reports/eco_swaps.txt w]
+set tried {}
+set hold_floor [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+set hold_floor [expr {min($hold_floor, $hold_margin)}]
+while {$slvt < $slvt_limit * $cells} {
+  set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if {$worst eq ""} break
+  set worst_slack [get_property $worst slack]
+  if {$worst_slack >= $setup_margin} break
+
+  set candidate ""
+  set candidate_delay 0
+  set previous ""
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$previous ne "" && [get_property $pin direction] eq "output"
+        && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
+        && ![regexp {^(SDF|DLL|ICG|DFF)} $master]
+        && [get_full_name $cell] ni $tried
+        && $arrival - $previous > $candidate_delay} {
+      set candidate $cell
+      set candidate_master $master
+      set candidate_base $base
+      set candidate_delay [expr {$arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  if {$candidate eq ""} {
+    puts $swaps "no cell left to swap on the path to [get_full_name [get_property $worst endpoint]]"
+    break
+  }
+
+  set name [get_full_name $candidate]
+  lappend tried $name
+  replace_cell $candidate ${candidate_base}_ASAP7_75t_SL
+  set hold [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  if {[get_property $hold slack] < $hold_floor} {
+    replace_cell $candidate $candidate_master
+    puts $swaps "$name kept as $candidate_master for hold"
+    continue
+  }
+  incr slvt
+  puts $swaps [format "%s %s to SL, %.1f ps on the path of slack %.1f ps" $name $candidate_master \
+    $candidate_delay $worst_slack]
+}
+close $swaps
 write_db $build/eco.odb
 
 # Extracted timing after the ECO

@@ -7,8 +7,13 @@ read_db $build/eco.odb
 # Fill
 #
 # Plain fillers only, because the decap cells carry M1 shapes that can break
-# spacing to the wires that are already routed beside them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to the wires that are already routed beside them. The placer fills
+# each gap with the threshold voltage of its neighbours, so all three are given.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 report_design_area
@@ -16,7 +21,7 @@ report_design_area
 # Database, DEF and netlist
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/final.v
 
 # Parasitics for the views
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -5,7 +5,7 @@ set_thread_count 4
 
 read_db $build/place.odb
 read_kit_liberty SS
-read_sdc flow/constraints/wga_tile.func.sdc
+read_sdc flow/constraints/wga_tile.flow.sdc
 set_kit_parasitics
 set_routing_layers -signal M2-M5 -clock M4-M5
 

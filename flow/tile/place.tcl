@@ -7,7 +7,7 @@ set_thread_count 4
 
 read_db $build/floorplan.odb
 read_kit_liberty SS
-read_sdc flow/constraints/wga_tile.func.sdc
+read_sdc flow/constraints/wga_tile.flow.sdc
 set_kit_parasitics
 set_routing_layers -signal M2-M5 -clock M4-M5
 # The cells that synthesis left out stay out of repair too
@@ -25,7 +25,8 @@ scan_stitch [ports_in_order scan_in*] [ports_in_order scan_out*] \
   DLLx1_ASAP7_75t_L 1.35 $build/reports/scan_chains.txt
 global_connect
 
-# Electrical repair and legalisation
+# Port buffers, electrical repair and legalisation
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

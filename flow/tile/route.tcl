@@ -18,7 +18,7 @@ foreach {corner kit_corner} {slow SS fast FF} {
 }
 
 set ::clock_tree_built 1
-read_sdc flow/constraints/wga_tile.func.sdc
+read_sdc flow/constraints/wga_tile.flow.sdc
 set_kit_parasitics
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]

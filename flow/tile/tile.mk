@@ -6,6 +6,7 @@ TILE_RTL = $(TILE_PACKAGE) $(sort $(wildcard rtl/wga_tile*.sv)) rtl/wga_clock_ga
 # The views' SDC is read only by the views stage
 TILE_SDC = $(filter-out %.views.sdc,$(wildcard flow/constraints/wga_tile*.sdc))
 TILE_VIEWS_SDC = flow/constraints/wga_tile.views.sdc
+TILE_SYNTH_SDC = flow/constraints/wga_tile.sdc flow/constraints/wga_tile.func.sdc
 TILE_COMMON = $(wildcard flow/common/*.tcl)
 TILE_THREADS = 4
 
@@ -44,7 +45,7 @@ tile-final: $(TILE_BUILD)/final.gds
 tile-views: $(TILE_BUILD)/views/wga_tile.lef
 
 $(TILE_BUILD)/synth.stamp: FORCE
-	$(call tile_stamp,$(TILE_RTL) flow/tile/config.mk flow/tile/synth.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_DONT_USE) $(TILE_THREADS) $(shell yosys -V))
+	$(call tile_stamp,$(TILE_RTL) flow/tile/config.mk flow/tile/synth.tcl $(TILE_COMMON) $(TILE_SYNTH_SDC),$(TILE_DONT_USE) $(TILE_THREADS) $(shell yosys -V))
 
 $(TILE_BUILD)/synth.odb: $(TILE_BUILD)/synth.stamp
 	$(TILE_ORFS) clean_synth > $(TILE_BUILD)/logs/synth_orfs.log 2>&1
@@ -52,7 +53,7 @@ $(TILE_BUILD)/synth.odb: $(TILE_BUILD)/synth.stamp
 	$(TILE_OPENROAD) flow/tile/synth.tcl > $(TILE_BUILD)/logs/synth.log 2>&1
 
 $(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/synth.odb FORCE
-	$(call tile_stamp,$< flow/tile/floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS))
+	$(call tile_stamp,$< flow/tile/floorplan.tcl $(TILE_COMMON),$(TILE_THREADS))
 
 $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp
 	$(TILE_OPENROAD) flow/tile/floorplan.tcl > $(TILE_BUILD)/logs/floorplan.log 2>&1
