@@ -1,0 +1,317 @@
+Own checks on the routed tile and the globally routed top
+=========================================================
+
+The project's own checks (``checks/``, run by ``make own-checks`` from ``checks/checks.mk``) cover what
+sign-off does not: scan shift through every chain, a four-state reset simulation, and the layout targets
+(SLVT share, utilization, channels, clock insertion delay and skew, summed IR drop). This record is their
+first run, with commit 6f5af0a of the scripts.
+
+The tile was checked on its routed results (``final.v``, ``final.odb``, ``final.spef``, the chain report
+and the SS and FF views), copied to ``build/checks/tile_copy`` before the next tile run overwrote them.
+The routed top did not exist yet, so the top was checked on its global-route database
+(``build/wga_top/grt.odb``) as a stand-in. We wrote its netlist with ``write_verilog`` and linked both into
+``build/checks/top_standin`` as ``final.v`` and ``final.odb``. Every top figure below comes from that
+stand-in. The top has no clock tree at this stage, so its clock figures and parasitics are estimates that
+say nothing about the routed top yet.
+
+.. code-block:: sh
+
+   make -f checks/checks.mk own-checks CHECK_TILE_BUILD=build/checks/tile_copy \
+       CHECK_TOP_BUILD=build/checks/top_standin CHECK_TOP_SPEF=estimate CHECKS_OUT=build/checks/standin
+
+The whole run took 5 min 11 s. Five checks passed and ``ir_sum`` failed, because neither level has a
+sign-off report with an IR figure at ``build/signoff/*/report.json`` yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - what was judged
+   * - ``reset_tile``
+     - pass
+     - ``res_valid`` known in all 100 cycles after a 6-edge reset
+   * - ``reset_top``
+     - pass
+     - seven control outputs known in all 100 cycles after an 8-edge reset
+   * - ``scan_tile``
+     - pass
+     - 4 chains, every bit at the reported length and polarity
+   * - ``scan_top``
+     - pass (stand-in)
+     - 24 chains through the tiles' chains, every bit at the reported length and polarity
+   * - ``layout``
+     - pass (top on the stand-in)
+     - SLVT share and channels between tiles
+   * - ``ir_sum``
+     - fail
+     - no sign-off report with ``ir_drop_pct`` for either level
+
+Scan shift
+----------
+
+The bench drives every ``scan_in`` at once with ``scan_en`` high and a 10 ns clock. Each chain gets a
+walking one and an alternating run, each 16 bits longer than the longest chain, then random bits and a
+flush as long as the longest chain. The one enters at a different cycle on each chain and the random bits
+differ between chains, so two crossed chains would fail. The script compares every bit that comes out
+against the bit sent exactly one chain length earlier, inverted when the length is odd, because each
+SDFH flop has only QN. It also finds where the last 64 output bits sit in the input, which gives the
+measured length when a chain is wrong.
+
+Combinational cells use the kit's Verilog models, renamed for the L and SL threshold voltages. The flops,
+latches and clock gates use the project's models in ``checks/scan/scan_cells.v``, which update on
+non-blocking assignments. The kit's own sequential models update in the active region, and in a zero-delay
+simulation a flop one clock-tree buffer deeper than its neighbour would capture the neighbour's new value.
+
+Top chain i (2t + h) runs through chains 2h and 2h + 1 of tile t and then through the top's own flops.
+The script takes its expected length from both chain reports and checks the report's start lines against
+that rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths (flops)
+     - bits checked per chain
+     - wrong bits
+     - compile, simulation
+   * - tile (Verilator)
+     - 4
+     - 965, 965, 965, 966
+     - 2,220 to 2,221
+     - 0
+     - 23 s, under 1 s
+   * - tile (Icarus, four-state)
+     - 4
+     - 965, 965, 965, 966
+     - 2,220 to 2,221
+     - 0
+     - 2 s, 64 s
+   * - top stand-in (Verilator)
+     - 24
+     - 2,112 to 2,114
+     - 4,516 to 4,518
+     - 0
+     - 223 s, 1 s
+
+Verilator is the default, with three build jobs and one simulation thread. The Icarus run on the tile gave
+the same samples once each chain had filled, and is kept as an option (``--simulator icarus``). An Icarus
+run of the top would take about 40 minutes by the tile's rate, so it was not run.
+
+To see the check fail, we bypassed one flop of tile chain 2 in a copy of the netlist: the ``SI`` of
+``exponent_bank[6].register[410]`` was moved from the ``QN`` of ``register[411]`` to that flop's own
+``SI`` net (``_01014_`` to ``_01012_``).
+
+.. code-block:: text
+
+   $ python3 checks/scan/scan_check.py --level tile --tile-netlist build/checks/bad/tile_skip.v \
+         --tile-chains build/checks/tile_copy/reports/scan_chains.txt --out build/checks/bad/scan
+   port  report  measured  inverts  bits checked  wrong
+      0     965       965      yes          2221      0
+      1     965       965      yes          2221      0
+      2     965       964       no          2221   1115
+   FAIL: scan_out[2]: 1115 wrong bits, first at cycle 965, report length 965, measured length 964
+      3     966       966       no          2220      0
+   CHECK FAIL scan_tile: scan_out[2]: 1115 wrong bits, first at cycle 965, report length 965, measured length 964
+
+The default run of ``check-scan-top`` also fails for now, because ``build/wga_top/final.v`` does not
+exist.
+
+Four-state reset
+----------------
+
+Icarus 13 compiles the whole RTL with ``-g2012``, packages included, so the check runs on the RTL and not
+on a synthesized netlist. Icarus notes 540 constant selects inside ``always_*`` processes (for example
+``wga_tile_adder.sv`` line 25) and makes those processes sensitive to the whole vector. This changes no
+result. Every flop and memory word starts at X. ``rst_n`` is low from power-up for exactly the minimum
+number of rising edges in the interface specification (8 at the top, 6 at the tile), with the other
+inputs quiet (no valid, ``e_ready`` high, ``scan_en`` low). The outputs are then sampled at every falling
+edge for 100 cycles.
+
+The control outputs are ``w_ready``, ``e_valid``, ``e_last`` and the four ``st_*`` outputs at the top,
+and ``res_valid`` at the tile. ``e_data``, ``res_acc``, ``res_data`` and ``scan_out`` have no defined
+value after reset, so they are reported and not judged. After the minimum reset, no control output was X
+or Z in any cycle. ``w_ready`` was high from the first cycle, and ``e_data`` and ``res_data`` stayed X,
+as the specification allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset edges
+     - top
+     - tile
+   * - minimum (8 and 6)
+     - pass
+     - pass
+   * - one short (7 and 5)
+     - pass, no X remains
+     - pass, no X remains
+   * - shortest without X
+     - 3
+     - 2
+   * - 2 at the top, 1 at the tile
+     - fail
+     - fail
+
+A reset one edge short leaves no X, so it does not serve as the bad input. In this idle simulation, the
+RTL clears its control state in 3 edges at the top and 2 at the tile. The specified minimums are longer
+because they must also clear beats in flight, and the benches test that. We used a 2-edge reset at the
+top as the bad input:
+
+.. code-block:: text
+
+   $ python3 checks/reset/reset_check.py --level top --reset-edges 2 --out build/checks/bad/reset
+   output        X or Z cycles  first known  last
+   w_ready                   0            0     1
+   e_valid                   0            0     0
+   e_last                    1            1     0
+   st_busy                   1            1     0
+   st_done                   1            1     0
+   st_error                 95            1     x
+   st_special                1            1     0
+     UNKNOWN st_error cycle 6 value x
+   CHECK FAIL reset_top: e_last is X or Z in 1 of 100 cycles after reset (and 4 more)
+
+``st_error`` becomes known for a few cycles and then turns X again and stays X. Note that an RTL
+simulation is optimistic where an ``if`` reads an X condition, so this check cannot see every X that a
+netlist would carry. A gate-level reset simulation was not run.
+
+Layout targets
+--------------
+
+``checks/layout/layout_level.tcl`` reads one level's database in OpenROAD, once at SS and once at FF, and
+``layout_check.py`` puts the four runs together. SLVT counts the cells whose master ends in ``_SL``, over
+all standard cells except taps, fillers, decaps and macros. The chip total counts the top once and the
+tile twelve times. Utilization is the standard-cell area without taps over the core area less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top (stand-in)
+     - chip
+     - limit
+   * - cells
+     - 29,609
+     - 25,217
+     - 380,525
+     -
+   * - SLVT cells
+     - 4,782
+     - 2,506
+     - 59,890
+     -
+   * - SLVT share
+     - 16.15%
+     - 9.94%
+     - 15.74%
+     - at most 25%
+   * - utilization
+     - 56.21%
+     - 8.59%
+     -
+     -
+
+The channels come from the macro placement. For each tile the script finds the nearest macro on each side
+whose span overlaps the tile's, and otherwise the die edge. The 17 channels between tiles are 9.666 um
+between columns and 8.370 um between rows, within the specification's 10 um. Tiles are 29.234 to 37.594 um
+from the east memories, and 10.800 um (south), 19.872 um (west) and 51.570 um (north) from the die edge.
+
+Clock figures are the late rising arrival at every flop's clock pin, with the SDC's 5% derate, and
+OpenSTA's ``report_clock_skew`` and ``report_clock_latency`` are kept whole in the ``.sta`` file beside
+each figure file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - insertion min (ps)
+     - mean (ps)
+     - max (ps)
+     - max less min (ps)
+     - STA setup skew (ps)
+     - STA hold skew (ps)
+   * - tile
+     - SS
+     - 364.8
+     - 380.7
+     - 413.0
+     - 48.2
+     - 276.5
+     - 176.6
+   * - tile
+     - FF
+     - 209.6
+     - 220.9
+     - 243.7
+     - 34.1
+     - 173.9
+     - 101.5
+   * - top (stand-in)
+     - SS
+     - 1,344.2
+     - 1,570.2
+     - 1,658.8
+     - 314.6
+     - 617.5
+     - -855.4
+   * - top (stand-in)
+     - FF
+     - 602.7
+     - 688.2
+     - 730.3
+     - 127.6
+     - 272.1
+     - -311.7
+
+The tile's STA skews are set by the root clock gate's enable check (``root_gate.kit_gate/CLK`` as target),
+not by flop pairs. The balance of the top's flops and memories to the tiles' flops (tile clock pin plus
+the tile's mean insertion delay) is reported against the plan's 30 ps and not judged. On the stand-in it
+is -380.7 to -66.0 ps at SS, because the top has no clock tree yet.
+
+To see the check fail, we moved ``u_tile_1_2`` 5 um east in a copy of the stand-in database:
+
+.. code-block:: text
+
+   $ python3 checks/layout/layout_check.py --tile-odb build/checks/tile_copy/final.odb \
+         --tile-spef build/checks/tile_copy/final.spef --top-odb build/checks/bad/top_tile_moved.odb \
+         --top-spef estimate --tile-slow-lib build/checks/tile_copy/views/wga_tile_slow.lib \
+         --tile-fast-lib build/checks/tile_copy/views/wga_tile_fast.lib --out build/checks/bad/layout
+   u_tile_1_1     u_tile_1_2                 east      14.666
+   u_tile_1_2     u_tile_1_3                 east       4.666
+   between tiles       17 channels, 4.666 to 14.666 um
+   FAIL: channel between tiles of 14.666 um, over the specification's 10 um
+   CHECK FAIL layout: channel between tiles of 14.666 um, over the specification's 10 um
+
+Summed IR drop
+--------------
+
+``ir_sum.py`` reads ``ir_drop_pct`` and the drop of each rail from the ``ir`` check of both levels'
+sign-off reports and judges the sum of the two worst figures against the specification's 3%. It fails
+now because neither default report exists. We tried it with the tile's full sign-off run from earlier
+(0.153%) and two top reports made for the purpose from that file, with the top's figure set by hand.
+
+.. code-block:: text
+
+   $ python3 checks/layout/ir_sum.py --tile-report build/so/tile_full/report.json \
+         --top-report build/checks/bad/top_ir_high.json --out build/checks/bad/ir_top_ir_high
+   rail     top %  tile %   sum %
+   VDD      2.900   0.151   3.051
+   VSS      2.900   0.153   3.053
+   worst    2.900   0.153   3.053   (ir_drop_pct, limit 3.0)
+   CHECK FAIL ir_sum: summed IR drop 3.053% over the specification's 3.0%
+
+With the top's figure at its 2.5% share, the sum is 2.653% and the check passes. These two top figures are
+not measurements.
+
+Not run
+-------
+
+- The routed top (``build/wga_top/final.*``) did not exist, so ``scan_top`` and the top's layout figures
+  ran on the global-route stand-in, and its clock figures rest on estimated parasitics with no clock tree.
+- ``ir_sum`` has no real top figure, and no tile report at the default path.
+- The reset check ran on the RTL only. A gate-level reset simulation was not run.
+- The scan check does not simulate the kit's sequential models, for the reason given above.
