@@ -21,8 +21,12 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - T0 banks, the valid pipeline and the tile's reset register sit above the root gate. The root
        enable register loads reset, ``op_valid`` and ``op_en``, or any stage valid, and the stage valids
        carry no ``op_en`` term.
-     - tile runs ``idle_disable`` and ``reset``, top run ``half``. Planned: the four-state reset
-       simulation
+     - tile run ``idle_disable`` (the first beat after 800 idle cycles, and passes with ``op_en`` low
+       that start while the previous pass drains), top runs ``config`` and ``backpressure`` (a pass with
+       six tiles disabled right behind a pass with all twelve), top run ``reset`` (a reset in mid-pass
+       while no beat is taken), and the tile's four-state reset check (``check-reset-tile`` in
+       ``checks/checks.mk``), which resets from an all-unknown start with ``op_valid`` and ``op_en`` low
+       and requires ``res_valid`` known in each of the 100 cycles after reset
    * - R2
      - With back-to-back passes at n = 7, the next pass takes the staged sub-block id before the
        finishing pass updates its history, so that amax lands in the wrong entry. With ``e_ready`` low
@@ -32,34 +36,51 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - A descriptor for each slot (sub-block id, format, tile mask, history clear) is written at the
        pass's first beat. Collection, amax and egress index by slot, ``op_en`` travels with each beat,
        and the W0 bank enables at a first beat use the staged mask.
-     - top runs ``workload``, ``config``, ``half``, ``short`` and ``backpressure``
+     - top runs ``workload`` (a sub-block sweep over eight passes of n = 7 back to back), ``short``
+       (passes of n = 1 back to back in a sweep), ``backpressure`` (``e_ready`` low for 1,500 cycles
+       over a sweep of n = 2 passes), ``history`` (``HIST_CLR`` inside a pass reaches only the next
+       pass) and ``config`` (the mask from half to full and back on consecutive passes, and a packet
+       right before a first beat). Every trailer is compared bit-exactly with the model
    * - R3
      - At power-up with ``rst_n`` low for 4 cycles, every gate enable is 0, so the gated flops that have a
        reset never see an edge.
      - high
      - Every gate enable that covers flops with a reset also takes the registered reset. The minimum
        reset lengths (8 edges at the top, 6 at the tile) are derived in the specification.
-     - top run ``reset``, tile run ``reset``. Planned: the four-state reset simulation
+     - top run ``reset`` and tile run ``reset``, with resets of the minimum length (8 and 6 edges) at
+       the start, in mid-pass and in mid-drain, in two-state simulation from a start of zeros, and the
+       four-state reset checks (``check-reset-top`` and ``check-reset-tile`` in ``checks/checks.mk``),
+       which start every flop and memory word unknown and require every control output known in the 100
+       cycles after a reset of the minimum length. Not yet covered: the netlists, since an RTL
+       simulation is optimistic where an ``if`` reads an unknown. The sign-off's gate-level runs from
+       random starts will cover them
    * - R4
      - At n = 1 with a reused slot and beat 1 eight cycles after beat 0, the egress reads accumulator 1
        one cycle before it is written and sends the old pass's word.
      - high
      - Each slot counts its drained accumulators, and the egress reads accumulator j only when the count
        exceeds j. The trailer waits for the slot's amax and scale.
-     - top run ``gaps``
+     - top runs ``latency`` (passes of n = 1 in reused slots with beat 8 held back 50 cycles and beat 15
+       held back 30 and 100 cycles, ``e_ready`` high) and ``gaps`` (gaps of up to 20 cycles in front of
+       beats of n = 3 passes, with random ``e_ready``). An early read sends an older pass's word, which
+       fails the bit-exact compare
    * - R5
      - With a tile mask of zero no tile sends ``res_valid``, so the pass never completes. The four slots
        fill and ``w_ready`` stays low, which also blocks the packet that could fix the mask.
      - high
      - The top makes the drain strobes from a 13-stage copy of the beat control, writes +0.0 for
        disabled tiles and sets error flag 0 when an enabled tile disagrees with a strobe.
-     - top run ``zeromask``
+     - top run ``zeromask`` (passes of n = 2 and n = 1 with no tile enabled, each followed by a normal
+       pass, with 96 words of +0.0, a trailer with amax 0 and ``st_error`` low throughout). Error flag 0
+       itself can't be raised from the pins of a correct design, so its setting path is not covered
    * - R6
      - Back-to-back passes at n = 6 fall one word further behind with each pass, so the seventh sees a
        latency of 23 cycles. At n = 1 it reaches 98.
      - high
      - Beat 16(n - 1) is accepted only when at most 20 older words are unsent, decided one cycle ahead.
-     - top runs ``short`` and ``latency``, and the worst latency printed by ``workload``
+     - top runs ``short`` (back-to-back passes of n = 1, 5 and 6) and ``latency``, where the bench fails
+       a pass above 22 cycles and a beat 16(n - 1) taken with more than 20 older words unsent.
+       ``workload`` prints a worst latency of 17 cycles
    * - R7
      - A 63 um north band has 984 M6 tracks, too few for all 1,056 activation wires. Over row 0 they
        would take 1,344 of 1,406 tracks (96%), with no room left for the straps to the tiles' M5
@@ -68,21 +89,26 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - The activation wires are spread over the north band and the three row bands, 264 in each, and turn
        onto M7 over their column. M6 stays at about 40% or less at every cut, and the west pins are
        ordered to match.
-     - planned: the top's global route, with the overflow map and the use of each layer at the west cut
-       in the run record
+     - partly. The top's global route in ``runs/top_trial_placement.rst`` ends with no overflow, and M6
+       uses at most 29.1% of its free tracks at any cut. Not yet covered: the overflow map and the use
+       of every layer at the west cut, which the record of the top's routed run will carry
    * - R8
      - A sub-block sweep with one packet per pass at n = 7 gives 384 x 112 / 113 = 380.6 MACs per cycle.
      - medium
      - ``SUB_STEP`` advances the sub-block id at each pass start, so a sweep needs no packet between
        passes.
-     - top run ``workload``, which must print 384
+     - top run ``workload``, a sweep with ``SUB_STEP`` = 1 and a single packet in front, which prints
+       ``FIGURE macs_per_cycle 384``. The bench prints the figure and doesn't fail below 384
    * - R9
      - The history memory is 84 um tall, more than the north band, so it would reach down over the upper
        stack of result memories.
      - low
      - The east strip is filled from the north-east corner down with the history memory, three result
        memories, the egress window and three result memories.
-     - planned: the floorplan check in CI (macro placement and overlap)
+     - the top's floorplan stage (``flow/top/floorplan.tcl``), which stops with an error when a macro
+       reaches outside the die or overlaps another. It passed in the floorplan used for the top's trial
+       placement and global route. It is not yet part of ``make ci``, which builds only the top's
+       synthesis
    * - R10
      - Counted from the clock pin with 350 ps of insertion delay, the status outputs arrive at 449 ps
        against a budget of 415 ps.
@@ -90,8 +116,12 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - No change. Port budgets count from the mean clock arrival at the port registers, which the chip
        balances. The top's registers stay within 30 ps of that arrival, and the integration notes publish
        the insertion delay.
-     - planned: the sign-off port budget and skew checks of the top, and the skew and insertion delay
-       check
+     - not yet covered, since the top has no clock tree yet. The project's layout check
+       (``check-layout`` in ``checks/checks.mk``) reports the balance of the top's registers against the
+       tiles' flops without judging it, and it has run only on the top's global-route stand-in. Only a
+       whole sign-off run judges clock latencies and what a port delay counts from. Its timing and clock
+       checks will cover this row once the top has its clock tree, with the balance read from the layout
+       check's report
    * - R11
      - A packet accepted at edge 0 and a pass's first beat at edge 1 would meet gate enables loaded from
        registers a cycle earlier. The W0 activation banks would then follow the old tile mask and the
