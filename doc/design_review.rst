@@ -60,10 +60,11 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - high
      - Each slot counts its drained accumulators, and the egress reads accumulator j only when the count
        exceeds j. The trailer waits for the slot's amax and scale.
-     - top runs ``latency`` (passes of n = 1 in reused slots with beat 8 held back 50 cycles and beat 15
-       held back 30 and 100 cycles, ``e_ready`` high) and ``gaps`` (gaps of up to 20 cycles in front of
-       beats of n = 3 passes, with random ``e_ready``). An early read sends an older pass's word, which
-       fails the bit-exact compare
+     - top runs ``gaps`` (gaps of up to 20 cycles in front of beats of n = 3 passes, then passes of
+       n = 1 in reused slots with beat 1 eight cycles after beat 0, with random ``e_ready``) and
+       ``latency`` (passes of n = 1 in reused slots with beat 8 held back 50 cycles and beat 15 held back
+       30 and 100 cycles, ``e_ready`` high). An early read sends a wrong word, which fails the bit-exact
+       compare. Both runs fail on a copy of the RTL whose egress does not wait for the drained count
    * - R5
      - With a tile mask of zero no tile sends ``res_valid``, so the pass never completes. The four slots
        fill and ``w_ready`` stays low, which also blocks the packet that could fix the mask.

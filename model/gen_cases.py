@@ -199,6 +199,10 @@ def top_gaps():
         return rng.randrange(0, 21) if rng.random() < 0.6 else 0
 
     case.passes(5, gaps=gap)
+
+    # n = 1 in reused slots, with beat 1 eight cycles after beat 0 and the older words already sent
+    case.packet({m.PASS_LEN: 1})
+    case.passes(4, gaps=lambda index: 150 if index == 0 else 8 if index == 1 else 0)
     return case
 
 
