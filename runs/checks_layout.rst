@@ -175,7 +175,15 @@ top as the bad input:
 
 ``st_error`` becomes known for a few cycles and then turns X again and stays X. Note that an RTL
 simulation is optimistic where an ``if`` reads an X condition, so this check cannot see every X that a
-netlist would carry. A gate-level reset simulation was not run.
+netlist would carry.
+
+As a one-off cross-check, we ran the same reset on the netlists in Icarus, with the kit's own sequential
+models (four-state UDPs) in place of the project's. The tile's routed netlist and the top stand-in with
+twelve tile netlists inside showed no X on any control output in 40 cycles after resets of 8, 7 and 3
+edges at the top and 6 down to 2 edges at the tile. With 2 edges at the top, five control outputs were X
+in the first cycle only, and with 1 edge at the tile ``res_valid`` was X in the first cycle only. The
+netlist therefore agrees with the RTL on the minimum lengths. It carries the 2-edge ``st_error`` X for
+one cycle, not 95. This bench is not part of ``checks/`` and was not committed.
 
 Layout targets
 --------------
@@ -313,5 +321,6 @@ Not run
 - The routed top (``build/wga_top/final.*``) did not exist, so ``scan_top`` and the top's layout figures
   ran on the global-route stand-in, and its clock figures rest on estimated parasitics with no clock tree.
 - ``ir_sum`` has no real top figure, and no tile report at the default path.
-- The reset check ran on the RTL only. A gate-level reset simulation was not run.
+- The reset check judges the RTL only. The netlist reset simulation above was run once by hand and is not
+  a make target.
 - The scan check does not simulate the kit's sequential models, for the reason given above.
