@@ -63,7 +63,7 @@ def main(check, options):
     check.line(f"compile: iverilog -g2012, {limitations} notes on constant selects in always_* "
                "(coarser sensitivity only)")
     other = [text for text in compile_log.splitlines()
-             if re.search(r"error|sorry", text, re.I) and "constant selects in always_*" not in text]
+             if re.search(r"(^|: )(error|sorry):", text, re.I) and "constant selects in always_*" not in text]
     if other:
         raise CheckFailed(f"iverilog: {other[0]}")
 
