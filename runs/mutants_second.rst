@@ -24,7 +24,7 @@ Results
      - 19 of 20
      - 8, 20, 26 and 106
    * - top
-     - after, benches of d2e832e
+     - after, benches of de6ed64
      - 28 of 30
      - 19 of 20
      - 20, 26 and 106
@@ -34,7 +34,7 @@ Results
      - 18 of 20
      - 6, 106 and 108
    * - tile
-     - after, benches of d2e832e
+     - after, benches of d2e832e (no tile case has changed since)
      - 29 of 30
      - 18 of 20
      - 6, 106 and 108
@@ -43,11 +43,12 @@ The runs after the change were:
 
 .. code-block:: sh
 
-   signoff run signoff/wga_top.toml --only mutants --out build/so/tests_top_mut -j 3
+   signoff run signoff/wga_top.toml --only mutants --out build/so/tests_top_mut2 -j 3
    signoff run signoff/wga_tile.toml --only mutants --out build/so/tests_tile_mut -j 3
 
-Every bench run still passes (``--only lock,design,bench`` at both levels), and coverage is 99.6% of
-lines and 99.1% of branches at the top and 100% of both at the tile (``--only coverage``).
+The top run at d2e832e, before ``top_gaps`` gained its passes of n = 1, gave the same result. Every
+bench run still passes (``--only lock,design,bench`` at both levels), and coverage is 99.6% of lines and
+99.1% of branches at the top and 100% of both at the tile (``--only coverage``).
 
 History entry marked valid after a reset
 ----------------------------------------
