@@ -315,6 +315,50 @@ now because neither default report exists. We tried it with the tile's full sign
 With the top's figure at its 2.5% share, the sum is 2.653% and the check passes. These two top figures are
 not measurements.
 
+Tile rerun
+----------
+
+The tile flow was rerun with ``scan_en`` and every port buffered and the ECO done by Vt swaps alone. We
+copied its new routed results to ``build/checks/tile_second`` and ran the scan and layout checks again,
+with the same top stand-in:
+
+.. code-block:: sh
+
+   make -f checks/checks.mk check-scan-tile check-scan-top check-layout -k \
+       CHECK_TILE_BUILD=build/checks/tile_second CHECK_TOP_BUILD=build/checks/top_standin \
+       CHECK_TOP_SPEF=estimate CHECKS_OUT=build/checks/second
+
+All three passed in 4 min 36 s. The chains kept their lengths (965, 965, 965 and 966), and every bit came
+out right at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile figure
+     - first routed tile
+     - rerun
+   * - cells
+     - 29,609
+     - 30,186
+   * - SLVT share (tile)
+     - 16.15%
+     - 15.93%
+   * - SLVT share (chip)
+     - 15.74%
+     - 15.54%
+   * - utilization
+     - 56.21%
+     - 57.28%
+   * - insertion delay at SS, min, mean and max (ps)
+     - 364.8, 380.7, 413.0
+     - 365.7, 383.7, 425.4
+   * - insertion delay at FF, min, mean and max (ps)
+     - 209.6, 220.9, 243.7
+     - 211.6, 222.6, 250.1
+   * - STA setup and hold skew at SS (ps)
+     - 276.5, 176.6
+     - 300.9, 198.9
+
 Not run
 -------
 
