@@ -51,8 +51,9 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
        the start, in mid-pass and in mid-drain, in two-state simulation from a start of zeros, and the
        four-state reset checks (``check-reset-top`` and ``check-reset-tile`` in ``checks/checks.mk``),
        which start every flop and memory word unknown and require every control output known in the 100
-       cycles after a reset of the minimum length. Not yet covered: the netlists, since an RTL
-       simulation is optimistic where an ``if`` reads an unknown. The sign-off's gate-level runs from
+       cycles after a reset of the minimum length. Not yet covered by a standing check: the netlists,
+       since an RTL simulation is optimistic where an ``if`` reads an unknown. A single netlist run by
+       hand (``runs/checks_layout.rst``) agreed with the RTL, and the sign-off's gate-level runs from
        random starts will cover them
    * - R4
      - At n = 1 with a reused slot and beat 1 eight cycles after beat 0, the egress reads accumulator 1
