@@ -6,6 +6,8 @@ FORCE:
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include checks/checks.mk
+include checks/sta.mk
 
 # Placed tile abstract for the top's trial floorplan and placement
 TILE_BUILD ?= build/wga_tile
@@ -41,3 +43,22 @@ early-check: $(TILE_BUILD)/place.odb $(TILE_BUILD)/wga_tile.lef
 	signoff run signoff/wga_top.toml --early build/wga_top/synth.v --out build/ci/top_early -j 4 \
 	  -D tile_slow_lib=$(TILE_BUILD)/wga_tile.lib -D tile_fast_lib=$(TILE_BUILD)/wga_tile_fast.lib \
 	  -D tile_typical_lib=$(TILE_BUILD)/wga_tile_typical.lib
+
+# Full build and sign-off from a clean checkout: both levels to GDS, the
+# sign-off command at each level, then the project's own checks. Every step
+# runs even after a failure, and the target fails if any step failed.
+SIGNOFF_STEPS = signoff-tile signoff-top own-checks gated-flops flat-timing power-ratios
+.PHONY: signoff signoff-tile signoff-top
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+signoff-tile: tile-views
+	signoff run signoff/wga_tile.toml -j 8
+
+signoff-top: tile-views top-final
+	signoff run signoff/wga_top.toml -j 8

@@ -69,6 +69,7 @@ while {$slvt < $slvt_limit * $cells} {
     set master [get_property $cell ref_name]
     if {$previous ne "" && [get_property $pin direction] eq "output"
         && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
+        && [get_lib_cells -quiet ${base}_ASAP7_75t_SL] ne ""
         && ![regexp {^(SDF|DLL|ICG|DFF)} $master]
         && [get_full_name $cell] ni $tried
         && $arrival - $previous > $candidate_delay} {
@@ -97,6 +98,47 @@ while {$slvt < $slvt_limit * $cells} {
   puts $swaps [format "%s %s to SL, %.1f ps on the path of slack %.1f ps" $name $candidate_master \
     $candidate_delay $worst_slack]
 }
+
+# Slew at the slow corner
+#
+# Extracted wires leave some nets over the 320 ps limit of the kit's Liberty
+# that repair saw under it on global-route parasitics. Their drivers, mostly
+# x1 scan flops, are swapped to SLVT as well, which drives harder from the
+# same layout. The scan runs over every input pin, with 10 ps in hand.
+set slew_limit 310
+set drivers {}
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach name [dict keys $drivers] {
+  set master [get_property [get_cells $name] ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] || [get_lib_cells -quiet ${base}_ASAP7_75t_SL] eq ""} {
+    puts $swaps "$name ($master) over the slew limit, no SLVT twin"
+    continue
+  }
+  replace_cell [get_cells $name] ${base}_ASAP7_75t_SL
+  set hold [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  if {[get_property $hold slack] < $hold_floor} {
+    replace_cell [get_cells $name] $master
+    puts $swaps "$name kept as $master for hold, over the slew limit"
+    continue
+  }
+  incr slvt
+  puts $swaps "$name $master to SL for slew"
+}
+set over 0
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    incr over
+  }
+}
+puts $swaps "$over pins over $slew_limit ps after the swaps"
+puts $swaps [format "SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 close $swaps
 write_db $build/eco.odb
 

@@ -38,14 +38,22 @@ report_stage_timing $build/reports/route_grt_before_repair_timing.txt
 # 90 ps slower than estimated at placement, and the gates' clock arrives
 # about 100 ps ahead of the registers, so it is buffered again here. Each
 # repair is legalised and its nets rerouted incrementally.
-repair_design -verbose
+#
+# Slew is repaired to 80% of the limit. Extracted, the x1 scan flops that
+# drive 8 to 12 loads read up to 23% slower than on global-route wires, and
+# broke the 320 ps limit at SS by up to 74 ps.
+#
+# Hold is repaired with 10 ps in hand. Extracted hold came out 4 ps below
+# the global-route figure, and flat timing of the chip can read a tile's
+# hold paths a few ps worse than the tile alone.
+repair_design -slew_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
