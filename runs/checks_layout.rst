@@ -359,12 +359,25 @@ out right at both levels.
      - 276.5, 176.6
      - 300.9, 198.9
 
+A further pass of the tile's ECO changed only threshold voltages. On those results (copied to
+``build/checks/tile_third``, the set in place when the tile's sign-off report was written), the same three
+checks passed again. The tile has 4,832 SLVT cells of 30,186 (16.01%), the chip 15.61%, and the clock
+figures did not change.
+
+That sign-off report gives the tile an ``ir_drop_pct`` of 0.176% (VDD 0.176%, VSS 0.165%), inside its 0.5%
+share. ``ir_sum`` on the default paths still fails, now only on the missing top report:
+
+.. code-block:: text
+
+   $ python3 checks/layout/ir_sum.py
+   CHECK FAIL ir_sum: sign-off report build/signoff/wga_top/report.json missing or empty
+
 Not run
 -------
 
 - The routed top (``build/wga_top/final.*``) did not exist, so ``scan_top`` and the top's layout figures
   ran on the global-route stand-in, and its clock figures rest on estimated parasitics with no clock tree.
-- ``ir_sum`` has no real top figure, and no tile report at the default path.
+- ``ir_sum`` has no real top figure yet.
 - The reset check judges the RTL only. The netlist reset simulation above was run once by hand and is not
   a make target.
 - The scan check does not simulate the kit's sequential models, for the reason given above.
