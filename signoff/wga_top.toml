@@ -2,16 +2,19 @@ include = "signoff/wga_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The tile's timing views; CI points all three at the placed abstract
+# The tile's views and the top's build; CI points the libraries at the placed abstract
 [vars]
+top_build = "build/wga_top"
+tile_lef = "build/wga_tile/views/wga_tile.lef"
+tile_gds = "build/wga_tile/final.gds"
 tile_slow_lib = "build/wga_tile/views/wga_tile_slow.lib"
 tile_fast_lib = "build/wga_tile/views/wga_tile_fast.lib"
 tile_typical_lib = "build/wga_tile/views/wga_tile_typical.lib"
 
 [files]
-synth = "build/wga_top/synth.v"
-odb = "build/wga_top/final.odb"
-gds = "build/wga_top/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,8 +34,8 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "wga_tile"
-lef = "build/wga_tile/views/wga_tile.lef"
-gds = "build/wga_tile/final.gds"
+lef = "$tile_lef"
+gds = "$tile_gds"
 lib = { slow = "$tile_slow_lib", fast = "$tile_fast_lib", typical = "$tile_typical_lib" }
 
 [[inserted]]

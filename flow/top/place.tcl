@@ -5,18 +5,185 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global placement
-# Hard copies of the channels' soft blockages keep the logic in the west strip, the north
-# band and the east strip through global placement and a first legalisation, and are
-# then taken away for the repeaters. A target density of 0.6 lets the W0 banks spread
-# along the west pins. The virtual repairs of the timing-driven passes are not kept: the
-# real ones follow the scan stitch.
-set channel_holds {}
+# Fences keep the logic of each strip in its strip through global placement. Hard copies of
+# the channels' soft blockages then push what is left in a channel out to the nearest strip
+# in a first legalisation, and are taken away for the repeaters. No blockage may exist
+# during global placement, not even the soft ones: it counts their area into every fence
+# and then diverges (GPL-0304). The channels' soft blockages are therefore lifted for it
+# and put back. A target density of 0.6 lets the W0 banks spread along the west pins.
+# Placement is not timing driven: with fences, the virtual repair of the timing-driven
+# passes stops on a buffer it has just made (RSZ-2008), and the fences already decide what
+# the timing-driven passes did.
+
+# Fences
+# The ingress and the configuration go to the west strip, the collection, slots, amax and
+# egress to the east strip and the status to the east end of the north band, where its pins
+# are. Unfenced, the placer pulled five op_valid flops east to the slots' logic (-99 ps).
+# Flops and clock gates keep their module's name, the logic between them does not. A gate
+# joins the strip of the named cells and ports around its cone. Cones are built by joining
+# each gate to the gates it drives, but not through buffers, inverters or nets of more than
+# eight loads, since the reset and the enables branch to every strip. A cone that touches
+# two strips stays free, and so does one with no strip of its own or of its neighbours.
+set module_strip {u_ingress west u_config west u_collect east u_slots east u_amax east u_egress east u_status north}
+
+proc cone_root {name} {
+  upvar #0 cone_parent parent
+  while {$parent($name) ne $name} {
+    set parent($name) $parent($parent($name))
+    set name $parent($name)
+  }
+  return $name
+}
+
+proc named_strip {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] eq "wga_tile" ? "" : "east"}]
+  }
+  if {[regexp {^(u_[a-z]+)\.} [$inst getName] -> module] && [dict exists $::module_strip $module]} {
+    return [dict get $::module_strip $module]
+  }
+  return ""
+}
+
+proc port_strip {name} {
+  foreach {pattern strip} {w_* west e_* east st_* north} {
+    if {[string match $pattern $name]} { return $strip }
+  }
+  return ""
+}
+
+array unset cone_parent
+set gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[regexp {^u_[a-z]+\.} [$inst getName]] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TAP)} [$master getName]]} continue
+  set cone_parent([$inst getName]) [$inst getName]
+  lappend gates $inst
+}
+
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND CLOCK}} { lappend signal_nets $net }
+}
+foreach net $signal_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![info exists cone_parent($name)]} continue
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $name }
+  }
+  if {$driver eq "" || [llength $loads] > 8 || [regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} continue
+  foreach load $loads {
+    set a [cone_root [$driver getName]]
+    set b [cone_root $load]
+    if {$a ne $b} { set cone_parent($a) $b }
+  }
+}
+
+# Strips that each cone touches, and the cones that share a net with it
+set cone_strips {}
+set cone_neighbours {}
+foreach net $signal_nets {
+  set strips {}
+  set roots {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[info exists cone_parent([$inst getName])]} {
+      lappend roots [cone_root [$inst getName]]
+    } else {
+      set strip [named_strip $inst]
+      if {$strip ne ""} { lappend strips $strip }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set strip [port_strip [$bterm getName]]
+    if {$strip ne ""} { lappend strips $strip }
+  }
+  set roots [lsort -unique $roots]
+  foreach root $roots {
+    foreach strip $strips { dict set cone_strips $root $strip 1 }
+    foreach other $roots { if {$other ne $root} { dict set cone_neighbours $root $other 1 } }
+  }
+}
+set cone_strip {}
+dict for {root strips} $cone_strips {
+  if {[dict size $strips] == 1} { dict set cone_strip $root [lindex [dict keys $strips] 0] }
+}
+foreach pass {1 2} {
+  foreach inst $gates {
+    set root [cone_root [$inst getName]]
+    if {[dict exists $cone_strip $root] || [dict exists $cone_strips $root] || ![dict exists $cone_neighbours $root]} continue
+    set strips {}
+    foreach other [dict keys [dict get $cone_neighbours $root]] {
+      if {[dict exists $cone_strip $other]} { dict set strips [dict get $cone_strip $other] 1 }
+    }
+    if {[dict size $strips] == 1} { dict set cone_strip $root [lindex [dict keys $strips] 0] }
+  }
+}
+
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wga_tile"} { lappend tile_boxes [$inst getBBox] }
+}
+set tile_left [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box xMin}]]
+set tile_right [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box xMax}]]
+set tile_top [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box yMax}]]
+set die [$block getDieArea]
+# The north fence takes the band's east end, 60 um wide under the status pins, and leaves
+# the rest of the band to the free cells.
+set fence_boxes [list \
+  west [list [$die xMin] [$die yMin] $tile_left [$die yMax]] \
+  east [list $tile_right [$die yMin] [$die xMax] [$die yMax]] \
+  north [list [expr {$tile_right - [dbu 60]}] $tile_top $tile_right [$die yMax]]]
+set fence_groups {}
+foreach {strip box} $fence_boxes {
+  set region [odb::dbRegion_create $block $strip]
+  odb::dbBox_create $region {*}$box
+  dict set fence_groups $strip [odb::dbGroup_create $region $strip]
+}
+set fenced {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAP* [$master getName]]} continue
+  set name [$inst getName]
+  if {[info exists cone_parent($name)]} {
+    set root [cone_root $name]
+    set strip [expr {[dict exists $cone_strip $root] ? [dict get $cone_strip $root] : ""}]
+  } else {
+    set strip [named_strip $inst]
+  }
+  if {$strip eq ""} { set strip free }
+  dict incr fenced $strip
+  if {$strip ne "free"} { [dict get $fence_groups $strip] addInst $inst }
+}
+dict for {strip count} $fenced { puts "Fence $strip: $count cells" }
+
+set channel_boxes {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} continue
   set box [$blockage getBBox]
-  lappend channel_holds [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
 }
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+# The fences go before legalisation, which takes many minutes over large groups, and
+# the repair buffers later join no group and would be pushed out of the strips.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+set channel_holds {}
+foreach box $channel_boxes {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+  lappend channel_holds [odb::dbBlockage_create $block {*}$box]
+}
 # cells left in the middle of a long channel move up to a tile's width to the nearest strip
 detailed_placement -max_displacement 200
 foreach blockage $channel_holds {
@@ -112,6 +279,8 @@ global_connect
 # repeater at least every 100 um. The channels' blockages are soft and take them.
 set placed_logic {}
 foreach inst [$block getInsts] { dict set placed_logic [$inst getName] 1 }
+# Every port meets a buffer first, for the sign-off's electrical check
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -max_wire_length 100
 detailed_placement

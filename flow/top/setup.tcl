@@ -2,18 +2,39 @@
 set top_flow [file dirname [info script]]
 source $top_flow/../common/kit.tcl
 source $top_flow/../common/scan.tcl
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set top_build $::env(TOP_BUILD)
 file mkdir $top_build/reports
+set memory_libs [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeram_256x128.lib]
 
-read_kit_liberty SS [list $::env(TILE_LIB) $platform_dir/lib/NLDM/fakeregfile_64x64.lib \
-  $platform_dir/lib/NLDM/fakeram_256x128.lib]
+# Corners
+# Up to global route the top is timed at SS alone. A stage that sets top_corners before
+# this file is sourced gets the slow corner for setup and the fast one for hold, each with
+# the tile's own view. The memories have one typical view, read into both.
+if {[info exists top_corners]} {
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$top_corners
+  foreach {corner kit_corner tile_lib} [list slow SS $::env(TILE_LIB) fast FF $::env(TILE_FAST_LIB)] {
+    foreach vt {L R SL} {
+      dict for {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_$release
+      }
+    }
+    foreach lib [concat [list $tile_lib] $memory_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_kit_liberty SS [concat [list $::env(TILE_LIB)] $memory_libs]
+}
 
+# The flow's SDC leaves scan_en free. After the tree, set ::clock_tree_built first, so
+# that the port budgets count from the registers' mean arrival.
 proc load_stage {odb} {
   read_db $odb
-  read_sdc $::env(FUNC_SDC)
+  read_sdc $::env(FLOW_SDC)
   set_kit_parasitics
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
@@ -28,8 +49,12 @@ proc report_top_timing {stage} {
 
   set tiles [get_cells -filter "ref_name == wga_tile" *]
   set memories [get_cells -filter "ref_name =~ fake*" -hierarchical *]
+  set register_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {![string match wga_tile [get_property [get_cells -of_objects $pin] ref_name]]} { lappend register_pins $pin }
+  }
   set endpoints [list \
-    "top registers" [all_registers -data_pins] \
+    "top registers" $register_pins \
     "tile inputs" [get_pins -of_objects $tiles -filter "direction == input"] \
     "memory inputs" [get_pins -of_objects $memories -filter "direction == input"] \
     "output ports" [get_ports {w_ready e_* st_*}] \

@@ -4,32 +4,46 @@ TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_FLOW := $(TOP_ROOT)/flow/top
 
 TOP_BUILD ?= $(TOP_ROOT)/build/wga_top
-TOP_TILE_LEF ?= $(TOP_ROOT)/build/wga_tile/wga_tile.lef
-TOP_TILE_LIB ?= $(TOP_ROOT)/build/wga_tile/wga_tile.lib
+# The routed tile's views. The placed abstract (build/wga_tile/wga_tile.lef and .lib)
+# still serves through placement when the views are not built.
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/wga_tile/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/wga_tile.lef
+TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_slow.lib
+TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_fast.lib
+TOP_TILE_GDS ?= $(TOP_ROOT)/build/wga_tile/final.gds
+# Each tile's power for the top's own drop analysis, from the tile's sign-off power report
+TOP_TILE_POWER_MW ?= 8.6
 TOP_FUNC_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.func.sdc
+TOP_FLOW_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.flow.sdc
 TOP_SDC ?= $(sort $(wildcard $(TOP_ROOT)/flow/constraints/wga_top*.sdc))
 TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*.sv)) \
 	$(TOP_ROOT)/rtl/wga_result_mem.sv $(TOP_ROOT)/rtl/wga_history_mem.sv $(TOP_ROOT)/rtl/wga_clock_gate.sv
 TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 TOP_THREADS ?= 4
+TOP_ROUTE_THREADS ?= 6
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
 # DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ENV := QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) FUNC_SDC=$(TOP_FUNC_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+TOP_ENV = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) FUNC_SDC=$(TOP_FUNC_SDC) FLOW_SDC=$(TOP_FLOW_SDC) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_GDS=$(TOP_TILE_GDS) \
+	TILE_POWER_MW=$(TOP_TILE_POWER_MW) TOP_THREADS=$(TOP_THREADS)
 TOP_TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) \
 	VERILOG_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_FUNC_SDC) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)"
-TOP_OPENROAD := cd $(TOP_ROOT) && $(TOP_ENV) $(TOP_TIME) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_OPENROAD = cd $(TOP_ROOT) && $(TOP_ENV) $(TOP_TIME) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-grt top-force-stamps
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-force-stamps
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-grt: $(TOP_BUILD)/grt.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.gds
 
 # A stage runs again when the content of its inputs changes, not their dates: each stamp
 # holds the inputs' checksums and is rewritten only when they differ.
@@ -44,6 +58,9 @@ $(eval $(call top_stamp,synth,$(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.tcl $(TOP_
 $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/route.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
 	rm -f $@
@@ -54,8 +71,17 @@ $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
 	$(TOP_OPENROAD) $(TOP_FLOW)/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/synth.log
 
-$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%
 	rm -f $@
 	$(TOP_OPENROAD) $(TOP_FLOW)/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/$*.log
+	@test -f $@
+
+# Detailed routing takes more threads than the other stages
+$(TOP_BUILD)/route.odb: TOP_THREADS = $(TOP_ROUTE_THREADS)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final
+	rm -f $@
+	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/final.log
 	@test -f $@

@@ -1,0 +1,74 @@
+# wga_top routing: global route, repair on its wires, detailed route, extracted timing at both corners
+set top_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage $top_build/cts.odb
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Global route
+# As in the global-route stage: 25% of every layer left for the detours of detailed
+# routing, and the 20% most critical nets assigned by resistance, which lifts the long
+# broadcast off M2 and M3. Without -allow_congestion the stage stops on overflow, before
+# detailed routing.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -verbose \
+  -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $top_build/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_top_timing route_grt_before_repair
+
+# Repair on global-route parasitics
+# Each repair is legalised and its nets routed again incrementally.
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 6 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_top_timing route_grt
+puts [format "route_grt: worst hold slack %.1f ps" [sta::worst_slack -min]]
+write_db $top_build/route_grt.odb
+
+# Detailed routing starts only with setup nearly met
+set limit [expr {[info exists ::env(TOP_ROUTE_WNS_LIMIT)] ? $::env(TOP_ROUTE_WNS_LIMIT) : -20}]
+if {[sta::worst_slack -max] < $limit} {
+  error [format "WNS %.1f ps at global route is below %s ps: no detailed route" [sta::worst_slack -max] $limit]
+}
+
+# Detailed route
+# M2 to M7 only, since M8 and M9 carry the supply mesh
+detailed_route -verbose 1 \
+  -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $top_build/reports/route_drc.rpt \
+  -drc_report_iter_step 5
+
+# ASAP7 has no antenna rules, so this finds nothing; it stays to show that in the log
+check_antennas -report_file $top_build/reports/route_antennas.txt
+
+# The router's patches are lost in extraction, so the database is written first
+write_db $top_build/route.odb
+
+# Extracted timing
+# One set of extraction rules; each corner reads the SPEF on its own, since one read for
+# both left fast-corner hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_build/route.spef
+read_spef -corner slow $top_build/route.spef
+read_spef -corner fast $top_build/route.spef
+
+report_top_timing route
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format summary \
+  > $top_build/reports/route_hold.txt
+report_worst_slack -min >> $top_build/reports/route_hold.txt
+report_clock_skew >> $top_build/reports/route_hold.txt
+puts [format "route: worst hold slack %.1f ps" [sta::worst_slack -min]]
+report_design_area
