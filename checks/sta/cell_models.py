@@ -2,6 +2,7 @@
 """Write zero-delay models of the ASAP7 cells that the netlists use, from the cells' Liberty functions."""
 
 import argparse
+import re
 import sys
 
 import liberty
@@ -61,9 +62,14 @@ def main():
             modules.update(netlist.read_modules(path))
         used = {instance.cell for module in modules.values() for instance in module.instances}
         wanted = used - set(modules) - set(arguments.skip)
-        cells = liberty.read_cells(liberty.kit_files("TT"), wanted)
+
+        # Tap, filler and decap cells have no Liberty view and no signal pins
+        physical = {instance.cell for module in modules.values() for instance in module.instances
+                    if not instance.pins and re.match(r"(TAPCELL|FILLER|DECAP)", instance.cell)}
+        cells = liberty.read_cells(liberty.kit_files("TT"), wanted - physical)
         text = HEADER + "/* verilator coverage_off */\n`timescale 1ns/1ps\n\n"
-        text += "\n".join(model(cells[name]) for name in sorted(wanted))
+        text += "\n".join(model(cells[name]) if name not in physical else f"module {name} ();\nendmodule\n"
+                           for name in sorted(wanted))
     except (liberty.LibertyError, netlist.NetlistError, OSError) as error:
         print(f"cell models: {error}", file=sys.stderr)
         return 1

@@ -56,7 +56,8 @@ proc read_flat_design {corner out} {
   puts $out "tile netlist $::env(TILE_NETLIST)"
   puts $out "tile SPEF $::env(TILE_SPEF)"
   puts $out ""
-  puts $out "parasitics: drivers annotated by each file"
+  set tile_drivers [llength [get_pins -of_objects [get_cells [lindex $tiles 0]/*] -filter "direction == output"]]
+  puts $out "parasitics: drivers annotated by each file, of $tile_drivers cell outputs in each tile copy"
   set before [unannotated_drivers]
   if {[catch {read_spef $::env(TOP_SPEF)} message]} { fail "top SPEF: $message" }
   set after [unannotated_drivers]

@@ -38,6 +38,15 @@ try {
   }
   puts $out "unconstrained endpoints: $unconstrained"
 
+  # With scan_en at 1, sta takes the kit clock gates' output as constant and stops the clock
+  # there, which leaves every gated flop without a clock. Count those gates so that a failing
+  # shift run names its cause.
+  set stopped_gates 0
+  foreach line [split [capture report_disabled_edges] "\n"] {
+    if {[regexp {^\S+ CLK GCLK constant} $line]} { incr stopped_gates }
+  }
+  puts $out "clock gates whose CLK to GCLK arc is disabled by a constant: $stopped_gates"
+
   # Worst paths across a tile boundary, into the tiles and out of them
   set tile_cells [get_cells -filter "ref_name == wga_tile" *]
   set boundaries [list \
@@ -66,6 +75,9 @@ try {
   # Verdict
   if {$unconstrained > 0} {
     lappend problems "$unconstrained unconstrained endpoints"
+  }
+  if {$stopped_gates > 0} {
+    lappend problems "$stopped_gates clock gates pass no clock"
   }
   if {$worst < 0} {
     lappend problems $figures

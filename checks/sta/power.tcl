@@ -39,9 +39,15 @@ try {
     if {![file readable $saif]} { fail "$saif is missing" }
     if {[catch {read_saif -scope $::env(POWER_SCOPE) $saif} message]} { fail "SAIF of $run: $message" }
     set annotation [capture report_activity_annotation]
-    if {![regexp -line {^\s*saif\s+(\d+)} $annotation -> annotated] ||
-        ![regexp -line {^\s*unannotated\s+(\d+)} $annotation -> unannotated]} {
+    if {![regexp -line {^\s*unannotated\s+(\d+)} $annotation -> unannotated]} {
       fail "cannot read the activity annotation report of $run"
+    }
+    set annotated 0
+    regexp -line {^\s*saif\s+(\d+)} $annotation -> annotated
+
+    # Most pins must carry activity from the simulation, not the tool's defaults
+    if {$annotated < 0.9 * ($annotated + $unannotated)} {
+      fail [join [concat $problems [list "the $run SAIF annotates $annotated of [expr {$annotated + $unannotated}] pins (scope $::env(POWER_SCOPE))"]] "; "]
     }
     set design [sta::design_power [sta::cmd_scene]]
     set total [lindex $design 3]
@@ -81,14 +87,6 @@ try {
   close $out
 
   # Verdict
-  # Most nets must carry activity from the simulation, not the tool's defaults
-  foreach run {workload idle half} {
-    set annotated [dict get $power $run annotated]
-    set unannotated [dict get $power $run unannotated]
-    if {$annotated < 0.9 * ($annotated + $unannotated)} {
-      lappend problems "the $run SAIF annotates $annotated of [expr {$annotated + $unannotated}] pins"
-    }
-  }
   if {$idle_ratio > $idle_limit || $half_ratio > $half_limit} {
     lappend problems $figures
   }
