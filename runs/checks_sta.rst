@@ -128,19 +128,19 @@ past its end on the unbuffered clock net.
    * - shift
      - SS
      - setup
-     - +4,632.3
+     - +4,620.4
      - 0.0
      - +4,733.7
-     - +4,632.3
-     - 75,955
+     - +4,620.4
+     - 0
    * - shift
      - FF
      - hold
-     - -4.9
-     - -13.7
+     - -11.4
+     - -5,728.0
      - +49.2
-     - +43.2
-     - 75,955
+     - +27.9
+     - 0
 
 The top SPEF annotated 28,067 drivers and each tile copy 29,525 of its 29,609 cell outputs. Every copy leaves the same 43 loaded
 drivers without parasitics (516 in all, for example ``u_tile_0_0/_28000_/Y`` and
@@ -153,20 +153,38 @@ clocks it misses by 48.1 ps. The hold misses are all on result-memory inputs (``
 against the macro's 58 ps hold requirement. Neither is a finding yet, because the routed top will have its
 own tree and buffers.
 
-In ``shift`` the gated flops lose their clock. With ``scan_en`` at 1, sta disables the clock gates'
-unconditional ``CLK`` to ``GCLK`` arc (``report_disabled_edges`` prints
+In ``shift`` the first run lost the clock of every gated flop. With ``scan_en`` at 1, sta disables the
+clock gates' unconditional ``CLK`` to ``GCLK`` arc (``report_disabled_edges`` prints
 ``accumulators.accumulator[0].gate.kit_gate CLK GCLK constant SE=1``), although the gate passes the clock
-in that mode. Every SI pin fed by a gated flop then has no path at all. The same happens on the tile alone
-with ``wga_tile.shift.sdc`` (3,704 SI pins unconstrained), so it is a matter of sta and the kit's ICG
-statetable, not of the flat design. The check counts such gates and names them as the cause, 998 here
-(73 in each tile and 122 in the top):
+in that mode. Every SI pin fed by a gated flop then had no path at all, and the run failed with:
 
 .. code-block:: text
 
    CHECK FAIL flat-timing-shift-SS: 516 loaded drivers have no parasitics; 75955 unconstrained endpoints;
    998 clock gates pass no clock; the top's clock is ideal
 
-We have not found a way to time the shift mode of the gated flops in sta without changing the sign-off SDC.
+The same happens on the tile alone with ``wga_tile.shift.sdc`` (3,704 SI pins unconstrained), so it comes
+from sta and the kit's ICG statetable, not from the flat design. ``scan_en`` drives only the SE pins of the
+scan flops and of the clock gates, through buffers. The check therefore moves the constant in ``shift``
+from the port to the scan flops' SE pins and leaves the gates' SE free, so sta times the gates as open, and
+takes the static ``scan_en`` paths to the gates out of timing. The report states this on its
+``shift:`` line. The check still counts gates whose clock arc is disabled and fails on any.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift, SS
+     - unconstrained endpoints
+     - clock gates passing no clock
+     - setup WNS (ps)
+   * - constant on ``scan_en``, as in the SDC
+     - 75,955
+     - 998
+     - +4,632.3
+   * - constant on the scan flops' SE pins
+     - 0
+     - 0
+     - +4,620.4
 
 Power on the stand-in
 ---------------------
@@ -305,7 +323,8 @@ What was not run
 
 - No run on the routed top, which did not exist yet.
 - No propagated-clock timing of the flat design, since the stand-in top has no clock tree.
-- No shift-mode timing of the gated flops, for the sta behaviour above.
+- Shift mode is timed with the constant on the scan flops' SE pins rather than on the port, for the sta
+  behaviour above.
 - No power per tile copy, no glitch power and no state-dependent leakage (duty fixed at one half).
 - The SRAM macros have only the kit's typical view, so their power and their timing at SS and FF are
   estimates (the sign-off SDC gives their cells a 10% derate for this).
