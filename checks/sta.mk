@@ -43,13 +43,15 @@ STA_SIM_SOURCES := $(STA_ROOT)/rtl/wga_pkg.sv $(STA_POWER)/asap7_cells.sv \
 	$(STA_ROOT)/sim/ICGx1_ASAP7_75t_L.sv $(STA_ROOT)/sim/fakeram_256x128.sv $(STA_ROOT)/sim/fakeregfile_64x64.sv \
 	$(STA_TILE_NETLIST) $(STA_TOP_NETLIST) $(STA_ROOT)/tb/wga_tb.sv $(STA_CHECKS)/power_bench.sv
 
-$(STA_POWER)/asap7_cells.sv: $(STA_TOP_NETLIST) $(STA_TILE_NETLIST) $(STA_CHECKS)/cell_models.py $(STA_CHECKS)/liberty.py
+# A missing netlist is a failed check, not a missing make rule
+$(STA_POWER)/asap7_cells.sv: $(wildcard $(STA_TOP_NETLIST) $(STA_TILE_NETLIST)) $(STA_CHECKS)/cell_models.py $(STA_CHECKS)/liberty.py
 	@mkdir -p $(@D)
 	python3 $(STA_CHECKS)/cell_models.py --netlist $(STA_TOP_NETLIST) --netlist $(STA_TILE_NETLIST) \
-	  --skip ICGx1_ASAP7_75t_L --skip fakeram_256x128 --skip fakeregfile_64x64 --output $@
+	  --skip ICGx1_ASAP7_75t_L --skip fakeram_256x128 --skip fakeregfile_64x64 --output $@ \
+	  || { echo "CHECK FAIL power-ratios: no cell models"; exit 1; }
 
 # The build takes about 5 minutes with four jobs
-$(STA_POWER)/sim/Vwga_power_bench: $(STA_SIM_SOURCES) $(STA_CHECKS)/power.vlt $(STA_CHECKS)/power_main.cpp $(STA_ROOT)/checks/sta.mk
+$(STA_POWER)/sim/Vwga_power_bench: $(wildcard $(STA_SIM_SOURCES)) $(STA_POWER)/asap7_cells.sv $(STA_CHECKS)/power.vlt $(STA_CHECKS)/power_main.cpp $(STA_ROOT)/checks/sta.mk
 	@mkdir -p $(STA_BUILD)/logs
 	rm -rf $(STA_POWER)/sim
 	cd $(STA_ROOT) && $(STA_TIME) verilator --cc --exe --build -j 4 --timing --timescale 1ns/1ps \
