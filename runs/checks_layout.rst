@@ -372,6 +372,48 @@ share. ``ir_sum`` on the default paths still fails, now only on the missing top 
    $ python3 checks/layout/ir_sum.py
    CHECK FAIL ir_sum: sign-off report build/signoff/wga_top/report.json missing or empty
 
+Top with a clock tree
+---------------------
+
+A clock-tree database of the top from its flow under development (``build/top_back/r2/cts.odb``, built
+against the same tile views) gave the layout check its first look at a top clock tree. We copied it to
+``build/checks/top_cts`` and ran the layout check on it with the tile above, again with estimated
+parasitics. It passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - global-route stand-in
+     - with clock tree
+   * - cells
+     - 25,217
+     - 37,170
+   * - SLVT share (top, chip)
+     - 9.94%, 15.61%
+     - 6.84%, 15.15%
+   * - utilization
+     - 8.59%
+     - 10.27%
+   * - flop insertion delay at SS, min, mean and max (ps)
+     - 1,337.9, 1,563.6, 1,652.2
+     - 396.7, 440.8, 520.4
+   * - tile clock pins at SS (ps)
+     - 1,337.9
+     - 146.9 to 172.3
+   * - top flops and memories less the tiles' flops, SS (ps)
+     - -383.7 to -69.4
+     - -142.4 to -18.7
+   * - the same at FF (ps)
+     - -222.6 to -95.0
+     - -78.7 to -4.4
+
+On this database, the top's registers arrive up to 142 ps before the tiles' flops at SS, outside the
+plan's 30 ps. The tiles' flop arrival here is the tile clock pin's arrival plus the tile's own mean
+insertion delay at the same corner (383.7 ps at SS, 222.6 ps at FF). OpenSTA's path report agrees with
+the pin figure, with ``u_tile_0_0/clk`` at 128.6 ps on the early capture path. These figures are
+estimates on an unrouted tree.
+
 Not run
 -------
 
