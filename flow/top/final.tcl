@@ -36,25 +36,24 @@ puts [format "final: worst hold slack %.1f ps" [sta::worst_slack -min]]
 
 # Static IR drop
 # The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021), so
-# they take the extraction rules' values. Each tile draws its own routed power, and the
-# memories the figures that the specification sets for this analysis. Feed points are on
-# M9 on a 50 um grid, on the VDD and VSS straps.
+# they take the extraction rules' values. Each tile draws its power from its own run, and
+# the memories the figures that the specification sets for this analysis. Bumps on a
+# 50 um pitch stand for the chip's grid; sign-off's ir check, fed at its own points, is
+# the figure that counts.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-set tile_power_w [expr {[info exists ::env(TILE_POWER_MW)] ? $::env(TILE_POWER_MW) / 1000.0 : 0.0}]
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
-    wga_tile { set power $tile_power_w }
+    wga_tile { set power [expr {$::env(TILE_POWER_MW) / 1000.0}] }
     fakeregfile_64x64 { set power 1.2e-3 }
     fakeram_256x128 { set power 3.0e-3 }
     default { continue }
   }
-  if {$power > 0} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $power
-  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $power
 }
+set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 1.6
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow \
+  analyze_power_grid -net $net -corner slow -source_type BUMPS \
     -error_file $top_build/reports/final_ir_$net.rpt \
     -voltage_file $top_build/reports/final_ir_$net.csv
 }
@@ -88,6 +87,7 @@ exec klayout -zz \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# Pictures of the routed top
+# Pictures of the routed top, small enough for the run record
 set ::env(PICTURE_STAGE) final
+set ::env(PICTURE_WIDTH) 1000
 source $top_flow/picture.tcl

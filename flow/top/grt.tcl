@@ -5,18 +5,18 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global route
-# The platform's 25% track reduction on every layer leaves room for the detours of
-# detailed routing. With -allow_congestion the run still ends with reports and a map.
-# Each extra iteration takes over a minute here, so the search stops after 20; what
-# overflow is left then is reported, not hidden. Resistance-aware layer assignment of the
-# 20% most critical nets lifts the long broadcast and control wires off the thin M2/M3
-# (-138 ps to -8 ps at the top's registers), for about four times the run time.
-set_global_routing_layer_adjustment M2-M7 0.25
-tee -file $top_build/reports/grt_usage.rpt {
-  global_route -congestion_iterations 20 -allow_congestion -verbose \
-    -resistance_aware -critical_nets_percentage 20 \
-    -congestion_report_file $top_build/reports/grt_congestion.rpt
-}
+# 25% of M2 to M5 and 10% of M6 and M7 are left for the detours of detailed routing, as in
+# the route stage. With -allow_congestion the run still ends with reports and a map. Each
+# extra iteration takes over a minute here, so the search stops after 20; what overflow is
+# left then is reported, not hidden, in the log and the congestion report. Resistance-aware
+# layer assignment of the 20% most critical nets lifts the long broadcast and control wires
+# off the thin M2/M3 (-138 ps to -8 ps at the top's registers), for about four times the
+# run time.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $top_build/reports/grt_congestion.rpt
 
 estimate_parasitics -global_routing
 report_top_timing grt

@@ -3,6 +3,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   read_db $::env(TOP_BUILD)/$::env(PICTURE_STAGE).odb
 }
 set ::picture_base $::env(TOP_BUILD)/reports/$::env(PICTURE_STAGE)
+set ::picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
 
 proc save_pictures {} {
   gui::set_display_controls "*" visible false
@@ -15,17 +16,17 @@ proc save_pictures {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -width 2000 $::picture_base.power.png
+  save_image -width $::picture_width $::picture_base.power.png
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  save_image -width 2000 $::picture_base.png
+  save_image -width $::picture_width $::picture_base.png
   if {[info exists ::env(PICTURE_CONGESTION)]} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     foreach layer {M6 M7} {
       gui::set_heatmap Routing Layer $layer
       gui::set_heatmap Routing ShowLegend 1
-      save_image -width 2000 $::picture_base.congestion_$layer.png
+      save_image -width $::picture_width $::picture_base.congestion_$layer.png
     }
   }
 }

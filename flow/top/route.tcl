@@ -7,14 +7,27 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global route
-# As in the global-route stage: 25% of every layer left for the detours of detailed
-# routing, and the 20% most critical nets assigned by resistance, which lifts the long
-# broadcast off M2 and M3. Without -allow_congestion the stage stops on overflow, before
-# detailed routing.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 30 -verbose \
-  -resistance_aware -critical_nets_percentage 20 \
+# 25% of M2 to M5 is left for the detours of detailed routing, and 10% of M6 and M7. Over
+# the tiles only M6 and M7 are open, and with 25% there the activation wires that run down
+# to the north edges of columns 0 and 1 overflowed at the top of row 0 (850 gcells). The
+# resistance-aware assignment of the global-route stage takes four times as long and its
+# extra iterations about two minutes each here, so this stage routes without it and stops
+# after 10 iterations. Overflow that is left is written to the congestion report, and the
+# stage goes on only when TOP_ROUTE_OVERFLOW is set: the detailed router then has to clear it.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -congestion_iterations 10 -verbose -allow_congestion \
   -congestion_report_file $top_build/reports/route_congestion.rpt
+set overflow 0
+if {[file exists $top_build/reports/route_congestion.rpt]} {
+  set file [open $top_build/reports/route_congestion.rpt]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $file]] { incr overflow $count }
+  close $file
+}
+puts "route_grt: overflow $overflow"
+if {$overflow > 0 && ![info exists ::env(TOP_ROUTE_OVERFLOW)]} {
+  error "Global route left an overflow of $overflow: no detailed route"
+}
 estimate_parasitics -global_routing
 report_top_timing route_grt_before_repair
 
