@@ -50,11 +50,12 @@ $(STA_POWER)/asap7_cells.sv: $(wildcard $(STA_TOP_NETLIST) $(STA_TILE_NETLIST)) 
 	  --skip ICGx1_ASAP7_75t_L --skip fakeram_256x128 --skip fakeregfile_64x64 --output $@ \
 	  || { echo "CHECK FAIL power-ratios: no cell models"; exit 1; }
 
-# The build takes about 5 minutes with four jobs
+# The build takes about 7 minutes with four jobs
+STA_JOBS ?= 4
 $(STA_POWER)/sim/Vwga_power_bench: $(wildcard $(STA_SIM_SOURCES)) $(STA_POWER)/asap7_cells.sv $(STA_CHECKS)/power.vlt $(STA_CHECKS)/power_main.cpp $(STA_ROOT)/checks/sta.mk
 	@mkdir -p $(STA_BUILD)/logs
 	rm -rf $(STA_POWER)/sim
-	cd $(STA_ROOT) && $(STA_TIME) verilator --cc --exe --build -j 4 --timing --timescale 1ns/1ps \
+	cd $(STA_ROOT) && $(STA_TIME) verilator --cc --exe --build -j $(STA_JOBS) --timing --timescale 1ns/1ps \
 	  --coverage-toggle --coverage-underscore --coverage-max-width 2048 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --top-module wga_power_bench $(STA_SIM_SOURCES) $(STA_CHECKS)/power.vlt $(STA_CHECKS)/power_main.cpp \
 	  -Mdir $(STA_POWER)/sim > $(STA_BUILD)/logs/power_build.log 2>&1 \
