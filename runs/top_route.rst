@@ -140,6 +140,10 @@ iteration. It still leaves an overflow.
      -
      - 225
 
+The route stage then repaired on these wires, and its incremental global route after the repair stopped
+on the overflow (``GRT-0232 Routing congestion too high``, route.tcl line 39, after 50 minutes), so no
+detailed route was started.
+
 What is not done
 ----------------
 
