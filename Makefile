@@ -38,7 +38,7 @@ tile-targets: $(TILE_BUILD)/place.odb
 	TARGETS_DB=$< openroad -no_init -no_splash -exit flow/tile/targets.tcl
 
 early-check: $(TILE_BUILD)/place.odb $(TILE_BUILD)/wga_tile.lef
-	$(MAKE) top-synth
+	$(MAKE) top-synth TOP_TILE_LEF=$(abspath $(TILE_BUILD))/wga_tile.lef TOP_TILE_LIB=$(abspath $(TILE_BUILD))/wga_tile.lib TOP_TILE_FAST_LIB=$(abspath $(TILE_BUILD))/wga_tile_fast.lib
 	signoff run signoff/wga_tile.toml --early $(TILE_BUILD)/place.odb --out build/ci/tile_early -j 4
 	signoff run signoff/wga_top.toml --early build/wga_top/synth.v --out build/ci/top_early -j 4 \
 	  -D tile_slow_lib=$(TILE_BUILD)/wga_tile.lib -D tile_fast_lib=$(TILE_BUILD)/wga_tile_fast.lib \

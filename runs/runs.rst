@@ -107,3 +107,58 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - ``top_trial_placement.rst``
+   * - tile routed, Vt-swap ECO
+     - tile
+     - a10ec17, flow 4687015
+     - sign-off
+     - +3.2 (sign-off)
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,302
+     - ``tile_route_signoff.rst``
+   * - tile routed, slew margin
+     - tile
+     - a10ec17, flow b46edf0
+     - sign-off
+     - +2.4 (sign-off)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 4,347
+     - ``tile_route_signoff.rst``
+   * - top, fenced
+     - top
+     - e9b9947, flow 6fb9104
+     - placement
+     - +0.7
+     - 0
+     - 
+     - 
+     -
+     -
+     - ``top_route.rst``
+   * - top clock tree
+     - top
+     - e9b9947, flow 6fb9104
+     - clock tree
+     - +0.7
+     - 0
+     - +5.9
+     - 
+     -
+     -
+     - ``top_route.rst``
+   * - top route attempt
+     - top
+     - e9b9947, flow ec3bd6c
+     - global route, stopped
+     - -130.4 before repair
+     - -4,458
+     - 
+     - 225
+     -
+     -
+     - ``top_route.rst``

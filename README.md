@@ -13,75 +13,78 @@ and placed twelve times under `wga_top`.
 *`wga_top` after global route (run `runs/top_trial_placement.rst`): twelve tiles, ingress and west pins
 on the left, the seven memories down the east edge, status on the north edge.*
 
-**Status: not signed off.** The RTL, reference model and testbenches are complete and pass at both
-levels. The tile is routed with no DRC marker but misses 943 ps by 40 ps at the slow corner. The top is
-placed and globally routed with no overflow, at -1 ps of setup slack at the slow corner with an ideal
-clock. No level has been through a full sign-off run yet.
+**Status: not signed off.** The tile is routed to GDS and its full sign-off run fails on one check
+only, slew at a few pins (`signoff/pending`). The top is fenced, placed and has a clock tree, but its
+global route still overflows (225 gcells at the top of tile row 0), so it has no detailed route, GDS or
+sign-off run. Figures below are from the commits named in each row; `runs/runs.rst` lists the runs.
 
 ## Targets and measured results
 
-Each figure names its run; `runs/runs.rst` lists the runs with their commits and records.
-
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| function, bit-exact against the model | every bench run | 5 of 5 runs pass | 12 of 12 runs pass | `signoff --only bench`, commit cceaedf |
-| throughput | 384 MACs per cycle | | 384 | bench run `workload`, commit cceaedf |
-| latency at the pins | at most 22 cycles | | 17 in every run with `e_ready` high | bench runs, commit cceaedf |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 27 of 30, 19 of 20 | `runs/mutants_first.rst` |
-| coverage, lines and branches | 90% | passes | passes | `signoff --only coverage` |
+| function, bit-exact against the model | every bench run | 5 of 5 runs pass, also on the routed netlist (`gatesim`) | 12 of 12 runs pass on the RTL | `signoff` bench and gatesim, commits de6ed64 and b46edf0 |
+| throughput | 384 MACs per cycle | | 384 | bench run `workload`, commit de6ed64 |
+| latency at the pins | at most 22 cycles | | 17 in every run with `e_ready` high | bench runs, commit de6ed64 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | `runs/mutants_second.rst` |
+| coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.1% | `signoff --only coverage`, `runs/mutants_second.rst` |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,934 and 19 macros | `runs/tile_sizing.rst`, `runs/top_trial_placement.rst` |
-| `LANES` | 16 to 32 | 32 (16 gives 19,927 cells) | | `runs/tile_sizing.rst` |
-| setup WNS / TNS at SS, placement | within 5% of the period (47 ps) for the trial | 0 / 0 (worst +63.5 ps) | -99.0 ps / -344 ps (flow of this landing) | `runs/tile_trial_placement.rst`, `runs/top_trial_placement.rst` |
-| setup WNS / TNS at SS, after routing | 0 | -40.0 ps / -127 ps (extracted) | not routed | tile route run, flow `flow/tile/route.tcl` |
-| hold at FF | 0 | +3.0 ps after routing | not run | tile route run |
-| setup WNS / TNS at SS, global route | 0 | 0 / 0 (worst +48.2 ps) | -0.98 ps / -0.98 ps | top global route, flow 2f83c8e |
-| global-route overflow | 0 | 0 | 0 (M6 at most 29.1% of the free tracks at any cut) | tile and top global route |
-| detailed-route DRC | 0 | 0 | not routed | tile route run |
-| clock tree (tile) | slew at most 60 ps | 42.4 ps at SS, insertion 374 ps (SS) and 215 ps (FF), skew 99 ps | not built | tile clock-tree run |
-| SLVT share of cells | at most 25% | 21.5% (synthesis), 16.2% after the tree | 16.6% (synthesis) | |
-| tile outline | square, 52% starting utilization | 88.83 x 88.83 um, 51.8% | | `runs/tile_trial_placement.rst` |
-| top outline | 1.3:1, channels at most 10 um | | 450.1 x 345.6 um (1.302), channels 9.7 and 8.4 um | top floorplan log |
-| static IR drop | 3% (top 2.5%, tile 0.5%) | not run | not run | |
-| idle / half power, gated flops | 15%, 58%, 90% | 96% of flops gated in the RTL | 92% in the RTL | power not run |
-| DRC, LVS, antenna at sign-off | clean | not run | not run | |
+| setup WNS at SS, after routing | 0 | +2.4 ps (sign-off, extracted) | not routed | tile sign-off, flow b46edf0 |
+| hold at FF | 0 | +2.0 ps (sign-off) | +5.9 ps after the tree, estimated | tile sign-off; `runs/top_route.rst` |
+| global-route overflow | 0 | 0 | 225 gcells | `runs/tile_route_signoff.rst`, `runs/top_route.rst` |
+| detailed-route DRC and sign-off DRC, LVS trace | clean | 0 markers, drc and lvs pass | not routed | tile sign-off, flow b46edf0 |
+| slew | Liberty limit, 320 ps | 21 pins over at SS, worst 555.5 ps (16 pins, 339 ps with flow 4687015) | not routed | tile sign-off, `signoff/pending` |
+| clock tree | port registers within 47 ps of the mean | passes | top registers' mean 10 ps after the tiles' flops, spread 122 ps | tile sign-off; `runs/top_route.rst` |
+| SLVT share of cells | at most 25% | 15.7% (routed) | 6.8% (clock tree), chip 15.6% | tile ECO report; `runs/checks_layout.rst` |
+| tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), core 7,511.7 um2, 51.8% at the start, 57.9% routed | | tile sign-off, flow b46edf0 |
+| top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | `runs/checks_layout.rst` |
+| static IR drop | 3% (top 2.5%, tile 0.5%) | 0.176% | not run | tile sign-off, flow 4687015 |
+| power, routed tile, workload | | 8.90 mW | | tile sign-off, flow b46edf0 |
+| idle / half power, gated flops | 15%, 58%, 90% | | stand-in only: 4.5%, 59.2% (over), 95.7% gated | `runs/checks_sta.rst`, placed top |
 
-Figures for the top's placement and global route come from its RTL of commit e9b9947 with the flow of
-commit 2f83c8e. The tile's clock-tree and route figures come from one run of `flow/tile/cts.tcl` and
-`flow/tile/route.tcl` on the RTL of commit a10ec17, before the ECO stage was added.
+## RTL freeze
+
+The RTL is frozen at commit e9b9947 (the last change to `rtl/`). From here an RTL change needs a reason
+from a report, a review or a failing test, written in its commit. Die and core areas: tile 7,890.8 and
+7,511.7 um2 (sign-off, flow b46edf0); top die 450.144 x 345.6 um (155,570 um2), core as placed by
+`flow/top/floorplan.tcl`.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface specification, design review and integration notes (`doc/`).
-- Reference model with its unit tests, and the vector generator with a check of the committed vectors
-  (`model/`, `tests/`).
-- RTL of both levels at full size (`rtl/`), with clock gating, operand isolation and the fixes of the
-  design review, including the first two cases of the second review (R11, R12) and two findings of
-  our own runs (R14, R15). R13, the tiles' current in the top's IR analysis, waits for the IR run.
-- Both testbenches (`tb/`) pass every run under `signoff run --only lock,design,bench`, and coverage and
-  mutants pass at both levels.
-- Constraints for both modes at both levels (`flow/constraints/`). `signoff run --early` passes on the
-  placed tile and on the synthesized top with the tile's placed views.
-- Tile flow through detailed routing with no DRC marker, and the tile's floorplan and scan targets
-  (`flow/tile/targets.tcl`, seen to fail on a damaged copy).
-- Top flow through global route with no overflow.
+- Specification, interface specification, design review and integration notes (`doc/`); review rows
+  R1 to R10 name what covers them.
+- Reference model, vector generator and the check of the committed vectors (`model/`, `tests/`).
+- RTL of both levels at full size with clock gating and operand isolation; both testbenches pass every
+  run, and coverage and mutants pass at both levels (in CI).
+- Tile flow from synthesis to GDS and hand-off views (`make tile-views`), with scan chains, lockup
+  latches on the mean clock arrival, port buffers and a Vt-swap ECO that keeps every wire. Its full
+  sign-off passes 26 checks, among them slack in both modes at every corner, equivalence, RTL match,
+  routing, LVS trace, DRC, IR drop, clocks and structure.
+- Own checks (`make own-checks`, `checks/`): scan shift through every chain, four-state reset
+  simulations at the minimum reset length, SLVT share, utilization, channel widths, clock insertion and
+  skew, and the summed IR drop; flat timing and power ratios (`checks/sta.mk`). Each was seen to fail on
+  a bad input (`runs/checks_layout.rst`, `runs/checks_sta.rst`).
+- `make signoff` builds both levels and runs the sign-off command and the own checks, and fails where any
+  of them fails.
 
-Open:
+Open (each in `signoff/pending`):
 
-- Tile setup after routing: -40 ps at SS on the operand-to-product and product-to-exponent paths in the
-  congested north-west quarter. The ECO stage on the routed database has not run to completion.
-- Top setup: -99 ps at placement on five `w_valid` to `op_valid` flops that the placer puts in the
-  east strip, since the modules are not yet fenced into their strips; repair before global route brings
-  the top to -0.98 ps (one `op_act` path into tile (0,3)). Clocks are still ideal at the top.
-- Top IR drop: a first estimate with an assumed 15 mW per tile gave about 6% at the result memories
-  against the 2.5% share; the grid is not yet sized for it.
-- Not yet run at either level: the full sign-off, the top's clock tree and routing, the tile's final
-  database, GDS and timing views, gate-level simulation, equivalence, IR drop, power from the three
-  bench runs, scan shift simulation, the four-state reset simulation, flat timing across the hierarchy
-  and LANES = 16 beyond synthesis and lint.
-- Mutant survivors that need better tests: two in the top (`runs/mutants_first.rst`).
-- RTL freeze is not declared.
+- Tile slew: 21 pins over 320 ps at SS after the flow of b46edf0, on routed nets of x1 scan flops that
+  the ECO's Vt swaps cannot mend. The next fix is an ECO that buffers or upsizes those drivers with an
+  incremental route.
+- Top: global route overflows at the top of tile row 0 over columns 0 and 1, where the activation
+  wires come down on M7 (225 gcells with 10% of M6 and M7 left free), and setup reads -130 ps there
+  before repair. No detailed route, GDS, IR analysis or sign-off run of the top exists yet. The top's
+  flow SDC gives `scan_en` a two-cycle multicycle with no proof or bench assertion yet.
+- Own checks on the routed top: flat timing, power ratios and the top scan shift ran only on the placed
+  or globally routed top as a stand-in. On it half load is 59.2% of full load, over the 58% limit; the
+  routed figure is not known. The summed IR drop fails until the top has a sign-off report.
+- Mutant survivors that no pins-only test can catch are listed with their reasons in
+  `runs/mutants_second.rst`. The specification's test list asks for cases the benches do not have yet:
+  `half` entered from full load and left on consecutive passes, `HIST_CLR` and `ERR_CLR` in one packet
+  with a new error, and the tile reset with `op_en` low.
+- `LANES = 16` is built only through synthesis.
 
 ## Test command
 
@@ -92,7 +95,7 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. It took about 30 minutes in a clean clone on this machine's 15 cores.
+tile and the synthesized top. It took about 20 minutes on this machine for the landing before this one.
 
 ## Tools
 
