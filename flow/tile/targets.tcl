@@ -113,6 +113,39 @@ foreach inst [$block getInsts] {
 target scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain]}] \
   "[llength $scan_flops] scan flops, [llength $plain] flops off scan"
 
+# Port and repair buffers may sit on a chain: the trace passes through
+# buffers and inverters (input A, output Y), looking first for a scan input
+# or a lockup latch on the net itself, then behind each buffer in turn.
+proc scan_next {net depth} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop [$iterm getInst]] }
+    if {[string match DLL* $master] && $pin eq "D"} { return [list latch [$iterm getInst]] }
+  }
+  if {$depth >= 6} { return {} }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set found [scan_next [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+      if {[llength $found]} { return $found }
+    }
+  }
+  return {}
+}
+proc scan_port {net depth} {
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  if {$depth >= 6} { return "" }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set port [scan_port [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$port ne ""} { return $port }
+    }
+  }
+  return ""
+}
+
 set on_chain 0
 set chains 0
 set broken {}
@@ -121,26 +154,16 @@ foreach port [lsort [lmap b [$block getBTerms] {expr {[string match scan_in* [$b
   set net [[$block findBTerm $port] getNet]
   set length 0
   set ended ""
-  while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        set next [[$inst findITerm QN] getNet]
-        incr length
-        break
-      }
-      if {[string match DLL* $master] && $pin eq "D"} {
-        set out [[$inst findITerm Q] getNet]
-        foreach bterm [$out getBTerms] { set ended [$bterm getName] }
-        break
-      }
+  while {$net ne "NULL" && $length <= 100000} {
+    set found [scan_next $net 0]
+    if {![llength $found]} break
+    lassign $found kind inst
+    if {$kind eq "latch"} {
+      set ended [scan_port [[$inst findITerm Q] getNet] 0]
+      break
     }
-    if {$next eq "" || $ended ne ""} break
-    set net $next
-    if {$length > 100000} break
+    incr length
+    set net [[$inst findITerm QN] getNet]
   }
   if {$ended eq "" || ![regexp {scan_out} $ended]} {
     lappend broken "$port ends nowhere after $length flops"
