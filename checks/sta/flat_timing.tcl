@@ -70,6 +70,24 @@ try {
   if {$unconstrained > 0} {
     puts $out $setup_text
   }
+
+  # Scan enable switching
+  # The flow constraints cut the tile's paths from scan_en and give the top's two cycles,
+  # because scan_en changes only with the scan clock. That holds when every path from it,
+  # through the top and into each tile, meets the scan clock with the shift budget once
+  # its case analysis is lifted.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1]
+    if {![llength $paths]} { fail "no timed path from scan_en" }
+    set scan_en_slack [get_property [lindex $paths 0] slack]
+    set scan_en_figure [format "worst %s path from scan_en, case analysis lifted: %.1f ps" $path_type $scan_en_slack]
+    puts $out $scan_en_figure
+    puts $out [capture report_checks -from [get_ports scan_en] -path_delay $check -fields {slew capacitance fanout} -digits 1]
+    if {$scan_en_slack < 0} {
+      lappend problems $scan_en_figure
+    }
+  }
   close $out
 
   # Verdict

@@ -362,7 +362,11 @@ write_db $top_build/cts_tree.odb
 # flops, so the 5% derates on both clock branches take up to 40 ps of every hold path
 # whose branches part near the root. The repair needed more buffers than its default
 # share of the cells (RSZ-0060 at 7,958): it may add up to 60%.
+# Most of the hold endpoints are the 1,910 west inputs, whose budget starts at the registers'
+# mean arrival, so each needs 50 to 130 ps at FF. The kit's delay cells (HB*xp67), which the
+# platform's *xp* pattern bars, give that in one or two cells instead of three to six buffers.
 repair_timing -setup -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 6 -max_buffer_percent 60 -verbose
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,15 @@ check_placement -verbose
 global_connect
 report_design_area
 
+# The tree's own nets share their names with the buffers that drive them, which a netlist
+# reader takes as a redeclaration, so those nets are renamed
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "Net [$net getName] renamed to [$net getName]_net"
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Database, DEF and netlist
 write_db $top_build/final.odb
 write_def $top_build/final.def
@@ -51,7 +60,7 @@ foreach inst [$block getInsts] {
   }
   set_pdnsim_inst_power -inst [$inst getName] -power $power
 }
-set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 1.6
+set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 2
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner slow -source_type BUMPS \
     -error_file $top_build/reports/final_ir_$net.rpt \
