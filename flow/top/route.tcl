@@ -22,9 +22,8 @@ if {[sta::worst_slack -max] < $limit} {
 }
 
 # Detailed route
-# M2 to M7 only, since M8 and M9 carry the supply mesh
+# M2 to M7 only (set_routing_layers above), since M8 and M9 carry the supply mesh
 detailed_route -verbose 1 \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $top_build/reports/route_drc.rpt \
   -drc_report_iter_step 5
 
