@@ -1,10 +1,14 @@
 include = "signoff/wga_tile.limits.toml"
 design = "designs/wga_tile.json"
 
+# Another build of the tile is judged with -D tile_build=build/FOLDER
+[vars]
+tile_build = "build/wga_tile"
+
 [files]
-synth = "build/wga_tile/synth.v"
-odb = "build/wga_tile/final.odb"
-gds = "build/wga_tile/final.gds"
+synth = "$tile_build/synth.v"
+odb = "$tile_build/final.odb"
+gds = "$tile_build/final.gds"
 
 [[mode]]
 name = "func"
