@@ -2,7 +2,7 @@
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage $top_build/route.odb
+load_stage $top_build/eco.odb
 set block [ord::get_db_block]
 
 # Fill

@@ -1,0 +1,167 @@
+# wga_top timing ECO on the routed top: Vt swaps for setup, delay cells for hold, incremental route
+set top_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage $top_build/route.odb
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_spef -corner slow $top_build/route.spef
+read_spef -corner fast $top_build/route.spef
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -start_incremental
+report_top_timing eco_before
+puts [format "eco_before: worst hold slack %.1f ps" [sta::worst_slack -min]]
+set report [open $top_build/reports/eco_changes.txt w]
+
+# Threshold-voltage swaps
+# The slowest cell of the worst path goes to its SLVT twin, which has the same layout, so no
+# wire moves. A swap that takes hold below its floor is taken back.
+set setup_margin 3
+set hold_target 2
+set hold_floor [expr {min([sta::worst_slack -min], $hold_target)}]
+set tried {}
+for {set swaps 0} {$swaps < 200} {incr swaps} {
+  set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if {$worst eq "" || [get_property $worst slack] >= $setup_margin} break
+  set candidate ""
+  set candidate_delay 0
+  set previous ""
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$previous ne "" && [get_property $pin direction] eq "output"
+        && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
+        && [get_lib_cells -quiet */${base}_ASAP7_75t_SL] ne ""
+        && ![regexp {^(SDF|DLL|ICG|DFF)} $master]
+        && [get_full_name $cell] ni $tried
+        && $arrival - $previous > $candidate_delay} {
+      set candidate $cell
+      set candidate_master $master
+      set candidate_base $base
+      set candidate_delay [expr {$arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  if {$candidate eq ""} {
+    puts $report "setup: no cell left to swap on the path to [get_full_name [get_property $worst endpoint]]"
+    break
+  }
+  set name [get_full_name $candidate]
+  lappend tried $name
+  replace_cell $candidate ${candidate_base}_ASAP7_75t_SL
+  if {[sta::worst_slack -min] < $hold_floor} {
+    replace_cell $candidate $candidate_master
+    puts $report "setup: $name kept as $candidate_master for hold"
+    continue
+  }
+  puts $report [format "setup: %s %s to SL, %.1f ps on a path of %.1f ps" $name $candidate_master \
+    $candidate_delay [get_property $worst slack]]
+}
+
+# Delay cells for hold
+# Most misses are inputs into the ingress control registers, which the tree clocks up to
+# 100 ps after the port budget's reference at FF. Each gets delay cells in front of the
+# latest pin of its path whose setup slack can pay for them, the endpoint first.
+proc pin_slack {pin check} {
+  set slack [get_property $pin slack_$check]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+proc undo_insert {buffer} {
+  set inst [$::block findInst $buffer]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set inserted {}
+set touched {}
+set left {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set endpoint_name [get_full_name $endpoint]
+  if {[pin_slack $endpoint min] >= $hold_target} continue
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal]
+        && ![[[$iterm getInst] getMaster] isBlock]} {
+      set pins [linsert $pins 0 [list $pin $iterm]]
+    }
+  }
+  foreach entry $pins {
+    lassign $entry pin iterm
+    set pin_name [get_full_name $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set count 0} {$count < 4 && [pin_slack $endpoint min] < $hold_target} {incr count} {
+      set need [expr {$hold_target - [pin_slack $endpoint min]}]
+      set cell [lindex $delay_cells [expr {min(3, int($need / 12.0))}]]
+      set name eco_hold_[llength $inserted]
+      set net [$iterm getNet]
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [get_pins $pin_name] \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+      if {[pin_slack [get_pins $pin_name] max] < $setup_margin || [sta::worst_slack -min] < $hold_floor - 0.5} {
+        undo_insert $name
+        break
+      }
+      lappend inserted $name
+      lappend touched [$net getName] ${name}_net
+    }
+    if {[pin_slack $endpoint min] >= $hold_target} break
+  }
+  set slack [pin_slack $endpoint min]
+  if {$slack < $hold_target} {
+    lappend left [format "%s %.1f ps" $endpoint_name $slack]
+  }
+}
+puts $report "hold: [llength $inserted] delay cells"
+foreach line $left { puts $report "hold: left $line" }
+close $report
+puts "eco: [llength $inserted] delay cells, [llength $left] hold endpoints left"
+
+# Incremental route
+# The global router took the routed nets at the start. Only the new cells move: every other
+# instance is locked while they are legalised.
+if {[llength $inserted]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $inserted || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -verbose 1 -output_drc $top_build/reports/eco_drc.rpt
+}
+write_db $top_build/eco.odb
+
+# Extracted timing after the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_build/eco.spef
+read_spef -corner slow $top_build/eco.spef
+read_spef -corner fast $top_build/eco.spef
+report_top_timing eco
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format summary \
+  > $top_build/reports/eco_hold.txt
+report_worst_slack -min >> $top_build/reports/eco_hold.txt
+puts [format "eco: worst hold slack %.1f ps" [sta::worst_slack -min]]
+report_design_area
