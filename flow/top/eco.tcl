@@ -23,7 +23,9 @@ set hold_floor [expr {min([sta::worst_slack -min], $hold_target)}]
 set tried {}
 for {set swaps 0} {$swaps < 200} {incr swaps} {
   set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  if {$worst eq "" || [get_property $worst slack] >= $setup_margin} break
+  if {$worst eq ""} break
+  set worst_slack [get_property $worst slack]
+  if {$worst_slack >= $setup_margin} break
   set candidate ""
   set candidate_delay 0
   set previous ""
@@ -58,7 +60,7 @@ for {set swaps 0} {$swaps < 200} {incr swaps} {
     continue
   }
   puts $report [format "setup: %s %s to SL, %.1f ps on a path of %.1f ps" $name $candidate_master \
-    $candidate_delay [get_property $worst slack]]
+    $candidate_delay $worst_slack]
 }
 
 # Delay cells for hold
@@ -68,6 +70,19 @@ for {set swaps 0} {$swaps < 200} {incr swaps} {
 proc pin_slack {pin check} {
   set slack [get_property $pin slack_$check]
   return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# insert_buffer refuses extracted parasitics (EST-0104), so the cell goes in by odb
+proc insert_delay {cell iterm x y name} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $iterm disconnect
+  $iterm connect $output
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
 }
 
 proc undo_insert {buffer} {
@@ -89,30 +104,35 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set inserted {}
 set touched {}
 set left {}
+
+# The paths are read before any edit, since an edit frees them
+set misses {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  set endpoint_name [get_full_name $endpoint]
-  if {[pin_slack $endpoint min] >= $hold_target} continue
   set pins {}
   foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal]
         && ![[[$iterm getInst] getMaster] isBlock]} {
-      set pins [linsert $pins 0 [list $pin $iterm]]
+      set pins [linsert $pins 0 [get_full_name $pin]]
     }
   }
-  foreach entry $pins {
-    lassign $entry pin iterm
-    set pin_name [get_full_name $pin]
+  lappend misses [list [get_full_name [get_property $path endpoint]] $pins]
+}
+
+foreach miss $misses {
+  lassign $miss endpoint_name pin_names
+  set endpoint [get_pins $endpoint_name]
+  foreach pin_name $pin_names {
+    if {[pin_slack $endpoint min] >= $hold_target} break
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     lassign [[$iterm getInst] getLocation] x y
     for {set count 0} {$count < 4 && [pin_slack $endpoint min] < $hold_target} {incr count} {
       set need [expr {$hold_target - [pin_slack $endpoint min]}]
       set cell [lindex $delay_cells [expr {min(3, int($need / 12.0))}]]
       set name eco_hold_[llength $inserted]
       set net [$iterm getNet]
-      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [get_pins $pin_name] \
-        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+      insert_delay $cell $iterm $x $y $name
       if {[pin_slack [get_pins $pin_name] max] < $setup_margin || [sta::worst_slack -min] < $hold_floor - 0.5} {
         undo_insert $name
         break
@@ -120,7 +140,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_p
       lappend inserted $name
       lappend touched [$net getName] ${name}_net
     }
-    if {[pin_slack $endpoint min] >= $hold_target} break
   }
   set slack [pin_slack $endpoint min]
   if {$slack < $hold_target} {
@@ -144,6 +163,7 @@ if {[llength $inserted]} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
