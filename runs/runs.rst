@@ -162,3 +162,25 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - ``top_route.rst``
+   * - top, CUGR route and repair
+     - top
+     - e9b9947, flow f54606c
+     - global route and repair
+     - 0.0 after repair (-28.4 before)
+     - 0
+     - -39.7
+     - 145 (CUGR)
+     -
+     -
+     - ``top_route.rst``
+   * - top routed
+     - top
+     - e9b9947, flow 4bce1cf
+     - detailed route, extracted
+     - -30.8
+     - -496.6
+     - -51.6
+     - 134 (CUGR)
+     - 0
+     - 103,432 (design area with tiles and memories)
+     - ``top_route.rst``

@@ -152,3 +152,111 @@ sign-off were not reached on these copies, and the default make targets were not
 run that follows. The overflow above has to be cleared before detailed routing as the flow intends:
 the resistance-aware route with the lower M6 and M7 margin was not run to its end. The register spread
 and the memory outside the window are not yet fixed.
+
+Second route: CUGR, delay cells and a repair stage
+--------------------------------------------------
+
+These runs (flow commits a6a0098 to c3b06c3, tile views of flow b46edf0 in ``build/wga_tile/views``)
+start again from synthesis with the default make targets. Placement and the tree came out as before
+(placement +1.8 ps, registers 645.1 ps against the tiles' flops at 635.5 ps at SS).
+
+Hold repair after the tree now may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
+platform's ``*xp*`` pattern bars. The 2,567 hold endpoints before repair were nearly all the 1,910 west
+inputs, whose budget starts at the registers' mean arrival, so each needed 50 to 130 ps at FF. With delay
+cells the repair took TNS from -99,017 ps to -93 ps for +0.4% of cell area, where the run before added
+6,938 buffers. It stopped (RSZ-0064) at -19.4 ps on a few ingress control registers.
+
+The route before had read -130 ps at global route against +0.9 ps after the tree. We routed the tree's
+database globally four ways and read the layers of the worst nets (``report_wire_length -global_route``).
+The stock router puts long nets on the lowest layers with room: a 307 um net of the ``scan_en`` tree
+had 301 um on M2 and M3 (46 and 36 ohm/um, against 12 on M6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of the tree
+     - run time
+     - WNS (ps)
+     - worst slack into the tiles (ps)
+   * - stock, 25% of M2 to M5 and 10% of M6 and M7 kept free
+     - 656 s
+     - -311.9
+     - -192.2
+   * - stock, resistance-aware
+     - 676 s
+     - -307.3
+     -
+   * - stock, 60% of M2 and M3 kept free
+     - 527 s
+     - -320.7
+     -
+   * - CUGR
+     - 45 s
+     - -299.3
+     - +46.8
+
+The remaining misses were all on the ``scan_en`` tree, which the flow SDC timed in two cycles. That signal
+changes only with the scan clock and sign-off holds it constant in both modes, so the flow SDC now cuts its
+paths as the tile's does, and the flat timing check's shift run times them against the scan clock with
+the case analysis lifted. With that, CUGR's route of the tree read -28.4 ps before repair.
+
+A second CUGR run in the same session counts the first one's wires again (49,000 overflows, then
+``GRT-0076``), so global route and repair are now a stage of their own (``groute``), and the route stage
+routes the repaired placement afresh.
+
+::
+
+   groute: WNS 0.0 ps, TNS 0.0 ps
+   groute: worst hold slack -39.7 ps
+   route_grt: WNS -14.5 ps, TNS -41.5 ps
+   route_grt: worst hold slack -42.6 ps
+   Total wire overflow:   134
+
+The hold misses left are inputs from ``w_type`` and ``w_valid`` into the ingress control registers
+(``first_q``, ``op_valid``, ``w_ready``, ``blocks_left_q``), which the tree clocks about 100 ps after the
+port budget's reference at FF while their setup from the same ports has about 45 ps. The ECO stage puts
+delay cells in front of them where setup allows. The better fix is in the tree: those registers want an
+earlier tap.
+
+Detailed route
+--------------
+
+The route stage routed the repaired placement with CUGR (134 overflows left, ``-14.5 ps`` at global route),
+then detailed-routed M2 to M7 on eight threads. The router needed three passes: 6,231 markers after the
+first, 1,017 after the second, 3 after the third and none after the fourth. The stage took 8,348 s and
+17.6 GB, most of it in the first two passes.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1028009 um.
+   route: WNS -30.8 ps, TNS -496.6 ps
+   route: worst setup slack to top registers: -30.8 ps
+   route: worst setup slack to tile inputs: -11.6 ps
+   route: worst hold slack -51.6 ps
+
+Setup misses start at ``w_valid``, which fans out to the ingress control registers with a 425 ps input
+budget. The extracted hold misses are the bottom row's ``res_data`` outputs into the collection registers
+(``u_tile_2_2`` and ``u_tile_2_3``, down to -51.6 ps). Most of the wire runs on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - wire (um)
+     - 7,722
+     - 111,895
+     - 125,947
+     - 39,440
+     - 495,816
+     - 247,187
+
+The ECO stage on the routed top swapped 19 cells to SLVT on the ``w_valid`` paths and put 404 delay cells in
+front of the hold misses, with no hold endpoint left on the routed parasitics of the old nets, and then
+routed the new nets incrementally.

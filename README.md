@@ -8,15 +8,18 @@ updates the sub-block's amax history in a seventh memory, and the results, the a
 scale leave on a 64-bit stream. The target is ASAP7 at 943 ps (1.06 GHz): `wga_tile` is hardened once
 and placed twelve times under `wga_top`.
 
-<img src="runs/wga_top_grt.png" width="460" alt="wga_top after global route">
+<img src="runs/wga_top_route.png" width="460" alt="wga_top after detailed route">
 
-*`wga_top` after global route (run `runs/top_trial_placement.rst`): twelve tiles, ingress and west pins
-on the left, the seven memories down the east edge, status on the north edge.*
+*`wga_top` after detailed route (flow 4bce1cf, record `runs/top_route.rst`): twelve tiles under the
+activation wires on M7 (pink) and the gradient and drain wires on M6 (blue), ingress and west pins on the
+left, the seven memories down the east edge.*
 
 **Status: not signed off.** The tile is routed to GDS and its full sign-off run fails on one check
-only, slew at a few pins (`signoff/pending`). The top is fenced, placed and has a clock tree, but its
-global route still overflows (225 gcells at the top of tile row 0), so it has no detailed route, GDS or
-sign-off run. Figures below are from the commits named in each row; `runs/runs.rst` lists the runs.
+only, slew at 21 pins on two detoured nets (`signoff/pending`). The top is now detail-routed with no
+router marker (flow 4bce1cf), at -30.8 ps setup and -51.6 ps hold on extracted parasitics before its ECO
+stage. The ECO, the final stage (fill, GDS, drop analysis) and the top's sign-off run had not finished
+when this README was written, so the top has no GDS or sign-off verdict here. Figures below are from the
+commits named in each row; `runs/runs.rst` lists the runs.
 
 ## Targets and measured results
 
@@ -28,16 +31,16 @@ sign-off run. Figures below are from the commits named in each row; `runs/runs.r
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | `runs/mutants_second.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.1% | `signoff --only coverage`, `runs/mutants_second.rst` |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,934 and 19 macros | `runs/tile_sizing.rst`, `runs/top_trial_placement.rst` |
-| setup WNS at SS, after routing | 0 | +2.4 ps (sign-off, extracted) | not routed | tile sign-off, flow b46edf0 |
-| hold at FF | 0 | +2.0 ps (sign-off) | +5.9 ps after the tree, estimated | tile sign-off; `runs/top_route.rst` |
-| global-route overflow | 0 | 0 | 225 gcells | `runs/tile_route_signoff.rst`, `runs/top_route.rst` |
-| detailed-route DRC and sign-off DRC, LVS trace | clean | 0 markers, drc and lvs pass | not routed | tile sign-off, flow b46edf0 |
-| slew | Liberty limit, 320 ps | 21 pins over at SS, worst 555.5 ps (16 pins, 339 ps with flow 4687015) | not routed | tile sign-off, `signoff/pending` |
-| clock tree | port registers within 47 ps of the mean | passes | top registers' mean 10 ps after the tiles' flops, spread 122 ps | tile sign-off; `runs/top_route.rst` |
+| setup WNS at SS, after routing | 0 | +2.4 ps (sign-off, extracted) | -30.8 ps (extracted, before the ECO stage) | tile sign-off, flow b46edf0; top route stage, flow 4bce1cf |
+| hold at FF | 0 | +2.0 ps (sign-off) | -51.6 ps (extracted, before the ECO stage) | tile sign-off; top route stage, flow 4bce1cf |
+| global-route overflow | 0 | 0 | 134 wire overflows left by CUGR, cleared by the detailed router | `runs/tile_route_signoff.rst`, `runs/top_route.rst`, flow 4bce1cf |
+| detailed-route DRC and sign-off DRC, LVS trace | clean | 0 markers, drc and lvs pass | 0 router markers; sign-off not run | tile sign-off, flow b46edf0; top route stage, flow 4bce1cf |
+| slew | Liberty limit, 320 ps | 21 pins over at SS, worst 555.5 ps (16 pins, 339 ps with flow 4687015) | not judged yet | tile sign-off, `signoff/pending` |
+| clock tree | port registers within 47 ps of the mean | passes | top registers' mean 645.1 ps, 9.6 ps after the tiles' flops, spread 595.7 to 717.8 ps at SS | tile sign-off; top clock-tree stage, flow a6a0098 |
 | SLVT share of cells | at most 25% | 15.7% (routed) | 6.8% (clock tree), chip 15.6% | tile ECO report; `runs/checks_layout.rst` |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), core 7,511.7 um2, 51.8% at the start, 57.9% routed | | tile sign-off, flow b46edf0 |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | `runs/checks_layout.rst` |
-| static IR drop | 3% (top 2.5%, tile 0.5%) | 0.176% | not run | tile sign-off, flow 4687015 |
+| static IR drop | 3% (top 2.5%, tile 0.5%) | 0.176% | not run on the routed top; the flow's own analysis of the unrouted top read 2.62% (VDD) and 3.11% (VSS) at SS with 50 um bumps, over the 2.5% share | tile sign-off, flow 4687015; top final stage tried on the clock-tree database |
 | power, routed tile, workload | | 8.90 mW | | tile sign-off, flow b46edf0 |
 | idle / half power, gated flops | 15%, 58%, 90% | | stand-in only: 4.5%, 59.2% (over), 95.7% gated | `runs/checks_sta.rst`, placed top |
 
@@ -67,16 +70,30 @@ Closed:
   a bad input (`runs/checks_layout.rst`, `runs/checks_sta.rst`).
 - `make signoff` builds both levels and runs the sign-off command and the own checks, and fails where any
   of them fails.
+- Top flow from synthesis to detailed route: fences, port buffers, own tile trunk, hold repair with the
+  kit's delay cells, CUGR global routes (the stock router put the long nets on M2 and M3 and read
+  -192 ps into the tiles against +47 ps), repair in a stage of its own, detailed route with 0 markers.
 
 Open (each in `signoff/pending`):
 
-- Tile slew: 21 pins over 320 ps at SS after the flow of b46edf0, on routed nets of x1 scan flops that
-  the ECO's Vt swaps cannot mend. The next fix is an ECO that buffers or upsizes those drivers with an
-  incremental route.
-- Top: global route overflows at the top of tile row 0 over columns 0 and 1, where the activation
-  wires come down on M7 (225 gcells with 10% of M6 and M7 left free), and setup reads -130 ps there
-  before repair. No detailed route, GDS, IR analysis or sign-off run of the top exists yet. The top's
-  flow SDC gives `scan_en` a two-cycle multicycle with no proof or bench assertion yet.
+- Tile slew: 21 pins over 320 ps at SS after the flow of b46edf0, all on two nets of x1 scan flops whose
+  global route detours round the congested north-west operand banks (172.6 and 147.7 um). A stronger
+  driver still leaves 340 ps, and a reroute of those nets inside their own boxes did not converge in the
+  detailed router. The next fix is buffers along each detour, or a slew repair after the route stage's
+  last incremental global route.
+- Top: routed with no router marker, but setup (-30.8 ps from `w_valid` into the ingress control
+  registers) and hold (-51.6 ps on the bottom row's `res_data` into the collection registers) miss on
+  extracted parasitics before the ECO stage. The ECO stage (19 SLVT swaps, 404 delay cells, incremental
+  route), the final stage and the full sign-off of the top were still running at this commit. The top's
+  registers spread over 122 ps at SS, so the ingress control registers are clocked about 100 ps after the
+  port budget's reference at FF; they want an earlier tap in the tree.
+- Top drop: the flow's own analysis of the unrouted top read 2.62% (VDD) and 3.11% (VSS) at SS with
+  50 um bumps, over the 2.5% share; sign-off's figure on the routed top is not known yet and the grid may
+  need wider or denser M8/M9 straps.
+- `scan_en` is cut in both levels' flow SDCs. The flat timing check's shift run takes the constants off
+  the SE pins and the cut to the clock gates and times every path from `scan_en` against the scan clock,
+  which is to prove that exception. It is written but has not run on the routed top, so the exception
+  has no proof yet.
 - Own checks on the routed top: flat timing, power ratios and the top scan shift ran only on the placed
   or globally routed top as a stand-in. On it half load is 59.2% of full load, over the 58% limit; the
   routed figure is not known. The summed IR drop fails until the top has a sign-off report.
