@@ -79,7 +79,7 @@ $(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.odb FORCE
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
 	$(TILE_OPENROAD) flow/tile/cts.tcl > $(TILE_BUILD)/logs/cts.log 2>&1
 
-# Detailed routing runs on 8 threads, in the route and ECO stages
+# Detailed routing runs on 8 threads in the route stage and on 6 in the ECO
 $(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.odb FORCE
 	$(call tile_stamp,$< flow/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),8)
 
@@ -88,9 +88,9 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
 	$(TILE_OPENROAD) flow/tile/route.tcl > $(TILE_BUILD)/logs/route.log 2>&1
 
 $(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/route.odb FORCE
-	$(call tile_stamp,$< $(TILE_BUILD)/route.spef flow/tile/eco.tcl $(TILE_COMMON) $(TILE_SDC),8)
+	$(call tile_stamp,$< $(TILE_BUILD)/route.spef flow/tile/eco.tcl $(TILE_COMMON) $(TILE_SDC),6)
 
-$(TILE_BUILD)/eco.odb: private TILE_THREADS = 8
+$(TILE_BUILD)/eco.odb: private TILE_THREADS = 6
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
 	$(TILE_OPENROAD) flow/tile/eco.tcl > $(TILE_BUILD)/logs/eco.log 2>&1
 
