@@ -184,3 +184,14 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 103,432 (design area with tiles and memories)
      - ``top_route.rst``
+   * - tile slew ECO
+     - tile
+     - e9b9947, flow eac6798
+     - ECO, final, sign-off
+     - +2.35 (sign-off)
+     - 0
+     - +2.03
+     - 0
+     - 0
+     - 4,347.8
+     - ``tile_route_signoff.rst``

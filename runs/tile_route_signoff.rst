@@ -64,3 +64,52 @@ are already SLVT, so the ECO cannot mend them without new cells and an increment
 open in ``signoff/pending``. Every other check passes: placement, structure, equivalence, RTL match,
 crossings, LVS trace, routing (0 markers, no open), parasitics, slack at all corners in both modes,
 clocks, SDC, power (8.90 mW), IR drop (0.176% on the first run) and DRC.
+
+Slew ECO and a passing sign-off
+-------------------------------
+
+The 21 pins over the limit lay on two nets of x1 scan flops, ``_00189_`` (10 loads, 172.6 um, 33.3 fF)
+and ``_03172_`` (9 loads, 147.7 um, 29.0 fF). Their global route detours round the congested north-west
+operand banks, and the detailed route only followed it. An x4 flop would still leave 340 ps at the far
+loads, and a reroute of the two nets inside their own boxes did not converge (837 markers after five
+router passes). About 720 of those markers were M1 and M2 spacing between clock nets and the rails,
+which the router reports as soon as it runs on the routed tile and sign-off's DRC does not see.
+
+The ECO stage (flow eac6798) now keeps every route and splits the two nets instead. Three BUFx4f SLVT
+buffers go about half way to the far load groups, and a hold buffer goes on the scan input beside the
+first driver, whose path got faster. Only the new cells are legalised, only the split nets lose their
+wires, and the detailed router runs with the clock nets' spacing rule off (put back before the database
+is written), which cleared the clock markers. The router needed seven passes (187, 69, 56, 13, 9, 9, 0
+markers) and 10.7 minutes, the stage 901 s on six threads. The buffer plan names the two nets and their
+loads, so a new synthesis stops the stage with an error until the plan is updated.
+
+The full sign-off of that tile (``signoff run signoff/wga_tile.toml -D tile_build=build/tile_slew``,
+with ``--record``) ends ``SIGNOFF PASS wga_tile: 27 passed``::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... cell_area_um2=4347.8 wire_length_um=2.0258e+05 power_mw=8.8993 setup_slack_ns=0.002345 hold_slack_ns=0.002027
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the slew ECO
+     - after
+   * - pins over 320 ps at SS
+     - 21 (worst 555.5 ps)
+     - 0 (the split nets 124 ps)
+   * - setup at SS (sign-off)
+     - +2.39 ps
+     - +2.35 ps
+   * - hold at FF (sign-off)
+     - +2.00 ps
+     - +2.03 ps
+   * - IR drop (sign-off)
+     - 0.176%
+     - 0.174%
+
+Two nets stay just under the limit, ``_08064_`` at 305.6 ps and ``_21088_`` at 309.1 ps. The top was
+not yet built on these views: its run of flow 4bce1cf uses the views of flow b46edf0.
