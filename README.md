@@ -14,8 +14,8 @@ and placed twelve times under `wga_top`.
 activation wires on M7 (pink) and the gradient and drain wires on M6 (blue), ingress and west pins on the
 left, the seven memories down the east edge.*
 
-**Status: not signed off.** The tile is routed to GDS and its full sign-off run fails on one check
-only, slew at 21 pins on two detoured nets (`signoff/pending`). The top is now detail-routed with no
+**Status: the tile is signed off, the top is not.** The tile's full sign-off run ends in SIGNOFF PASS
+(27 checks, flow eac6798, run in `build/tile_slew`). The top is now detail-routed with no
 router marker (flow 4bce1cf), at -30.8 ps setup and -51.6 ps hold on extracted parasitics before its ECO
 stage. The ECO, the final stage (fill, GDS, drop analysis) and the top's sign-off run had not finished
 when this README was written, so the top has no GDS or sign-off verdict here. Figures below are from the
@@ -31,25 +31,25 @@ commits named in each row; `runs/runs.rst` lists the runs.
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | `runs/mutants_second.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.1% | `signoff --only coverage`, `runs/mutants_second.rst` |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,934 and 19 macros | `runs/tile_sizing.rst`, `runs/top_trial_placement.rst` |
-| setup WNS at SS, after routing | 0 | +2.4 ps (sign-off, extracted) | -30.8 ps (extracted, before the ECO stage) | tile sign-off, flow b46edf0; top route stage, flow 4bce1cf |
-| hold at FF | 0 | +2.0 ps (sign-off) | -51.6 ps (extracted, before the ECO stage) | tile sign-off; top route stage, flow 4bce1cf |
+| setup WNS at SS, after routing | 0 | +2.35 ps (sign-off, extracted) | -30.8 ps (extracted, before the ECO stage) | tile sign-off, flow eac6798; top route stage, flow 4bce1cf |
+| hold at FF | 0 | +2.03 ps (sign-off) | -51.6 ps (extracted, before the ECO stage) | tile sign-off; top route stage, flow 4bce1cf |
 | global-route overflow | 0 | 0 | 134 wire overflows left by CUGR, cleared by the detailed router | `runs/tile_route_signoff.rst`, `runs/top_route.rst`, flow 4bce1cf |
 | detailed-route DRC and sign-off DRC, LVS trace | clean | 0 markers, drc and lvs pass | 0 router markers; sign-off not run | tile sign-off, flow b46edf0; top route stage, flow 4bce1cf |
-| slew | Liberty limit, 320 ps | 21 pins over at SS, worst 555.5 ps (16 pins, 339 ps with flow 4687015) | not judged yet | tile sign-off, `signoff/pending` |
+| slew | Liberty limit, 320 ps | 0 pins over (21 before the slew ECO, worst 555.5 ps) | not judged yet | tile sign-off, flow eac6798 |
 | clock tree | port registers within 47 ps of the mean | passes | top registers' mean 645.1 ps, 9.6 ps after the tiles' flops, spread 595.7 to 717.8 ps at SS | tile sign-off; top clock-tree stage, flow a6a0098 |
 | SLVT share of cells | at most 25% | 15.7% (routed) | 6.8% (clock tree), chip 15.6% | tile ECO report; `runs/checks_layout.rst` |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), core 7,511.7 um2, 51.8% at the start, 57.9% routed | | tile sign-off, flow b46edf0 |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | `runs/checks_layout.rst` |
-| static IR drop | 3% (top 2.5%, tile 0.5%) | 0.176% | not run on the routed top; the flow's own analysis of the unrouted top read 2.62% (VDD) and 3.11% (VSS) at SS with 50 um bumps, over the 2.5% share | tile sign-off, flow 4687015; top final stage tried on the clock-tree database |
-| power, routed tile, workload | | 8.90 mW | | tile sign-off, flow b46edf0 |
+| static IR drop | 3% (top 2.5%, tile 0.5%) | 0.174% | not run on the routed top; the flow's own analysis of the unrouted top read 2.62% (VDD) and 3.11% (VSS) at SS with 50 um bumps, over the 2.5% share | tile sign-off, flow eac6798; top final stage tried on the clock-tree database |
+| power, routed tile, workload | | 8.90 mW | | tile sign-off, flow eac6798 |
 | idle / half power, gated flops | 15%, 58%, 90% | | stand-in only: 4.5%, 59.2% (over), 95.7% gated | `runs/checks_sta.rst`, placed top |
 
 ## RTL freeze
 
 The RTL is frozen at commit e9b9947 (the last change to `rtl/`). From here an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. Die and core areas: tile 7,890.8 and
-7,511.7 um2 (sign-off, flow b46edf0); top die 450.144 x 345.6 um (155,570 um2), core as placed by
-`flow/top/floorplan.tcl`.
+7,511.7 um2 (sign-off, flow eac6798); top die 450.144 x 345.6 um (155,570 um2), core 449.28 x 344.52 um
+(154,786 um2) from (0.432, 0.54) um (`flow/top/floorplan.tcl`).
 
 ## What is closed and what is open
 
@@ -61,9 +61,10 @@ Closed:
 - RTL of both levels at full size with clock gating and operand isolation; both testbenches pass every
   run, and coverage and mutants pass at both levels (in CI).
 - Tile flow from synthesis to GDS and hand-off views (`make tile-views`), with scan chains, lockup
-  latches on the mean clock arrival, port buffers and a Vt-swap ECO that keeps every wire. Its full
-  sign-off passes 26 checks, among them slack in both modes at every corner, equivalence, RTL match,
-  routing, LVS trace, DRC, IR drop, clocks and structure.
+  latches on the mean clock arrival, port buffers and an ECO of Vt swaps and buffers on the two nets
+  that broke the slew limit. Its full sign-off ends in SIGNOFF PASS (27 checks, `runs/tile_route_signoff.rst`).
+  The slew ECO names its two nets, so a new synthesis stops it until its plan is updated. The top of
+  this commit was built on the tile views of flow b46edf0, before the slew ECO.
 - Own checks (`make own-checks`, `checks/`): scan shift through every chain, four-state reset
   simulations at the minimum reset length, SLVT share, utilization, channel widths, clock insertion and
   skew, and the summed IR drop; flat timing and power ratios (`checks/sta.mk`). Each was seen to fail on
@@ -76,11 +77,6 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-- Tile slew: 21 pins over 320 ps at SS after the flow of b46edf0, all on two nets of x1 scan flops whose
-  global route detours round the congested north-west operand banks (172.6 and 147.7 um). A stronger
-  driver still leaves 340 ps, and a reroute of those nets inside their own boxes did not converge in the
-  detailed router. The next fix is buffers along each detour, or a slew repair after the route stage's
-  last incremental global route.
 - Top: routed with no router marker, but setup (-30.8 ps from `w_valid` into the ingress control
   registers) and hold (-51.6 ps on the bottom row's `res_data` into the collection registers) miss on
   extracted parasitics before the ECO stage. The ECO stage (19 SLVT swaps, 404 delay cells, incremental
