@@ -195,3 +195,14 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 4,347.8
      - ``tile_route_signoff.rst``
+   * - top final before ECO
+     - top
+     - e9b9947, flow 4bce1cf (final.tcl of c3b06c3)
+     - final database and GDS
+     - -30.8
+     - -474.0
+     - -34.5
+     -
+     - 0 (router)
+     -
+     - ``top_route.rst``

@@ -260,3 +260,22 @@ budget. The extracted hold misses are the bottom row's ``res_data`` outputs into
 The ECO stage on the routed top swapped 19 cells to SLVT on the ``w_valid`` paths and put 404 delay cells in
 front of the hold misses, with no hold endpoint left on the routed parasitics of the old nets, and then
 routed the new nets incrementally.
+
+Final stage on the routed top
+-----------------------------
+
+The ECO stage's detailed route was still in its second pass (1,030 markers after 1,069) when the session
+had to end, so the final stage (``flow/top/final.tcl``, flow commit c3b06c3 onwards) was run once by hand
+on the route stage's database in place of ``eco.odb`` (``build/top_noeco``). It filled the rows, renamed
+17 tree nets that shared their buffer's name, wrote the database, netlist and SPEF, and streamed a merged
+GDS with the tiles of flow b46edf0 in 527 s (8.7 GB)::
+
+   final: WNS -30.8 ps, TNS -474.0 ps
+   final: worst setup slack to tile inputs: 59.1 ps
+   final: worst hold slack -34.5 ps
+   Percentage drop  : 2.62 %     (VDD)
+   Percentage drop  : 3.11 %     (VSS)
+
+The drop is the flow's own analysis at SS with 50 um bumps of 2 um, over the top's 2.5% share. Sign-off's
+``ir`` check, fed at the M9 points of ``signoff/wga_top.toml`` at the typical corner, has not run, so the
+grid is not yet judged. No ``signoff run`` of the top was made on this database, and none of the own checks.

@@ -17,8 +17,10 @@ left, the seven memories down the east edge.*
 **Status: the tile is signed off, the top is not.** The tile's full sign-off run ends in SIGNOFF PASS
 (27 checks, flow eac6798, run in `build/tile_slew`). The top is now detail-routed with no
 router marker (flow 4bce1cf), at -30.8 ps setup and -51.6 ps hold on extracted parasitics before its ECO
-stage. The ECO, the final stage (fill, GDS, drop analysis) and the top's sign-off run had not finished
-when this README was written, so the top has no GDS or sign-off verdict here. Figures below are from the
+stage. Its ECO stage did not finish in the session, so the final stage was run once on the route
+stage's database (`build/top_noeco`, `runs/top_route.rst`): it wrote a merged GDS and read -30.8 ps setup,
+-34.5 ps hold and an own drop of 2.62% (VDD) and 3.11% (VSS) at SS. No sign-off run of the top exists
+yet. Figures below are from the
 commits named in each row; `runs/runs.rst` lists the runs.
 
 ## Targets and measured results
@@ -80,7 +82,8 @@ Open (each in `signoff/pending`):
 - Top: routed with no router marker, but setup (-30.8 ps from `w_valid` into the ingress control
   registers) and hold (-51.6 ps on the bottom row's `res_data` into the collection registers) miss on
   extracted parasitics before the ECO stage. The ECO stage (19 SLVT swaps, 404 delay cells, incremental
-  route), the final stage and the full sign-off of the top were still running at this commit. The top's
+  route) did not finish its detailed route in the session. The final database and GDS exist only from
+  the route stage's database, made by hand, and the top's full sign-off has not run. The top's
   registers spread over 122 ps at SS, so the ingress control registers are clocked about 100 ps after the
   port budget's reference at FF; they want an earlier tap in the tree.
 - Top drop: the flow's own analysis of the unrouted top read 2.62% (VDD) and 3.11% (VSS) at SS with
