@@ -24,11 +24,12 @@ TILE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 TILE_OPENROAD = TILE_BUILD=$(TILE_BUILD) /usr/bin/time -f 'elapsed %e s, peak memory %M kB' \
   openroad -no_init -threads $(TILE_THREADS) -exit
 
-# A stage's stamp holds a hash of its input files and settings. It is rewritten
-# only when the hash changes, so a stage is redone for content, never for dates.
+# A stage's stamp holds a hash of its input files' contents and settings, without
+# their paths, so that a build folder can be moved. It is rewritten only when the
+# hash changes, so a stage is redone for content, never for dates.
 define tile_stamp
 	@mkdir -p $(@D) $(TILE_BUILD)/logs $(TILE_BUILD)/reports
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -354,6 +354,7 @@ estimate_parasitics -placement
 report_stage_timing $top_build/reports/cts_before_repair_timing.txt
 
 flush $report
+rename_clashing_nets
 write_db $top_build/cts_tree.odb
 
 # Setup and hold repair
@@ -396,4 +397,5 @@ report_worst_slack -min >> $top_build/reports/cts_hold.txt
 report_clock_skew >> $top_build/reports/cts_hold.txt
 puts [format "cts: worst hold slack %.1f ps" [sta::worst_slack -min]]
 report_design_area
+rename_clashing_nets
 write_db $top_build/cts.odb

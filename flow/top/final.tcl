@@ -17,14 +17,9 @@ check_placement -verbose
 global_connect
 report_design_area
 
-# The tree's own nets share their names with the buffers that drive them, which a netlist
-# reader takes as a redeclaration, so those nets are renamed
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    puts "Net [$net getName] renamed to [$net getName]_net"
-    $net rename "[$net getName]_net"
-  }
-}
+# The tree stage renames its nets that share a buffer's name; the ECO's new nets are
+# checked again here
+rename_clashing_nets
 
 # Database, DEF and netlist
 write_db $top_build/final.odb

@@ -1,8 +1,19 @@
 # wga_top global route on the tree and repair on its wires
+#
+# Two passes, each in a session of its own: this stage repairs the tree's database, and the
+# regroute stage routes the repaired placement afresh and repairs what that shows. In the
+# run of flow 4bce1cf a single pass read hold as met where a fresh route of its own result
+# read -42 ps (w_type into the ingress control registers), -23 to -30 ps (bottom-row tiles'
+# res_data into the collection registers, collection registers into the memories): the
+# repair's own view of the nets that it had changed was an estimate without routes.
+if {![info exists groute_stage]} {
+  set groute_stage groute
+  set groute_input cts
+}
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage $top_build/cts.odb
+load_stage $top_build/$groute_input.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -11,22 +22,28 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # nets ran on M2 and M3 (a 307 um net had 301 um there) and the tile inputs read -192 ps
 # before repair, against +47 ps with CUGR, which spreads them over M3 to M6 and took under
 # a minute instead of eleven. A second CUGR run in one session counts the first one's wires
-# again (49,000 overflows), so the repaired placement is routed afresh in the next stage.
+# again (49,000 overflows), so each pass runs in its own session.
 # 25% of M2 to M5 is left for the detours of detailed routing, and 10%
 # of M6 and M7, which are the only layers open over the tiles.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
-report_top_timing groute_before_repair
+report_top_timing ${groute_stage}_before_repair
+puts [format "%s_before_repair: worst hold slack %.1f ps" $groute_stage [sta::worst_slack -min]]
 
 # Repair on global-route parasitics
+# Setup and hold both keep 15 ps in hand. From global route to extraction, setup on the
+# w_valid paths fell by 20 ps and hold on scan paths in the east strip by up to 55 ps (the
+# register tree's long leaf wires read faster extracted), while hold on the tiles' res_data
+# paths rose by 12 ps. Hold repair leaves setup its 15 ps, so a path that cannot meet both
+# stays a hold miss in the report instead of becoming a setup miss after routing.
 repair_design -verbose
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin 15 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 15 -verbose
 detailed_placement
 check_placement -verbose
-report_top_timing groute
-puts [format "groute: worst hold slack %.1f ps" [sta::worst_slack -min]]
-write_db $top_build/groute.odb
+report_top_timing $groute_stage
+puts [format "%s: worst hold slack %.1f ps" $groute_stage [sta::worst_slack -min]]
+write_db $top_build/$groute_stage.odb

@@ -2,7 +2,7 @@
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage $top_build/groute.odb
+load_stage $top_build/regroute.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -82,3 +82,19 @@ proc tile_index {inst} {
   }
   return [expr {4 * $row + $column}]
 }
+
+# Nets that the tree stages create share their names with the buffers that drive them.
+# A netlist reader takes that as a redeclaration, and a SPEF reader reads such a net's
+# internal nodes (NAME:12) as pins of the instance NAME, so the net loses its parasitics
+# (route-stage timing read the tile trunk's wires as 0 ps). They are renamed NAME_net.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "Nets renamed for sharing an instance's name: $renamed"
+}

@@ -20,7 +20,7 @@ TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*
 	$(TOP_ROOT)/rtl/wga_result_mem.sv $(TOP_ROOT)/rtl/wga_history_mem.sv $(TOP_ROOT)/rtl/wga_clock_gate.sv
 TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 TOP_THREADS ?= 4
-TOP_ROUTE_THREADS ?= 6
+TOP_ROUTE_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -36,13 +36,14 @@ TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_OPENROAD = cd $(TOP_ROOT) && $(TOP_ENV) $(TOP_TIME) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-grt top-cts top-groute top-route top-eco top-final top-force-stamps
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-groute top-regroute top-route top-eco top-final top-force-stamps
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
+top-regroute: $(TOP_BUILD)/regroute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
@@ -62,7 +63,8 @@ $(eval $(call top_stamp,place,$(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/setup.tcl $
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,groute,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
-$(eval $(call top_stamp,route,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stamp,regroute,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/regroute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/regroute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
 
@@ -75,7 +77,7 @@ $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
 	$(TOP_OPENROAD) $(TOP_FLOW)/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/synth.log
 
-$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/regroute.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%
 	rm -f $@
 	$(TOP_OPENROAD) $(TOP_FLOW)/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/$*.log
