@@ -78,7 +78,8 @@ try {
   # constants on the SE pins and the cut to the gates are taken off.
   if {$mode eq "shift"} {
     unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
-    reset_path -from [get_ports scan_en]
+    unset_path_exceptions -from [get_ports scan_en] \
+      -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
     set paths [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1]
     if {![llength $paths]} { fail "no timed path from scan_en" }
     set scan_en_slack [get_property [lindex $paths 0] slack]
