@@ -113,3 +113,17 @@ with ``--record``) ends ``SIGNOFF PASS wga_tile: 27 passed``::
 
 Two nets stay just under the limit, ``_08064_`` at 305.6 ps and ``_21088_`` at 309.1 ps. The top was
 not yet built on these views: its run of flow 4bce1cf uses the views of flow b46edf0.
+
+Rebuilt by make
+---------------
+
+The signed-off tile had been built in a folder of its own, partly by hand. ``make tile-views`` then
+rebuilt it from synthesis in an empty folder from the committed flow (flow 257c1cd, which changed only
+how the stamps hash their inputs): synthesis, floorplan, placement and tree databases came out
+byte-identical, the route stage's SPEF equal but for its date line, and the ECO, final and view stages
+gave the same LEF, the same three Liberty views, the same netlist and DEF, and a GDS that differs only
+in its 906 bytes of record dates. Route 80 minutes on eight threads, ECO 819 s on six.
+
+That build is now ``build/wga_tile``, and ``signoff run signoff/wga_tile.toml -j 6 --record`` on it
+ended in SIGNOFF PASS wga_tile (27 passed), with the same figures as before, so ``runs/signoff.csv``
+did not change: setup +2.345 ps, hold +2.027 ps, power 8.8993 mW, cell area 4,347.8 um2.

@@ -279,3 +279,79 @@ GDS with the tiles of flow b46edf0 in 527 s (8.7 GB)::
 The drop is the flow's own analysis at SS with 50 um bumps of 2 um, over the top's 2.5% share. Sign-off's
 ``ir`` check, fed at the M9 points of ``signoff/wga_top.toml`` at the typical corner, has not run, so the
 grid is not yet judged. No ``signoff run`` of the top was made on this database, and none of the own checks.
+
+Sign-off checks on the route-stage top
+--------------------------------------
+
+Before the third run below was ready, the sign-off command ran its layout, logic and supply checks on
+``build/top_noeco`` (tile views of flow b46edf0, ``-D`` paths to them) as a preview, with ``--only``, so
+it is no sign-off. lock, size, structure, equiv, rtl, placement, gatesim (24 runs), crossings, lvs
+(7 items, 750 s), power (3 items, 1,083 s) and grid (7 items) passed; antenna is N/A (the kit has no
+antenna rules). The run was stopped during its timing and routing checks when the machine ran short of
+memory with two detailed routes beside it, so those were not judged there.
+
+``ir`` alone, run again (``build/so/top_noeco_ir``), fails on both rails::
+
+   fail drop/VDD: 5.69 % (at most 2.5), 39.9 mV at u_result_mem_4.u_macro (445.964, 41.952)
+   fail drop/VSS: 5.9463 % (at most 2.5), 41.6 mV at u_result_mem_4.u_macro (445.964, 41.952)
+   note: static, with ideal supplies: VDD at the 63 points of power.sources; VSS at the 63 points of power.sources
+
+The six result memories on the east edge are worst (4.7 to 5.7% at their pins on VDD), then the standard
+cells beside them (3.9%). The feed points of ``signoff/wga_top.toml`` stop at x = 405 (VDD) and 410 um
+(VSS), so the east strip's last 40 to 45 um, where the collection, amax and egress logic and the memories
+sit, are fed only through M9 from one column of points. The flow's own analysis (2.62% at SS) feeds 2 um
+bumps and misses this. The grid and the feed-point model are open.
+
+``drc`` was started on the same GDS and stopped after 14 of its 322 windows (about 2.3 minutes a window
+on one thread), to leave the cores to the routes. Every rule that those windows broke is in the list of
+rules that stock blocks break (``V5.M6.AUX.2``, ``V7.M8.AUX.2``, ``M4.S.5`` and the rest), apart from a
+few markers of kinds that the tile's passing run also had in its window files. That is a partial look,
+not a judgement.
+
+The route stage's extracted figures of the second run (``-30.8 ps`` setup, ``-51.6 ps`` hold) are wrong in
+part: 17 nets of the tree were named after the buffers that drive them (``clk_trunk_row0_east``,
+``clk_memory_2``), and the SPEF reader took their internal nodes (``clk_memory_2:12``) for pins of those
+instances (STA-1652), so the tile trunk's and the memory clocks' wires read 0 ps. The final stage renamed
+them, which is why it read -34.5 ps hold on the same routes. The tree stage now renames them.
+
+Third run: the signed-off tile's views, a second repair pass
+------------------------------------------------------------
+
+The top was built again from synthesis (flow 257c1cd) on the views of the signed-off tile (the slew ECO of
+flow eac6798). Three changes went in, each from a report of the second run:
+
+- The tree stage renames the 17 nets that share a buffer's name (above), so the route and ECO stages'
+  SPEF keeps the trunk's and the memory clocks' wires.
+- Global route and repair run twice, each pass in a session of its own (``groute`` on the tree's
+  database, ``regroute`` on the first pass's result), since a single pass judged hold on routes that it
+  had estimated after its own edits. A fresh CUGR route of the second run's repaired database read
+  -42.6 ps hold and 30 endpoints below -20 ps where the pass had read them as met.
+- Setup and hold repair keep 15 ps in hand at global route, and hold repair leaves setup its 15 ps.
+
+::
+
+   place: WNS 1.8 ps, TNS 0.0 ps
+   cts: WNS 0.0 ps, worst hold slack -19.4 ps
+   groute: WNS -7.0 ps, TNS -11.2 ps, worst hold slack -39.7 ps     (893 hold endpoints found)
+   regroute: WNS 15.1 ps, TNS 0.0 ps, worst hold slack -42.5 ps     (162 hold endpoints found)
+   route_grt: WNS -0.2 ps, worst hold slack -38.9 ps                (CUGR, 191 wire overflows)
+   [INFO DRT-0199]   Number of violations = 0.                      (6,042, 1,012, 818, 34, 12, 7, 7, 0)
+   route: WNS -7.5 ps, TNS -17.0 ps
+   route: worst setup slack to tile inputs: 53.4 ps
+   route: worst hold slack -21.3 ps
+
+The detailed route took 5,372 s on eight threads with 18.5 GB at its peak; its first two passes took
+36 and 37 minutes. Wire: 1,030,488 um (M2 7,741, M3 110,972, M4 125,560, M5 39,346, M6 496,642,
+M7 250,154), 348,220 vias. Three setup endpoints miss on extracted parasitics, all from ``w_valid`` into
+the ingress control registers (-7.46, -4.81 and -4.69 ps). Hold misses: one scan link
+(``tile_reset[2]`` to ``tile_reset[1]``, -21.25 ps), ``w_type`` into ``u_ingress.first_q`` (-11.62 ps),
+``w_valid`` into ``u_ingress.w_ready`` (-3.90 ps) and a few scan links and one memory write enable
+within 6 ps.
+
+The hold repair at global route stops on ``w_type`` and ``w_valid`` into the ingress control registers
+in both passes: their paths cannot take a delay cell without missing setup. The layout check on the
+route-stage top (below) shows why: the top's flops arrive from 88.6 ps before to 68.2 ps after the
+tiles' flops at SS, against the plan's 30 ps, and the ingress control registers lie at the early end at
+SS and the late end at FF (``op_valid[0]``: 6 ps before the budget's reference at SS, 110 ps after it at
+FF, on the second run's global route), since their branch has long wires and few buffers. Hold repair
+cannot mend that; the tree can.
