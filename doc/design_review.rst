@@ -91,9 +91,11 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - The activation wires are spread over the north band and the three row bands, 264 in each, and turn
        onto M7 over their column. M6 stays at about 40% or less at every cut, and the west pins are
        ordered to match.
-     - partly. The top's global route in ``runs/top_trial_placement.rst`` ends with no overflow, and M6
-       uses at most 29.1% of its free tracks at any cut. Not yet covered: the overflow map and the use
-       of every layer at the west cut, which the record of the top's routed run will carry
+     - the top's global route of the placement (``make top-grt``, record ``runs/top_route.rst``, section
+       Congestion at the west cut): M6 uses at most 22.4% of its free tracks over the row bands and the
+       north band at every cut, with the use of M2, M4 and M6 at the west cut and the router's
+       congestion map (all layers; ``runs/wga_top_grt_congestion.png``). The routed top has 0 router
+       markers (same record, third run)
    * - R8
      - A sub-block sweep with one packet per pass at n = 7 gives 384 x 112 / 113 = 380.6 MACs per cycle.
      - medium

@@ -355,3 +355,46 @@ tiles' flops at SS, against the plan's 30 ps, and the ingress control registers 
 SS and the late end at FF (``op_valid[0]``: 6 ps before the budget's reference at SS, 110 ps after it at
 FF, on the second run's global route), since their branch has long wires and few buffers. Hold repair
 cannot mend that; the tree can.
+
+Congestion at the west cut
+--------------------------
+
+``make top-grt`` routed the third run's placement with the stock global router (flow 306e1c9, 1,938 s,
+before the tree), which is the stage that reports use at the cuts (``reports/grt_cuts.rpt``). It ended
+with 687 overflows (M6 360, M7 159, M5 120) at -213.3 ps, since that router puts the long nets on M2 and
+M3; the route stages use CUGR instead. Use of the free tracks across the west edge, 20 um into the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - M2
+     - M4
+     - M6
+   * - north
+     - 19.4%
+     - 24.5%
+     - 22.0%
+   * - row 0
+     - 4.9%
+     - 6.5%
+     - 9.6%
+   * - row 1
+     - 4.8%
+     - 7.1%
+     - 15.2%
+   * - row 2
+     - 4.6%
+     - 5.7%
+     - 12.1%
+   * - south
+     - 65.5%
+     - 53.6%
+     - 72.8%
+
+Over the row bands and the north band M6 stays at or under 22.4% at every cut of the report (west edge,
+channels and over each column), under the plan's 40%. The south band is 104 M6 tracks tall and carries
+the south pins' wires (67 on M6). ``runs/wga_top_grt_congestion.png`` is the router's congestion map of
+that run; it sums all layers, so the tiles, where M2 to M5 are blocked, read about 80%, and the two
+channels between tile rows read close to 100%. The map script draws the same all-layer map for M6 and
+M7, so there is no map of one layer.
