@@ -9,7 +9,15 @@ read_spef -corner slow $top_build/route.spef
 read_spef -corner fast $top_build/route.spef
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
-global_route -start_incremental
+
+# Delay cells for hold only with TOP_ECO_HOLD=1. In the third run (flow 257c1cd) their incremental
+# route took two router passes of 30 minutes each and then stopped with DRT-1231 on a pin that no
+# edit had touched (u_egress.acc_q[0]/SE), so by default the stage only swaps threshold voltages,
+# which changes no wire, and leaves the hold misses in its report.
+set hold_cells [expr {[info exists ::env(TOP_ECO_HOLD)] ? $::env(TOP_ECO_HOLD) : 0}]
+if {$hold_cells} {
+  global_route -start_incremental
+}
 report_top_timing eco_before
 puts [format "eco_before: worst hold slack %.1f ps" [sta::worst_slack -min]]
 set report [open $top_build/reports/eco_changes.txt w]
@@ -99,6 +107,7 @@ proc undo_insert {buffer} {
   odb::dbNet_destroy $output
 }
 
+if {$hold_cells} {
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set inserted {}
@@ -148,8 +157,13 @@ foreach miss $misses {
 }
 puts $report "hold: [llength $inserted] delay cells"
 foreach line $left { puts $report "hold: left $line" }
-close $report
 puts "eco: [llength $inserted] delay cells, [llength $left] hold endpoints left"
+} else {
+  set inserted {}
+  puts $report "hold: no delay cells, since TOP_ECO_HOLD is not 1"
+  puts "eco: no delay cells, since TOP_ECO_HOLD is not 1"
+}
+close $report
 
 # Incremental route
 # The global router took the routed nets at the start. Only the new cells move: every other

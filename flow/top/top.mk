@@ -21,6 +21,8 @@ TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*
 TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 TOP_THREADS ?= 4
 TOP_ROUTE_THREADS ?= 8
+# 1 lets the ECO stage add delay cells for hold and route them (see flow/top/eco.tcl)
+TOP_ECO_HOLD ?= 0
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -28,7 +30,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ENV = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) FUNC_SDC=$(TOP_FUNC_SDC) FLOW_SDC=$(TOP_FLOW_SDC) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_GDS=$(TOP_TILE_GDS) \
-	TILE_POWER_MW=$(TOP_TILE_POWER_MW) TOP_THREADS=$(TOP_THREADS)
+	TILE_POWER_MW=$(TOP_TILE_POWER_MW) TOP_THREADS=$(TOP_THREADS) TOP_ECO_HOLD=$(TOP_ECO_HOLD)
 TOP_TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) \
@@ -65,7 +67,7 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_F
 $(eval $(call top_stamp,groute,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,regroute,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/regroute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/regroute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS) hold cells $(TOP_ECO_HOLD)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
