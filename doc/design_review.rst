@@ -120,12 +120,11 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - No change. Port budgets count from the mean clock arrival at the port registers, which the chip
        balances. The top's registers stay within 30 ps of that arrival, and the integration notes publish
        the insertion delay.
-     - not yet covered, since the top has no clock tree yet. The project's layout check
-       (``check-layout`` in ``checks/checks.mk``) reports the balance of the top's registers against the
-       tiles' flops without judging it, and it has run only on the top's global-route stand-in. Only a
-       whole sign-off run judges clock latencies and what a port delay counts from. Its timing and clock
-       checks will cover this row once the top has its clock tree, with the balance read from the layout
-       check's report
+     - the top's full sign-off run on its final layout (flow 2560199, ``runs/top_route.rst``): its
+       clocks check judges the port registers against their mean arrival and passes that item, and its
+       slack check times the status outputs from that arrival (they meet; the misses are elsewhere).
+       The plan's balance is not met: the layout check (``check-layout``) puts the top's flops from
+       90.3 ps before to 64.7 ps after the tiles' flops at SS, against 30 ps, and that is an open item
    * - R11
      - A packet accepted at edge 0 and a pass's first beat at edge 1 would meet gate enables loaded from
        registers a cycle earlier. The W0 activation banks would then follow the old tile mask and the

@@ -318,11 +318,76 @@ The power step with the SAIF read under a scope that is not in the file:
    CHECK FAIL power-ratios: 516 loaded drivers have no parasitics; the top's clock is ideal; the workload
    SAIF annotates 0 of 1334929 pins (scope wga_power_bench/bench/dut)
 
+The shift run's proof of the ``scan_en`` exception, on a copy of ``checks/`` and ``flow/constraints/``
+whose ``wga_top.shift.sdc`` ends with ``set_input_delay {*}$outside -max 9900 [get_ports scan_en]``, on
+the route-stage top of flow 4bce1cf (``build/top_noeco``) with the tiles of flow b46edf0. It fails on that
+path alone; the same run on the unchanged constraints passed (+2,445.0 ps):
+
+.. code-block:: text
+
+   $ cd /tmp/bad_flat && make -f checks/sta.mk flat-timing-shift-SS STA_TOP_NETLIST=.../top_noeco/final.v ...
+   CHECK FAIL flat-timing-shift-SS: worst setup path from scan_en, case analysis lifted: -3455.0 ps
+
+Its first runs stopped at once (``invalid command name "reset_path"``): sta has no ``reset_path``, so the
+cut to the clock gates is now lifted with ``unset_path_exceptions``.
+
+Runs on the final top
+---------------------
+
+On the final netlists and SPEF of both levels (top flow 2560199, tile as ``make tile-views`` builds it),
+with propagated clocks:
+
+.. code-block:: text
+
+   CHECK FAIL flat-timing-func-SS: setup WNS -31.3 ps, TNS -534.6 ps
+   CHECK FAIL flat-timing-func-FF: hold WNS -21.3 ps, TNS -30.2 ps
+   setup WNS 4550.9 ps, TNS 0.0 ps
+   CHECK PASS flat-timing-shift-SS
+   CHECK FAIL flat-timing-shift-FF: hold WNS -21.3 ps, TNS -30.2 ps
+   worst setup path from scan_en, case analysis lifted: 2481.4 ps      (shift, SS)
+   worst hold path from scan_en, case analysis lifted: 35.3 ps         (shift, FF)
+   CHECK FAIL power-ratios: idle standard cells 4.1% of full load (limit 15%), half load 59.3% of full load (limit 58%)
+
+Every top driver with a load has parasitics (32 unannotated drivers are of unloaded nets). The setup
+misses are ``w_valid`` into the ingress control registers: timed flat, the port budget counts from the
+mean arrival of all 50,708 flops, and the top's flops sit 33 ps before the tiles' at SS. Worst paths into
+a tile -8.0 ps (a ``scan_in`` input), out of a tile +22.4 ps. The hold misses are the top's own
+(sign-off reads the same -21.3 ps). The gated-flop share is 95.7% (tile 96.0%, top's own flops 92.3%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - total mW
+     - standard cells mW
+     - tiles mW
+     - top mW
+     - memories mW
+   * - workload
+     - 383.7
+     - 345.6
+     - 304.2
+     - 41.4
+     - 38.0
+   * - idle
+     - 52.2
+     - 14.2
+     - 9.7
+     - 4.5
+     - 38.0
+   * - half
+     - 227.5
+     - 189.5
+     - 160.7
+     - 28.8
+     - 38.0
+
+The memories' stand-in Liberty gives the same 38 mW in every run; standard cells alone are at 54.8% in
+half load.
+
 What was not run
 ----------------
 
-- No run on the routed top, which did not exist yet.
-- No propagated-clock timing of the flat design, since the stand-in top has no clock tree.
 - Shift mode is timed with the constant on the scan flops' SE pins rather than on the port, for the sta
   behaviour above.
 - No power per tile copy, no glitch power and no state-dependent leakage (duty fixed at one half).

@@ -206,3 +206,36 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - ``top_route.rst``
+   * - top, third run: signed-off tile's views, two repair passes
+     - top
+     - e9b9947, flow 257c1cd
+     - detailed route, extracted
+     - -7.5
+     - -17.0
+     - -21.3
+     - 191 (CUGR)
+     - 0 (router)
+     - 5,614.9 (standard cells, sign-off)
+     - ``top_route.rst``
+   * - tile rebuilt by make
+     - tile
+     - e9b9947, flow 257c1cd
+     - views, sign-off
+     - +2.35 (sign-off)
+     - 0
+     - +2.03
+     - 0
+     - 0
+     - 4,347.8
+     - ``tile_route_signoff.rst``
+   * - top final and full sign-off
+     - top
+     - e9b9947, flow 2560199
+     - Vt-swap ECO, final, sign-off
+     - -25.1 (sign-off; flow +5.8)
+     - -332 (sign-off, 21 endpoints)
+     - -21.3 (sign-off, FF)
+     - 
+     - 0 (router), drc passes
+     - 5,614.9
+     - ``top_route.rst``

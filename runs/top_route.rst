@@ -398,3 +398,55 @@ the south pins' wires (67 on M6). ``runs/wga_top_grt_congestion.png`` is the rou
 that run; it sums all layers, so the tiles, where M2 to M5 are blocked, read about 80%, and the two
 channels between tile rows read close to 100%. The map script draws the same all-layer map for M6 and
 M7, so there is no map of one layer.
+
+ECO, final stage and the full sign-off run
+------------------------------------------
+
+The ECO stage on the third run's routes first ran with delay cells (flow 257c1cd): it swapped 7 of the
+repair's ``HB4xp67`` hold cells on the ``w_valid`` paths to SLVT and put 17 delay cells in front of the
+hold misses. Its incremental detailed route took 30 minutes for the first pass (854 markers) and 31 for
+the second (763), and stopped in the third with DRT-1231 on ``u_egress.acc_q[0]/SE``, a pin that no
+edit had touched. The stage now adds delay cells only with ``TOP_ECO_HOLD=1`` (flow 2560199), and by
+default makes the swaps alone, which move no wire::
+
+   setup: hold13673 HB4xp67_ASAP7_75t_R to SL, 120.7 ps on a path of -7.5 ps
+   (six more on the paths of -4.8 to +2.5 ps)
+   hold: no delay cells, since TOP_ECO_HOLD is not 1
+   eco: WNS 5.8 ps, TNS 0.0 ps
+   eco: worst hold slack -21.3 ps
+   final: WNS 5.8 ps, TNS 0.0 ps
+   final: worst hold slack -21.3 ps
+
+The final stage (577 s, 8.7 GB) wrote ``final.odb``, the netlist, the SPEF and a 222 MB GDS merged with
+the tile of ``build/wga_tile``. Then ``signoff run signoff/wga_top.toml -j 10 --record`` ran every check
+(3,934 s, routing the longest, drc on 322 windows 3,181 s)::
+
+   FAIL  ir           0 of 2 items passed, 2289 s
+           fail drop/VDD: 5.6943 % (at most 2.5), 39.9 mV at u_result_mem_4.u_macro (445.964, 41.952)
+           fail drop/VSS: 5.9467 % (at most 2.5), 41.6 mV at u_result_mem_4.u_macro (445.964, 41.952)
+   FAIL  electrical   11 of 13 items passed, 2478 s
+           fail slew/func/SS: 1 pins over; worst _16166_/B2 0.328 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 2479 s
+           fail setup/func/SS: -0.025118 ns (at least 0), w_valid to u_ingress.gen_bank[6].gen_group[1].open_q$_DFF_P_/D; 21 of 15971 endpoints miss, by 0.332 ns in all
+           fail hold/func/FF: -0.021253 ns (at least 0), tile_reset[2]$_DFF_P_/QN to tile_reset[1]$_DFF_P_/SI; 4 of 15971 endpoints miss, by 0.03023 ns in all
+   PASS  drc          3 of 3 items passed, 3181 s
+   FAIL  clocks       8 of 10 items passed, 3728 s
+           fail slew/func/TT: 115.94 ps (at most 60), u_amax.read_valid_q$_DFFE_PP_/CLK; 4 of 4376 pins over
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... cell_area_um2=5614.9 wire_length_um=1.0297e+06 power_mw=187.15 setup_slack_ns=-0.025118 hold_slack_ns=-0.021253 ...
+   SIGNOFF FAIL wga_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold also misses at SS (-5.6 ps) and TT (-7.7 ps) on scan links, in both modes. Sign-off reads setup
+30.9 ps worse than the flow on the same ``w_valid`` paths; the two count the port budget from different
+references, which was not traced further in this run. The ir figures are those of the preview on the
+route-stage top, to within 0.001%, since the grid and the feed points did not change.
+
+Own checks on the final top (same flow, ``build/checks``): four-state reset of both levels, scan shift
+through the tile's 4 and the top's 24 chains, and the layout targets pass; the layout check puts the
+top's flops from 90.3 ps before to 64.7 ps after the tiles' flops at SS (plan: 30 ps) and the SLVT share
+at 8.26% (top) and 15.11% (chip). ``make check-ir-sum`` fails at 6.12%. ``make flat-timing``: func SS
+-31.3 ps (w_valid into the ingress: flat, the port budget counts from the mean of all 50,708 flops, and
+the top's registers sit 33 ps before the tiles'), func FF and shift FF -21.3 ps (the sign-off hold
+misses), shift SS passes; every path from ``scan_en`` meets the scan clock (+2,481.4 ps setup at SS,
++35.3 ps hold at FF). ``make power-ratios``: idle 4.1%, half 59.3% of full load (over 58%; 54.8% in
+standard cells alone), 95.7% of flops gated.
