@@ -146,7 +146,11 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
      - high
      - The power that each tile draws in its routed run is applied at that instance's supply pins in
        the top's analysis. A project check fails if any tile instance draws no current.
-     - planned: the top's IR run and the summed IR check
+     - the top's sign-off run (flow 2560199, ``runs/top_route.rst``): its power and ir checks count each
+       tile copy with the 8.899 mW of the tile's own run (187.2 mW for the top in all), and the drop at
+       the tiles' supply pins is part of its figure (5.69% VDD, a fail). ``make check-ir-sum`` adds the two
+       levels (6.12%, a fail). The project check that would fail on a tile instance without current was
+       not written: sign-off applies the tiles' power itself
    * - R14
      - The plan expects east back-pressure to fill all four slots. With the latency rule of R6, beat
        16(n - 1) of a pass waits while more than 20 older words are unsent, so a fourth pass can never
