@@ -120,7 +120,8 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. It took about 20 minutes on this machine for the landing before this one.
+tile and the synthesized top. In a clean clone with an empty HOME it passed in 1,209 s (20 minutes) on
+this machine, at commit f5c6da1.
 
 ## Tools
 
