@@ -27,3 +27,9 @@ figure = "die_aspect"          # the tile is square
 value = "die_width_um / die_height_um"
 min = 0.99
 max = 1.01
+
+# Outline at RTL freeze: 52% starting utilization gave 88.83 x 88.83 um (7,890.8 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 7800
+max = 7950

@@ -80,3 +80,10 @@ figure = "die_aspect"          # 1.3:1, long side west to east
 value = "die_width_um / die_height_um"
 min = 1.29
 max = 1.31
+
+# Outline at RTL freeze: twelve tiles, channels of at most 10 um and the three strips
+# gave 450.144 x 345.6 um (155,570 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 154000
+max = 157000
