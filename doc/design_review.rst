@@ -2,7 +2,8 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements by reviewers who had no part in it, and this
-table keeps the result. Rows R11 to R13 come from a second review of the plan, and R14 from the first bench runs.
+table keeps the result. Rows R11 to R13 come from a second review of the plan, R14 from the first bench runs,
+and R16 from the clock gating of the memories.
 
 .. list-table::
    :header-rows: 1
@@ -168,5 +169,16 @@ table keeps the result. Rows R11 to R13 come from a second review of the plan, a
        to a register. The status outputs follow their events by three cycles instead of one, and the
        specification says so. Latency and throughput are unchanged.
      - top trial placement (``runs/top_trial_placement.rst``) and every top bench run
+   * - R16
+     - Pass P disables tiles 0 and 1 and pass P + 1 enables all twelve, at n = 1 with ``e_ready`` high.
+       Beat 0 of P + 1 is let in with 20 of P's words unsent, so its writes to memory 0 fall while P is
+       still being sent. A memory clock held off for the whole of P drops those writes, and P + 1
+       sends stale words.
+     - low
+     - The memory clocks are gated per port and per access from each slot's own mask. A write opens
+       the gate at a drain strobe of a pass that enables the memory, and a read when the egress slot's
+       mask enables it. No gate is held off for a whole pass.
+     - top run ``backpressure`` (a mask change between passes in flight under back-pressure, compared
+       bit-exactly)
 
 A run named here is the one that must show the fix. Whether it passes is recorded with the runs.

@@ -208,9 +208,36 @@ Memories
      - sub-block id
      - one read and one write at the end of each pass
 
-A result memory holds four slots of 16 words, one slot for each pass in flight. The read and write clocks
-of the register file are both tied to ``clk``. The egress reads a word no earlier than the edge after it
-was written, so no read ever meets a write to the same address.
+A result memory holds four slots of 16 words, one slot for each pass in flight. The egress reads a word
+no earlier than the edge after it was written, so no read ever meets a write to the same address.
+
+The Liberty views of both macros charge their power to the clock pins, so each memory's clock runs only
+at the edges where the memory is accessed. A result memory has one clock gate that drives both its read
+and its write clock. Each gate enable is a flop loaded at the same edge as the port's enable pin, one edge
+ahead of the access, so the gate has most of a cycle to settle and the latency does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - the clock runs at an edge that
+     - gate enable
+   * - result memory m
+     - writes a drain strobe of a pass whose mask enables tile 2m or 2m + 1, or reads a word for the
+       egress while the egress slot's mask enables tile 2m or 2m + 1
+     - a flop beside the memory. It loads the OR of two terms: the strobe that C0 takes at edge 13
+       (the beat-control copy's stage in front of C0) under the draining slot's mask, and the egress
+       read decision under the egress slot's mask
+   * - amax history
+     - reads or writes the pass's entry
+     - the amax unit's chip-enable flop, which also drives the macro's ``ce_in``
+
+A result memory whose two tiles are both disabled in a pass is neither written nor read for that pass,
+and the egress sends +0.0 for each of its words, which is the word of a disabled tile. In the ``half``
+run this stops memories 1, 3 and 5. The gates follow each access and the slot it belongs to, never a
+whole pass. With back-pressure the next pass drains into a memory while the previous pass is still being
+sent, and the two passes can have different masks (design review, finding R16). The memories have no
+reset, so their gate enables take none.
 
 A history word holds four FP32 amax values, newest in bits [31:0]. The amax unit reads the pass's entry,
 shifts the new amax in and writes the word back. Passes end at least 16 cycles apart, so one port is
@@ -528,7 +555,8 @@ Power
 All pipeline stages and accumulators are clock gated as described under Clocking, and the
 multiplier and shifter inputs are ANDed with a registered isolation enable. The root gate stops the
 datapath of an idle or disabled tile, which then clocks only its reset register, its valid and control
-pipeline and its enable registers. The result and history memories are enabled only for their accesses.
+pipeline and its enable registers. The result and history memories are enabled and clocked only for
+their accesses, as described under Memories.
 
 Power is measured on the routed netlists with the activity of three top-level bench runs:
 

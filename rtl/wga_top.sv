@@ -397,6 +397,7 @@ module wga_top
   logic [ACC_BITS-1:0]                     collect_acc;
   logic [SLOT_BITS-1:0]                    collect_slot;
   logic [TILES-1:0][31:0]                  collect_data;
+  logic [RESULT_MEMS-1:0]                  write_next;
   logic [RESULT_MEMS-1:0]                  write_enable;
   logic [RESULT_MEMS-1:0][RESULT_ADDRESS_BITS-1:0] write_address;
   logic [RESULT_MEMS-1:0][RESULT_BITS-1:0] write_data;
@@ -420,6 +421,7 @@ module wga_top
     .collect_acc     (collect_acc),
     .collect_slot    (collect_slot),
     .collect_data    (collect_data),
+    .write_next      (write_next),
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),
@@ -429,60 +431,79 @@ module wga_top
   );
 
   // Result memories
+  logic [RESULT_MEMS-1:0]                  read_next;
   logic [RESULT_MEMS-1:0]                  read_enable;
   logic [RESULT_ADDRESS_BITS-1:0]          read_address;
   logic [RESULT_MEMS-1:0][RESULT_BITS-1:0] read_data;
 
   wga_result_mem u_result_mem_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .write_next    (write_next[0]),
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
+    .read_next     (read_next[0]),
     .read_enable   (read_enable[0]),
     .read_address  (read_address),
     .read_data     (read_data[0])
   );
   wga_result_mem u_result_mem_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .write_next    (write_next[1]),
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (write_data[1]),
+    .read_next     (read_next[1]),
     .read_enable   (read_enable[1]),
     .read_address  (read_address),
     .read_data     (read_data[1])
   );
   wga_result_mem u_result_mem_2 (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .write_next    (write_next[2]),
     .write_enable  (write_enable[2]),
     .write_address (write_address[2]),
     .write_data    (write_data[2]),
+    .read_next     (read_next[2]),
     .read_enable   (read_enable[2]),
     .read_address  (read_address),
     .read_data     (read_data[2])
   );
   wga_result_mem u_result_mem_3 (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .write_next    (write_next[3]),
     .write_enable  (write_enable[3]),
     .write_address (write_address[3]),
     .write_data    (write_data[3]),
+    .read_next     (read_next[3]),
     .read_enable   (read_enable[3]),
     .read_address  (read_address),
     .read_data     (read_data[3])
   );
   wga_result_mem u_result_mem_4 (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .write_next    (write_next[4]),
     .write_enable  (write_enable[4]),
     .write_address (write_address[4]),
     .write_data    (write_data[4]),
+    .read_next     (read_next[4]),
     .read_enable   (read_enable[4]),
     .read_address  (read_address),
     .read_data     (read_data[4])
   );
   wga_result_mem u_result_mem_5 (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .write_next    (write_next[5]),
     .write_enable  (write_enable[5]),
     .write_address (write_address[5]),
     .write_data    (write_data[5]),
+    .read_next     (read_next[5]),
     .read_enable   (read_enable[5]),
     .read_address  (read_address),
     .read_data     (read_data[5])
@@ -525,6 +546,7 @@ module wga_top
 
   wga_history_mem u_history_mem (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),
@@ -554,6 +576,7 @@ module wga_top
     .desc_clear      (desc_clear),
     .amax            (amax),
     .scale           (scale),
+    .read_next       (read_next),
     .read_enable     (read_enable),
     .read_address    (read_address),
     .read_data       (read_data),

@@ -1,8 +1,9 @@
 // The collection unit makes the drain strobes from a copy of the W0 beat control, delayed so that
 // it reaches C0 at the edge where the tiles' res_* outputs are captured, and never waits for the
 // tiles. At each strobe C0 takes every tile's result, disabled tiles read as +0.0 after C0, and the
-// result memories are written one edge later. The strobe check runs one edge behind C0 from a replica
-// of the strobe beside each memory, and its OR leaves one edge later for the error bit and st_error.
+// result memories are written one edge later, except a memory whose two tiles are both disabled in the
+// pass. The strobe check runs one edge behind C0 from a replica of the strobe beside each memory, and
+// its OR leaves one edge later for the error bit and st_error.
 module wga_top_collect
   import wga_pkg::*;
 (
@@ -29,6 +30,7 @@ module wga_top_collect
   output logic [SLOT_BITS-1:0]              collect_slot,
   output logic [TILES-1:0][31:0]            collect_data,
 
+  output logic [RESULT_MEMS-1:0]            write_next,
   output logic [RESULT_MEMS-1:0]            write_enable,
   output logic [RESULT_MEMS-1:0][RESULT_ADDRESS_BITS-1:0] write_address,
   output logic [RESULT_MEMS-1:0][RESULT_BITS-1:0] write_data,
@@ -121,7 +123,10 @@ module wga_top_collect
 
   // C0 mask of the strobe's pass
   logic             mask_clk;
+  logic [TILES-1:0] drain_mask;
   logic [TILES-1:0] mask_q;
+
+  assign drain_mask = desc_mask[drain_next_slot];
 
   wga_clock_gate u_mask_gate (
     .clk         (clk),
@@ -131,7 +136,7 @@ module wga_top_collect
   );
 
   always_ff @(posedge mask_clk) begin
-    mask_q <= desc_mask[drain_next_slot];
+    mask_q <= drain_mask;
   end
 
   // C0 tile results
@@ -169,13 +174,15 @@ module wga_top_collect
   // Each memory takes its write enable and address from a replica of the C0 strobe beside it, and the
   // check of its two tiles runs one edge behind C0 from the same replica. An enabled tile whose
   // res_valid or res_acc disagrees with the strobe is a mismatch, and any tile with res_valid and no
-  // strobe is a stray.
+  // strobe is a stray. The write pin and the memory's clock gate follow the strobe only when the pass
+  // enables one of the memory's tiles, while the check keeps the strobe itself.
   logic [TILES-1:0]       mismatch;
   logic [RESULT_MEMS-1:0] stray;
   logic [SLOT_BITS-1:0]   check_slot_q;
 
   for (genvar memory = 0; memory < RESULT_MEMS; memory++) begin : gen_write
     logic                 valid_q;
+    logic                 write_q;
     logic                 write_clk;
     logic [ACC_BITS-1:0]  acc_q;
     logic [SLOT_BITS-1:0] slot_q;
@@ -191,6 +198,16 @@ module wga_top_collect
       end
     end
 
+    assign write_next[memory] = stage_valid[STROBE_STAGES-1] & |drain_mask[2*memory +: 2];
+
+    always_ff @(posedge clk) begin
+      if (!reset_q) begin
+        write_q <= 1'b0;
+      end else begin
+        write_q <= write_next[memory];
+      end
+    end
+
     wga_clock_gate u_write_gate (
       .clk         (clk),
       .enable      (stage_valid[STROBE_STAGES-1]),
@@ -203,7 +220,7 @@ module wga_top_collect
       slot_q <= stage_slot[STROBE_STAGES-1];
     end
 
-    assign write_enable[memory] = valid_q;
+    assign write_enable[memory] = write_q;
     assign write_address[memory] = {slot_q, acc_q};
     assign write_data[memory] = {collect_data[2*memory+1], collect_data[2*memory]};
 

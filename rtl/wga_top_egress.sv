@@ -1,6 +1,7 @@
 // The egress reads the oldest slot's words from the result memories, accumulator 0 to 15 and memory
 // 0 to 5, then sends the trailer, one word per cycle. Accumulator j of a slot is read only after the
 // slot has drained more than j accumulators, and the trailer only once the amax unit marks it ready.
+// A memory whose two tiles are both disabled in the slot's mask is not read and lands as +0.0.
 // A read issued at one edge lands two edges later, so a three-word skid buffer behind E0 takes the
 // words in flight when e_ready drops, and a read is issued only while fewer than four words are held.
 // Sent words and taken trailers leave as registered events for the west strip and the north band.
@@ -27,6 +28,7 @@ module wga_top_egress
   input  logic [SLOTS-1:0][31:0]                  amax,
   input  logic [SLOTS-1:0][7:0]                   scale,
 
+  output logic [RESULT_MEMS-1:0]                  read_next,
   output logic [RESULT_MEMS-1:0]                  read_enable,
   output logic [RESULT_ADDRESS_BITS-1:0]          read_address,
   input  logic [RESULT_MEMS-1:0][RESULT_BITS-1:0] read_data,
@@ -90,9 +92,17 @@ module wga_top_egress
   end
 
   // Issue stage, at the memories' read pins
+  // read_next also goes to each memory's clock gate, which it opens for the same edge as the read
+  logic [TILES-1:0]               issue_mask;
   logic [RESULT_MEMS-1:0]         read_enable_q;
   logic [RESULT_ADDRESS_BITS-1:0] read_address_q;
   logic [MEM_BITS-1:0]            issue_mem_q;
+
+  assign issue_mask = desc_mask[slot_q];
+
+  for (genvar memory = 0; memory < RESULT_MEMS; memory++) begin : gen_read
+    assign read_next[memory] = issue & mem_q == MEM_BITS'(memory) & |issue_mask[2*memory +: 2];
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -100,9 +110,7 @@ module wga_top_egress
       read_enable_q <= '0;
     end else begin
       issue_q <= issue;
-      for (int memory = 0; memory < RESULT_MEMS; memory++) begin
-        read_enable_q[memory] <= issue & mem_q == MEM_BITS'(memory);
-      end
+      read_enable_q <= read_next;
     end
   end
 
@@ -116,6 +124,7 @@ module wga_top_egress
 
   // Landing stage, read data valid
   logic [MEM_BITS-1:0]  land_mem_q;
+  logic                 land_read_q;
   logic [SLOT_BITS-1:0] land_slot_q;
 
   always_ff @(posedge clk) begin
@@ -128,6 +137,7 @@ module wga_top_egress
 
   always_ff @(posedge clk) begin
     land_mem_q <= issue_mem_q;
+    land_read_q <= |read_enable_q;
     land_slot_q <= read_address_q[RESULT_ADDRESS_BITS-1 -: SLOT_BITS];
   end
 
@@ -140,11 +150,12 @@ module wga_top_egress
                             desc_clear[slot], desc_format[slot], desc_mask[slot], amax[slot]};
   end
 
+  // A memory that was not read keeps its last word on its pins, so that word is replaced here
   always_comb begin
     land_data = trailer[land_slot_q];
     for (int memory = 0; memory < RESULT_MEMS; memory++) begin
       if (land_mem_q == MEM_BITS'(memory)) begin
-        land_data = read_data[memory];
+        land_data = land_read_q ? read_data[memory] : '0;
       end
     end
   end
