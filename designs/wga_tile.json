@@ -47,7 +47,8 @@
       "+test=idle_disable +case=tile_idle_disable",
       "+test=specials +case=tile_specials",
       "+test=reset +case=tile_reset",
-      "+test=backtoback +case=tile_backtoback"
+      "+test=backtoback +case=tile_backtoback",
+      "+test=workload +case=tile_workload"
     ]
   },
   "spec": "doc/specification.rst",

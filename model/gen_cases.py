@@ -22,6 +22,10 @@ ONE_E5M2 = 0x3C
 FULL_MASK = (1 << m.TILES) - 1
 HALF_TILES = (2, 3, 6, 7, 10, 11)
 
+# East holds that a taken west line asks of the bench
+HOLD_SHORT = 1
+HOLD_LONG = 2
+
 
 # Random operands
 
@@ -51,6 +55,19 @@ def random_act(rng):
 
 def random_scale(rng):
     return rng.randrange(121, 134)
+
+
+def full_toggle_grad(rng):
+    """Any finite E5M2 code, each sign, exponent and mantissa equally likely."""
+    return rng.getrandbits(1) << 7 | rng.randrange(31) << 2 | rng.getrandbits(2)
+
+
+def full_toggle_act(rng):
+    """Any E4M3 code but NaN."""
+    code = rng.getrandbits(8)
+    while code & 0x7F == 0x7F:
+        code = rng.getrandbits(8)
+    return code
 
 
 def grad_block(rng, scale=None, elements=None):
@@ -100,9 +117,9 @@ class TopCase:
         self.west = []
         self.east = []
 
-    def add(self, line):
+    def add(self, line, hold=0):
         marker, enabled, words = m.step_top(self.model, line)
-        value = (line.w_data | line.w_type << 1848 | marker << 1849 | enabled << 1852
+        value = (line.w_data | line.w_type << 1848 | marker << 1849 | hold << 1850 | enabled << 1852
                  | line.gap << 1856 | line.cmd << 1872)
         self.west.append(value)
         for word in words:
@@ -111,10 +128,10 @@ class TopCase:
     def packet(self, writes, gap=0, extra_mask=0):
         self.add(m.WestLine(0, gap, 1, m.pack_packet(writes, extra_mask)))
 
-    def beat(self, grads=None, acts=None, gap=0):
+    def beat(self, grads=None, acts=None, gap=0, hold=0):
         if grads is None:
             grads, acts = random_blocks(self.rng)
-        self.add(m.WestLine(0, gap, 0, m.pack_beat(grads, acts)))
+        self.add(m.WestLine(0, gap, 0, m.pack_beat(grads, acts)), hold)
 
     def idle(self, cycles):
         self.add(m.WestLine(2, cycles))
@@ -176,6 +193,25 @@ def top_backpressure():
     case.packet({**tile_enables(half_mask()), m.NEXT_FMT: 1})
     case.finish_pass()
     case.passes(2)
+
+    # Mask changes between passes of n = 1 in flight. Each pass writes the next pass's mask from
+    # inside, and the first beat of the next pass holds e_ready low, so that the new pass drains
+    # into the result memories while the last words of the old one wait (long hold) or leave
+    # (short hold). Four full passes first leave data in every slot of every memory.
+    sequence = [(FULL_MASK, 0)] * 4
+    sequence += [(FULL_MASK & ~0x3, 0), (FULL_MASK, HOLD_LONG), (FULL_MASK & ~0x3, HOLD_LONG),
+                 (FULL_MASK, HOLD_SHORT), (FULL_MASK & ~0x3, HOLD_SHORT), (FULL_MASK, HOLD_SHORT)]
+    for memory in range(1, m.RESULT_MEMS):
+        sequence += [(FULL_MASK & ~(0x3 << 2 * memory), HOLD_LONG), (FULL_MASK, HOLD_LONG)]
+    sequence += [(FULL_MASK & ~0x1, HOLD_SHORT), (FULL_MASK & ~0x800, HOLD_LONG), (FULL_MASK, HOLD_SHORT)]
+
+    case.packet({**tile_enables(sequence[0][0]), m.PASS_LEN: 1})
+    for index, (mask, hold) in enumerate(sequence):
+        case.beat(hold=hold)
+        case.beats(4)
+        if index + 1 < len(sequence):
+            case.packet(tile_enables(sequence[index + 1][0]))
+        case.finish_pass()
     return case
 
 
@@ -250,6 +286,18 @@ def top_config():
     # A SUB_ID write inside a sweeping pass wins over the step
     case.beats(3)
     case.packet({m.SUB_ID: 77})
+    case.finish_pass()
+    case.passes(1)
+
+    # HIST_CLR and ERR_CLR in one packet with a new error, which wins over the ERR_CLR
+    case.packet({m.ERR_CLR: 1})
+    case.beats(5)
+    case.packet({m.HIST_CLR: 1, m.ERR_CLR: 1, m.PASS_LEN: 0})
+    case.finish_pass()
+    case.passes(1)
+    case.packet({m.ERR_CLR: 1})
+    case.beats(2)
+    case.packet({m.HIST_CLR: 1, m.ERR_CLR: 1}, extra_mask=1 << 30)
     case.finish_pass()
     case.passes(1)
     return case
@@ -729,6 +777,15 @@ def tile_reset():
     case.run(2, beats=3)
     case.reset(gap=1)
     case.run(3)
+
+    # Resets with op_en low: inside a disabled pass, and inside a disabled pass that follows an
+    # enabled one while it drains
+    case.run(2, beats=10, enable=0)
+    case.reset()
+    case.run(1)
+    case.run(2, beats=6, enable=0)
+    case.reset()
+    case.run(1)
     return case
 
 
@@ -739,12 +796,28 @@ def tile_backtoback():
     return case
 
 
+def tile_workload():
+    case = TileCase(206)
+    rng = case.rng
+
+    # Scales of 112 to 143 keep every sum far from overflow and from the flush limit
+    def blocks(index):
+        grad = grad_block(rng, rng.randrange(112, 144), [full_toggle_grad(rng) for _ in range(m.ELEMENTS)])
+        act = act_block(rng, rng.randrange(112, 144), [full_toggle_act(rng) for _ in range(m.ELEMENTS)])
+        return grad, act
+
+    for length in (7, 8, 9, 10) * 5:
+        case.run(length, blocks=blocks)
+    return case
+
+
 TILE_CASES = {
     "tile_random": tile_random,
     "tile_idle_disable": tile_idle_disable,
     "tile_specials": tile_specials,
     "tile_reset": tile_reset,
     "tile_backtoback": tile_backtoback,
+    "tile_workload": tile_workload,
 }
 
 

@@ -12,6 +12,7 @@ module wga_tb;
   localparam int EAST_DEPTH = 65536;
   localparam int WEST_TYPE = WEST_BITS;
   localparam int WEST_MARKER = WEST_BITS + 1;
+  localparam int WEST_HOLD = WEST_BITS + 2;
   localparam int EAST_LAST = 64;
   localparam int EAST_FIRST = 65;
   localparam int EAST_BREAK = 66;
@@ -31,6 +32,8 @@ module wga_tb;
   // Bench limits
   localparam longint FLAG_SETTLE = 4;
   localparam longint BLOCK_CYCLES = 1500;
+  localparam longint HOLD_SHORT_CYCLES = 16;
+  localparam longint HOLD_LONG_CYCLES = 64;
   localparam longint STALL_LIMIT = 6000;
   localparam longint DRAIN_LIMIT = 6000;
   localparam longint QUIET_CYCLES = 200;
@@ -139,6 +142,7 @@ module wga_tb;
   longint marker_queue [$];
   longint last_progress_edge;
   longint quiet_until;
+  longint hold_until;
 
   // Run totals
   int operand_beats;
@@ -153,6 +157,9 @@ module wga_tb;
   longint macs;
   longint first_operand_edge;
   longint last_operand_edge;
+  int holds;
+  int holds_waiting;
+  int fewest_waiting;
   int full_stall_cycles;
   int marker_stall_cycles;
   int most_in_flight;
@@ -219,7 +226,7 @@ module wga_tb;
     end
     for (int i = 1; i <= west_count; i++) begin
       logic [WEST_LINE_BITS-1:0] entry = west_mem[i];
-      if ($isunknown(entry) || entry[1851:1850] != 0 || entry[1875:1872] > 4'd2 || int'(entry[1855:1852]) > TILES) begin
+      if ($isunknown(entry) || entry[WEST_HOLD +: 2] == 2'd3 || entry[1875:1872] > 4'd2 || int'(entry[1855:1852]) > TILES) begin
         fail($sformatf("%s line %0d is malformed", path, i));
         return;
       end
@@ -341,6 +348,10 @@ module wga_tb;
   endtask
 
   task automatic drive_ready();
+    if (edge_count < hold_until) begin
+      e_ready <= 1'b0;
+      return;
+    end
     case (ready_mode)
       READY_HIGH: e_ready <= 1'b1;
       READY_RANDOM: e_ready <= (next_random() % 100) < 70;
@@ -548,6 +559,9 @@ module wga_tb;
              most_in_flight, full_stall_cycles, marker_stall_cycles);
     if (latency_passes > 0)
       $display("latency over %0d passes: worst %0d cycles", latency_passes, worst_latency);
+    if (holds > 0)
+      $display("e_ready holds: %0d, %0d of them with older words waiting, at least %0d words",
+               holds, holds_waiting, fewest_waiting);
 
     if (passes_in_flight != 0 || st_busy !== 1'b0) begin
       fail($sformatf("end: %0d passes still in flight, st_busy %b", passes_in_flight, st_busy));
@@ -568,6 +582,12 @@ module wga_tb;
     if (test_name == "backpressure" && (marker_stall_cycles == 0 || most_in_flight != SLOTS - 1)) begin
       fail($sformatf("backpressure: expected a stall at beat 16(n-1) with %0d passes in flight, saw %0d stalled cycles and at most %0d passes",
                      SLOTS - 1, marker_stall_cycles, most_in_flight));
+      return;
+    end
+    // A hold with nothing older waiting no longer overlaps a drain with the older pass's reads
+    if (test_name == "backpressure" && (holds == 0 || holds_waiting != holds)) begin
+      fail($sformatf("backpressure: %0d of %0d e_ready holds started with older words waiting, all must",
+                     holds_waiting, holds));
       return;
     end
     if (test_name == "config" && !(error_seen_high && error_fell)) begin
@@ -680,6 +700,13 @@ module wga_tb;
       if (w_type) take_packet();
       else take_operand(entry);
       if (failed) return;
+      if (entry[WEST_HOLD +: 2] != 0) begin
+        int waiting = WORDS_PER_PASS * (segment_passes - 1) - segment_words;
+        hold_until = edge_count + (entry[WEST_HOLD +: 2] == 2'd1 ? HOLD_SHORT_CYCLES : HOLD_LONG_CYCLES);
+        holds++;
+        if (waiting > 0) holds_waiting++;
+        if (fewest_waiting < 0 || waiting < fewest_waiting) fewest_waiting = waiting;
+      end
     end
 
     // East word at this edge
@@ -821,6 +848,10 @@ module wga_tb;
     macs = 0;
     first_operand_edge = -1;
     last_operand_edge = -1;
+    hold_until = -1;
+    holds = 0;
+    holds_waiting = 0;
+    fewest_waiting = -1;
     full_stall_cycles = 0;
     marker_stall_cycles = 0;
     most_in_flight = 0;

@@ -20,6 +20,7 @@ module wga_tile_tb;
   localparam int SCHEDULE_DEPTH = 64;
   localparam longint QUIET_CYCLES = 200;
   localparam longint CYCLE_LIMIT = 400000;
+  localparam real WORKLOAD_MIN_NS = 2000.0;
 
   typedef enum int {DRIVE_RESET, DRIVE_GAP, DRIVE_BEAT, DRIVE_DONE} drive_state_t;
   typedef enum int {PHASE_RUN, PHASE_QUIET} phase_t;
@@ -92,9 +93,13 @@ module wga_tile_tb;
 
   // Run totals
   int beats;
+  int disabled_beats;
   int enabled_last_beats;
   int results;
   int resets_applied;
+  longint first_beat_edge;
+  realtime first_beat_time;
+  realtime last_beat_time;
 
   task automatic fail(string reason);
     if (!failed) begin
@@ -346,6 +351,19 @@ module wga_tile_tb;
     end
     $display("run %s case %s: %0d beats, %0d drains due, %0d results, %0d resets, %0d cycles",
              test_name, case_name, beats, enabled_last_beats, results, resets_applied, edge_count);
+
+    // Sustained load: a beat at every edge from the first to the last
+    if (test_name == "workload") begin
+      longint span = last_beat_edge - first_beat_edge + 1;
+      if (beats == 0 || longint'(beats) != span || disabled_beats != 0 || real'(span) * period_ns < WORKLOAD_MIN_NS) begin
+        fail($sformatf("workload: %0d beats (%0d with op_en low) over %0d cycles, needs an enabled beat every cycle for %0.0f ns",
+                       beats, disabled_beats, span, WORKLOAD_MIN_NS));
+        return;
+      end
+      $display("workload: a beat every cycle for %0d cycles (%0.1f ns)", span, real'(span) * period_ns);
+      $display("FIGURE load_start_ns %0.1f", first_beat_time);
+      $display("FIGURE load_end_ns %0.1f", last_beat_time);
+    end
     $display("BENCH PASS");
     running = 0;
     $finish;
@@ -370,7 +388,13 @@ module wga_tile_tb;
     // Beat at this edge
     if (!reset_edge && op_valid) begin
       beats++;
+      if (first_beat_edge < 0) begin
+        first_beat_edge = edge_count;
+        first_beat_time = $realtime;
+      end
       last_beat_edge = edge_count;
+      last_beat_time = $realtime;
+      if (!op_en) disabled_beats++;
       if (op_en && op_last) begin
         int slot = int'((edge_count + DRAIN_DELAY) % longint'(SCHEDULE_DEPTH));
         drain_due[slot] = 1;
@@ -416,7 +440,7 @@ module wga_tile_tb;
       fail("+test and +case are required");
       return;
     end
-    if (!(test_name inside {"random", "idle_disable", "specials", "reset", "backtoback"})) begin
+    if (!(test_name inside {"random", "idle_disable", "specials", "reset", "backtoback", "workload"})) begin
       fail($sformatf("unknown +test=%s", test_name));
       return;
     end
@@ -444,9 +468,11 @@ module wga_tile_tb;
     res_line = 1;
     segment = 0;
     beats = 0;
+    disabled_beats = 0;
     enabled_last_beats = 0;
     results = 0;
     resets_applied = 0;
+    first_beat_edge = -1;
   endtask
 
   initial begin
