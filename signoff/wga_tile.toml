@@ -10,6 +10,11 @@ synth = "$tile_build/synth.v"
 odb = "$tile_build/final.odb"
 gds = "$tile_build/final.gds"
 
+# Power at sustained full load: the workload run's window from its first beat to its last
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/wga_tile.func.sdc"]
@@ -57,3 +62,9 @@ reason = "scan flops, chains and lockup latches are inserted after floorplan by 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each of the four scan chains (DLLx1)"
+
+# Gated clocks must stop in an idle or disabled tile and run during traffic
+[[extra_bench]]
+top = "wga_tile_gate_tb"
+files = ["tb/wga_gate_probe.sv", "tb/wga_tile_gate_tb.sv"]
+plusargs = ["+test=idle", "+test=disable"]
