@@ -64,8 +64,9 @@ foreach iterm [$clock_net getITerms] {
     lappend memory_clocks $iterm
   }
 }
-if {[llength $memory_clocks] != 13 || [llength $tile_clocks] != 12} {
-  error "Expected 13 memory and 12 tile clock pins on clk, found [llength $memory_clocks] and [llength $tile_clocks]"
+# Memories behind their own clock gates are sinks of the register tree like any register
+if {[llength $memory_clocks] ni {0 13} || [llength $tile_clocks] != 12} {
+  error "Expected 13 or no memory and 12 tile clock pins on clk, found [llength $memory_clocks] and [llength $tile_clocks]"
 }
 foreach iterm [concat $memory_clocks $tile_clocks] {
   $iterm disconnect
@@ -82,6 +83,40 @@ set tree_options {
   -dont_use_dummy_load
 }
 clock_tree_synthesis {*}$tree_options
+
+# Tree cells in LVT
+# repair_clock_nets puts SLVT and RVT repeaters on long tree nets. Their delay scales
+# otherwise than the LVT buffers' from SS to FF, so branches drifted apart across corners
+# (ingress control registers early at SS and late at FF). Each becomes its LVT twin.
+proc clock_tree_cells {} {
+  set cells {}
+  set pending [list [[$::block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      switch -glob [[$inst getMaster] getName] {
+        BUF* - INV* { set output [$inst findITerm Y] }
+        ICG* { set output [$inst findITerm GCLK] }
+        default { continue }
+      }
+      if {[dict exists $cells $inst] || [$output getNet] eq "NULL"} continue
+      dict set cells $inst 1
+      lappend pending [$output getNet]
+    }
+  }
+  return [dict keys $cells]
+}
+set swapped 0
+foreach inst [clock_tree_cells] {
+  if {[regsub {_ASAP7_75t_(SL|R)$} [[$inst getMaster] getName] {_ASAP7_75t_L} lvt_name]} {
+    $inst swapMaster [[ord::get_db] findMaster $lvt_name]
+    incr swapped
+  }
+}
+puts "Tree cells swapped to LVT: $swapped"
 
 # Tile trunk
 # Built by hand, since the builder's tree over twelve sinks 100 um apart spread their
@@ -248,16 +283,125 @@ proc balance_line {label} {
 }
 balance_line "as built"
 
+# Leaves
+# A leaf is the buffer or clock gate that drives register clock pins, or a gated memory's
+# clock pins. Its arrival is the mean over those pins at SS, and its target is the tiles'
+# flops, 25 ps earlier for a memory.
+proc clock_leaves {} {
+  set leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves [$driver getInst] [get_full_name $pin]
+  }
+  return $leaves
+}
+
+proc memory_leaves {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || [$iterm getNet] eq [[$::block findBTerm clk] getNet]} continue
+      dict lappend leaves [$driver getInst] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $leaves
+}
+
+proc leaf_arrivals {leaves} {
+  set arrivals {}
+  dict for {driver pins} $leaves {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [pin_arrival $pin slow]}]
+    }
+    dict set arrivals $driver [expr {$sum / [llength $pins]}]
+  }
+  return $arrivals
+}
+
+# Chain of delay buffers in front of a leaf's clock input
+proc pad_leaf {driver count tag} {
+  set input [clock_input $driver]
+  lassign [$driver getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$input getNet] getName] \
+      -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] \
+      -location [list [um $x] [um $y]] -buffer_name clk_pad_${tag}_$k -net_name clk_pad_$tag
+  }
+}
+
+# Registers on a net that also feeds other tree cells get a leaf buffer of their own, so
+# that padding them does not delay the branch below, and their clock pins see a leaf's
+# slew rather than a trunk wire's (u_amax.read_valid_q read 116 ps at TT on a repeater's
+# 70 um net)
+proc mixed_nets {} {
+  set mixed {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set net [$iterm getNet]
+    if {[$net getFirstOutput] eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "INPUT" && [regexp {^(BUF|INV|ICG)} [[[$other getInst] getMaster] getName]]} {
+        dict lappend mixed [$net getName] [get_full_name $pin]
+        break
+      }
+    }
+  }
+  return $mixed
+}
+set split 0
+dict for {net_name registers} [mixed_nets] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $registers {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [um $x]}]
+    set sum_y [expr {$sum_y + [um $y]}]
+  }
+  set count [llength $registers]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_name -load_pins [get_pins $registers] \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    -buffer_name clk_leaf_split_$split -net_name clk_leaf_split_$split
+  incr split
+}
+if {[dict size [mixed_nets]]} { error "Registers left on tree nets: [dict keys [mixed_nets]]" }
+puts $report "leaf buffers split off tree nets: $split"
+detailed_placement
+estimate_parasitics -placement
+
+set leaves [clock_leaves]
+set memory_leaves [memory_leaves]
+puts $report "register leaves [dict size $leaves], gated memory leaves [dict size $memory_leaves]"
+set arrivals [lsort -real [dict values [leaf_arrivals $leaves]]]
+set count [llength $arrivals]
+puts $report [format "leaves at SS before padding: %.1f, quartiles %.1f %.1f %.1f, 95%% %.1f, latest %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals [expr {$count / 4}]] [lindex $arrivals [expr {$count / 2}]] \
+  [lindex $arrivals [expr {3 * $count / 4}]] [lindex $arrivals [expr {95 * $count / 100}]] [lindex $arrivals end]]
+proc latest_leaf {} {
+  return [tcl::mathfunc::max {*}[dict values [leaf_arrivals $::leaves]]]
+}
+
 # Balance
 # Delay buffers go in front of the early side's root, the register tree's or the tile
-# trunk's, until the registers and the tiles' flops are within half a buffer at SS.
+# trunk's, until the latest leaf is within half a buffer of the tiles' flops at SS.
+# Every earlier leaf is then padded up to them, so the registers do not spread by the
+# builder's skew (120 ps at SS before).
 set root [register_root]
 puts $report "register tree root [$root getName] ([[$root getMaster] getName])"
 set delay_cell BUFx4_ASAP7_75t_L
 set added 0
 set step 20.0
 while {$added < 40} {
-  set gap [expr {[tile_flop_mean slow] - [mean_clock_arrival clk slow]}]
+  set gap [expr {[tile_flop_mean slow] - [latest_leaf]}]
   if {abs($gap) < $step / 2} break
   set early [expr {$gap > 0 ? $root : $trunk_root}]
   set input [clock_input $early]
@@ -267,12 +411,42 @@ while {$added < 40} {
     -location [list [um $x] [um $y]] -buffer_name clk_balance_$added -net_name clk_balance
   incr added
   estimate_parasitics -placement
-  set step [expr {max(5.0, abs($gap - ([tile_flop_mean slow] - [mean_clock_arrival clk slow])))}]
+  set step [expr {max(5.0, abs($gap - ([tile_flop_mean slow] - [latest_leaf])))}]
 }
 puts $report "balance buffers: $added"
 detailed_placement
 estimate_parasitics -placement
 balance_line "balanced"
+
+# Leaf padding, in rounds, since each pad also loads the net above it
+set delay_step 22.0
+set pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set target [tile_flop_mean slow]
+  set padded 0
+  set index 0
+  foreach {group offset} [list $leaves 0.0 $memory_leaves -25.0] {
+    dict for {driver arrival} [leaf_arrivals $group] {
+      set gap [expr {($target + $offset - $arrival) / $delay_step}]
+      set count [expr {$round ? int(round($gap)) : int(floor($gap))}]
+      if {$count > 0} {
+        pad_leaf $driver $count ${round}_$index
+        incr padded $count
+      }
+      incr index
+    }
+  }
+  puts $report "padding round $round: $padded buffers"
+  incr pads $padded
+  if {!$padded} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts $report "padding buffers: $pads"
+set arrivals [dict values [leaf_arrivals $leaves]]
+puts $report [format "leaves at SS: %.1f to %.1f ps against the tiles' flops at %.1f ps" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tile_flop_mean slow]]
+balance_line "padded"
 
 # Memories on the register tree
 # Each memory gets a clock buffer of its own beside its clock pins, fed from the nearest

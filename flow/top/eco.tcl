@@ -10,11 +10,8 @@ read_spef -corner fast $top_build/route.spef
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# Delay cells for hold only with TOP_ECO_HOLD=1. In the third run (flow 257c1cd) their incremental
-# route took two router passes of 30 minutes each and then stopped with DRT-1231 on a pin that no
-# edit had touched (u_egress.acc_q[0]/SE), so by default the stage only swaps threshold voltages,
-# which changes no wire, and leaves the hold misses in its report.
-set hold_cells [expr {[info exists ::env(TOP_ECO_HOLD)] ? $::env(TOP_ECO_HOLD) : 0}]
+# Delay cells for hold, unless TOP_ECO_HOLD=0, which leaves only the Vt swaps (no wire moves).
+set hold_cells [expr {[info exists ::env(TOP_ECO_HOLD)] ? $::env(TOP_ECO_HOLD) : 1}]
 if {$hold_cells} {
   global_route -start_incremental
 }
@@ -160,8 +157,8 @@ foreach line $left { puts $report "hold: left $line" }
 puts "eco: [llength $inserted] delay cells, [llength $left] hold endpoints left"
 } else {
   set inserted {}
-  puts $report "hold: no delay cells, since TOP_ECO_HOLD is not 1"
-  puts "eco: no delay cells, since TOP_ECO_HOLD is not 1"
+  puts $report "hold: no delay cells, since TOP_ECO_HOLD is 0"
+  puts "eco: no delay cells, since TOP_ECO_HOLD is 0"
 }
 close $report
 
@@ -178,6 +175,24 @@ if {[llength $inserted]} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   global_connect
+
+  # The router stopped with DRT-1231 (no access point) on an untouched pin beside a new cell
+  # (u_egress.acc_q[0]/SE, flow 257c1cd). The wires of every net on the cells within 2 um of
+  # a new cell are removed as well, so that the router finds those pins afresh.
+  set reach [dbu 2.0]
+  foreach name $inserted {
+    set box [[$block findInst $name] getBBox]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+          || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+      if {[[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
+      }
+    }
+  }
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -38,10 +38,15 @@ puts [format "%s_before_repair: worst hold slack %.1f ps" $groute_stage [sta::wo
 # register tree's long leaf wires read faster extracted), while hold on the tiles' res_data
 # paths rose by 12 ps. Hold repair leaves setup its 15 ps, so a path that cannot meet both
 # stays a hold miss in the report instead of becoming a setup miss after routing.
-repair_design -verbose
+# Slew and capacitance keep 10% in hand: one pin read 328 ps against 320 ps after extraction
+# in flow 2560199
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -setup_margin 15 -verbose
+# The second pass keeps 25 ps of hold in hand: in flow 2560199 scan links and w_type lost up
+# to 36 ps of hold from this stage to extraction, and the ECO's delay cells are the costly fix.
+set hold_margin [expr {$groute_stage eq "regroute" ? 25 : 15}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -verbose
 detailed_placement
 check_placement -verbose
 report_top_timing $groute_stage

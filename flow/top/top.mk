@@ -10,9 +10,10 @@ TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/wga_tile/views
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/wga_tile.lef
 TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_fast.lib
+TOP_TILE_TYPICAL_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_typical.lib
 TOP_TILE_GDS ?= $(TOP_ROOT)/build/wga_tile/final.gds
 # Each tile's power for the top's own drop analysis, from the tile's sign-off power report
-TOP_TILE_POWER_MW ?= 8.6
+TOP_TILE_POWER_MW ?= 26.0
 TOP_FUNC_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.func.sdc
 TOP_FLOW_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.flow.sdc
 TOP_SDC ?= $(sort $(wildcard $(TOP_ROOT)/flow/constraints/wga_top*.sdc))
@@ -21,15 +22,15 @@ TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*
 TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 TOP_THREADS ?= 4
 TOP_ROUTE_THREADS ?= 8
-# 1 lets the ECO stage add delay cells for hold and route them (see flow/top/eco.tcl)
-TOP_ECO_HOLD ?= 0
+# 0 keeps the ECO stage to Vt swaps, without delay cells for hold (see flow/top/eco.tcl)
+TOP_ECO_HOLD ?= 1
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
 # DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ENV = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) FUNC_SDC=$(TOP_FUNC_SDC) FLOW_SDC=$(TOP_FLOW_SDC) \
-	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_GDS=$(TOP_TILE_GDS) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TILE_GDS=$(TOP_TILE_GDS) \
 	TILE_POWER_MW=$(TOP_TILE_POWER_MW) TOP_THREADS=$(TOP_THREADS) TOP_ECO_HOLD=$(TOP_ECO_HOLD)
 TOP_TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
@@ -68,7 +69,7 @@ $(eval $(call top_stamp,groute,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_
 $(eval $(call top_stamp,regroute,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/regroute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/regroute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS) hold cells $(TOP_ECO_HOLD)))
-$(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corner_timing.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
 	rm -f $@
@@ -93,3 +94,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final
 	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/final.log
 	@test -f $@
+	for corner in SS FF TT; do \
+	  export TOP_CORNER=$$corner; $(TOP_OPENROAD) $(TOP_FLOW)/corner_timing.tcl > $(TOP_BUILD)/logs/final_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/final_$$corner.log; exit 1; }; \
+	  tail -1 $(TOP_BUILD)/logs/final_$$corner.log; \
+	done
