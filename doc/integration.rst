@@ -115,8 +115,10 @@ Power
 -----
 
 The block has one supply (``VDD``, with ``VSS`` as ground) on an M8/M9 mesh, and the chip connects to it
-on M9. The static IR analysis feeds the supply at points on M9 on a 50 um grid for each rail, so the chip
-grid must reach the block at least that densely. Of the 3% drop allowed for each rail, 2.5% is taken by
+on M9. The static IR analysis feeds the supply at points on M9 on a 20 um pitch for each rail over the
+whole outline (VDD at x = 2 + 20i um and VSS at x = 4.5 + 20i um, both at y = 2.8 + 20j um), so the chip
+grid must reach the block's M9 straps at least that densely. At a 40 um pitch the top's drop rose from
+2.39% to 2.93% in trials at full load, over its 2.5% share. Of the 3% drop allowed for each rail, 2.5% is taken by
 the top down to the tiles' pins and 0.5% inside the tiles. The limit covers the block from its M9 feed
 points down, so the drop in the chip grid comes on top of it.
 

@@ -582,14 +582,16 @@ estimates, not measurements.
 
 The static IR drop limit of 3% for each rail is shared between the levels, because their drops add. The
 top may drop 2.5% from the M9 feed points to the tiles' supply pins, and the tile 0.5% from its pins to
-its cells. The top has an M8/M9 mesh with M6/M7 straps over the tiles, spaced to leave most tracks to
-the crossings, and vias down to the tiles' M5 pins. The IR analysis feeds each rail from points on M9 on
-a 50 um grid, which stands for the chip's grid above.
+its cells. The top has an M8/M9 mesh of 1.5 um straps on a 5 um pitch for each rail, M6/M7 straps at
+10.8 um over the channels and strips and at 5.4 um over the tiles (where the crossings leave most of
+both layers free), and vias down to the tiles' M5 pins. The IR analysis feeds each rail from points on
+M9 on a 20 um pitch over the whole outline, no point more than half a pitch from an edge, which stands
+for the chip's grid above. At a 40 um pitch the same grid read 2.93% in trials, and 2.39% at 20 um.
 
 For the IR analysis the memories are given 1.2 mW for each ``fakeregfile_64x64`` and 3.0 mW for the
 ``fakeram_256x128``, 10.2 mW in all, as the requirements set for this analysis. The top's analysis also
-carries the tiles' current. The power of each tile from its routed run is applied at that tile
-instance's supply pins, since the twelve tiles hold about 95% of the cells and a top analysis without
+carries the tiles' current. The power of each tile from its routed run at sustained full load (the
+tile bench's ``workload`` run) is applied at that tile instance's supply pins, since the twelve tiles hold about 95% of the cells and a top analysis without
 them would report far too little drop.
 
 Scan
