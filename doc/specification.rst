@@ -450,11 +450,19 @@ balanced trunk in the channels. Each tile builds its clock tree behind its pin. 
 memories are balanced to the arrival at the tiles' flops (the trunk plus the tile's insertion delay)
 within 30 ps, so the paths between the top and the tiles (W0 to T0 and R to C0) see little skew.
 
+The top's register tree is built by the tree builder and then evened out by script. Every cell of the
+tree is an LVT buffer or clock gate, like the tile's tree, so its branches scale alike from SS to FF.
+Registers that hang on a net which also feeds other tree cells are moved onto a leaf buffer of their
+own. Each leaf then gets a chain of small delay buffers in front of it until its registers arrive with
+the tiles' flops at SS, and the memories 25 ps earlier, which gives their reads more time. In the
+fourth run the registers arrive within 11 ps before and 19 ps after the tiles' flops at SS after the
+tree stage, and within 19 ps before and 29 ps after them at FF (``runs/top_route.rst``).
+
 Port budgets are counted from the mean clock arrival at the port registers. This is how the chip
 balances the block's insertion delay, and the integration notes publish that delay once it has been
 measured on the routed top.
 
-Every flop that holds data sits behind an integrated clock gate (``ICGx*_ASAP7_75t_R``), placed through
+Every flop that holds data sits behind an integrated clock gate (``ICGx1_ASAP7_75t_L``), placed through
 one wrapper module, whose test enable is ``scan_en``. There are two levels of gates in each tile.
 
 - Leaf gates clock at most 64 flops each. Each pipeline stage is gated by that stage's valid, each

@@ -14,8 +14,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 TILES = 12
 
 # The specification's limits (requirements, targets): SLVT at most 25% of cells, and plain channels
-# between tiles at most 10 um. The 30 ps balance of the top's registers to the tiles' flops is the
-# architecture plan's (section 8) and is reported, not judged.
+# between tiles at most 10 um. The 30 ps balance of the top's registers and memories to the tiles'
+# flops, at SS and FF, is the architecture plan's (section 8).
 SLVT_LIMIT_PCT = 25.0
 CHANNEL_LIMIT_UM = 10.0
 BALANCE_PS = 30.0
@@ -192,6 +192,8 @@ def report_clocks(check, levels):
         worst = max(abs(earliest - tile_arrival), abs(latest - tile_arrival))
         check.line(f"{corner:<6} {tile_arrival:>14.1f} {earliest - tile_arrival:>+11.1f} "
                    f"{latest - tile_arrival:>+11.1f} {worst:>9.1f} {'yes' if worst <= BALANCE_PS else 'no':>7}")
+        if worst > BALANCE_PS:
+            check.fail(f"{corner}: top flops or memories {worst:.1f} ps from the tiles' flops, over {BALANCE_PS:.0f} ps")
         spread = max(pins.values()) - min(pins.values())
         check.line(f"       tile clock pins {min(pins.values()):.1f} to {max(pins.values()):.1f} ps "
                    f"({spread:.1f} ps apart), {len(memories)} memory clock pins")
