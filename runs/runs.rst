@@ -239,3 +239,36 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc passes
      - 5,614.9
      - ``top_route.rst``
+   * - tile at full-load power
+     - tile
+     - 32d7806, flow 257c1cd
+     - sign-off with the sustained full-load workload
+     - +2.35 (sign-off)
+     - 0
+     - +2.03
+     - 0
+     - 0
+     - 4,347.8
+     - ``top_ir_trials.rst``
+   * - top IR trials on the third run's layout
+     - top
+     - flow 2560199, grids rebuilt by hand
+     - drop analysis only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_ir_trials.rst``
+   * - top, fourth run: gated memories, new grid, padded register tree
+     - top
+     - 0249f16, flow 8b76a00
+     - second global route and repair
+     - +6.4
+     - 0
+     - +8.4
+     - 98 (CUGR)
+     -
+     -
+     - ``top_route.rst``
