@@ -2,11 +2,19 @@
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage $top_build/route.odb
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The SPEF goes in before the SDC, because the port budgets take their reference register
+# from the tree's arrivals when the SDC is read. Picked on the placement estimate of the third
+# run's tree, it moved the west budget by 31 ps: the stage read +5.8 ps where sign-off read
+# -25.1 ps. Read in this order, that run's final database gives -25.2 ps.
+read_db $top_build/route.odb
 read_spef -corner slow $top_build/route.spef
 read_spef -corner fast $top_build/route.spef
+read_sdc $::env(FLOW_SDC)
+set_kit_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
