@@ -16,7 +16,8 @@ TOP_TILE_GDS ?= $(TOP_ROOT)/build/wga_tile/final.gds
 TOP_TILE_POWER_MW ?= 26.0
 TOP_FUNC_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.func.sdc
 TOP_FLOW_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.flow.sdc
-TOP_SDC ?= $(sort $(wildcard $(TOP_ROOT)/flow/constraints/wga_top*.sdc))
+# The views' SDC is read only by the hand-off views
+TOP_SDC ?= $(sort $(filter-out %.views.sdc,$(wildcard $(TOP_ROOT)/flow/constraints/wga_top*.sdc)))
 TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*.sv)) \
 	$(TOP_ROOT)/rtl/wga_result_mem.sv $(TOP_ROOT)/rtl/wga_history_mem.sv $(TOP_ROOT)/rtl/wga_clock_gate.sv
 TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
