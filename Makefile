@@ -6,6 +6,7 @@ FORCE:
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include flow/handoff.mk
 include checks/checks.mk
 include checks/sta.mk
 

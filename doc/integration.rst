@@ -19,20 +19,131 @@ Views
    * - GDS
      - the routed top with the tiles merged in
    * - LEF
-     - the abstract of the top, with its signal pins, its supply pins on M9 and its routing blockages up
-       to M9
+     - the abstract of the top, with its signal pins, its supply pins on M8 and M9 and its routing
+       blockages up to M9
    * - Liberty
-     - a timing model of the top for each corner, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
+     - a timing model of the top for each corner, slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C) and
+       typical (TT), and the tile's three models, which timing the top's netlist needs
    * - netlist
      - the Verilog netlist of the top and of the tile
    * - SPEF
-     - the parasitics of the top and of the tile for each corner
+     - the parasitics of the top and of the tile, one file each, read at every corner, since the kit
+       has one set of extraction rules
    * - SDC
      - one constraint file for each mode, ``func`` and ``shift``
 
 The kit has no drawn layout for its fakeram and fakeregfile macros, so they are empty cells in the GDS,
 placed by name. Their Liberty views have a single typical corner (0.7 V, 25 C), so the timing of any
 path to or from a memory is an estimate at both corners.
+
+Building the views
+------------------
+
+The views are built by ``make handoff`` from the final databases of both levels. It first brings the
+tile's views and the top's final stage up to date, then writes everything into ``build/handoff``. Each
+view is read back once by the tool that would consume it, and the target fails if any of them cannot be
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``wga_top.gds``
+     - the merged GDS of the final stage, copied
+   * - ``wga_top.lef``
+     - the abstract, with the signal pins on their edges, VDD and VSS on the M8 and M9 straps, and every
+       layer up to M9 blocked over the whole outline
+   * - ``wga_top_slow.lib``, ``wga_top_fast.lib``, ``wga_top_typical.lib``
+     - the timing model at SS, FF and TT
+   * - ``wga_top.v``, ``wga_tile.v``
+     - the netlists of the top and of the tile
+   * - ``wga_tile_slow.lib``, ``wga_tile_fast.lib``, ``wga_tile_typical.lib``
+     - the tile's own timing models, which the top's netlist needs for its twelve tile instances
+   * - ``wga_top.spef``, ``wga_tile.spef``
+     - the parasitics of the top and of the tile
+   * - ``sdc/wga_top.func.sdc``, ``sdc/wga_top.shift.sdc``, ``sdc/wga_top.sdc``
+     - the constraints of each mode and the file that both source
+   * - ``logs/``
+     - the logs of the model sessions and of the read-back checks
+
+Each timing model is written in an OpenROAD session of its own, with only that corner's Liberty loaded.
+With several corners in one session, every model gets the slow clock-to-output, and the fast view would
+hide hold misses at the chip. The sessions read ``wga_top.views.sdc`` instead of a mode SDC. It creates
+the clock on ``clk`` without a driving cell, because ``write_timing_model`` would add that cell's delay to
+every arc, and it leaves ``scan_en`` free, so each model holds the arcs of both modes. The memories have
+only a typical Liberty view, which is read at every corner.
+
+The database gives VDD and VSS pins on M9 only. The session that writes the LEF adds the M8 straps to
+them, so that the chip can reach the mesh on either layer. The LEF also carries a few short M5 pieces on
+the top and bottom edges, where memory straps reach the outline, because the database has them as supply
+pins. Note that the model's area (about 60,500 um2 in the third top run) is the sum of the cell areas, not the
+outline given in the LEF.
+
+The flow extracts one SPEF with one rule set, because ASAP7 has a single set of extraction rules. We
+ship that one file for each level, and it is read at every corner. The 32 read bits of the history memory
+that nothing uses have no parasitics, and the check accepts only such unloaded nets.
+
+The mode SDCs source ``/opt/signoff/sdc.tcl``, which is installed with the sign-off tool and is not part
+of the hand-off. Its ``at_mean_arrival`` makes the port budgets count from the mean clock arrival at the
+registers. A consumer that times the netlist with these files needs that file at the same path, and must
+read the SPEF and set ``::clock_tree_built`` to 1 before ``read_sdc``. Without them the budgets count from
+the clock edge at the pin, which misplaces them by the insertion delay.
+
+The read-back checks are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - reader
+     - check
+   * - LEF and the three models
+     - OpenROAD
+     - a test design places one ``wga_top``, the pins of each model match the LEF bit for bit, and one
+       input and one output have setup and hold paths at every corner
+   * - GDS
+     - KLayout
+     - ``wga_top`` contains 12 tiles and 7 memories, and no shape lies outside the LEF outline
+   * - ``wga_top.v``, ``wga_top.spef``, SDC
+     - OpenSTA, once for each mode
+     - the netlist links with the tile models and the memories at all three corners, every loaded net has
+       parasitics, and the mode's SDC is read
+   * - ``wga_tile.v``, ``wga_tile.spef``
+     - OpenSTA
+     - the netlist links at SS and every driver has parasitics
+
+The checks print the worst slacks that they find, but they do not judge timing, which is left to
+sign-off. In the test design the external delays are zero, so the hold slack at ``w_valid`` comes out
+negative by about the insertion delay.
+
+The inputs can be pointed at a saved run, which skips the upstream stages. For example, the third top
+run was checked with:
+
+.. code-block:: shell
+
+   make handoff HANDOFF_TOP=build/top_run3 HANDOFF_DIR=build/handoff_test HANDOFF_UPSTREAM=
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - where the views are written
+   * - ``HANDOFF_TOP``
+     - ``build/wga_top``
+     - the top's final database, netlist, SPEF and GDS
+   * - ``HANDOFF_TILE``
+     - ``build/wga_tile``
+     - the tile's netlist, SPEF and ``views/`` folder
+   * - ``HANDOFF_UPSTREAM``
+     - ``tile-views top-final``
+     - the targets that run first
+
+None of these files is committed.
 
 Clock
 -----
@@ -122,8 +233,17 @@ grid must reach the block's M9 straps at least that densely. At a 40 um pitch th
 the top down to the tiles' pins and 0.5% inside the tiles. The limit covers the block from its M9 feed
 points down, so the drop in the chip grid comes on top of it.
 
-The power of one copy at full load, idle and half load comes from the power report of the routed top and
-is not yet measured. The chip total is 64 times the figure for the load that the clusters run.
+The power of one copy comes from the power report of the routed block, which ``make power-ratios`` builds
+as ``reports/power.txt`` in the checks' build folder (``build/checks/sta`` unless ``STA_BUILD`` is set).
+The routed netlists of the top and the tile run the top testbench's ``workload`` (full load), ``idle`` and
+``half`` cases, and OpenSTA computes the power of each run at the typical corner with the parasitics of
+both levels. For each run the report gives the total and splits it into the twelve tiles, the top's
+standard cells, the clock network of both levels (tree buffers, clock gates and the registers' clock
+pins) and the seven memories, each as internal, switching and leakage power. It also judges the idle and
+half-load ratios and the share of flops behind clock gates against the limits in the Orangelotus-WGA
+specification (section Power). The memory figures are estimates, because the kit's memory Liberty has a
+typical view only and charges the macros' power to their clock pins. The chip total is 64 times the
+figure for the load that the clusters run.
 
 Operating the block
 -------------------
