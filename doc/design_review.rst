@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed against the requirements by reviewers who had no part in it, and this
 table keeps the result. Rows R11 to R13 come from a second review of the plan, R14 from the first bench runs,
-and R16 from the clock gating of the memories.
+R16 from the clock gating of the memories, and R17 to R22 from a review of the top's padded register tree
+and its new power grid and feed, given the specification and the two changes only.
 
 .. list-table::
    :header-rows: 1
@@ -180,5 +181,53 @@ and R16 from the clock gating of the memories.
        mask enables it. No gate is held off for a whole pass.
      - top run ``backpressure`` (a mask change between passes in flight under back-pressure, compared
        bit-exactly)
+   * - R17
+     - The leaves were padded at SS alone. A leaf driven by a clock gate or a long wire scales otherwise
+       from SS to FF than the pads and the tiles' trees (an ICGx1 into 13 fF takes 80.5 ps at SS and 38.2
+       ps at FF), so at FF the registers spread from 18.5 ps before to 29.1 ps after the tiles' flops,
+       1 ps inside the 30 ps window, on placement parasitics.
+     - medium
+     - After a first round at SS, each leaf gets the number of extra pads (none to two) that leaves the
+       smaller of its errors at SS and FF. The fourth run's tree stage then reads 14.7 ps before to
+       19.2 ps after at SS and 13.3 ps before to 19.6 ps after at FF.
+     - ``check-layout`` (judges 30 ps at SS and FF) on the fourth run's final layout
+   * - R18
+     - The memories aimed 25 ps before the tiles' flops with 11 ps of tolerance, so a memory at 36 ps
+       early passes the rule and fails the 30 ps window, more so at FF.
+     - medium
+     - The memories aim 10 ps early; at the tree stage they arrive 2 to 21 ps early at SS and 8 to 17 ps
+       early at FF.
+     - ``check-layout`` on the fourth run's final layout, which counts the memory clock pins
+   * - R19
+     - A memory's clock gate driving its macro's clock pins itself sees 25 fF a pin: the history memory's
+       pin read 256 ps of slew at SS, against 60 ps at TT and beyond the macro's slew table.
+     - high
+     - A BUFx12 goes behind every memory clock gate that drives macro pins itself, and becomes the
+       leaf that is padded.
+     - sign-off ``clocks`` (clock-pin slew) and ``electrical`` on the fourth run
+   * - R20
+     - The feed requirement (points on M9 on a 20 um pitch) names no layer or voltage that an integrator
+       can build to, and the block's M8 and M9 are closed by supply straps (1 um gaps), so no chip wire
+       can cross the block there. The block takes the whole 3%, which leaves the chip grid no share.
+     - high
+     - The integration notes state the pitch as the density at which the chip's grid must tie to the
+       block's M9 straps, that M8 and M9 are closed to chip routing, and that the chip's own drop to the
+       tie points comes on top of the block's 3%.
+     - the integration notes (Power); sign-off ``ir`` fed at those points
+   * - R21
+     - The sign-off drop analysis draws each tile's current from the middle of each pin strap, which
+       overstates the drop in the tile's M5 about 30 times against the current spread along the strap:
+       about half of the top's figure is a drop that the tile does not have, and it is what forces the
+       20 um feed on the chip.
+     - medium
+     - None in the design, since the figure errs on the safe side. The IR trials record the share, and
+       the pending list and README say that the top's figure rests on this model.
+     - ``runs/top_ir_trials.rst``
+   * - R22
+     - The specification gives the memories 10.2 mW in all for the analysis, while the sign-off analysis
+       adds those figures to the macros' own Liberty power.
+     - low
+     - The specification says that the figures are added to the Liberty power of each macro.
+     - sign-off ``ir`` on the fourth run
 
 A run named here is the one that must show the fix. Whether it passes is recorded with the runs.

@@ -231,7 +231,8 @@ whole outline (VDD at x = 2 + 20i um and VSS at x = 4.5 + 20i um, both at y = 2.
 grid must reach the block's M9 straps at least that densely. At a 40 um pitch the top's drop rose from
 2.39% to 2.93% in trials at full load, over its 2.5% share. Of the 3% drop allowed for each rail, 2.5% is taken by
 the top down to the tiles' pins and 0.5% inside the tiles. The limit covers the block from its M9 feed
-points down, so the drop in the chip grid comes on top of it.
+points down, so the drop in the chip grid comes on top of it. The block's M8 and M9 carry only its supply
+mesh, 1.5 um straps with 1 um between them, so no chip wire can cross the block on those layers.
 
 The power of one copy comes from the power report of the routed block, which ``make power-ratios`` builds
 as ``reports/power.txt`` in the checks' build folder (``build/checks/sta`` unless ``STA_BUILD`` is set).

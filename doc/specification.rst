@@ -597,7 +597,9 @@ M9 on a 20 um pitch over the whole outline, no point more than half a pitch from
 for the chip's grid above. At a 40 um pitch the same grid read 2.93% in trials, and 2.39% at 20 um.
 
 For the IR analysis the memories are given 1.2 mW for each ``fakeregfile_64x64`` and 3.0 mW for the
-``fakeram_256x128``, 10.2 mW in all, as the requirements set for this analysis. The top's analysis also
+``fakeram_256x128``, 10.2 mW in all, as the requirements set for this analysis. The sign-off analysis
+adds these figures to each macro's own Liberty power, which is small once the memories' clocks are
+gated. The top's analysis also
 carries the tiles' current. The power of each tile from its routed run at sustained full load (the
 tile bench's ``workload`` run) is applied at that tile instance's supply pins, since the twelve tiles hold about 95% of the cells and a top analysis without
 them would report far too little drop.
