@@ -26,6 +26,9 @@ HALF_TILES = (2, 3, 6, 7, 10, 11)
 HOLD_SHORT = 1
 HOLD_LONG = 2
 
+# Line command for random traffic from the bench, then a reset. The model sees a plain reset.
+SCRAMBLE = 3
+
 
 # Random operands
 
@@ -117,10 +120,11 @@ class TopCase:
         self.west = []
         self.east = []
 
-    def add(self, line, hold=0):
+    def add(self, line, hold=0, cmd=None):
         marker, enabled, words = m.step_top(self.model, line)
+        cmd = line.cmd if cmd is None else cmd
         value = (line.w_data | line.w_type << 1848 | marker << 1849 | hold << 1850 | enabled << 1852
-                 | line.gap << 1856 | line.cmd << 1872)
+                 | line.gap << 1856 | cmd << 1872)
         self.west.append(value)
         for word in words:
             self.east.append(word.data | word.last << 64 | word.first << 65 | word.brk << 66)
@@ -138,6 +142,10 @@ class TopCase:
 
     def reset(self, gap=0):
         self.add(m.WestLine(1, gap))
+
+    def scramble(self, cycles):
+        """Random traffic from the bench for cycles, then a reset."""
+        self.add(m.WestLine(1, cycles), cmd=SCRAMBLE)
 
     def beats(self, count, gaps=None, blocks=None):
         """Offer count beats. gaps(index) and blocks(index) pick each beat's gap and operands."""
@@ -550,6 +558,10 @@ def top_specials():
 def top_reset():
     case = TopCase(111)
 
+    # Random traffic and east stalls leave a random state for the first reset
+    case.scramble(2000)
+    case.finish_pass()
+
     # Configuration that the reset must undo
     case.packet({**tile_enables(half_mask()), m.PASS_LEN: 3, m.SUB_ID: 9, m.NEXT_FMT: 1})
     case.finish_pass()
@@ -570,6 +582,26 @@ def top_reset():
     case.reset()
     case.packet({m.PASS_LEN: 1})
     case.finish_pass(blocks=lambda index: random_blocks(case.rng, 107, 107))
+
+    # Reset with words of the older pass held at the east port and the next pass in the tiles.
+    # The hold starts after the older pass's first word has left and lasts past the reset.
+    case.beats(8)
+    case.packet({m.PASS_LEN: 3})
+    case.finish_pass()
+    case.beat(gap=12, hold=HOLD_LONG)
+    case.beats(19)
+    case.reset()
+    case.packet({**tile_enables(0x5A5), m.PASS_LEN: 2, m.SUB_ID: 9, m.NEXT_FMT: 1})
+    case.finish_pass()
+
+    # A reset at every stage of the last beat's drain into the result memories, each followed at
+    # once by a packet or by the first beat of a pass at the reset length
+    for gap in range(18):
+        if gap % 2 == 0:
+            case.packet({m.PASS_LEN: 1})
+        case.finish_pass()
+        case.reset(gap=gap)
+    case.finish_pass()
     return case
 
 
@@ -654,12 +686,18 @@ class TileCase:
         self.add(m.TileOp(1, gap))
         self.count = 0
 
+    def scramble(self, cycles):
+        """Random beats from the bench for cycles, then a reset."""
+        self.add(m.TileOp(SCRAMBLE, cycles))
+        self.count = 0
+
     def lines(self):
         ops = []
         for op in self.ops:
             ops.append(op.grad | op.act << 264 | op.acc << 528 | op.first << 532 | op.last << 533
                        | op.enable << 534 | op.gap << 536 | op.cmd << 552)
-        results = [result.data | result.acc << 32 | result.brk << 36 for result in m.run_tile(self.ops)]
+        model_ops = [m.TileOp(1, op.gap) if op.cmd == SCRAMBLE else op for op in self.ops]
+        results = [result.data | result.acc << 32 | result.brk << 36 for result in m.run_tile(model_ops)]
         return ops, results
 
 
@@ -768,6 +806,11 @@ def leading_one_beat(rng, index):
 
 def tile_reset():
     case = TileCase(204)
+
+    # Random beats leave a random state for the first reset
+    case.scramble(1000)
+    case.run(1)
+
     case.run(2)
     case.run(2, beats=20)
     case.reset()
@@ -786,6 +829,12 @@ def tile_reset():
     case.run(2, beats=6, enable=0)
     case.reset()
     case.run(1)
+
+    # A reset at every stage of the last beat's drain, each followed by a beat at once
+    for gap in range(14):
+        case.run(1)
+        case.reset(gap=gap)
+    case.run(2)
     return case
 
 

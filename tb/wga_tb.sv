@@ -25,6 +25,8 @@ module wga_tb;
   localparam int UNSENT_LIMIT = 20;
   localparam int TRAILER_SPECIAL = 46;
   localparam int ADDRESS_PASS_LEN = 12;
+  localparam int ADDRESS_SUB_ID = 13;
+  localparam int ADDRESS_SUB_STEP = 14;
   localparam int ADDRESS_ERR_CLR = 19;
   localparam int ADDRESS_SPECIAL_CLR = 20;
   localparam int FIRST_UNUSED_ADDRESS = 21;
@@ -39,7 +41,7 @@ module wga_tb;
   localparam longint QUIET_CYCLES = 200;
   localparam longint CYCLE_LIMIT = 400000;
 
-  typedef enum int {DRIVE_RESET, DRIVE_GAP, DRIVE_OFFER, DRIVE_DONE} drive_state_t;
+  typedef enum int {DRIVE_RESET, DRIVE_GAP, DRIVE_OFFER, DRIVE_SCRAMBLE, DRIVE_DONE} drive_state_t;
   typedef enum int {PHASE_RUN, PHASE_DRAIN, PHASE_QUIET} phase_t;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_BLOCK} ready_mode_t;
 
@@ -100,6 +102,8 @@ module wga_tb;
   int west_line;
   int gap_left;
   int reset_left;
+  int scramble_left;
+  bit scramble_segment;
   bit reset_starting;
   longint offer_edge;
 
@@ -107,6 +111,7 @@ module wga_tb;
   phase_t phase;
   longint edge_count;
   longint reset_high_edge;
+  longint ready_low_edge;
   longint ready_low_until;
   longint ready_low_cause;
   bit ready_risen;
@@ -150,9 +155,15 @@ module wga_tb;
   int words_received;
   int trailers;
   int done_pulses;
+  int done_in_reset;
+  int lost_at_reset;
   int passes_started;
   int resets_applied;
   int latency_passes;
+  int latency_skipped;
+  int scramble_beats;
+  int scramble_packets;
+  int scramble_words;
   longint worst_latency;
   longint macs;
   longint first_operand_edge;
@@ -226,7 +237,7 @@ module wga_tb;
     end
     for (int i = 1; i <= west_count; i++) begin
       logic [WEST_LINE_BITS-1:0] entry = west_mem[i];
-      if ($isunknown(entry) || entry[WEST_HOLD +: 2] == 2'd3 || entry[1875:1872] > 4'd2 || int'(entry[1855:1852]) > TILES) begin
+      if ($isunknown(entry) || entry[WEST_HOLD +: 2] == 2'd3 || entry[1875:1872] > 4'd3 || int'(entry[1855:1852]) > TILES) begin
         fail($sformatf("%s line %0d is malformed", path, i));
         return;
       end
@@ -267,6 +278,30 @@ module wga_tb;
     w_data <= random_west();
   endtask
 
+  // Random beats and packets. Packets keep passes short and sub-block ids low, so that slots fill
+  // and the history entries that later passes read are written.
+  task automatic scramble_offer();
+    logic [63:0] bits = next_random();
+    logic [WEST_BITS-1:0] data = random_west();
+    if (bits[2:0] == 0) begin
+      data[32*ADDRESS_PASS_LEN+32 +: 32] = 32'(bits[3]) + 1;
+      data[32*ADDRESS_SUB_ID+32 +: 32] = 32'(bits[5:4]);
+      data[32*ADDRESS_SUB_STEP+32 +: 32] = 32'(bits[6]);
+    end
+    w_valid <= bits[9:8] != 0;
+    w_type <= bits[2:0] == 0;
+    w_data <= data;
+  endtask
+
+  // The first reset cycle offers junk too, which may move and must be lost
+  task automatic start_reset();
+    rst_n <= 1'b0;
+    junk_west(1);
+    drive_state = DRIVE_RESET;
+    reset_starting = 1;
+    reset_left = int'(RESET_CYCLES);
+  endtask
+
   task automatic act_line(output bit acted);
     logic [WEST_LINE_BITS-1:0] entry = west_mem[west_line];
     acted = 1;
@@ -278,12 +313,12 @@ module wga_tb;
         drive_state = DRIVE_OFFER;
         offer_edge = edge_count;
       end
-      4'd1: begin
-        rst_n <= 1'b0;
-        junk_west(0);
-        drive_state = DRIVE_RESET;
-        reset_starting = 1;
-        reset_left = int'(RESET_CYCLES);
+      4'd1: start_reset();
+      4'd3: begin
+        drive_state = DRIVE_SCRAMBLE;
+        scramble_segment = 1;
+        scramble_left = int'(entry[1871:1856]);
+        scramble_offer();
       end
       default: acted = 0;
     endcase
@@ -299,7 +334,9 @@ module wga_tb;
         return;
       end
       entry = west_mem[west_line];
-      if (entry[1871:1856] != 0) begin
+
+      // The gap of a random traffic line is its length
+      if (entry[1871:1856] != 0 && entry[1875:1872] != 4'd3) begin
         drive_state = DRIVE_GAP;
         gap_left = int'(entry[1871:1856]);
         junk_west(0);
@@ -343,11 +380,20 @@ module wga_tb;
           junk_west(1);
         end
       end
+      DRIVE_SCRAMBLE: begin
+        scramble_left--;
+        if (scramble_left <= 0) start_reset();
+        else if (taken || !w_valid) scramble_offer();
+      end
       default: junk_west(0);
     endcase
   endtask
 
   task automatic drive_ready();
+    if (drive_state == DRIVE_SCRAMBLE) begin
+      e_ready <= next_random() % 2 == 0;
+      return;
+    end
     if (edge_count < hold_until) begin
       e_ready <= 1'b0;
       return;
@@ -461,19 +507,27 @@ module wga_tb;
     last_progress_edge = edge_count;
 
     if (expected[EAST_FIRST]) begin
+      longint marker_edge;
       longint latency;
       if (marker_queue.size() == 0) begin
         fail($sformatf("cycle %0d: first word of segment %0d pass %0d came before its beat 16(n-1) was taken",
                        edge_count, segment, pass));
         return;
       end
-      latency = edge_count - marker_queue.pop_front();
-      latency_passes++;
-      if (latency > worst_latency) worst_latency = latency;
-      if (ready_mode == READY_HIGH && latency > LATENCY_LIMIT) begin
-        fail($sformatf("cycle %0d: segment %0d pass %0d latency %0d cycles, limit %0d",
-                       edge_count, segment, pass, latency, LATENCY_LIMIT));
-        return;
+      marker_edge = marker_queue.pop_front();
+      latency = edge_count - marker_edge;
+
+      // The limit holds while e_ready is high from the marked beat on, in any e_ready mode
+      if (ready_low_edge > marker_edge) begin
+        latency_skipped++;
+      end else begin
+        latency_passes++;
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("cycle %0d: segment %0d pass %0d latency %0d cycles with e_ready high, limit %0d",
+                         edge_count, segment, pass, latency, LATENCY_LIMIT));
+          return;
+        end
       end
     end
 
@@ -502,6 +556,11 @@ module wga_tb;
     end
     east_line++;
     segment++;
+    scramble_segment = 0;
+
+    // A trailer taken in the last three cycles before the reset has its st_done pulse inside it
+    done_in_reset += int'(done_expected) + int'(done_mid) + int'(done_late);
+    done_expected = 0;
     segment_words = 0;
     segment_passes = 0;
     passes_in_flight = 0;
@@ -558,7 +617,13 @@ module wga_tb;
     $display("west: at most %0d passes in flight, %0d stalled cycles on a first beat with four in flight, %0d on beat 16(n-1)",
              most_in_flight, full_stall_cycles, marker_stall_cycles);
     if (latency_passes > 0)
-      $display("latency over %0d passes: worst %0d cycles", latency_passes, worst_latency);
+      $display("latency over %0d passes with e_ready high: worst %0d cycles (%0d passes saw e_ready low)",
+               latency_passes, worst_latency, latency_skipped);
+    if (resets_applied > 0)
+      $display("reset: %0d west words moved at the first edge in reset and were dropped", lost_at_reset);
+    if (scramble_beats + scramble_packets > 0)
+      $display("random traffic before a reset: %0d beats, %0d packets and %0d east words, not compared",
+               scramble_beats, scramble_packets, scramble_words);
     if (holds > 0)
       $display("e_ready holds: %0d, %0d of them with older words waiting, at least %0d words",
                holds, holds_waiting, fewest_waiting);
@@ -567,8 +632,9 @@ module wga_tb;
       fail($sformatf("end: %0d passes still in flight, st_busy %b", passes_in_flight, st_busy));
       return;
     end
-    if (done_pulses != trailers) begin
-      fail($sformatf("end: %0d st_done pulses for %0d trailers", done_pulses, trailers));
+    if (done_pulses + done_in_reset != trailers) begin
+      fail($sformatf("end: %0d st_done pulses and %0d inside a reset for %0d trailers",
+                     done_pulses, done_in_reset, trailers));
       return;
     end
     if (st_error !== error_expected) begin
@@ -619,7 +685,9 @@ module wga_tb;
   // One rising edge
   task automatic step();
     bit reset_edge = !rst_n;
+    bit scrambled = drive_state == DRIVE_SCRAMBLE;
     bit west_taken;
+    bit scramble_taken;
     bit east_taken;
     logic [WEST_LINE_BITS-1:0] entry = west_mem[west_line];
 
@@ -628,6 +696,7 @@ module wga_tb;
       fail($sformatf("watchdog: %0d cycles", edge_count));
       return;
     end
+    if (!e_ready) ready_low_edge = edge_count;
 
     // Ports after reset
     if (edge_count > 1) begin
@@ -640,6 +709,8 @@ module wga_tb;
         return;
       end
     end
+
+    if (reset_edge && !prev_reset_edge && edge_count > 1 && w_valid && w_ready) lost_at_reset++;
 
     if (!reset_edge && prev_reset_edge) begin
       reset_high_edge = edge_count;
@@ -690,6 +761,23 @@ module wga_tb;
     special_unknown_mid = special_unknown;
     done_expected = 0;
 
+    // Random traffic: only the rules that need no expected value apply
+    scramble_taken = scrambled && !reset_edge && w_valid && w_ready;
+    if (scramble_taken) begin
+      if (w_type) begin
+        scramble_packets++;
+        ready_low_until = edge_count + PACKET_READY_LOW;
+        ready_low_cause = edge_count;
+      end else begin
+        scramble_beats++;
+        if (LANES == 16) begin
+          ready_low_until = edge_count + 1;
+          ready_low_cause = edge_count;
+        end
+      end
+    end
+    if (scramble_segment && edge_count > 1 && !prev_reset_edge && e_valid && e_ready) scramble_words++;
+
     // West beat at this edge
     west_taken = !reset_edge && drive_state == DRIVE_OFFER && w_valid && w_ready;
     if (!reset_edge && drive_state == DRIVE_OFFER && !w_ready && !w_type) begin
@@ -710,7 +798,7 @@ module wga_tb;
     end
 
     // East word at this edge
-    east_taken = edge_count > 1 && !prev_reset_edge && e_valid && e_ready;
+    east_taken = !scramble_segment && edge_count > 1 && !prev_reset_edge && e_valid && e_ready;
     if (east_taken) begin
       take_word();
       if (failed) return;
@@ -725,14 +813,14 @@ module wga_tb;
     end
 
     busy_expected = passes_in_flight > 0;
-    status_due = !reset_edge;
+    status_due = !reset_edge && !scramble_segment;
     prev_reset_edge = reset_edge;
     prev_e_valid = e_valid;
     prev_e_ready = e_ready;
     prev_e_data = e_data;
     prev_e_last = e_last;
 
-    advance_west(west_taken);
+    advance_west(west_taken || scramble_taken);
     if (failed) return;
     drive_ready();
 
@@ -798,11 +886,14 @@ module wga_tb;
 
     drive_state = DRIVE_RESET;
     reset_left = int'(RESET_CYCLES);
+    scramble_left = 0;
+    scramble_segment = 0;
     reset_starting = 0;
     west_line = 0;
     phase = PHASE_RUN;
     edge_count = 0;
     reset_high_edge = -1;
+    ready_low_edge = -1;
     ready_low_until = -1;
     ready_low_cause = -1;
     ready_risen = 0;
@@ -841,9 +932,15 @@ module wga_tb;
     words_received = 0;
     trailers = 0;
     done_pulses = 0;
+    done_in_reset = 0;
+    lost_at_reset = 0;
     passes_started = 0;
     resets_applied = 0;
     latency_passes = 0;
+    latency_skipped = 0;
+    scramble_beats = 0;
+    scramble_packets = 0;
+    scramble_words = 0;
     worst_latency = 0;
     macs = 0;
     first_operand_edge = -1;

@@ -22,7 +22,7 @@ module wga_tile_tb;
   localparam longint CYCLE_LIMIT = 400000;
   localparam real WORKLOAD_MIN_NS = 2000.0;
 
-  typedef enum int {DRIVE_RESET, DRIVE_GAP, DRIVE_BEAT, DRIVE_DONE} drive_state_t;
+  typedef enum int {DRIVE_RESET, DRIVE_GAP, DRIVE_BEAT, DRIVE_SCRAMBLE, DRIVE_DONE} drive_state_t;
   typedef enum int {PHASE_RUN, PHASE_QUIET} phase_t;
 
   logic clk;
@@ -76,6 +76,7 @@ module wga_tile_tb;
   int ops_line;
   int gap_left;
   int reset_left;
+  int scramble_left;
   bit reset_starting;
   longint last_beat_edge;
 
@@ -84,6 +85,8 @@ module wga_tile_tb;
   longint edge_count;
   bit prev_reset_edge;
   bit drain_due [SCHEDULE_DEPTH];
+  bit drain_compared [SCHEDULE_DEPTH];
+  bit drain_in_reset [SCHEDULE_DEPTH];
   longint drain_beat_edge [SCHEDULE_DEPTH];
   logic [3:0] drain_acc [SCHEDULE_DEPTH];
   int drains_pending;
@@ -96,6 +99,8 @@ module wga_tile_tb;
   int disabled_beats;
   int enabled_last_beats;
   int results;
+  int scramble_results;
+  int reset_results;
   int resets_applied;
   longint first_beat_edge;
   realtime first_beat_time;
@@ -157,7 +162,7 @@ module wga_tile_tb;
     end
     for (int i = 1; i <= ops_count; i++) begin
       logic [OPS_LINE_BITS-1:0] entry = ops_mem[i];
-      if ($isunknown(entry) || entry[535] || entry[555:552] > 4'd2) begin
+      if ($isunknown(entry) || entry[535] || entry[555:552] > 4'd3) begin
         fail($sformatf("%s line %0d is malformed", path, i));
         return;
       end
@@ -202,6 +207,27 @@ module wga_tile_tb;
     op_act <= random_block();
   endtask
 
+  task automatic random_beat();
+    logic [63:0] bits = next_random();
+    bit spaced = edge_count + 1 - last_beat_edge >= longint'(BEAT_CYCLES);
+    op_valid <= spaced && bits[2:0] != 0;
+    op_first <= bits[4:3] == 0;
+    op_last <= bits[5];
+    op_en <= bits[7:6] != 0;
+    op_acc <= bits[11:8];
+    op_grad <= random_block();
+    op_act <= random_block();
+  endtask
+
+  // A beat in the first reset cycle is offered too, unless beats need more than one cycle apart
+  task automatic start_reset();
+    rst_n <= 1'b0;
+    idle_ops(BEAT_CYCLES == 1);
+    drive_state = DRIVE_RESET;
+    reset_starting = 1;
+    reset_left = int'(RESET_CYCLES);
+  endtask
+
   task automatic act_line(output bit acted);
     logic [OPS_LINE_BITS-1:0] entry = ops_mem[ops_line];
     acted = 1;
@@ -216,12 +242,11 @@ module wga_tile_tb;
         op_en <= entry[534];
         drive_state = DRIVE_BEAT;
       end
-      4'd1: begin
-        rst_n <= 1'b0;
-        idle_ops();
-        drive_state = DRIVE_RESET;
-        reset_starting = 1;
-        reset_left = int'(RESET_CYCLES);
+      4'd1: start_reset();
+      4'd3: begin
+        drive_state = DRIVE_SCRAMBLE;
+        scramble_left = int'(entry[551:536]);
+        random_beat();
       end
       default: acted = 0;
     endcase
@@ -243,6 +268,9 @@ module wga_tile_tb;
       // Keep beats BEAT_CYCLES apart even where the file's gap is shorter
       if (entry[555:552] == 4'd0 && edge_count + gap + 1 - last_beat_edge < longint'(BEAT_CYCLES))
         gap = last_beat_edge + longint'(BEAT_CYCLES) - 1 - edge_count;
+
+      // The gap of a random traffic line is its length
+      if (entry[555:552] == 4'd3) gap = 0;
       if (gap > 0) begin
         drive_state = DRIVE_GAP;
         gap_left = int'(gap);
@@ -278,10 +306,15 @@ module wga_tile_tb;
           ops_line++;
           start_line();
         end else begin
-          // Present junk beats inside the reset, which the tile must not take; the last reset cycle
-          // stays idle so that the first beat after reset keeps its BEAT_CYCLES spacing
-          idle_ops(reset_left > 1);
+          // Junk beats inside the reset must not be taken. With two-cycle beats the last reset
+          // cycle stays idle, so that the first beat after reset keeps its spacing.
+          idle_ops(reset_left > 1 || BEAT_CYCLES == 1);
         end
+      end
+      DRIVE_SCRAMBLE: begin
+        scramble_left--;
+        if (scramble_left <= 0) start_reset();
+        else random_beat();
       end
       default: idle_ops();
     endcase
@@ -311,6 +344,12 @@ module wga_tile_tb;
     drain_due[slot] = 0;
     drains_pending--;
 
+    // Random beats have no expected value
+    if (!drain_compared[slot]) begin
+      scramble_results++;
+      return;
+    end
+
     if (res_line > res_count) begin
       fail($sformatf("cycle %0d: result without an expected result, seen acc %0d data %08h after all %0d lines",
                      edge_count, res_acc, res_data, res_count));
@@ -331,6 +370,18 @@ module wga_tile_tb;
     results++;
   endtask
 
+  // Between two reset edges res_valid may only show a drain that was due from before the reset
+  task automatic check_reset_result();
+    int slot = int'(edge_count % longint'(SCHEDULE_DEPTH));
+    if (res_valid === 1'b1 && !drain_in_reset[slot]) begin
+      fail($sformatf("cycle %0d: res_valid high inside reset %0d with no drain due, seen acc %0d data %08h",
+                     edge_count, resets_applied, res_acc, res_data));
+      return;
+    end
+    if (res_valid === 1'b1) reset_results++;
+    drain_in_reset[slot] = 0;
+  endtask
+
   task automatic begin_segment();
     while (res_line <= res_count && !res_mem[res_line][RES_BREAK]) res_line++;
     if (res_line > res_count) begin
@@ -339,7 +390,10 @@ module wga_tile_tb;
     end
     res_line++;
     segment++;
-    for (int i = 0; i < SCHEDULE_DEPTH; i++) drain_due[i] = 0;
+    for (int i = 0; i < SCHEDULE_DEPTH; i++) begin
+      drain_in_reset[i] = drain_due[i];
+      drain_due[i] = 0;
+    end
     drains_pending = 0;
   endtask
 
@@ -351,6 +405,10 @@ module wga_tile_tb;
     end
     $display("run %s case %s: %0d beats, %0d drains due, %0d results, %0d resets, %0d cycles",
              test_name, case_name, beats, enabled_last_beats, results, resets_applied, edge_count);
+    if (scramble_results > 0)
+      $display("random beats before a reset: %0d drains on time, data not compared", scramble_results);
+    if (resets_applied > 0)
+      $display("drains shown inside a reset, where they were due: %0d", reset_results);
 
     // Sustained load: a beat at every edge from the first to the last
     if (test_name == "workload") begin
@@ -372,6 +430,7 @@ module wga_tile_tb;
   // One rising edge
   task automatic step();
     bit reset_edge = !rst_n;
+    bit scrambled = drive_state == DRIVE_SCRAMBLE;
 
     edge_count++;
     if (edge_count > CYCLE_LIMIT) begin
@@ -382,6 +441,9 @@ module wga_tile_tb;
     // Outputs are judged except between two edges in reset
     if (edge_count > 1 && !(prev_reset_edge && reset_edge)) begin
       check_result();
+      if (failed) return;
+    end else if (prev_reset_edge && reset_edge && resets_applied > 0) begin
+      check_reset_result();
       if (failed) return;
     end
 
@@ -398,6 +460,7 @@ module wga_tile_tb;
       if (op_en && op_last) begin
         int slot = int'((edge_count + DRAIN_DELAY) % longint'(SCHEDULE_DEPTH));
         drain_due[slot] = 1;
+        drain_compared[slot] = !scrambled;
         drain_beat_edge[slot] = edge_count;
         drain_acc[slot] = op_acc;
         drains_pending++;
@@ -457,13 +520,18 @@ module wga_tile_tb;
 
     drive_state = DRIVE_RESET;
     reset_left = int'(RESET_CYCLES);
+    scramble_left = 0;
     reset_starting = 0;
     ops_line = 0;
     last_beat_edge = -longint'(BEAT_CYCLES);
     phase = PHASE_RUN;
     edge_count = 0;
     prev_reset_edge = 0;
-    for (int i = 0; i < SCHEDULE_DEPTH; i++) drain_due[i] = 0;
+    for (int i = 0; i < SCHEDULE_DEPTH; i++) begin
+      drain_due[i] = 0;
+      drain_compared[i] = 0;
+      drain_in_reset[i] = 0;
+    end
     drains_pending = 0;
     res_line = 1;
     segment = 0;
@@ -471,6 +539,8 @@ module wga_tile_tb;
     disabled_beats = 0;
     enabled_last_beats = 0;
     results = 0;
+    scramble_results = 0;
+    reset_results = 0;
     resets_applied = 0;
     first_beat_edge = -1;
   endtask
