@@ -3,48 +3,8 @@ set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $top_build/place.odb
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] tree.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Arrivals
-# The tiles' flops are clocked at the tile pin's arrival plus the tile's insertion, taken
-# as the middle of the min and max clock tree paths of its view at each corner.
-proc tile_insertion {lib} {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set found {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "No ${kind}_clock_tree_path rise on clk in $lib"
-    }
-    lappend found $value
-  }
-  return [expr {([lindex $found 0] + [lindex $found 1]) / 2}]
-}
-set insertion(slow) [tile_insertion $::env(TILE_LIB)]
-set insertion(fast) [tile_insertion $::env(TILE_FAST_LIB)]
-
-# Arrival of the rising edge at a pin, in ps, at one corner
-proc pin_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-  return [expr {[dict get $times clk $corner] * 1e12}]
-}
-
-proc tile_pins {} {
-  return [lmap inst [get_cells -filter "ref_name == wga_tile" *] {get_full_name [get_pins [get_full_name $inst]/clk]}]
-}
-
-# Mean over the tiles' flops, and over the top's registers, at one corner
-proc tile_flop_mean {corner} {
-  set sum 0.0
-  set pins [tile_pins]
-  foreach pin $pins {
-    set sum [expr {$sum + [pin_arrival $pin $corner]}]
-  }
-  return [expr {$sum / [llength $pins] + $::insertion($corner)}]
-}
 
 # Tile and memory clocks off the net
 # With the tiles on the port's net, the builder puts them and the clock gates on one macro
@@ -88,27 +48,6 @@ clock_tree_synthesis {*}$tree_options
 # repair_clock_nets puts SLVT and RVT repeaters on long tree nets. Their delay scales
 # otherwise than the LVT buffers' from SS to FF, so branches drifted apart across corners
 # (ingress control registers early at SS and late at FF). Each becomes its LVT twin.
-proc clock_tree_cells {} {
-  set cells {}
-  set pending [list [[$::block findBTerm clk] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      switch -glob [[$inst getMaster] getName] {
-        BUF* - INV* { set output [$inst findITerm Y] }
-        ICG* { set output [$inst findITerm GCLK] }
-        default { continue }
-      }
-      if {[dict exists $cells $inst] || [$output getNet] eq "NULL"} continue
-      dict set cells $inst 1
-      lappend pending [$output getNet]
-    }
-  }
-  return [dict keys $cells]
-}
 set swapped 0
 foreach inst [clock_tree_cells] {
   if {[regsub {_ASAP7_75t_(SL|R)$} [[$inst getMaster] getName] {_ASAP7_75t_L} lvt_name]} {
@@ -219,61 +158,6 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# Register tree root
-# The driver, closest to the clock pin, of the tree that reaches every register and no
-# tile. Each register's clock path is traced back to the port; the root is the deepest
-# driver common to all of them.
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return $iterm }
-  }
-  return ""
-}
-
-proc clock_path_up {iterm} {
-  set path {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set path [linsert $path 0 $inst]
-    set input [clock_input $inst]
-    if {$input eq ""} break
-    set net [$input getNet]
-  }
-  return $path
-}
-
-proc register_root {} {
-  set common ""
-  foreach pin [sta::all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set path [clock_path_up $iterm]
-    if {$common eq ""} {
-      set common $path
-      continue
-    }
-    set depth 0
-    while {$depth < [llength $common] && $depth < [llength $path]
-           && [lindex $common $depth] eq [lindex $path $depth]} {
-      incr depth
-    }
-    set common [lrange $common 0 [expr {$depth - 1}]]
-  }
-  if {$common eq ""} { error "The registers share no clock buffer" }
-  set root [lindex $common end]
-  foreach pin [tile_pins] {
-    set path [clock_path_up [sta::sta_to_db_pin [get_pins $pin]]]
-    if {$root in $path} {
-      error "Buffer [$root getName] drives registers and tiles alike"
-    }
-  }
-  return $root
-}
-
 set report [open $top_build/reports/cts_balance.txt w]
 proc balance_line {label} {
   set line [format "%-28s tile flops %6.1f / %6.1f ps, registers %6.1f / %6.1f ps (slow / fast)" $label \
@@ -282,60 +166,6 @@ proc balance_line {label} {
   puts $line
 }
 balance_line "as built"
-
-# Leaves
-# A leaf is the buffer or clock gate that drives register clock pins, or a gated memory's
-# clock pins. Its arrival is the mean over those pins at SS, and its target is the tiles'
-# flops, 25 ps earlier for a memory.
-proc clock_leaves {} {
-  set leaves {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict lappend leaves [$driver getInst] [get_full_name $pin]
-  }
-  return $leaves
-}
-
-proc memory_leaves {} {
-  set leaves {}
-  foreach inst [$::block getInsts] {
-    if {![string match fake* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || [$iterm getNet] eq [[$::block findBTerm clk] getNet]} continue
-      dict lappend leaves [$driver getInst] "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $leaves
-}
-
-proc leaf_arrivals {leaves} {
-  set arrivals {}
-  dict for {driver pins} $leaves {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [pin_arrival $pin slow]}]
-    }
-    dict set arrivals $driver [expr {$sum / [llength $pins]}]
-  }
-  return $arrivals
-}
-
-# Chain of delay buffers in front of a leaf's clock input
-proc pad_leaf {driver count tag} {
-  set input [clock_input $driver]
-  lassign [$driver getLocation] x y
-  for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$input getNet] getName] \
-      -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] \
-      -location [list [um $x] [um $y]] -buffer_name clk_pad_${tag}_$k -net_name clk_pad_$tag
-  }
-}
 
 # Registers on a net that also feeds other tree cells get a leaf buffer of their own, so
 # that padding them does not delay the branch below, and their clock pins see a leaf's
@@ -378,6 +208,27 @@ puts $report "leaf buffers split off tree nets: $split"
 detailed_placement
 estimate_parasitics -placement
 
+# A memory clock gate that drives its macro's clock pins itself sees 25 fF a pin, which gave
+# 256 ps of slew at SS on the history memory, so a buffer goes behind it
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} continue
+  set gated {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend gated [[$iterm getNet] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  dict for {net_name pins} $gated {
+    lassign [iterm_centre [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net_name -load_pins [get_pins $pins] \
+      -location [list [expr {$x - 3.0}] $y] -buffer_name clk_memory_$memory_buffers -net_name clk_memory_$memory_buffers
+    incr memory_buffers
+  }
+}
+puts $report "buffers behind memory clock gates: $memory_buffers"
+
 set leaves [clock_leaves]
 set memory_leaves [memory_leaves]
 puts $report "register leaves [dict size $leaves], gated memory leaves [dict size $memory_leaves]"
@@ -418,24 +269,10 @@ detailed_placement
 estimate_parasitics -placement
 balance_line "balanced"
 
-# Leaf padding, in rounds, since each pad also loads the net above it
-set delay_step 22.0
+# Padding in rounds, since each pad also loads the net above it
 set pads 0
 for {set round 0} {$round < 3} {incr round} {
-  set target [tile_flop_mean slow]
-  set padded 0
-  set index 0
-  foreach {group offset} [list $leaves 0.0 $memory_leaves -25.0] {
-    dict for {driver arrival} [leaf_arrivals $group] {
-      set gap [expr {($target + $offset - $arrival) / $delay_step}]
-      set count [expr {$round ? int(round($gap)) : int(floor($gap))}]
-      if {$count > 0} {
-        pad_leaf $driver $count ${round}_$index
-        incr padded $count
-      }
-      incr index
-    }
-  }
+  set padded [pad_round $round c$round]
   puts $report "padding round $round: $padded buffers"
   incr pads $padded
   if {!$padded} break
@@ -443,9 +280,13 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 puts $report "padding buffers: $pads"
-set arrivals [dict values [leaf_arrivals $leaves]]
-puts $report [format "leaves at SS: %.1f to %.1f ps against the tiles' flops at %.1f ps" \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tile_flop_mean slow]]
+foreach corner {slow fast} {
+  set arrivals [dict values [leaf_arrivals $leaves $corner]]
+  set memory_arrivals [dict values [leaf_arrivals $memory_leaves $corner]]
+  puts $report [format "leaves at %s: %.1f to %.1f ps, memories %.1f to %.1f ps, against the tiles' flops at %.1f ps" \
+    $corner [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals] [tile_flop_mean $corner]]
+}
 balance_line "padded"
 
 # Memories on the register tree

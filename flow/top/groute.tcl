@@ -29,6 +29,12 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# Tree balance on global-route parasitics, for the log only. The tree stage pads on the
+# placement estimate: in the third run the long tree wires read slower here than extracted,
+# so padding on these figures would overshoot.
+source [file join [file dirname [info script]] tree.tcl]
+foreach line [leaf_spread] { puts "$groute_stage tree, $line" }
 report_top_timing ${groute_stage}_before_repair
 puts [format "%s_before_repair: worst hold slack %.1f ps" $groute_stage [sta::worst_slack -min]]
 
