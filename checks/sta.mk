@@ -31,13 +31,16 @@ $(STA_TIMING_RUNS): flat-timing-%:
 	grep -q '^CHECK PASS' $(STA_BUILD)/logs/flat_timing_$${mode}_$${corner}.log && exit $$status || exit 1
 
 # Gated-flop share, from the netlists alone
+STA_GATED_FLOPS := python3 $(STA_CHECKS)/gated_flops.py --top-netlist $(STA_TOP_NETLIST) \
+	--tile-netlist $(STA_TILE_NETLIST) --report $(STA_BUILD)/reports/gated_flops.txt
+
 gated-flops:
 	@mkdir -p $(STA_BUILD)/reports
-	python3 $(STA_CHECKS)/gated_flops.py --top-netlist $(STA_TOP_NETLIST) --tile-netlist $(STA_TILE_NETLIST) \
-	  --report $(STA_BUILD)/reports/gated_flops.txt
+	$(STA_GATED_FLOPS)
 
 # Power: zero-delay models of the cells, the gate-level bench, three runs with their
-# activity windows, then OpenSTA at TT with both levels' parasitics
+# activity windows, then OpenSTA at TT with both levels' parasitics, which writes the power
+# report (reports/power.txt) with the ratios and the gated-flop share judged against their limits
 STA_POWER := $(STA_BUILD)/power
 STA_SIM_SOURCES := $(STA_ROOT)/rtl/wga_pkg.sv $(STA_POWER)/asap7_cells.sv \
 	$(STA_ROOT)/sim/ICGx1_ASAP7_75t_L.sv $(STA_ROOT)/sim/fakeram_256x128.sv $(STA_ROOT)/sim/fakeregfile_64x64.sv \
@@ -61,11 +64,15 @@ $(STA_POWER)/sim/Vwga_power_bench: $(wildcard $(STA_SIM_SOURCES)) $(STA_POWER)/a
 	  -Mdir $(STA_POWER)/sim > $(STA_BUILD)/logs/power_build.log 2>&1 \
 	  || { tail -20 $(STA_BUILD)/logs/power_build.log; echo "CHECK FAIL power-ratios: the gate-level bench does not build"; exit 1; }
 
-power-ratios: $(STA_POWER)/sim/Vwga_power_bench gated-flops
+# The gated-flop share is judged in the power report, so a failing share does not stop the runs.
+# Old reports are removed first so that a failed step cannot leave one behind.
+power-ratios: $(STA_POWER)/sim/Vwga_power_bench
 	@mkdir -p $(STA_BUILD)/logs $(STA_BUILD)/reports
+	rm -f $(STA_BUILD)/reports/gated_flops.txt $(STA_BUILD)/reports/power.txt $(STA_POWER)/activity/runs.txt
+	-$(STA_GATED_FLOPS)
 	cd $(STA_ROOT) && python3 $(STA_CHECKS)/power_runs.py --binary $< --top-netlist $(STA_TOP_NETLIST) \
 	  --tile-netlist $(STA_TILE_NETLIST) --output $(STA_POWER)/activity
 	@POWER_ACTIVITY=$(STA_POWER)/activity POWER_SCOPE=dut $(STA_ENV) $(STA_TIME) \
 	  sta -no_splash -exit $(STA_CHECKS)/power.tcl > $(STA_BUILD)/logs/power.log 2>&1; \
-	status=$$?; grep -v '^Warning\|^elapsed' $(STA_BUILD)/logs/power.log | tail -3; \
+	status=$$?; grep -v '^Warning\|^elapsed\|^Command exited' $(STA_BUILD)/logs/power.log | tail -4; \
 	grep -q '^CHECK PASS' $(STA_BUILD)/logs/power.log && exit $$status || exit 1

@@ -139,8 +139,7 @@ def main():
         top = own_counts(modules["wga_top"], modules, cells)
         whole = classify(modules["wga_top"], modules, cells)
     except (CheckError, liberty.LibertyError, netlist.NetlistError, OSError) as error:
-        print(f"CHECK FAIL {NAME}: {error}")
-        return 1
+        return finish(arguments.report, [], f"CHECK FAIL {NAME}: {error}")
 
     rows = [("wga_tile, one copy", tile), ("wga_top, own flops", top), ("wga_top with 12 tiles", whole)]
     lines = ["flops behind clock gates in the final netlists",
@@ -159,23 +158,26 @@ def main():
     tile_gated, tile_total = share(tile)
     top_gated, top_total = share(top)
     lines += ["", f"the specification's limit: at least {100 * LIMIT:.0f}% of all flops"]
-    report = Path(arguments.report)
-    report.parent.mkdir(parents=True, exist_ok=True)
-    report.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[4:]))
 
+    # Verdict, also written to the report for the power report to quote
     if total == 0 or tile_total == 0 or top_total == 0:
-        print(f"CHECK FAIL {NAME}: a level has no flops")
-        return 1
-    if total != top_total + 12 * tile_total or gated < top_gated + 12 * tile_gated:
-        print(f"CHECK FAIL {NAME}: the flat count disagrees with the levels")
-        return 1
-    if gated < LIMIT * total:
-        print(f"CHECK FAIL {NAME}: {100 * gated / total:.1f}% of {total} flops gated, at least {100 * LIMIT:.0f}% required")
-        return 1
-    print(f"{100 * gated / total:.1f}% of {total} flops gated")
-    print(f"CHECK PASS {NAME}")
-    return 0
+        verdict = f"CHECK FAIL {NAME}: a level has no flops"
+    elif total != top_total + 12 * tile_total or gated < top_gated + 12 * tile_gated:
+        verdict = f"CHECK FAIL {NAME}: the flat count disagrees with the levels"
+    elif gated < LIMIT * total:
+        verdict = f"CHECK FAIL {NAME}: {100 * gated / total:.1f}% of {total} flops gated, at least {100 * LIMIT:.0f}% required"
+    else:
+        lines.append(f"{100 * gated / total:.1f}% of {total} flops gated")
+        verdict = f"CHECK PASS {NAME}"
+    return finish(arguments.report, lines, verdict)
+
+
+def finish(path, lines, verdict):
+    report = Path(path)
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text("\n".join(lines + [verdict]) + "\n")
+    print("\n".join(lines[4:] + [verdict]))
+    return 0 if verdict.startswith("CHECK PASS") else 1
 
 
 if __name__ == "__main__":
