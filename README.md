@@ -64,51 +64,40 @@ from a report, a review or a failing test, written in its commit. Die and core a
 Closed:
 
 - Specification, interface specification, design review and integration notes (`doc/`); review rows
-  R1 to R10 name what covers them.
+  R1 to R22 name what covers them (R16 to R22 from the closure work: gated memory clocks, the padded
+  register tree, the new grid and feed).
 - Reference model, vector generator and the check of the committed vectors (`model/`, `tests/`).
-- RTL of both levels at full size with clock gating and operand isolation; both testbenches pass every
-  run, and coverage and mutants pass at both levels (in CI).
-- Tile flow from synthesis to GDS and hand-off views (`make tile-views`), with scan chains, lockup
-  latches on the mean clock arrival, port buffers and an ECO of Vt swaps and buffers on the two nets
-  that broke the slew limit. Built by make from an empty folder it gives the signed-off views again, and
-  its full sign-off ends in SIGNOFF PASS (27 checks, `runs/tile_route_signoff.rst`).
-- Top flow from synthesis to GDS (`make top-final`): fences, port buffers, own tile trunk, hold repair
-  with the kit's delay cells, two CUGR global-route and repair passes, detailed route with 0 markers, an
-  ECO of Vt swaps, fill and a merged GDS. Its full sign-off run passes drc, lvs, routing, grid, power,
-  levels, equivalence, gate-level simulation, crossings and the constraint checks.
-- Own checks (`make own-checks`, `checks/`) on the final layouts: scan shift through all 24 top chains
-  and the tile's 4, four-state reset simulations at the minimum reset length, SLVT share, utilization,
-  channel widths, clock insertion and skew. Each was seen to fail on a bad input (`runs/checks_layout.rst`,
-  `runs/checks_sta.rst`).
-- `scan_en` is cut in both levels' flow SDCs; the flat timing check's shift run takes the constants off
-  the SE pins and the cut to the clock gates and times every path from `scan_en` at the scan clock on
-  the final netlists: +2,481 ps setup at SS and +35.3 ps hold at FF. With `scan_en` arriving 9.9 ns into
-  the cycle it fails on that path alone (`runs/checks_sta.rst`).
-- `make signoff` builds both levels and runs the sign-off command and the own checks, and fails where any
-  of them fails.
+- RTL of both levels at full size with clock gating and operand isolation; since 0249f16 each memory's
+  clocks run only for its accesses (the reason was the power report: 38 mW of clock-pin power in every
+  run). Both testbenches pass every run, coverage and mutants pass at both levels (in CI), and extra
+  benches count the edges behind every clock gate in idle and disabled windows, which catches the
+  mutants that hold a gate open.
+- Tile flow from synthesis to GDS and hand-off views (`make tile-views`); its full sign-off ends in
+  SIGNOFF PASS (27 checks) with the power of its sustained full-load run, 25.97 mW, and 0.36% / 0.43%
+  drop (commit d146bef, flow 257c1cd).
+- Top flow from synthesis to GDS (`make top-final`) with the new power grid (M8/M9 1.5 um straps on
+  5 um, M6/M7 doubled over the tiles), a register tree evened out to the tiles' flops by pads pushed up
+  the tree, two CUGR repair passes, detailed route, an ECO with Vt swaps and delay cells, and final
+  timing written per corner as sign-off times it (`flow/top/corner_timing.tcl`, which on the third
+  run's database gives sign-off's -25.1 ps and -21.3 ps exactly).
+- Hand-off views by make (`make handoff`), each read once by its consumer; the power report for the
+  three loads (`make power-ratios`).
+- Own checks (`make own-checks`, `checks/`): scan shift, four-state reset, layout targets (now judging
+  the 30 ps balance of the top's registers and memories to the tiles' flops), summed IR, flat timing,
+  power ratios. Each was seen to fail on a bad input.
 
-Open (each in `signoff/pending`):
+Open:
 
-- Top timing: setup -25.1 ps in sign-off on 21 endpoints from `w_valid` into the ingress control
-  registers, and hold -21.3 ps at FF on 4 endpoints (a scan link between the tile reset registers, scan
-  links into the collection registers, `w_type` into `u_ingress.first_q`). The ingress control registers
-  sit at the early end of the top's tree at SS and the late end at FF, so hold and setup meet on the same
-  paths; their tree branch needs rebuilding. The ECO stage can add delay cells (`TOP_ECO_HOLD=1`), but
-  their incremental route stopped with DRT-1231 on a pin that no edit touched, so by default it only
-  swaps threshold voltages.
-- Top flops spread from 90.3 ps before to 64.7 ps after the tiles' flops at SS, against the plan's 30 ps;
-  flat timing reads -31.3 ps setup at SS, since the port budget then counts from the mean of all flops.
-- Clock slew: 4 top register clock pins over 60 ps at TT (115.9 ps at `u_amax.read_valid_q`); one data pin
-  at 328 ps against 320 ps at SS.
-- IR drop: 5.69% (VDD) and 5.95% (VSS) against the top's 2.5%, summed with the tile 6.12% against 3%. The
-  worst is at the result memories on the east edge, 40 to 45 um past the last column of feed points; the
-  M8/M9 grid and the east strip's feed need work, which means a new floorplan stage for the top.
-- Half-load power 59.3% of full load against 58% on the final netlists; the memories' stand-in Liberty
-  adds a fixed 38 mW to every run, and standard cells alone read 54.8%.
-- Mutant survivors that no pins-only test can catch are listed with their reasons in
-  `runs/mutants_second.rst`. The specification's test list asks for cases the benches do not have yet:
-  `half` entered from full load and left on consecutive passes, `HIST_CLR` and `ERR_CLR` in one packet
-  with a new error, and the tile reset with `op_en` low.
+- The fourth top run (commit 6f7dddb and later) is being routed; its sign-off has not run. The figures
+  in the table above are the third run's (flow 2560199), whose misses stand in `signoff/pending`.
+- The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
+  puts about half of the top's figure in 2.4 um of the tile's own straps (`runs/top_ir_trials.rst`).
+  The 20 um feed pitch that the grid needs at full-load tile current is stated as a requirement on the
+  chip's grid.
+- Mutant survivor: top 26 (`u_ingress.pass_slot[0]` stuck at 1 in the latency rule's older-pass term),
+  which the pins do not show. The specification's reset table counts the tiles one edge behind the top,
+  while the RTL registers the reset twice (the top's reset register and a copy beside each tile); the
+  benches reset at the specified 8 edges and pass, and the table is still to be corrected.
 - `LANES = 16` is built only through synthesis.
 
 ## Test command
@@ -120,8 +109,8 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. In a clean clone with an empty HOME it passed in 1,209 s (20 minutes) on
-this machine, at commit f5c6da1.
+tile and the synthesized top. In a clean clone with an empty HOME it passed in 939 s (16 minutes) on
+this machine, at commit 6f7dddb.
 
 ## Tools
 
