@@ -450,3 +450,59 @@ the top's registers sit 33 ps before the tiles'), func FF and shift FF -21.3 ps 
 misses), shift SS passes; every path from ``scan_en`` meets the scan clock (+2,481.4 ps setup at SS,
 +35.3 ps hold at FF). ``make power-ratios``: idle 4.1%, half 59.3% of full load (over 58%; 54.8% in
 standard cells alone), 95.7% of flops gated.
+
+Fourth run: gated memories, new grid and feed, padded register tree
+--------------------------------------------------------------------
+
+The fourth run (RTL 0249f16 with the memories' gated clocks; flow 3c7e031 for the grid, 6f7dddb for
+the tree) carries every fix that the third run's reports justified:
+
+- the grid of ``runs/top_ir_trials.rst``: M8/M9 1.5 um straps on a 5 um pitch, M6/M7 at 5.4 um over the
+  tiles, feed points on a 20 um pitch over the whole outline;
+- a register tree evened out to the tiles' flops: tree cells swapped to LVT (22 repeaters), registers
+  moved off six nets that also fed tree cells (``u_amax.read_valid_q`` among them), a BUFx12 behind the
+  history memory's clock gate, which drove its 25 fF pin itself (256 ps of slew at SS), two delay
+  buffers at the tile trunk's root, and pads in front of the cells whose whole branch was early;
+- the ECO reading the route SPEF before the SDC, its delay cells on by default, with the wires of every
+  net within 2 um of a new cell cleared against DRT-1231; a hold margin of 25 ps at the second repair
+  pass; slew and capacitance margins of 10% in repair.
+
+The tree took three tries at the tree stage, each from the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - padding
+     - pads
+     - registers against the tiles' flops, SS
+     - same, FF
+     - WNS after the tree
+     - hold
+   * - in front of each leaf, registers left on six tree nets
+     - 1,904
+     - -36.8 to +222.1 ps (leaves padded twice over through a repeater)
+     -
+     - -56.7 ps
+     - -141.8 ps
+   * - in front of each leaf, registers split off
+     - 1,906
+     - -11.4 to +19.2 ps
+     - -18.5 to +29.1 ps
+     - -3.5 ps
+     - +3.2 ps
+   * - pushed up to the highest cell whose whole branch needs them, SS and FF traded
+     - 191
+     - -13.6 to +18.2 ps
+     - -14.5 to +18.4 ps
+     - -4.6 ps
+     - +3.9 ps
+
+The second try's global route read -18.5 ps at the second repair pass and -34.4 ps at the route stage's
+own global route, which stops the stage before detailed routing. The worst paths were ``w_valid`` into
+the enables of the W0 banks' clock gates: the pads sat below the gates, so each gate's clock arrived
+about 100 ps ahead of its registers and its enable check lost that time. Pushed up the tree, the pads
+move a gate with its registers. On global-route parasitics the leaves then read -27.4 to +35.8 ps
+around the tiles' flops at SS, against -13.6 to +18.2 ps on the placement estimate; the tree is not
+padded again there, because in the third run the long tree wires read faster extracted than routed.
+The second repair pass ended at +15.9 ps and +1.9 ps of hold with 80 wire overflows, and the route
+stage's own global route read +19.1 ps and -10.1 ps.
