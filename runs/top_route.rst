@@ -467,7 +467,7 @@ the tree) carries every fix that the third run's reports justified:
   net within 2 um of a new cell cleared against DRT-1231; a hold margin of 25 ps at the second repair
   pass; slew and capacitance margins of 10% in repair.
 
-The tree took three tries at the tree stage, each from the same placement:
+The tree took four tries at the tree stage, each from the same placement:
 
 .. list-table::
    :header-rows: 1
@@ -476,31 +476,36 @@ The tree took three tries at the tree stage, each from the same placement:
      - pads
      - registers against the tiles' flops, SS
      - same, FF
-     - WNS after the tree
-     - hold
-   * - in front of each leaf, registers left on six tree nets
-     - 1,904
-     - -36.8 to +222.1 ps (leaves padded twice over through a repeater)
+     - after the tree: WNS, hold
+     - second repair pass: WNS, hold
+   * - in front of each leaf, registers left on tree nets (the split missed them)
+     - 2,004
+     - -9.2 to +222.1 ps (leaves padded twice over through a repeater)
      -
-     - -56.7 ps
-     - -141.8 ps
-   * - in front of each leaf, registers split off
+     - -56.7 ps, -141.8 ps
+     - stopped
+   * - in front of each leaf, registers split off, SS only
      - 1,906
-     - -11.4 to +19.2 ps
+     - -10.9 to +19.2 ps
      - -18.5 to +29.1 ps
-     - -3.5 ps
-     - +3.2 ps
+     - -3.5 ps, +3.2 ps
+     - +6.4 ps, +8.4 ps (stopped for the review's findings R17 to R19)
+   * - in front of each leaf, SS and FF traded, memories 10 ps early behind a buffer
+     - 1,903
+     - -14.7 to +19.2 ps
+     - -13.3 to +19.6 ps
+     - -4.3 ps, +5.6 ps
+     - -18.5 ps, +23.6 ps (route stage's global route -34.4 ps: no detailed route)
    * - pushed up to the highest cell whose whole branch needs them, SS and FF traded
      - 191
      - -13.6 to +18.2 ps
      - -14.5 to +18.4 ps
-     - -4.6 ps
-     - +3.9 ps
+     - -4.6 ps, +3.9 ps
+     - +15.9 ps, +1.9 ps
 
-The second try's global route read -18.5 ps at the second repair pass and -34.4 ps at the route stage's
-own global route, which stops the stage before detailed routing. The worst paths were ``w_valid`` into
-the enables of the W0 banks' clock gates: the pads sat below the gates, so each gate's clock arrived
-about 100 ps ahead of its registers and its enable check lost that time. Pushed up the tree, the pads
+In the third try the worst paths at global route were ``w_valid`` into
+the enables of the W0 banks' clock gates: the pads (about 100 ps) sat below the gates, so a gate's clock
+arrived that much earlier against its registers' and its enable check lost that time. Pushed up the tree, the pads
 move a gate with its registers. On global-route parasitics the leaves then read -27.4 to +35.8 ps
 around the tiles' flops at SS, against -13.6 to +18.2 ps on the placement estimate; the tree is not
 padded again there, because in the third run the long tree wires read faster extracted than routed.
