@@ -76,6 +76,45 @@ for {set swaps 0} {$swaps < 200} {incr swaps} {
     $candidate_delay $worst_slack]
 }
 
+# Threshold-voltage swaps for hold
+# A cell on a hold miss, the launching flop included, goes to its slower twin (SLVT to LVT, LVT
+# to RVT), which has the same layout, so no wire moves and no route is needed. A swap that does
+# not help or takes setup below its margin is taken back. Delay cells follow only for what is left.
+set hold_tried {}
+set hold_swaps 0
+set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
+for {set round 0} {$round < 50} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  if {$worst eq "" || [get_property $worst slack] >= $hold_target} break
+  set before [get_property $worst slack]
+  set endpoint [get_property $worst endpoint]
+  set swapped_one 0
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$name in $hold_tried || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
+    set slower ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
+    if {[get_lib_cells -quiet */$slower] eq ""} continue
+    lappend hold_tried $name
+    replace_cell $cell $slower
+    set after [get_property $endpoint slack_min]
+    if {![string is double -strict $after] || $after <= $before + 0.2 || [sta::worst_slack -max] < $setup_floor} {
+      replace_cell $cell $master
+      continue
+    }
+    puts $report [format "hold: %s %s to %s, %.1f ps to %.1f ps at %s" $name $master $slower \
+      $before $after [get_full_name $endpoint]]
+    incr hold_swaps
+    set swapped_one 1
+    break
+  }
+  if {!$swapped_one} break
+}
+puts "eco: $hold_swaps Vt swaps for hold, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+
 # Delay cells for hold
 # Most misses are inputs into the ingress control registers, which the tree clocks up to
 # 100 ps after the port budget's reference at FF. Each gets delay cells in front of the
