@@ -511,3 +511,42 @@ around the tiles' flops at SS, against -13.6 to +18.2 ps on the placement estima
 padded again there, because in the third run the long tree wires read faster extracted than routed.
 The second repair pass ended at +15.9 ps and +1.9 ps of hold with 80 wire overflows, and the route
 stage's own global route read +19.1 ps and -10.1 ps.
+
+The route stage (78 minutes on eight threads, 21.9 GB) cleared the router's markers in seven passes
+(5,282, 555, 453, 26, 4, 4, 0) and left 356,276 vias. Its own report, in a session with both corners
+and the SDC read before the SPEF, read +14.9 ps and -1.3 ps of hold. ``flow/top/corner_timing.tcl`` on
+the route database, one corner a session as sign-off times it, read +9.1 ps setup and +8.9 ps hold at
+SS, -1.3 ps of hold at FF (a scan link from ``u_collect.gen_write[4].write_q`` into
+``u_egress.read_enable[5]``) and +122.7 ps and +4.6 ps at TT.
+
+The ECO's first start put one delay cell in front of that scan input; its incremental detailed route
+had 493 markers at 40% of its first pass after 12 minutes and was stopped. The stage now swaps a cell
+on each hold miss to its slower twin first. One swap (``write_q`` to ``SDFHx1_ASAP7_75t_R``) took the
+miss from -1.3 ps to +9.2 ps, so no delay cell and no route was needed (71 s)::
+
+   hold: u_collect.gen_write[4].write_q$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, -1.3 ps to 9.2 ps at u_egress.read_enable[5]$_SDFF_PN0_/SI
+   eco: 1 Vt swaps for hold, worst hold slack 2.2 ps
+   eco: 0 delay cells, 0 hold endpoints left
+
+The final stage (550 s, 9.2 GB) then gave, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - worst hold
+   * - SS
+     - +9.1 ps
+     - +13.1 ps
+   * - FF
+     - +158.9 ps
+     - +2.2 ps
+   * - TT
+     - +122.7 ps
+     - +8.4 ps
+
+The layout check on the same routes (one run before the swap, ``build/top_eco0``) puts the top's flops
+and memories from 73.9 ps before to 4.1 ps after the tiles' flops at SS and from 21.6 ps before to 20.1 ps
+after at FF: the extracted tree spreads 78 ps at SS against 32 ps on the placement estimate that the
+padding used, so the plan's 30 ps is missed at SS.
