@@ -261,14 +261,36 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - ``top_ir_trials.rst``
-   * - top, fourth run: gated memories, new grid, padded register tree
+   * - top, fourth run, second tree try (leaf pads at SS)
      - top
      - 0249f16, flow 8b76a00
-     - second global route and repair
+     - second global route and repair (stopped for the review)
      - +6.4
      - 0
      - +8.4
      - 98 (CUGR)
      -
+     -
+     - ``top_route.rst``
+   * - top, fourth run, third tree try (leaf pads, SS and FF)
+     - top
+     - 0249f16, flow 8b76a00 and the review's fixes
+     - route stage's global route (stopped: WNS under -20 ps)
+     - -34.4
+     - -318.2
+     - +16.9
+     -
+     -
+     -
+     - ``top_route.rst``
+   * - top, fourth run: pads pushed up the tree
+     - top
+     - 0249f16, flow 6f7dddb, ECO 8b7f5ef
+     - detailed route, Vt-swap ECO, final, per-corner timing
+     - +9.1 (SS, one corner a session)
+     - 0
+     - +2.2 (FF)
+     - 80 (CUGR, second repair pass)
+     - 0 (router)
      -
      - ``top_route.rst``
