@@ -26,3 +26,4 @@ close $report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary >> $top_build/reports/final_$corner.timing.txt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary >> $top_build/reports/final_$corner.timing.txt
 puts [format "final %s: setup WNS %.1f ps, hold worst %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $top_build/reports/final_$corner.timing.txt

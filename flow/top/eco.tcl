@@ -115,6 +115,55 @@ for {set round 0} {$round < 50} {incr round} {
 }
 puts "eco: $hold_swaps Vt swaps for hold, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
+# Threshold-voltage swaps for slew
+# The driver of each pin over its slew limit goes to its faster twin (RVT to LVT, LVT to SLVT),
+# which drives harder from the same layout; the fourth run's sign-off found six pins at 322 to
+# 339 ps against 320 ps at SS. A swap that takes hold below its floor is taken back.
+proc slew_violators {} {
+  set file [file join $::top_build reports eco_slew.txt]
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+set slew_tried {}
+for {set round 0} {$round < 5} {incr round} {
+  set violators [slew_violators]
+  if {![llength $violators]} break
+  set swapped_one 0
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$pin eq ""} continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$cell_name in $slew_tried || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+    set faster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]
+    if {[get_lib_cells -quiet */$faster] eq ""} continue
+    lappend slew_tried $cell_name
+    replace_cell $cell $faster
+    if {[sta::worst_slack -min] < $hold_floor} {
+      replace_cell $cell $master
+      puts $report "slew: $cell_name kept as $master for hold"
+      continue
+    }
+    puts $report "slew: $cell_name $master to $faster, for $name"
+    incr slew_swaps
+    set swapped_one 1
+  }
+  if {!$swapped_one} break
+}
+puts "eco: $slew_swaps Vt swaps for slew, [llength [slew_violators]] pins over the slew limit left"
+
 # Delay cells for hold
 # Most misses are inputs into the ingress control registers, which the tree clocks up to
 # 100 ps after the port budget's reference at FF. Each gets delay cells in front of the
