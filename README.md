@@ -14,48 +14,47 @@ and placed twelve times under `wga_top`.
 activation wires on M7 (pink) and the gradient and drain wires on M6 (blue), ingress and west pins on the
 left, the seven memories down the east edge.*
 
-**Status: the tile is signed off, the top is not.** The tile's full sign-off run ends in SIGNOFF PASS
-(27 checks) on `build/wga_tile` as `make tile-views` builds it from the committed flow (flow 257c1cd; the
-same views as the first passing run of flow eac6798). The top is built by `make top-final` on those
-views to a final database, netlist, SPEF and merged GDS (flow 2560199): 0 router markers, +5.8 ps setup
-and -21.3 ps hold on the flow's extracted parasitics. Its full sign-off run
-(`signoff run signoff/wga_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 25 checks pass, drc, lvs,
-routing, grid, power and levels among them, and four fail: ir (5.69% and 5.95% against 2.5%), slack
-(setup -25.1 ps, hold -21.3 ps), clocks (clock slew at TT) and electrical (one pin at 328 ps).
-Each miss is a row in `signoff/pending`. Figures below name their run and commit; `runs/runs.rst` lists
-the runs.
+**Status: the tile is signed off, the top is not yet.** The tile's full sign-off run ends in SIGNOFF
+PASS (27 checks) at its sustained full-load power (commit d146bef, flow 257c1cd). The top's fourth run
+(RTL 0249f16, flow 6f7dddb, ECO 8b7f5ef) is routed with 0 router markers and its full sign-off run
+(`signoff run signoff/wga_top.toml -j 12 --record`, 56 minutes) passes 25 checks; slack, clocks and ir
+meet their limits and fail only on the pending rows of the third run, which have since been removed,
+and electrical stays open on six data pins at 322 to 339 ps against 320 ps at SS. The ECO stage now
+swaps those pins' drivers to LVT; the top is being rebuilt from that stage and signed off again. Each
+remaining miss is a row in `signoff/pending`. `runs/runs.rst` lists the runs.
 
 ## Targets and measured results
 
-"Sign-off" is the full run named in the last column; "flow" is the flow's own extracted timing.
+"Sign-off" is the full run of the fourth top run (flow 8b7f5ef) unless another run is named.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| function, bit-exact against the model | every bench run | 5 of 5 runs pass, also on the routed netlist (`gatesim`) | 15 bench items and 24 gatesim items pass, also on the final netlist | tile and top sign-off runs below |
-| throughput | 384 MACs per cycle | | 384 | top sign-off, flow 2560199 (`bench_macs_per_cycle`) |
-| latency at the pins | at most 22 cycles | | 17 | top sign-off, flow 2560199 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | `runs/mutants_second.rst`; `mutants` passes in both sign-off runs |
-| coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.1% | `runs/mutants_second.rst`; `coverage` passes in both sign-off runs |
-| cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,934 and 19 macros | sign-off `size` |
-| setup at SS | 0 | +2.35 ps | -25.1 ps, 21 endpoints from `w_valid` (flow: +5.8 ps) | tile sign-off, flow 257c1cd; top sign-off, flow 2560199 |
-| hold at FF (and TT, SS) | 0 | +2.03 ps | -21.3 ps at FF on 4 endpoints, -7.7 ps at TT, -5.6 ps at SS | same runs |
-| flat timing, top with 12 tile copies | 0 | | setup -31.3 ps at SS, hold -21.3 ps at FF; `scan_en` paths at the scan clock +2,481 ps and +35.3 ps | `make flat-timing` on the final netlists of flow 2560199, `runs/top_route.rst` |
-| global-route overflow | 0 | 0 | 191 wire overflows left by CUGR, cleared by the detailed router | `runs/tile_route_signoff.rst`, `runs/top_route.rst` third run |
-| router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc (322 windows) and lvs pass | tile and top sign-off runs |
-| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | one pin at 328 ps at SS; 4 of 4,376 register clock pins over 60 ps at TT (worst 115.9 ps) | top sign-off, flow 2560199 |
-| clock tree | port registers near the mean; top registers within 30 ps of the tiles' flops (plan) | passes | sign-off's port-register check passes; top flops from 90.3 ps before to 64.7 ps after the tiles' flops at SS | top sign-off; `make check-layout`, flow 2560199 |
-| SLVT share of cells | at most 25% | 15.68% | 8.26%, chip 15.11% | `make check-layout`, flow 2560199 |
-| tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), core 7,511.7 um2, 51.8% at the start, 57.9% routed | | tile sign-off |
-| top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off; `make check-layout` |
-| static IR drop | 3% (top 2.5%, tile 0.5%) | 0.174% | 5.69% (VDD), 5.95% (VSS); summed 6.12% | sign-off `ir`; `make check-ir-sum` |
-| power, workload | | 8.90 mW | 187.2 mW (sign-off, TT); 383.7 mW in the own gate-level run | top sign-off; `make power-ratios` |
-| idle / half power, gated flops | 15%, 58%, 90% | | 4.1%, 59.3% (over; 54.8% in standard cells alone), 95.7% gated | `make power-ratios` on the final netlists of flow 2560199 |
-| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | `make own-checks`, flow 2560199 |
+| function, bit-exact against the model | every bench run | 6 of 6 runs pass, also on the routed netlist (`gatesim`) | 15 bench items and 24 gatesim items pass, also on the final netlist | tile and top sign-off |
+| throughput | 384 MACs per cycle | | 384 | top sign-off (`bench_macs_per_cycle`) |
+| latency at the pins | at most 22 cycles | | 17 | top sign-off |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | `mutants` passes in both sign-off runs |
+| coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` passes in both sign-off runs |
+| cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,869 and 19 macros | sign-off `size` |
+| setup at SS | 0 | +2.35 ps | +9.09 ps | tile sign-off (flow 257c1cd), top sign-off |
+| hold at FF, TT and SS | 0 | +2.03 ps | +2.15 ps (worst corner) | same runs |
+| flat timing, top with 12 tile copies | 0 | | setup -35.6 ps at SS (scan_in into tile 0_0's first scan flops), hold -3.4 ps at FF; shift mode passes | `make flat-timing`, flow 8b7f5ef |
+| global-route overflow | 0 | 0 | 80 wire overflows left by CUGR, cleared by the detailed router | `runs/top_route.rst` fourth run |
+| router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
+| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | clock pins pass; 6 data pins at 322 to 339 ps at SS (open; the ECO now swaps their drivers) | top sign-off |
+| clock tree | port registers near the mean; top registers within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; top flops and memories from 73.9 ps before to 4.1 ps after the tiles' flops at SS, within 21.6 ps at FF | top sign-off; `make check-layout` |
+| SLVT share of cells | at most 25% | 15.68% | 6.90%, chip 14.95% | `make check-layout`, flow 8b7f5ef |
+| tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
+| top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
+| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (VDD), 2.33% (VSS); summed 2.92% | sign-off `ir`; `make check-ir-sum` |
+| power, full load | | 25.97 mW | 363.0 mW (sign-off, TT); 357.4 mW in the own gate-level run | sign-off `power`; `make power-ratios` |
+| idle / half power, gated flops | 15%, 58%, 90% | | 4.2%, 54.9%, 95.7% gated | `make power-ratios` on the final netlists, flow 8b7f5ef |
+| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | `make own-checks`, flow 8b7f5ef |
 
 ## RTL freeze
 
-The RTL is frozen at commit e9b9947 (the last change to `rtl/`). From here an RTL change needs a reason
-from a report, a review or a failing test, written in its commit. Die and core areas: tile 7,890.8 and
+The RTL was frozen at commit e9b9947. Since then one change landed, with its reason in the commit: the
+memories' clock gates (0249f16), for the power report. Any further RTL change needs a reason from a
+report, a review or a failing test, written in its commit. Die and core areas: tile 7,890.8 and
 7,511.7 um2 (sign-off, flow 257c1cd); top die 450.144 x 345.6 um (155,570 um2), core 449.28 x 344.52 um
 (154,786 um2) from (0.432, 0.54) um (top sign-off, flow 2560199).
 
@@ -88,8 +87,15 @@ Closed:
 
 Open:
 
-- The fourth top run (commit 6f7dddb and later) is being routed; its sign-off has not run. The figures
-  in the table above are the third run's (flow 2560199), whose misses stand in `signoff/pending`.
+- Top electrical: six data pins over 320 ps at SS in the fourth run's sign-off (worst 338.7 ps at
+  `_16492_/C1`). The ECO stage swaps their drivers to LVT, which clears them in the flow's own view; the
+  rebuilt top's sign-off is the run that must show it.
+- Top flops and memories against the tiles' flops: 73.9 ps early at SS against the plan's 30 ps (own
+  layout check). The tree is padded on the placement estimate, where it spreads over 32 ps; extracted
+  it spreads over 78 ps.
+- Flat timing: setup -35.6 ps at SS from `scan_in` into tile 0_0's first scan flops, whose port budget
+  counts from the mean of all 50,721 flops when the tiles are timed flat, and hold -3.4 ps at FF into
+  `u_ingress.blocks_left_q[1]`. Sign-off, which times the tiles by their views, passes.
 - The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
   puts about half of the top's figure in 2.4 um of the tile's own straps (`runs/top_ir_trials.rst`).
   The 20 um feed pitch that the grid needs at full-load tile current is stated as a requirement on the
@@ -98,6 +104,7 @@ Open:
   which the pins do not show. The specification's reset table counts the tiles one edge behind the top,
   while the RTL registers the reset twice (the top's reset register and a copy beside each tile); the
   benches reset at the specified 8 edges and pass, and the table is still to be corrected.
+- No `make signoff` from a clean checkout has been run at this commit, and release 1.0 is not made.
 - `LANES = 16` is built only through synthesis.
 
 ## Test command
