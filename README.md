@@ -8,11 +8,13 @@ updates the sub-block's amax history in a seventh memory, and the results, the a
 scale leave on a 64-bit stream. The target is ASAP7 at 943 ps (1.06 GHz): `wga_tile` is hardened once
 and placed twelve times under `wga_top`.
 
-<img src="runs/wga_top_final.png" width="460" alt="wga_top final layout">
+<img src="runs/wga_top_floorplan.png" width="460" alt="wga_top floorplan">
 
-*`wga_top` final layout (flow 2560199, third run in `runs/top_route.rst`): twelve tiles under the
-activation wires on M7 (pink) and the gradient and drain wires on M6 (blue), ingress and west pins on the
-left, the seven memories down the east edge.*
+*`wga_top` final layout without wires (fourth run, flow eaeed48, drawn by `flow/top/floorplan_picture.tcl`):
+the twelve tiles in three rows of four, the west strip with the ingress and the west pins on the left,
+the north band above row 0, and the east strip with the history memory in the north-east corner and the
+six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
+same run with its wires.*
 
 **Status: the tile is signed off, the top is not yet.** The tile's full sign-off run ends in SIGNOFF
 PASS (27 checks) at its sustained full-load power (commit d146bef, flow 257c1cd). The top's fourth run
