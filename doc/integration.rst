@@ -161,12 +161,16 @@ chip registers they talk to.
 
    * - figure
      - value
-   * - insertion delay, ``clk`` pin to the mean arrival at the port registers, slow corner
-     - not yet measured (it is taken from the routed top)
-   * - insertion delay, fast corner
-     - not yet measured
-   * - spread of the port registers around that mean
-     - 30 ps at most (the design limit)
+   * - insertion delay, ``clk`` pin to the mean arrival at the top's flops, slow corner (SS)
+     - 687.5 ps
+   * - insertion delay, fast corner (FF)
+     - 425.4 ps
+   * - spread of the top's flops, SS and FF
+     - 637.6 to 715.6 ps, and 400.3 to 442.0 ps
+
+The figures are the layout check's on the fourth run's final layout (``make check-layout``, flow
+8b7f5ef), late arrivals with the SDC's 5% derates. The plan keeps the top's flops within 30 ps of the
+tiles' flops; at SS that run misses it by up to 44 ps on the early side.
 
 Port timing
 -----------
@@ -245,6 +249,36 @@ half-load ratios and the share of flops behind clock gates against the limits in
 specification (section Power). The memory figures are estimates, because the kit's memory Liberty has a
 typical view only and charges the macros' power to their clock pins. The chip total is 64 times the
 figure for the load that the clusters run.
+
+On the fourth run's final netlists (flow 8b7f5ef) the report reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - total
+     - standard cells
+     - of which the clock network
+     - memories (estimate)
+   * - ``workload`` (full load)
+     - 357.4 mW
+     - 347.4 mW
+     - 120.6 mW
+     - 10.0 mW
+   * - ``idle``
+     - 15.4 mW
+     - 14.5 mW
+     - 11.8 mW
+     - 0.9 mW
+   * - ``half``
+     - 196.1 mW
+     - 190.7 mW
+     - 67.5 mW
+     - 5.4 mW
+
+Idle standard-cell power is 4.2% of full load, half load 54.9%, and 95.7% of the flops sit behind clock
+gates. The sign-off power run of the same layout reads 363.0 mW for the top with each tile at its own
+full-load run.
 
 Operating the block
 -------------------
