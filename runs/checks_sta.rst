@@ -393,3 +393,43 @@ What was not run
 - No power per tile copy, no glitch power and no state-dependent leakage (duty fixed at one half).
 - The SRAM macros have only the kit's typical view, so their power and their timing at SS and FF are
   estimates (the sign-off SDC gives their cells a 10% derate for this).
+
+Fourth top run
+--------------
+
+On the fourth run's final netlists and SPEF (flow 8b7f5ef, before the ECO's slew swaps), with the
+power check now writing one report for the three loads (``reports/power.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third run (flow 2560199)
+     - fourth run (flow 8b7f5ef)
+   * - flat timing, func SS setup
+     - -31.3 ps (``w_valid`` into the ingress)
+     - -35.6 ps (``scan_in[1]`` into ``u_tile_0_0/tree_beat[0]`` SI)
+   * - flat timing, func FF hold
+     - -21.3 ps
+     - -3.4 ps (into ``u_ingress.blocks_left_q[1]``)
+   * - flat timing, shift SS and FF
+     - pass
+     - pass
+   * - power, full / idle / half load
+     - 383.7 / 52.2 / 227.5 mW
+     - 357.4 / 15.4 / 196.1 mW
+   * - memories' estimate in those runs
+     - 38.0 mW in each
+     - 10.0 / 0.9 / 5.4 mW
+   * - idle and half ratios, gated flops
+     - 4.1%, 59.3% (fail), 95.7%
+     - 4.2%, 54.9%, 95.7%
+   * - summed IR drop
+     - 6.12% (fail)
+     - 2.92% (top 2.49% VDD, tile 0.43% VSS)
+
+The flat setup miss is the port budget of ``scan_in``: flat, the budget counts from the mean arrival of
+all 50,721 flops (683.0 ps at SS), and the capturing flop inside the tile is clocked at 634.4 ps. The
+tile's own sign-off budget for that port starts from the tile's flops. The memory clock gating took the
+memories from 38 mW in every run to 10.0 mW at full load and 0.9 mW idle, which brought half load from
+59.3% to 54.9%.
