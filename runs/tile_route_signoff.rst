@@ -127,3 +127,30 @@ in its 906 bytes of record dates. Route 80 minutes on eight threads, ECO 819 s o
 That build is now ``build/wga_tile``, and ``signoff run signoff/wga_tile.toml -j 6 --record`` on it
 ended in SIGNOFF PASS wga_tile (27 passed), with the same figures as before, so ``runs/signoff.csv``
 did not change: setup +2.345 ps, hold +2.027 ps, power 8.8993 mW, cell area 4,347.8 um2.
+
+Sign-off at full-load power
+---------------------------
+
+The tile bench gained a sustained full-load run (``workload``: 20 back-to-back passes of n = 7 to 10,
+a beat every cycle, random operands on every lane), which the sign-off command takes as the tile's power
+workload, measured over the run's load window (``from_ns`` and ``to_ns`` in ``signoff/wga_tile.toml``),
+and an extra bench that counts the edges behind every clock gate. ``signoff run signoff/wga_tile.toml
+-j 4 --record`` on the unchanged tile (flow 257c1cd, commit d146bef) ended in SIGNOFF PASS wga_tile,
+27 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tile_random`` workload
+     - ``workload`` over its load window
+   * - power
+     - 8.90 mW
+     - 25.97 mW
+   * - static drop, VDD / VSS
+     - 0.174% (worst rail)
+     - 0.36% / 0.43%
+
+A twelfth of the tiles' share of the top's own full-load run is 25.0 to 25.4 mW, within 4% of the
+tile's figure; the tile bench's operands toggle on every lane at random, while the top workload's
+vectors come from the model's sub-block sweep.
