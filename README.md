@@ -16,18 +16,19 @@ the north band above row 0, and the east strip with the history memory in the no
 six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
 same run with its wires.*
 
-**Status: the tile is signed off, the top is not yet.** The tile's full sign-off run ends in SIGNOFF
-PASS (27 checks) at its sustained full-load power (commit d146bef, flow 257c1cd). The top's fourth run
-(RTL 0249f16, flow 6f7dddb, ECO 8b7f5ef) is routed with 0 router markers and its full sign-off run
-(`signoff run signoff/wga_top.toml -j 12 --record`, 56 minutes) passes 25 checks; slack, clocks and ir
-meet their limits and fail only on the pending rows of the third run, which have since been removed,
-and electrical stays open on six data pins at 322 to 339 ps against 320 ps at SS. The ECO stage now
-swaps those pins' drivers to LVT; the top is being rebuilt from that stage and signed off again. Each
-remaining miss is a row in `signoff/pending`. `runs/runs.rst` lists the runs.
+**Status: both levels pass the sign-off command; the design is not yet signed off as a whole.** The
+tile's full sign-off run ends in SIGNOFF PASS wga_tile (27 checks) at its sustained full-load power
+(commit d146bef, flow 257c1cd). The top's fourth run (RTL 0249f16, flow 6f7dddb, ECO eaeed48) is routed
+with 0 router markers, and its full sign-off run (`signoff run signoff/wga_top.toml -j 12 --record`,
+3,351 s, at commit a6299e3) ends in SIGNOFF PASS wga_top (29 checks). Two of the project's own checks
+still fail, so the design is not signed off by the requirements' rule (one `make signoff` with every
+own script passing): flat timing (-35.6 ps setup, -3.4 ps hold) and the 30 ps balance of the top's
+flops to the tiles' flops (73.9 ps at SS). No `make signoff` from a clean checkout has been run. Each
+miss is a row in `signoff/pending`; `runs/runs.rst` lists the runs.
 
 ## Targets and measured results
 
-"Sign-off" is the full run of the fourth top run (flow 8b7f5ef) unless another run is named.
+"Sign-off" is the top's passing full run (flow eaeed48, commit a6299e3) unless another run is named; its figures equal those of the run before the ECO's slew swaps (flow 8b7f5ef) except electrical.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -42,7 +43,7 @@ remaining miss is a row in `signoff/pending`. `runs/runs.rst` lists the runs.
 | flat timing, top with 12 tile copies | 0 | | setup -35.6 ps at SS (scan_in into tile 0_0's first scan flops), hold -3.4 ps at FF; shift mode passes | `make flat-timing`, flow 8b7f5ef |
 | global-route overflow | 0 | 0 | 80 wire overflows left by CUGR, cleared by the detailed router | `runs/top_route.rst` fourth run |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
-| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | clock pins pass; 6 data pins at 322 to 339 ps at SS (open; the ECO now swaps their drivers) | top sign-off |
+| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes (the ECO swapped four drivers to LVT; the run before read six pins at 322 to 339 ps) | top sign-off |
 | clock tree | port registers near the mean; top registers within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; top flops and memories from 73.9 ps before to 4.1 ps after the tiles' flops at SS, within 21.6 ps at FF | top sign-off; `make check-layout` |
 | SLVT share of cells | at most 25% | 15.68% | 6.90%, chip 14.95% | `make check-layout`, flow 8b7f5ef |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
@@ -89,9 +90,6 @@ Closed:
 
 Open:
 
-- Top electrical: six data pins over 320 ps at SS in the fourth run's sign-off (worst 338.7 ps at
-  `_16492_/C1`). The ECO stage swaps their drivers to LVT, which clears them in the flow's own view; the
-  rebuilt top's sign-off is the run that must show it.
 - Top flops and memories against the tiles' flops: 73.9 ps early at SS against the plan's 30 ps (own
   layout check). The tree is padded on the placement estimate, where it spreads over 32 ps; extracted
   it spreads over 78 ps.
