@@ -294,3 +294,14 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - ``top_route.rst``
+   * - top, fourth run, full sign-off after the slew swaps
+     - top
+     - a6299e3, flow eaeed48
+     - sign-off (SIGNOFF PASS wga_top, 29 checks, 3,351 s)
+     - +9.09 (sign-off)
+     - 0
+     - +2.15 (sign-off)
+     - 80 (CUGR)
+     - 0 (router), drc and lvs pass
+     - 5,901.6
+     - ``top_route.rst``

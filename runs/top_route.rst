@@ -550,3 +550,19 @@ The layout check on the same routes (one run before the swap, ``build/top_eco0``
 and memories from 73.9 ps before to 4.1 ps after the tiles' flops at SS and from 21.6 ps before to 20.1 ps
 after at FF: the extracted tree spreads 78 ps at SS against 32 ps on the placement estimate that the
 padding used, so the plan's 30 ps is missed at SS.
+
+The first full sign-off of the fourth run (flow 8b7f5ef, 56 minutes) passed 25 checks; slack, clocks
+and ir failed only because the third run's pending rows had nothing left under them, and electrical
+stayed open on six data pins at 322 to 339 ps (SS). The ECO then swapped four RVT drivers to LVT
+(flow eaeed48), the rows were removed, and the second full run ended in SIGNOFF PASS wga_top::
+
+   PASS  electrical   13 of 13 items passed, 1920 s
+   PASS  slack        36 of 36 items passed, 1920 s
+   PASS  ir           2 of 2 items passed, 2144 s
+   PASS  clocks       10 of 10 items passed, 3233 s
+   PASS  routing      6 of 6 items passed, 3351 s
+   figures: ... power_mw=363.04 setup_slack_ns=0.00909 hold_slack_ns=0.002152 ...
+   SIGNOFF PASS wga_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks on the same final still fail in two places (``signoff/pending``): flat timing and the
+30 ps balance. No ``make signoff`` from a clean checkout was run.
