@@ -35,23 +35,23 @@ miss is a row in `signoff/pending`; `runs/runs.rst` lists the runs.
 | function, bit-exact against the model | every bench run | 6 of 6 runs pass, also on the routed netlist (`gatesim`) | 15 bench items and 24 gatesim items pass, also on the final netlist | tile and top sign-off |
 | throughput | 384 MACs per cycle | | 384 | top sign-off (`bench_macs_per_cycle`) |
 | latency at the pins | at most 22 cycles | | 17 | top sign-off |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | `mutants` passes in both sign-off runs |
-| coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` passes in both sign-off runs |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30 (survivor 26), 20 of 20 | `mutants` in the tile sign-off (d146bef) and the top sign-off |
+| coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,869 and 19 macros | sign-off `size` |
 | setup at SS | 0 | +2.35 ps | +9.09 ps | tile sign-off (flow 257c1cd), top sign-off |
 | hold at FF, TT and SS | 0 | +2.03 ps | +2.15 ps (worst corner) | same runs |
-| flat timing, top with 12 tile copies | 0 | | setup -35.6 ps at SS (scan_in into tile 0_0's first scan flops), hold -3.4 ps at FF; shift mode passes | `make flat-timing`, flow 8b7f5ef |
+| flat timing, top with 12 tile copies | 0 | | setup -35.6 ps at SS (scan_in into tile 0_0's first scan flops), hold -3.4 ps at FF; shift mode passes | `make flat-timing`, flows 8b7f5ef and eaeed48 (same figures) |
 | global-route overflow | 0 | 0 | 80 wire overflows left by CUGR, cleared by the detailed router | `runs/top_route.rst` fourth run |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
 | slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes (the ECO swapped four drivers to LVT; the run before read six pins at 322 to 339 ps) | top sign-off |
-| clock tree | port registers near the mean; top registers within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; top flops and memories from 73.9 ps before to 4.1 ps after the tiles' flops at SS, within 21.6 ps at FF | top sign-off; `make check-layout` |
+| clock tree | port registers near the mean; top registers within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; top flops and memories from 73.9 ps before to 4.1 ps after the tiles' flops at SS, within 21.6 ps at FF | top sign-off; `make check-layout`, flow eaeed48 |
 | SLVT share of cells | at most 25% | 15.68% | 6.90%, chip 14.95% | `make check-layout`, flow 8b7f5ef |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
 | static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (VDD), 2.33% (VSS); summed 2.92% | sign-off `ir`; `make check-ir-sum` |
 | power, full load | | 25.97 mW | 363.0 mW (sign-off, TT); 357.4 mW in the own gate-level run | sign-off `power`; `make power-ratios` |
 | idle / half power, gated flops | 15%, 58%, 90% | | 4.2%, 54.9%, 95.7% gated | `make power-ratios` on the final netlists, flow 8b7f5ef |
-| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | `make own-checks`, flow 8b7f5ef |
+| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | `make own-checks`, flow 8b7f5ef (not run again on eaeed48, whose ECO only swapped the Vt of four cells) |
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ The RTL was frozen at commit e9b9947. Since then one change landed, with its rea
 memories' clock gates (0249f16), for the power report. Any further RTL change needs a reason from a
 report, a review or a failing test, written in its commit. Die and core areas: tile 7,890.8 and
 7,511.7 um2 (sign-off, flow 257c1cd); top die 450.144 x 345.6 um (155,570 um2), core 449.28 x 344.52 um
-(154,786 um2) from (0.432, 0.54) um (top sign-off, flow 2560199).
+(154,786 um2) from (0.432, 0.54) um (top sign-off, flow eaeed48; unchanged since flow 2560199).
 
 ## What is closed and what is open
 
@@ -88,24 +88,28 @@ Closed:
   the 30 ps balance of the top's registers and memories to the tiles' flops), summed IR, flat timing,
   power ratios. Each was seen to fail on a bad input.
 
-Open:
+Open, in the order in which they are to be worked:
 
-- Top flops and memories against the tiles' flops: 73.9 ps early at SS against the plan's 30 ps (own
-  layout check). The tree is padded on the placement estimate, where it spreads over 32 ps; extracted
-  it spreads over 78 ps.
-- Flat timing: setup -35.6 ps at SS from `scan_in` into tile 0_0's first scan flops, whose port budget
-  counts from the mean of all 50,721 flops when the tiles are timed flat, and hold -3.4 ps at FF into
-  `u_ingress.blocks_left_q[1]`. Sign-off, which times the tiles by their views, passes.
-- The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
-  puts about half of the top's figure in 2.4 um of the tile's own straps (`runs/top_ir_trials.rst`).
-  The 20 um feed pitch that the grid needs at full-load tile current is stated as a requirement on the
-  chip's grid.
-- Mutant survivor: top 26 (`u_ingress.pass_slot[0]` stuck at 1 in the latency rule's older-pass term),
-  which the pins do not show. The specification's reset table counts the tiles one edge behind the top,
-  while the RTL registers the reset twice (the top's reset register and a copy beside each tile); the
-  benches reset at the specified 8 edges and pass, and the table is still to be corrected.
-- No `make signoff` from a clean checkout has been run at this commit, and release 1.0 is not made.
-- `LANES = 16` is built only through synthesis.
+1. Top flops and memories against the tiles' flops: 73.9 ps early at SS against the plan's 30 ps (own
+   layout check, flow eaeed48; within 21.6 ps at FF). The tree is padded on the placement estimate, where
+   it spreads over 32 ps; extracted it spreads over 78 ps, so the padding needs parasitics closer to the
+   extracted ones.
+2. Flat timing (flows 8b7f5ef and eaeed48): setup -35.6 ps at SS from `scan_in` into tile 0_0's first
+   scan flops, whose port budget counts from the mean of all 50,721 flops when the tiles are timed flat,
+   and hold -3.4 ps at FF into `u_ingress.blocks_left_q[1]`. Sign-off, which times the tiles by their
+   views, passes both.
+3. One `make signoff` from a clean checkout, then release 1.0 (hand-off views, power report and
+   integration notes are in place; the release section is not written).
+4. The specification's reset table counts the tiles one edge behind the top, while the RTL registers the
+   reset twice (the top's reset register and a copy beside each tile); the benches reset at the specified
+   8 edges and pass, and the table is still to be corrected.
+5. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
+   puts about half of the top's figure in 2.4 um of the tile's own straps (`runs/top_ir_trials.rst`);
+   the 20 um feed pitch that the grid needs at full-load tile current is stated as a requirement on the
+   chip's grid.
+6. Mutant survivor: top 26 (`u_ingress.pass_slot[0]` stuck at 1 in the latency rule's older-pass term),
+   which the pins do not show.
+7. `LANES = 16` is built only through synthesis.
 
 ## Test command
 
