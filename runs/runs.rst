@@ -294,6 +294,28 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - ``top_route.rst``
+   * - top, fourth run, first full sign-off
+     - top
+     - 93695fd, flow 8b7f5ef
+     - sign-off (SIGNOFF FAIL: slack, clocks and ir on stale pending rows; electrical open)
+     - +9.09 (sign-off)
+     - 0
+     - +2.15 (sign-off)
+     - 80 (CUGR)
+     - 0 (router), drc and lvs pass
+     - 5,901.6
+     - ``top_route.rst``
+   * - hand-off views and power report on the third run
+     - top
+     - 6e7835b and f4e08ac, flow 2560199
+     - ``make handoff`` (201 s) and ``make power-ratios`` (21 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``, ``checks_sta.rst``
    * - top, fourth run, full sign-off after the slew swaps
      - top
      - a6299e3, flow eaeed48

@@ -1,0 +1,18 @@
+Hand-off views on the third run
+===============================
+
+``make handoff HANDOFF_TOP=build/top_run3 HANDOFF_DIR=build/handoff_test HANDOFF_UPSTREAM=`` built the
+views from the third top run's final database (flow 2560199) and the signed-off tile in 201 s (commit
+6e7835b): the top's LEF and GDS, its timing models at SS, FF and TT (one session each, 32 to 44 s and
+1.9 to 2.3 GB), both netlists, the SPEF of each level and the mode SDCs. Each view was then read once:
+
+- OpenROAD placed one ``wga_top`` from the LEF in a small test design and linked the three models
+  (``LEF: wga_top 450.144 x 345.600 um, 1975 pins``; each model has the LEF's 1,975 pins);
+- KLayout read the GDS (196 cells, 12 tiles, 7 memories, extent equal to the LEF's);
+- sta linked the top netlist with the tile's models and the memories, read the SPEF and each mode's SDC
+  (30,774 instances, 1,973 ports), and the tile netlist with its SPEF (30,749 instances).
+
+The target failed as it should on a truncated copy of the fast model
+(``[ERROR STA-0164] ... wga_top_fast.lib line 23362, syntax error``). Not shown failing: the SPEF, SDC,
+pin-match and instance-count readers. The default path, which first brings the tile's views and the
+top's final stage up to date, was not run, and the views of the fourth run were not built.
