@@ -48,8 +48,8 @@ and its new power grid and feed, given the specification and the two changes onl
        reset never see an edge.
      - high
      - Every gate enable that covers flops with a reset also takes the registered reset. The minimum
-       reset lengths (8 edges at the top, 6 at the tile) are derived in the specification.
-     - top run ``reset`` and tile run ``reset``, with resets of the minimum length (8 and 6 edges) at
+       reset lengths (8 edges at the top, 5 at the tile) are derived in the specification.
+     - top run ``reset`` and tile run ``reset``, with resets of the minimum length (8 and 5 edges) at
        the start, in mid-pass and in mid-drain, in two-state simulation from a start of zeros, and the
        four-state reset checks (``check-reset-top`` and ``check-reset-tile`` in ``checks/checks.mk``),
        which start every flop and memory word unknown and require every control output known in the 100

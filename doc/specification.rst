@@ -511,12 +511,12 @@ In the tile, counted at the tile's ``rst_n`` pin:
      - any enable register that is itself behind the root gate, which is now open
    * - 4
      - the last gated flop, behind both gates
-   * - 5, 6
-     - margin for one replica register in front of each gate level
+   * - 5
+     - margin for one replica register in front of either gate level
 
 The structure needs four edges. A replica stage in front of either gate level, which timing closure may
-add to spread an enable over more gates, costs one edge each, so we specify 6 edges to allow one at each
-level without a change at the pins.
+add to spread an enable over more gates, costs one edge, so we specify 5 edges to allow one without a
+change at the pins.
 
 In the top, counted at the top's ``rst_n`` pin:
 
@@ -527,8 +527,10 @@ In the top, counted at the top's ``rst_n`` pin:
      - what is reset
    * - 1
      - the top's reset register
-   * - 2 to 7
-     - the tiles' 6 edges, one edge behind the top. The top's gated flops are reset by edge 4
+   * - 2
+     - the tiles' reset copies, one register beside each tile, loaded from the top's reset register
+   * - 3 to 7
+     - the tiles' 5 edges, two edges behind the top's pin. The top's gated flops are reset by edge 4
    * - 8
      - the collection samples the tiles' reset outputs while its strobes and error flags are still held
 
@@ -553,8 +555,9 @@ One exception keeps the tile usable in the first cycle after reset. The operand 
 beat control) clears on the tile's ``rst_n`` pin itself rather than on the reset register, which is one
 edge late, so that a beat sampled at the first edge that sees ``rst_n`` high is taken.
 
-After ``rst_n`` rises, the top leaves reset one edge before the tiles, and ``w_ready`` rises no later than
-the fourth edge after the first edge that samples ``rst_n`` high. The first beat reaches the tiles after
+After ``rst_n`` rises, the top's reset register lets go at the first edge that samples ``rst_n`` high,
+the tiles' ``rst_n`` pins one edge later and their reset registers one edge after that, and ``w_ready``
+rises no later than the fourth edge after the first edge that samples ``rst_n`` high. The first beat reaches the tiles after
 they have left reset.
 
 Power
@@ -745,7 +748,7 @@ cover the targets that it does not measure. Results are recorded with the runs, 
    * - ``specials``
      - NaN elements and scales, infinities, overflow and flush to zero
    * - ``reset``
-     - a reset of 6 edges in mid-pass with ``op_en`` low, from a random start state, then a beat in the
+     - a reset of 5 edges in mid-pass with ``op_en`` low, from a random start state, then a beat in the
        first cycle after reset
    * - ``backtoback``
      - beats every ``BEAT_CYCLES`` with passes back to back, ``res_valid`` against ``TILE_LATENCY`` and
