@@ -5,6 +5,7 @@ import argparse
 import os
 import pathlib
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
@@ -160,7 +161,7 @@ def report_channels(check, boxes):
         check.fail(f"channel between tiles of {max(between):.3f} um, over the specification's {CHANNEL_LIMIT_UM:.0f} um")
 
 
-def report_clocks(check, levels):
+def report_clocks(check, levels, balances):
     check.line("")
     check.line("Clock insertion delay and skew (late rising arrival at flop clock pins, SDC derates applied)")
     check.line(f"{'level':<10} {'corner':<6} {'flops':>6} {'min ps':>8} {'mean ps':>8} {'max ps':>8} {'skew ps':>8} "
@@ -175,28 +176,68 @@ def report_clocks(check, levels):
     check.line("STA setup and hold skew are report_clock_skew's, which counts clock gate enables as well.")
 
     check.line("")
-    check.line(f"Top flops and memories against the tiles' flop arrival (tile clock pin plus the tile's mean "
-               f"insertion delay), {BALANCE_PS:.0f} ps in the plan")
-    check.line(f"{'corner':<6} {'tile flops ps':>14} {'top min ps':>11} {'top max ps':>11} {'worst ps':>9} {'within':>7}")
+    check.line(f"Top flops and memories against the mean over the tiles' flops, all timed flat (both levels' "
+               f"netlists and SPEF, late arrival), {BALANCE_PS:.0f} ps in the plan")
+    check.line(f"{'corner':<6} {'tile flops':>10} {'mean ps':>8} {'top flops':>9} {'top min ps':>11} {'top max ps':>11} "
+               f"{'memories':>9} {'worst ps':>9} {'within':>7}")
     for corner in CORNERS:
-        tile_mean = levels["tile"][corner][0]["latency_mean_ps"]
-        pins = levels["top"][corner][2]["TILE"]
-        memories = levels["top"][corner][2]["MEMORY"]
-        if len(pins) != TILES:
-            check.fail(f"{corner}: clock arrival at {len(pins)} tile pins, expected {TILES}")
-            continue
-        tile_arrival = sum(pins.values()) / len(pins) + tile_mean
-        top = levels["top"][corner][0]
-        earliest = min([top["latency_min_ps"]] + list(memories.values()))
-        latest = max([top["latency_max_ps"]] + list(memories.values()))
-        worst = max(abs(earliest - tile_arrival), abs(latest - tile_arrival))
-        check.line(f"{corner:<6} {tile_arrival:>14.1f} {earliest - tile_arrival:>+11.1f} "
-                   f"{latest - tile_arrival:>+11.1f} {worst:>9.1f} {'yes' if worst <= BALANCE_PS else 'no':>7}")
+        flat = balances[corner]
+        tile_mean = flat["tile_mean"]
+        memories = flat["memories"]
+        expected = len(levels["top"][corner][2]["MEMORY"])
+        if len(memories) != expected or not memories:
+            check.fail(f"{corner}: {len(memories)} memory clock pins timed flat, against {expected} in the top's own timing")
+        earliest = min([flat["top_min"]] + list(memories.values()))
+        latest = max([flat["top_max"]] + list(memories.values()))
+        worst = max(abs(earliest - tile_mean), abs(latest - tile_mean))
+        check.line(f"{corner:<6} {flat['tile_count']:>10d} {tile_mean:>8.1f} {flat['top_count']:>9d} "
+                   f"{earliest - tile_mean:>+11.1f} {latest - tile_mean:>+11.1f} {len(memories):>9d} {worst:>9.1f} "
+                   f"{'yes' if worst <= BALANCE_PS else 'no':>7}")
         if worst > BALANCE_PS:
             check.fail(f"{corner}: top flops or memories {worst:.1f} ps from the tiles' flops, over {BALANCE_PS:.0f} ps")
-        spread = max(pins.values()) - min(pins.values())
-        check.line(f"       tile clock pins {min(pins.values()):.1f} to {max(pins.values()):.1f} ps "
-                   f"({spread:.1f} ps apart), {len(memories)} memory clock pins")
+        pins = levels["top"][corner][2]["TILE"]
+        if len(pins) == TILES:
+            check.line(f"       tile clock pins {min(pins.values()):.1f} to {max(pins.values()):.1f} ps "
+                       f"({max(pins.values()) - min(pins.values()):.1f} ps apart) in the top's own timing")
+
+
+def run_balance(options, corner, out):
+    """Start one flat sta session; returns the process and its figure file."""
+    figure_file = out / f"flat_balance_{corner}.txt"
+    if figure_file.exists():
+        figure_file.unlink()
+    environment = dict(os.environ, STA_CORNER=corner, BALANCE_OUT=str(figure_file), STA_REPORTS=str(out),
+                       TOP_NETLIST=options.top_netlist, TOP_SPEF=options.top_spef,
+                       TILE_NETLIST=options.tile_netlist, TILE_SPEF=options.tile_spef, STA_TOP_CLOCK="propagated")
+    log = open(out / f"flat_balance_{corner}.log", "w")
+    process = subprocess.Popen([options.sta, "-no_init", "-no_splash", "-threads", "4", "-exit",
+                                str(HERE / "flat_balance.tcl")], stdout=log, stderr=subprocess.STDOUT, env=environment)
+    return process, log, figure_file
+
+
+def read_balance(corner, process, log, figure_file, timeout):
+    try:
+        code = process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        raise CheckFailed(f"flat sta ({corner}) timed out after {timeout} s")
+    finally:
+        log.close()
+    if code != 0:
+        raise CheckFailed(f"flat sta ({corner}) exited with {code}, see {log.name}")
+    text = need_file(figure_file, "flat balance figures").read_text()
+    if not text.rstrip().endswith("END"):
+        raise CheckFailed(f"{figure_file} is incomplete")
+    problems = re.findall(r"^PROBLEM (.*)$", text, re.M)
+    if problems:
+        raise CheckFailed(f"flat sta ({corner}): {problems[0]}")
+    tiles = re.search(r"^FLAT_TILE_FLOPS (\d+) ([-0-9.]+)$", text, re.M)
+    top = re.search(r"^FLAT_TOP_FLOPS (\d+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$", text, re.M)
+    if not tiles or not top:
+        raise CheckFailed(f"{figure_file}: no flop figures")
+    return {"tile_count": int(tiles.group(1)), "tile_mean": float(tiles.group(2)),
+            "top_count": int(top.group(1)), "top_min": float(top.group(2)), "top_max": float(top.group(3)),
+            "memories": {name: float(value) for name, value in re.findall(r"^FLAT_MEMORY (\S+) ([-0-9.]+)$", text, re.M)}}
 
 
 def main(check, options):
@@ -210,9 +251,19 @@ def main(check, options):
         if spef != "estimate":
             need_file(spef, "parasitics")
 
+    # The flat sessions run beside the per-level ones
+    flat = {}
+    if options.top_spef != "estimate":
+        options.sta = need_tool("sta")
+        for path in (options.top_netlist, options.tile_netlist):
+            need_file(path, "netlist")
+        flat = {corner: run_balance(options, corner, out) for corner in CORNERS}
     levels = {}
     for level in ("tile", "top"):
         levels[level] = {corner: run_level(options, level, corner, out) for corner in CORNERS}
+    if not flat:
+        raise CheckFailed("the balance needs extracted parasitics and is not judged on an estimate")
+    balances = {corner: read_balance(corner, *flat[corner], options.timeout) for corner in CORNERS}
     check.line("Layout targets of wga_tile and wga_top")
     for level in ("tile", "top"):
         check.line(f"wga_{level}: {getattr(options, f'{level}_odb')}, parasitics "
@@ -225,7 +276,7 @@ def main(check, options):
     if levels["tile"]["SS"][1].keys() - {"die", "core"}:
         check.fail("wga_tile has macros, expected logic only")
     report_channels(check, levels["top"]["SS"][1])
-    report_clocks(check, levels)
+    report_clocks(check, levels, balances)
 
 
 if __name__ == "__main__":
@@ -233,9 +284,11 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-odb", default="build/wga_tile/final.odb")
     parser.add_argument("--tile-spef", default="build/wga_tile/final.spef")
+    parser.add_argument("--tile-netlist", default="build/wga_tile/final.v")
     parser.add_argument("--tile-sdc", default="flow/constraints/wga_tile.func.sdc")
     parser.add_argument("--top-odb", default="build/wga_top/final.odb")
     parser.add_argument("--top-spef", default="build/wga_top/final.spef", help="a SPEF file, or 'estimate'")
+    parser.add_argument("--top-netlist", default="build/wga_top/final.v")
     parser.add_argument("--top-sdc", default="flow/constraints/wga_top.func.sdc")
     parser.add_argument("--tile-slow-lib", default="build/wga_tile/views/wga_tile_slow.lib")
     parser.add_argument("--tile-fast-lib", default="build/wga_tile/views/wga_tile_fast.lib")

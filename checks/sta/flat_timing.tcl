@@ -71,6 +71,29 @@ try {
     puts $out $setup_text
   }
 
+  # Transition limits over the flat design
+  # Sign-off checks the Liberty limits at the top's cells, and inside each tile on its own, but
+  # a tile's timing model carries no limit at its pins, so a slow transition that the top
+  # delivers into a tile reaches the tile's first cell unchecked. Timed flat, that cell's own
+  # limit applies.
+  set slew_text [capture report_check_types -max_slew -violators -digits 1]
+  set slew_violators 0
+  foreach line [split $slew_text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|Pin|-+|Pin\s+Limit\s+Slew\s+Slack)} $line]} continue
+    if {[regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line]} {
+      incr slew_violators
+      continue
+    }
+    fail "cannot read the line '$line' of the transition report"
+  }
+  set slew_figure "pins over their transition limit: $slew_violators"
+  puts $out $slew_figure
+  if {$slew_violators} {
+    puts $out $slew_text
+    lappend problems $slew_figure
+  }
+
   # Scan enable switching
   # The flow constraints of both levels cut the paths from scan_en, because it changes only
   # with the scan clock. That holds when every path from it, through the top and into each

@@ -111,6 +111,20 @@ $(TILE_BUILD)/views/wga_tile.lef: $(TILE_BUILD)/views.stamp
 	  TILE_CORNER=$$corner $(TILE_OPENROAD) flow/tile/views.tcl > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 
+# The clock insertion model against the clk pin's transition, for the top's clock trim;
+# each corner in a session of its own
+TILE_CLOCK_MODELS = $(foreach corner,slow fast typical,$(TILE_BUILD)/views/wga_tile_$(corner).clock)
+tile-views: $(TILE_CLOCK_MODELS)
+
+$(TILE_BUILD)/clock_model.stamp: $(TILE_BUILD)/final.gds FORCE
+	$(call tile_stamp,$< $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/tile/clock_model.tcl $(TILE_COMMON) $(TILE_VIEWS_SDC),$(TILE_THREADS))
+
+$(TILE_CLOCK_MODELS) &: $(TILE_BUILD)/clock_model.stamp
+	@mkdir -p $(TILE_BUILD)/views
+	for corner in slow fast typical; do \
+	  TILE_CORNER=$$corner $(TILE_OPENROAD) flow/tile/clock_model.tcl > $(TILE_BUILD)/logs/clock_model_$$corner.log 2>&1 || exit 1; \
+	done
+
 # The sizing option: synthesis alone, from a copy of the package with LANES = 16
 build/wga_tile_lanes16/wga_pkg.sv: rtl/wga_pkg.sv
 	@mkdir -p $(@D)

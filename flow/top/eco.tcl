@@ -1,15 +1,16 @@
-# wga_top timing ECO on the routed top: Vt swaps for setup, delay cells for hold, incremental route
+# wga_top timing ECO on the routed and trimmed top: Vt swaps for setup, delay cells for hold, incremental route
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] incremental.tcl]
 set ::clock_tree_built 1
 
 # The SPEF goes in before the SDC, because the port budgets take their reference register
 # from the tree's arrivals when the SDC is read. Picked on the placement estimate of the third
 # run's tree, it moved the west budget by 31 ps: the stage read +5.8 ps where sign-off read
 # -25.1 ps. Read in this order, that run's final database gives -25.2 ps.
-read_db $top_build/route.odb
-read_spef -corner slow $top_build/route.spef
-read_spef -corner fast $top_build/route.spef
+read_db $top_build/trim.odb
+read_spef -corner slow $top_build/trim.spef
+read_spef -corner fast $top_build/trim.spef
 read_sdc $::env(FLOW_SDC)
 set_kit_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -18,14 +19,98 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# Delay cells for hold, unless TOP_ECO_HOLD=0, which leaves only the Vt swaps (no wire moves).
+# Delay cells for hold, unless TOP_ECO_HOLD=0, which leaves the Vt swaps and the repeaters
 set hold_cells [expr {[info exists ::env(TOP_ECO_HOLD)] ? $::env(TOP_ECO_HOLD) : 1}]
-if {$hold_cells} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 report_top_timing eco_before
 puts [format "eco_before: worst hold slack %.1f ps" [sta::worst_slack -min]]
 set report [open $top_build/reports/eco_changes.txt w]
+
+# Flat-timing allowances
+# Sign-off times each tile by its timing model, and the project's flat timing reads the
+# tiles' netlists; the ECO keeps room for both, since two differences bind (fourth run):
+# - The port budgets count from the register nearest the mean clock arrival. Flat, that mean
+#   takes in the tiles' flops as well, 46,332 of 50,721, so the reference moves from the
+#   register chosen here to the whole mean: flat hold read -3.4 ps at FF from w_valid into
+#   u_ingress.blocks_left_q[1], which met by 9.8 ps here (reference 13.2 ps apart).
+# - The tile's timing model is written at a step on clk, but the tile trunk gives the clk pin
+#   49 to 81 ps of transition, which delays the tile's flops by its clock insertion model's
+#   difference (flow/tile/clock_model.tcl): 14 ps at SS, so tile outputs launch that much
+#   later (flat setup read -5.2 ps out of a tile), and at FF the tile's inputs capture later.
+# Each allowance takes 5 ps more than its model, which fell short on the fourth run's final:
+# 9.0 ps predicted where the two timings read 13.2 ps apart (hold from w_type), and 15.9 ps
+# where they read 20.1 ps apart (setup from tile 0_2's scan_out).
+set flat_spare 5.0
+source [file join [file dirname [info script]] tree.tcl]
+source [file join [file dirname [info script]] balance.tcl]
+proc tile_flops {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {over (\d+) flop clock pins} $text -> count]} { error "no flop count in $file" }
+  return $count
+}
+set tile_flop_count [expr {12 * [tile_flops $::env(TILE_CLOCK_SLOW)]}]
+set top_flop_pins [concat {*}[dict values [clock_leaves]]]
+set references [array names ::clock_arrival::chosen]
+if {[llength $references] != 1} { error "expected one port budget reference register, found [llength $references]" }
+set reference_pin [get_full_name $::clock_arrival::chosen([lindex $references 0])]
+foreach corner {slow fast} {
+  set sum 0.0
+  foreach pin $top_flop_pins { set sum [expr {$sum + [pin_arrival $pin $corner]}] }
+  set top_mean [expr {$sum / [llength $top_flop_pins]}]
+  set tiles_mean [tile_reference $corner]
+  set flat_mean [expr {($sum + $tile_flop_count * $tiles_mean) / ([llength $top_flop_pins] + $tile_flop_count)}]
+  set port_shift($corner) [expr {[pin_arrival $reference_pin $corner] - $flat_mean}]
+  set launch 0.0
+  foreach pin [tile_pins] {
+    set slew [pin_transition $pin $corner]
+    set launch [expr {$launch + [tile_insertion_at $corner $slew] - [tile_insertion_at $corner 0]}]
+  }
+  set tile_late($corner) [expr {$launch / [llength [tile_pins]]}]
+  puts $report [format "allowance %s: top flops' mean %.1f ps, tiles' flops %.1f ps, flat mean %.1f ps, budget reference %s %.1f ps; tile clock %.1f ps later than its model" \
+    $corner $top_mean $tiles_mean $flat_mean $reference_pin [pin_arrival $reference_pin $corner] $tile_late($corner)]
+}
+
+proc endpoint_kind {pin} {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} { return port }
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] && [get_property $cell ref_name] eq "wga_tile"} { return tile }
+  return other
+}
+
+# Room a path needs beyond the plain margin, in ps
+proc allowance {path check} {
+  set from [endpoint_kind [get_property $path startpoint]]
+  set to [endpoint_kind [get_property $path endpoint]]
+  set extra 0.0
+  set spare $::flat_spare
+  if {$check eq "max"} {
+    if {$from eq "port"} { set extra [expr {$extra + max(0.0, -$::port_shift(slow)) + $spare}] }
+    if {$to eq "port"} { set extra [expr {$extra + max(0.0, $::port_shift(slow)) + $spare}] }
+    if {$from eq "tile"} { set extra [expr {$extra + $::tile_late(slow) + $spare}] }
+  } else {
+    if {$from eq "port"} { set extra [expr {$extra + max(0.0, $::port_shift(fast)) + $spare}] }
+    if {$to eq "port"} { set extra [expr {$extra + max(0.0, -$::port_shift(fast)) + $spare}] }
+    if {$to eq "tile"} { set extra [expr {$extra + $::tile_late(fast) + $spare}] }
+  }
+  return $extra
+}
+
+# The path with the least slack after its allowance, and that slack: {path slack}
+proc worst_allowed {check margin} {
+  set reach [expr {$margin + 40.0}]
+  set worst ""
+  set worst_slack 1e9
+  foreach path [find_timing_paths -path_delay $check -slack_max $reach -group_path_count 3000 -endpoint_path_count 1] {
+    set slack [expr {[get_property $path slack] - [allowance $path $check]}]
+    if {$slack < $worst_slack} {
+      set worst $path
+      set worst_slack $slack
+    }
+  }
+  return [list $worst $worst_slack]
+}
 
 # Threshold-voltage swaps
 # The slowest cell of the worst path goes to its SLVT twin, which has the same layout, so no
@@ -35,10 +120,8 @@ set hold_target 2
 set hold_floor [expr {min([sta::worst_slack -min], $hold_target)}]
 set tried {}
 for {set swaps 0} {$swaps < 200} {incr swaps} {
-  set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  if {$worst eq ""} break
-  set worst_slack [get_property $worst slack]
-  if {$worst_slack >= $setup_margin} break
+  lassign [worst_allowed max $setup_margin] worst worst_slack
+  if {$worst eq "" || $worst_slack >= $setup_margin} break
   set candidate ""
   set candidate_delay 0
   set previous ""
@@ -72,7 +155,7 @@ for {set swaps 0} {$swaps < 200} {incr swaps} {
     puts $report "setup: $name kept as $candidate_master for hold"
     continue
   }
-  puts $report [format "setup: %s %s to SL, %.1f ps on a path of %.1f ps" $name $candidate_master \
+  puts $report [format "setup: %s %s to SL, %.1f ps on a path of %.1f ps after its allowance" $name $candidate_master \
     $candidate_delay $worst_slack]
 }
 
@@ -84,9 +167,9 @@ set hold_tried {}
 set hold_swaps 0
 set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
 for {set round 0} {$round < 50} {incr round} {
-  set worst [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
-  if {$worst eq "" || [get_property $worst slack] >= $hold_target} break
-  set before [get_property $worst slack]
+  lassign [worst_allowed min $hold_target] worst before
+  if {$worst eq "" || $before >= $hold_target} break
+  set extra [allowance $worst min]
   set endpoint [get_property $worst endpoint]
   set swapped_one 0
   foreach point [get_property $worst points] {
@@ -101,6 +184,7 @@ for {set round 0} {$round < 50} {incr round} {
     lappend hold_tried $name
     replace_cell $cell $slower
     set after [get_property $endpoint slack_min]
+    if {[string is double -strict $after]} { set after [expr {$after - $extra}] }
     if {![string is double -strict $after] || $after <= $before + 0.2 || [sta::worst_slack -max] < $setup_floor} {
       replace_cell $cell $master
       continue
@@ -200,16 +284,51 @@ proc undo_insert {buffer} {
   odb::dbNet_destroy $output
 }
 
+# Repeaters on long wires into the tiles
+# The tile's timing models hold scalar constraints, written at a step input, so a slow
+# transition at a tile pin costs time that only flat timing sees: scan_in[1] reached tile
+# 0_0's scan_in[2] through about 250 um from its port buffer at 332 ps (359 ps at its worst
+# edge) and read +34.3 ps here but -35.6 ps flat, where the tile's first cell took 192 ps
+# (fourth run, flow eaeed48). The tile inputs over 240 ps at SS, which leaves the tile's own
+# wire room under the cells' 320 ps limit, each get a buffer midway between driver and pin.
+set repeater_limit 240.0
+set inserted {}
+set touched {}
+set repeaters 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wga_tile" *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $repeater_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts $report [format "repeater: none for %s (%.0f ps), driven by a port" [get_full_name $pin] $slew]
+    continue
+  }
+  set from [$driver getBBox]
+  set to [$iterm getBBox]
+  set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
+  set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+  set name eco_repeater_$repeaters
+  insert_delay BUFx8_ASAP7_75t_L $iterm $x $y $name
+  lappend inserted $name
+  lappend touched [$net getName] ${name}_net
+  incr repeaters
+  puts $report [format "repeater: %s for %s, %.0f ps at SS, driven by %s" $name [get_full_name $pin] $slew \
+    [[$driver getInst] getName]]
+}
+puts "eco: $repeaters repeaters on tile inputs"
+
 if {$hold_cells} {
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set inserted {}
-set touched {}
 set left {}
 
 # The paths are read before any edit, since an edit frees them
 set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_target + 40.0}] -group_path_count 3000 -endpoint_path_count 1] {
+  set target [expr {$hold_target + [allowance $path min]}]
+  if {[get_property $path slack] >= $target} continue
   set pins {}
   foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
@@ -219,18 +338,18 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_p
       set pins [linsert $pins 0 [get_full_name $pin]]
     }
   }
-  lappend misses [list [get_full_name [get_property $path endpoint]] $pins]
+  lappend misses [list [get_full_name [get_property $path endpoint]] $pins $target]
 }
 
 foreach miss $misses {
-  lassign $miss endpoint_name pin_names
+  lassign $miss endpoint_name pin_names target
   set endpoint [get_pins $endpoint_name]
   foreach pin_name $pin_names {
-    if {[pin_slack $endpoint min] >= $hold_target} break
+    if {[pin_slack $endpoint min] >= $target} break
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     lassign [[$iterm getInst] getLocation] x y
-    for {set count 0} {$count < 4 && [pin_slack $endpoint min] < $hold_target} {incr count} {
-      set need [expr {$hold_target - [pin_slack $endpoint min]}]
+    for {set count 0} {$count < 4 && [pin_slack $endpoint min] < $target} {incr count} {
+      set need [expr {$target - [pin_slack $endpoint min]}]
       set cell [lindex $delay_cells [expr {min(3, int($need / 12.0))}]]
       set name eco_hold_[llength $inserted]
       set net [$iterm getNet]
@@ -244,57 +363,22 @@ foreach miss $misses {
     }
   }
   set slack [pin_slack $endpoint min]
-  if {$slack < $hold_target} {
-    lappend left [format "%s %.1f ps" $endpoint_name $slack]
+  if {$slack < $target} {
+    lappend left [format "%s %.1f ps against %.1f ps" $endpoint_name $slack $target]
   }
 }
-puts $report "hold: [llength $inserted] delay cells"
+puts $report "hold: [expr {[llength $inserted] - $repeaters}] delay cells"
 foreach line $left { puts $report "hold: left $line" }
-puts "eco: [llength $inserted] delay cells, [llength $left] hold endpoints left"
+puts "eco: [expr {[llength $inserted] - $repeaters}] delay cells, [llength $left] hold endpoints left"
 } else {
-  set inserted {}
   puts $report "hold: no delay cells, since TOP_ECO_HOLD is 0"
   puts "eco: no delay cells, since TOP_ECO_HOLD is 0"
 }
 close $report
 
-# Incremental route
-# The global router took the routed nets at the start. Only the new cells move: every other
-# instance is locked while they are legalised.
+# Incremental route (flow/top/incremental.tcl)
 if {[llength $inserted]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getName] in $inserted || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_connect
-
-  # The router stopped with DRT-1231 (no access point) on an untouched pin beside a new cell
-  # (u_egress.acc_q[0]/SE, flow 257c1cd). The wires of every net on the cells within 2 um of
-  # a new cell are removed as well, so that the router finds those pins afresh.
-  set reach [dbu 2.0]
-  foreach name $inserted {
-    set box [[$block findInst $name] getBBox]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
-          || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
-      if {[[$inst getMaster] isBlock]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
-      }
-    }
-  }
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -verbose 1 -output_drc $top_build/reports/eco_drc.rpt
+  incremental_route $inserted $touched $top_build/reports/eco_drc.rpt
 }
 write_db $top_build/eco.odb
 

@@ -11,6 +11,9 @@ TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/wga_tile.lef
 TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_fast.lib
 TOP_TILE_TYPICAL_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_typical.lib
+# The tile's clock insertion against its clk pin's transition, for the clock trim and the ECO
+TOP_TILE_CLOCK_SLOW ?= $(TOP_TILE_VIEWS)/wga_tile_slow.clock
+TOP_TILE_CLOCK_FAST ?= $(TOP_TILE_VIEWS)/wga_tile_fast.clock
 TOP_TILE_GDS ?= $(TOP_ROOT)/build/wga_tile/final.gds
 # Each tile's power for the top's own drop analysis, from the tile's sign-off power report
 TOP_TILE_POWER_MW ?= 26.0
@@ -32,6 +35,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ENV = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) FUNC_SDC=$(TOP_FUNC_SDC) FLOW_SDC=$(TOP_FLOW_SDC) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TILE_GDS=$(TOP_TILE_GDS) \
+	TILE_CLOCK_SLOW=$(TOP_TILE_CLOCK_SLOW) TILE_CLOCK_FAST=$(TOP_TILE_CLOCK_FAST) \
 	TILE_POWER_MW=$(TOP_TILE_POWER_MW) TOP_THREADS=$(TOP_THREADS) TOP_ECO_HOLD=$(TOP_ECO_HOLD)
 TOP_TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
@@ -40,7 +44,7 @@ TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_OPENROAD = cd $(TOP_ROOT) && $(TOP_ENV) $(TOP_TIME) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-grt top-cts top-groute top-regroute top-route top-eco top-final top-force-stamps
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-groute top-regroute top-route top-trim top-eco top-final top-force-stamps
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
@@ -49,6 +53,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-regroute: $(TOP_BUILD)/regroute.odb
 top-route: $(TOP_BUILD)/route.odb
+top-trim: $(TOP_BUILD)/trim.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
@@ -69,7 +74,8 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_F
 $(eval $(call top_stamp,groute,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,regroute,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/regroute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/regroute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS) hold cells $(TOP_ECO_HOLD)))
+$(eval $(call top_stamp,trim,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/incremental.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/trim.odb $(TOP_BUILD)/trim.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/incremental.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS) hold cells $(TOP_ECO_HOLD)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corner_timing.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
@@ -81,14 +87,23 @@ $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
 	$(TOP_OPENROAD) $(TOP_FLOW)/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/synth.log
 
-$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/regroute.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/regroute.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/trim.odb $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%
 	rm -f $@
 	$(TOP_OPENROAD) $(TOP_FLOW)/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/$*.log
 	@test -f $@
 
-# Detailed routing takes more threads than the other stages
-$(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: TOP_THREADS = $(TOP_ROUTE_THREADS)
+# Each stage's thread count is pinned, since a stage's result can depend on it: detailed
+# routing and its neighbours take more threads than the tree and global-route stages, and
+# synthesis, floorplan and placement take the eight that they ran with in the fourth run.
+# 'private' keeps a stage's count from passing to the stages that it needs, which a plain
+# target variable does (synthesis, floorplan and placement of the fourth run took eight that way).
+$(TOP_BUILD)/synth.odb $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb: private TOP_THREADS = 8
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/trim.odb $(TOP_BUILD)/eco.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+
+# The trim stage writes its SPEF beside its database
+$(TOP_BUILD)/trim.spef: $(TOP_BUILD)/trim.odb
+	@test -f $@
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final
 	rm -f $@

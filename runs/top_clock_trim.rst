@@ -1,0 +1,128 @@
+Top clock balance and flat timing: causes and the trim stage
+============================================================
+
+The fourth run's final layout (RTL 0249f16, flow eaeed48) passed sign-off but failed two of the
+project's own checks: the 30 ps balance of the top's flops and memories to the tiles' flops (73.9 ps
+early at SS by the layout check) and flat timing (-35.6 ps setup at SS, -3.4 ps hold at FF). This
+record traces both to their causes on that database and describes the fixes that the fifth run
+carries (flow of this record's commit). Unless said otherwise, figures come from OpenROAD and sta
+sessions on ``build/wga_top/final.odb`` and ``final.spef`` of the fourth run, one corner a session,
+with scratch scripts that are not committed; the committed checks that now measure the same things
+are named where they are.
+
+Three references for "the tiles' flops"
+---------------------------------------
+
+The tree stage, the layout check and flat timing each placed the tiles' flops somewhere else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - tiles' flops at SS
+     - how
+   * - tree stage (``flow/top/tree.tcl``)
+     - tile pin + 317.2 ps, nominal
+     - the middle of the timing model's min and max clock tree paths (272.2 and 362.3 ps)
+   * - layout check, fourth run
+     - 711.5 ps, late
+     - tile pin + the tile's own mean insertion, 384.8 ps, timed with the tile's SDC, whose driving
+       cell (BUFx4) on ``clk`` adds its delay
+   * - flat timing (both netlists, both SPEFs)
+     - 682.4 ps, late
+     - mean over the 46,332 flops of the twelve copies
+
+Flat timing is the truth, and the other two were off in opposite directions. The timing model is
+written at a step on ``clk``; in the top, the trunk's leaf buffers give the tile pins 49 to 81 ps at SS.
+Timed alone with the views' SDC, the tile's mean insertion grows with the pin's transition (written
+now by ``flow/tile/clock_model.tcl`` into ``views/wga_tile_CORNER.clock``)::
+
+   slew ps      0      20     40     60     80     100    120
+   SS mean   323.52 329.44 333.71 337.78 340.65 343.46 346.29
+   FF mean   196.38 199.76 202.08 204.21 205.61 206.97 208.33
+
+Tile pin plus this model, with the SDC's 5% late derate, gave each tile's flat mean within 3 ps (tile
+0_0: 357.5 ps flat behind its pin against 354.7 ps; tile 2_0: 354.1 ps). So the tree stage aims 21 ps
+early at SS and the layout check's reference was 29 ps late. Timed flat, the top's 4,389 flops lie from
+-44.8 to +33.2 ps around the tiles' mean at SS and from -12.4 to +29.2 ps at FF: 18 flops more than
+30 ps early and 180 more than 30 ps late at SS, none outside at FF.
+
+The layout check now judges the balance on flat timing (``checks/layout/flat_balance.tcl``, one sta
+session a corner with both levels' netlists and SPEF). On the fourth run's final it fails, as it must::
+
+   corner tile flops  mean ps top flops  top min ps  top max ps  memories  worst ps  within
+   SS          46332    682.4      4389       -44.8       +33.2         7      44.8      no
+   FF          46332    412.7      4389       -12.4       +29.2         7      29.2     yes
+   CHECK FAIL layout: SS: top flops or memories 44.8 ps from the tiles' flops, over 30 ps
+
+Estimate against extraction
+---------------------------
+
+The tree is padded on the placement estimate. The same final database, timed on the estimate and on
+the extraction (SS, nominal arrivals at the 486 register leaves and the 12 tile pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics of the estimate
+     - leaves: extracted minus estimate, mean (sd), range
+     - tile pins: mean, range
+   * - placement, clock wires as M5 (the flow's setting)
+     - -46.3 (11.0), -91.8 to -25.7 ps
+     - -66.1, -79.8 to -50.1 ps
+   * - global route (CUGR, the flow's layer adjustments)
+     - -53.5 (12.6), -93.3 to -34.3 ps
+     - -67.0, -84.4 to -44.9 ps
+   * - placement, clock wires as M6
+     - -17.5 (9.3), -55.0 to -5.3 ps
+     - -50.4, -61.2 to -32.5 ps
+   * - placement, clock wires as M7
+     - +8.9 (9.3), -31.5 to +19.9 ps
+     - -33.1, -43.5 to -15.0 ps
+   * - placement, half the M5 resistance
+     - +7.5 (9.9), -35.4 to +20.3 ps
+     - -37.3, -47.2 to -18.8 ps
+
+No setting brings the leaf-to-leaf error under a 9 ps standard deviation or a 50 ps range, and the tile
+trunk's long wires move otherwise than the leaves. With 22 ps pads on top of that, a tree padded
+before routing cannot hold a 60 ps window at SS. So the fifth run keeps the tree stage as it is and
+trims the leaves on the extracted routes.
+
+The trim stage
+--------------
+
+``flow/top/trim.tcl`` (procedures in ``flow/top/balance.tcl``) runs between detailed routing and the
+ECO. It reads the routed database with its extraction at SS and FF, places the tiles' flops at each
+tile pin plus the clock model at that pin's transition, and takes every leaf whose earliest or latest
+clock pin lies more than 20 ps (nominal) from them:
+
+- Vt swaps along the cells that clock that leaf alone (LVT to RVT for an early leaf, LVT to SLVT for a
+  late one), the largest gain first, while they bring it closer; the layout does not change;
+- for a leaf still early, delay buffers (BUFx4, 22 ps at SS and 13.6 ps at FF on the tree's wires) in
+  front of its chain, as many as bring it closest; the stage routes them incrementally and extracts
+  again.
+
+On the fourth run's final, a dry run of the procedure swapped 77 cells and asked for 5 buffers, and
+predicted every leaf within 23.7 ps (19 of 499 beyond 20 ps, all late ones at +20 to +24 ps).
+
+Flat timing
+-----------
+
+- ``scan_in[1]`` reached tile 0_0's ``scan_in[2]`` from its port buffer (BUFx3) through about 250 um at
+  332 ps (359 ps at its worst edge). The timing model's constraints are scalar, written at a step input,
+  so the top read +34.3 ps there while flat timing, where the tile's first cell took 192 ps, read -35.6
+  ps. The same transition breaks the 320 ps limit of that first cell (``u_tile_0_0/hold3191/A``, 359.1
+  ps), which no sign-off check sees: a timing model carries no limit at its pins, and the tile is judged
+  alone. Flat timing now also fails on any pin over its transition limit, and did so on this final. The
+  ECO puts a buffer midway on every tile input over 240 ps at SS: six nets (``scan_in`` into the four
+  row-0 tiles, ``rst_n`` into tiles 0_1 and 0_2, 245 to 359 ps).
+- Hold -3.4 ps at FF from ``w_type`` into ``u_ingress.blocks_left_q[1]``, which met by 9.8 ps in the
+  top's own timing: flat, the port budgets count from the register nearest the mean over all 50,721
+  flops (a tile flop, 387.9 ps nominal) instead of over the top's own (400.1 ps).
+- Setup -5.2 ps at SS out of tile 0_2's ``scan_out[1]``: the tile's clock-to-output is written at a
+  step on ``clk``, and the real pin transition delays its flops by 15.9 ps.
+
+The ECO now keeps room for the last two: it computes both shifts from the tile's clock model and the
+trimmed tree (the port reference's move, and the tile clock's delay behind its model, each with 5 ps
+more, since the models fell 4.2 and 3.4 ps short of what the two timings read on these paths) and adds
+them to the margin of the paths they concern: from and to ports, out of tiles at SS, into tiles at FF.
