@@ -39,6 +39,7 @@ check-layout:
 	  --tile-odb $(CHECK_TILE_BUILD)/final.odb --tile-spef $(CHECK_TILE_BUILD)/final.spef \
 	  --tile-slow-lib $(CHECK_TILE_BUILD)/views/wga_tile_slow.lib \
 	  --tile-fast-lib $(CHECK_TILE_BUILD)/views/wga_tile_fast.lib \
+	  --tile-netlist $(CHECK_TILE_BUILD)/final.v --top-netlist $(CHECK_TOP_BUILD)/final.v \
 	  --top-odb $(CHECK_TOP_BUILD)/final.odb --top-spef $(CHECK_TOP_SPEF)
 
 check-ir-sum:

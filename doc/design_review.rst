@@ -48,15 +48,15 @@ and its new power grid and feed, given the specification and the two changes onl
        reset never see an edge.
      - high
      - Every gate enable that covers flops with a reset also takes the registered reset. The minimum
-       reset lengths (8 edges at the top, 5 at the tile) are derived in the specification.
-     - top run ``reset`` and tile run ``reset``, with resets of the minimum length (8 and 5 edges) at
+       reset lengths (8 edges at the top, 6 at the tile) are derived in the specification.
+     - top run ``reset`` and tile run ``reset``, with resets of the minimum length (8 and 6 edges) at
        the start, in mid-pass and in mid-drain, in two-state simulation from a start of zeros, and the
        four-state reset checks (``check-reset-top`` and ``check-reset-tile`` in ``checks/checks.mk``),
        which start every flop and memory word unknown and require every control output known in the 100
        cycles after a reset of the minimum length. Not yet covered by a standing check: the netlists,
        since an RTL simulation is optimistic where an ``if`` reads an unknown. A single netlist run by
-       hand (``runs/checks_layout.rst``) agreed with the RTL, and the sign-off's gate-level runs from
-       random starts will cover them
+       hand (*Own checks on the routed tile and the globally routed top*, section Four-state reset)
+       agreed with the RTL, and the sign-off's gate-level runs from random starts will cover them
    * - R4
      - At n = 1 with a reused slot and beat 1 eight cycles after beat 0, the egress reads accumulator 1
        one cycle before it is written and sends the old pass's word.
@@ -93,11 +93,11 @@ and its new power grid and feed, given the specification and the two changes onl
      - The activation wires are spread over the north band and the three row bands, 264 in each, and turn
        onto M7 over their column. M6 stays at about 40% or less at every cut, and the west pins are
        ordered to match.
-     - the top's global route of the placement (``make top-grt``, record ``runs/top_route.rst``, section
-       Congestion at the west cut): M6 uses at most 22.4% of its free tracks over the row bands and the
-       north band at every cut, with the use of M2, M4 and M6 at the west cut and the router's
-       congestion map (all layers; ``runs/wga_top_grt_congestion.png``). The routed top has 0 router
-       markers (same record, third run)
+     - the top's global route of the placement (``make top-grt``, record *Top fences, clock tree and
+       global route*, section Congestion at the west cut): M6 uses at most 22.4% of its free tracks over
+       the row bands and the north band at every cut, with the use of M2, M4 and M6 at the west cut and
+       the router's congestion map (all layers; ``runs/wga_top_grt_congestion.png``). The routed top has
+       0 router markers (same record, third run)
    * - R8
      - A sub-block sweep with one packet per pass at n = 7 gives 384 x 112 / 113 = 380.6 MACs per cycle.
      - medium
@@ -122,11 +122,12 @@ and its new power grid and feed, given the specification and the two changes onl
      - No change. Port budgets count from the mean clock arrival at the port registers, which the chip
        balances. The top's registers stay within 30 ps of that arrival, and the integration notes publish
        the insertion delay.
-     - the top's full sign-off run on its final layout (flow 2560199, ``runs/top_route.rst``): its
-       clocks check judges the port registers against their mean arrival and passes that item, and its
-       slack check times the status outputs from that arrival (they meet; the misses are elsewhere).
-       The plan's balance is not met: the layout check (``check-layout``) puts the top's flops from
-       90.3 ps before to 64.7 ps after the tiles' flops at SS, against 30 ps, and that is an open item
+     - the top's full sign-off run on its final layout (flow 2560199, *Top fences, clock tree and global
+       route*, section ECO, final stage and the full sign-off run): its clocks check judges the port
+       registers against their mean arrival and passes that item, and its slack check times the status
+       outputs from that arrival (they meet; the misses are elsewhere). The plan's balance is not met:
+       the layout check (``check-layout``) puts the top's flops from 90.3 ps before to 64.7 ps after the
+       tiles' flops at SS, against 30 ps, and that is an open item
    * - R11
      - A packet accepted at edge 0 and a pass's first beat at edge 1 would meet gate enables loaded from
        registers a cycle earlier. The W0 activation banks would then follow the old tile mask and the
@@ -148,11 +149,12 @@ and its new power grid and feed, given the specification and the two changes onl
      - high
      - The power that each tile draws in its routed run is applied at that instance's supply pins in
        the top's analysis. A project check fails if any tile instance draws no current.
-     - the top's sign-off run (flow 2560199, ``runs/top_route.rst``): its power and ir checks count each
-       tile copy with the 8.899 mW of the tile's own run (187.2 mW for the top in all), and the drop at
-       the tiles' supply pins is part of its figure (5.69% VDD, a fail). ``make check-ir-sum`` adds the two
-       levels (6.12%, a fail). The project check that would fail on a tile instance without current was
-       not written: sign-off applies the tiles' power itself
+     - the top's sign-off run (flow 2560199, *Top fences, clock tree and global route*, section ECO,
+       final stage and the full sign-off run): its power and ir checks count each tile copy with the
+       8.899 mW of the tile's own run (187.2 mW for the top in all), and the drop at the tiles' supply
+       pins is part of its figure (5.69% VDD, a fail). ``make check-ir-sum`` adds the two levels (6.12%,
+       a fail). The project check that would fail on a tile instance without current was not written:
+       sign-off applies the tiles' power itself
    * - R14
      - The plan expects east back-pressure to fill all four slots. With the latency rule of R6, beat
        16(n - 1) of a pass waits while more than 20 older words are unsent, so a fourth pass can never
@@ -169,7 +171,8 @@ and its new power grid and feed, given the specification and the two changes onl
      - Every signal between the west strip, the east strip and the north band now runs from a register
        to a register. The status outputs follow their events by three cycles instead of one, and the
        specification says so. Latency and throughput are unchanged.
-     - top trial placement (``runs/top_trial_placement.rst``) and every top bench run
+     - top trial placement (*Top trial placement and the registered crossings*, section Fix) and every
+       top bench run
    * - R16
      - Pass P disables tiles 0 and 1 and pass P + 1 enables all twelve, at n = 1 with ``e_ready`` high.
        Beat 0 of P + 1 is let in with 20 of P's words unsent, so its writes to memory 0 fall while P is
@@ -221,8 +224,9 @@ and its new power grid and feed, given the specification and the two changes onl
        20 um feed on the chip.
      - medium
      - None in the design, since the figure errs on the safe side. The IR trials record the share, and
-       the pending list and README say that the top's figure rests on this model.
-     - ``runs/top_ir_trials.rst``
+       the pending list and *Orangelotus-WGA* (section What is closed and what is open) say that the
+       top's figure rests on this model.
+     - *Top IR trials at full load*
    * - R22
      - The specification gives the memories 10.2 mW in all for the analysis, while the sign-off analysis
        adds those figures to the macros' own Liberty power.

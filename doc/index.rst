@@ -10,4 +10,5 @@ ASAP7 at 943 ps.
    specification
    interface
    integration
+   implementation
    design_review

@@ -5,8 +5,8 @@ Orangelotus-WGA integration notes
 instances and seven memory macros. The chip carries 64 copies, one in each compute cluster. Each copy
 takes operand beats from the cluster's feeder on the west edge, returns results on the east edge, reports
 status to the cluster sequencer on the north edge and has its scan and clock pins on the south edge. The
-outline is planned at about 459 x 353 um (an estimate until the tile's first synthesis sets the tile
-side). The ports, formats and registers are given in the interface specification (``interface.rst``).
+outline is 450.144 x 345.6 um. The ports, formats and registers are given in the interface
+specification.
 
 Views
 -----

@@ -458,8 +458,8 @@ A beat presented in the cycle before edge t, with ``op_valid``, ``op_en`` and ``
 32, 12 with 16). The outputs come straight from flops. ``res_valid`` is low in every other cycle, and
 ``res_acc`` and ``res_data`` then hold no defined value.
 
-The tile is reset by its ``rst_n`` input held low for at least 5 edges. Reset discards every beat inside
-the tile, and ``res_valid`` is low from the fifth edge that samples ``rst_n`` low at the latest, so it is
+The tile is reset by its ``rst_n`` input held low for at least 6 edges. Reset discards every beat inside
+the tile, and ``res_valid`` is low from the sixth edge that samples ``rst_n`` low at the latest, so it is
 low at the end of a reset of the minimum length. The tile takes beats from the first cycle after reset,
 which is the cycle that ends at the first edge that samples ``rst_n`` high. A beat presented while
 ``rst_n`` is low is not taken. After reset the accumulators hold no defined value, so each one must be

@@ -10,7 +10,7 @@ results leave on a 64-bit east stream.
 
 This document refines the architecture plan and takes its names. What is seen at the pins (ports,
 formats, registers, numerics, latency, flow control and reset) is given in the interface specification
-(``interface.rst``) and is not repeated here.
+(*Orangelotus-WGA interface*) and is not repeated here.
 
 Data flow
 ---------
@@ -378,15 +378,16 @@ Pins by edge
      - 11
 
 The top's clock pin is at the middle of the south edge, and so is each tile's. The east pins sit in the
-egress window and the status pins at the middle of the north edge.
+egress window and the status pins at the east end of the north edge, beside the slots and the amax unit.
 
 West pin order and the M6 and M7 budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Horizontal wires use M6 and vertical wires M7, both at a 0.064 um pitch. A band of 90 um (one tile row)
 therefore has 1,406 M6 tracks, and the 60 um north band has 937. If all 1,056 activation wires ran east
-in one band they would not fit (see the design review, finding R7), so we spread them over four bands and
-order the west pins to match. Each activation block is cut into four slices of 66 bits:
+in one band they would not fit (see the design review, finding R7), so we give each activation block a
+band of its own and order the west pins to match. Activation block 3 + c feeds column c, and the farthest
+columns take the bands with the shortest way to their tiles:
 
 .. list-table::
    :header-rows: 1
@@ -395,16 +396,16 @@ order the west pins to match. Each activation block is cut into four slices of 6
      - west pins
      - count
    * - north band
-     - bits [263:198] of activation blocks 3 to 6
+     - activation block 4 (column 1)
      - 264
    * - row 0
-     - gradient block 0, bits [197:132] of activation blocks 3 to 6
+     - gradient block 0, activation block 5 (column 2)
      - 528
    * - row 1
-     - gradient block 1, bits [131:66] of activation blocks 3 to 6, ``w_valid``, ``w_type``, ``w_ready``
+     - gradient block 1, activation block 6 (column 3), ``w_valid``, ``w_type``, ``w_ready``
      - 531
    * - row 2
-     - gradient block 2, bits [65:0] of activation blocks 3 to 6
+     - gradient block 2, activation block 3 (column 0)
      - 528
 
 Inside a band the pins are grouped by block in bit order. The wires of activation block 3 + c run east on
@@ -420,17 +421,17 @@ Over a row, the busiest M6 cut is the one just west of column 0:
      - count
    * - gradient block of the row
      - 264
-   * - activation slices (4 x 66)
+   * - the band's activation block
      - 264
    * - beat control, replicated for each of the four tiles (8 each)
      - 32
    * - total, of 1,406 tracks
      - 560 (40%)
 
-Further east, at the cut just west of column c, the row carries 264 gradient wires, 74(4 - c) activation
-and control wires, and 37c drain wires returning east from the tiles already passed. That is 560, 523,
-486 and 449 wires for c = 0 to 3, so about 40% of M6 is the most that any cut uses. The north band uses
-264 of its 937 tracks (28%). Over a column, M7 carries the 264 activation wires of that column, 19% of
+Further east, at the cut just west of column c, the row carries 264 gradient wires, its activation block
+as far as that block's column, 8(4 - c) control wires and 37c drain wires returning east from the tiles
+already passed. The busiest cut is in row 1 just west of column 3, with 264 + 264 + 8 + 111 = 647 wires
+(46% of M6). The north band uses 264 of its 937 tracks (28%). Over a column, M7 carries the 264 activation wires of that column, 19% of
 its 1,406 tracks. The rest of M6 and M7 holds the top's straps to the tiles' M5 supply pins.
 
 The column pitch and the row pitch are both s + 10 = 100 um, so a repeater in each channel that a wire
@@ -451,12 +452,17 @@ memories are balanced to the arrival at the tiles' flops (the trunk plus the til
 within 30 ps, so the paths between the top and the tiles (W0 to T0 and R to C0) see little skew.
 
 The top's register tree is built by the tree builder and then evened out by script. Every cell of the
-tree is an LVT buffer or clock gate, like the tile's tree, so its branches scale alike from SS to FF.
+tree is an LVT buffer or clock gate, like the tile's tree, so its branches scale alike from SS to FF
+(the trim described below swaps a few leaves to RVT or SLVT).
 Registers that hang on a net which also feeds other tree cells are moved onto a leaf buffer of their
 own. Each leaf then gets a chain of small delay buffers in front of it until its registers arrive with
-the tiles' flops at SS, and the memories 25 ps earlier, which gives their reads more time. In the
-fourth run the registers arrive within 11 ps before and 19 ps after the tiles' flops at SS after the
-tree stage, and within 19 ps before and 29 ps after them at FF (``runs/top_route.rst``).
+the tiles' flops at SS, and the memories 10 ps earlier, which gives their reads more time. This padding
+works on the placement estimate, whose error from leaf to leaf is too large for the 30 ps window, so
+after detailed routing a trim stage reads every leaf on the extracted routes and moves the ones more
+than 20 ps away, by Vt swaps on the cells that clock that leaf alone and by delay buffers in front of
+early leaves. The tiles' flops are taken at each tile pin plus the tile's insertion at that pin's
+transition, which the tile's views publish (``wga_tile_CORNER.clock``), since the timing model gives it
+only at a step input. The run records on the top's clock balance give the figures.
 
 Port budgets are counted from the mean clock arrival at the port registers. This is how the chip
 balances the block's insertion delay, and the integration notes publish that delay once it has been
@@ -490,8 +496,8 @@ reset always sees clock edges (finding R3).
 Reset
 -----
 
-``rst_n`` is synchronous and active low. The top registers it once and sends it to the tiles, which
-registers it again. Flops that are behind a gate are reset only after their gate's enable register has
+``rst_n`` is synchronous and active low. The top registers it once and copies that register into one
+register beside each tile and one in each strip module, and each tile registers its copy again. Flops that are behind a gate are reset only after their gate's enable register has
 loaded the reset, so the minimum length comes from the depth of the reset register and the enable
 registers. We count, conservatively, every edge from the first one that samples ``rst_n`` low to the one
 that resets the last flop the reset must reach, and ``rst_n`` must be low at each of them.
@@ -511,11 +517,12 @@ In the tile, counted at the tile's ``rst_n`` pin:
      - any enable register that is itself behind the root gate, which is now open
    * - 4
      - the last gated flop, behind both gates
-   * - 5
-     - margin for one replica register in front of either gate level
+   * - 5, 6
+     - margin for one replica register in front of each gate level
 
-The structure needs four edges. A replica stage in front of either gate level, which timing closure may
-add to spread an enable over more gates, costs one edge, so we specify 5 edges to allow one without a
+The structure allows for four edges, and the RTL as built needs two, since no flop with a reset sits
+behind a gate. A replica stage in front of either gate level, which timing closure may add to spread an
+enable over more gates, costs one edge each, so we specify 6 edges to allow one at each level without a
 change at the pins.
 
 In the top, counted at the top's ``rst_n`` pin:
@@ -528,15 +535,18 @@ In the top, counted at the top's ``rst_n`` pin:
    * - 1
      - the top's reset register
    * - 2
-     - the tiles' reset copies, one register beside each tile, loaded from the top's reset register
-   * - 3 to 7
-     - the tiles' 5 edges, two edges behind the top's pin. The top's gated flops are reset by edge 4
-   * - 8
-     - the collection samples the tiles' reset outputs while its strobes and error flags are still held
+     - the reset copies, one beside each tile and one in each strip module, loaded from the top's reset
+       register. The top's gated flops are reset by edge 4
+   * - 3 to 8
+     - the tiles' 6 edges
+   * - 9
+     - the collection, which its own copy holds in reset through edge N + 2 for a reset of N edges,
+       samples the tiles' reset outputs while its strobes and error flags are still held
 
 The last step matters because a tile can present ``res_valid`` from an interrupted pass until its
 reset is complete. If the top left reset earlier, the collection would compare that pulse with an empty
-strobe pipeline and set error flag 0. This gives the 8 edges of the interface specification.
+strobe pipeline and set error flag 0. So a reset of N edges needs N + 2 >= 9, which is 7 edges. The
+interface specification asks for 8, which leaves one more.
 
 Reset clears the state that decides what the pins show, and nothing else:
 
@@ -615,7 +625,7 @@ data inverts at each flop-to-flop step of a chain. Project scripts swap the scan
 floorplan and stitch the chains by placement, because the flow's scan replacement crashes on ASAP7
 (architecture plan, section 7).
 
-Each tile has 4 chains, and each ``scan_out`` leaves through a lockup latch (``DLLx1_ASAP7_75t_R``) to
+Each tile has 4 chains, and each ``scan_out`` leaves through a lockup latch (``DLLx1_ASAP7_75t_L``) to
 give the next chain's first flop half a cycle of hold margin. The top has 24 chains. Top chain i runs
 through tile chains 2(i mod 2) and 2(i mod 2) + 1 of tile i div 2 and then through a share of the top's
 flops. This uses all 48 tile chains. A chain holds about 2,000 flops (an estimate), so one load takes
@@ -748,7 +758,7 @@ cover the targets that it does not measure. Results are recorded with the runs, 
    * - ``specials``
      - NaN elements and scales, infinities, overflow and flush to zero
    * - ``reset``
-     - a reset of 5 edges in mid-pass with ``op_en`` low, from a random start state, then a beat in the
+     - a reset of 6 edges in mid-pass with ``op_en`` low, from a random start state, then a beat in the
        first cycle after reset
    * - ``backtoback``
      - beats every ``BEAT_CYCLES`` with passes back to back, ``res_valid`` against ``TILE_LATENCY`` and

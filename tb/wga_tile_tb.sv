@@ -13,7 +13,7 @@ module wga_tile_tb;
   localparam int RES_BREAK = 36;
 
   // Rules at the pins
-  localparam int RESET_CYCLES = 5;
+  localparam int RESET_CYCLES = 6;
   localparam longint DRAIN_DELAY = longint'(TILE_LATENCY) + 1;
 
   // Bench limits

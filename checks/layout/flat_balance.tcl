@@ -31,7 +31,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set tile_sum [expr {$tile_sum + $arrival}]
     incr tile_count
   } elseif {[string match fake* $master]} {
-    puts $out [format "FLAT_MEMORY %s %.2f" $name $arrival]
+    continue
   } else {
     set top_sum [expr {$top_sum + $arrival}]
     incr top_count
@@ -39,6 +39,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set top_max [expr {max($top_max, $arrival)}]
   }
 }
+# Memory clock pins by name, since a register file's write clock has only setup and hold arcs
+# and is no register clock pin to sta
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    puts $out "PROBLEM no clock arrival at [get_full_name $pin]"
+    continue
+  }
+  puts $out [format "FLAT_MEMORY %s %.2f" [get_full_name $pin] $arrival]
+}
+
 if {!$tile_count || !$top_count} {
   puts $out "PROBLEM $tile_count tile flops and $top_count top flops found"
 } else {

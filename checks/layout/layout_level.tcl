@@ -108,9 +108,24 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[$master getName] eq "wga_tile"} {
     puts $out [format "TILE_CLOCK %s %.2f" [get_full_name $pin] $arrival]
   } elseif {[$master isBlock]} {
-    puts $out [format "MEMORY_CLOCK %s %.2f" [get_full_name $pin] $arrival]
+    continue
   } else {
     lappend arrivals $arrival
+  }
+}
+
+# Memory clock pins by name, since a register file's write clock has only setup and hold arcs
+# and is no register clock pin to sta
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]]} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    puts $out [format "MEMORY_CLOCK %s %.2f" [get_full_name $pin] $arrival]
   }
 }
 if {![llength $arrivals]} {

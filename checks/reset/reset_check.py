@@ -22,7 +22,7 @@ LEVELS = {
     },
     "tile": {
         "bench": "wga_tile_reset_bench",
-        "minimum_edges": 5,
+        "minimum_edges": 6,
         "controls": ["res_valid"],
     },
 }

@@ -19,7 +19,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# Delay cells for hold, unless TOP_ECO_HOLD=0, which leaves the Vt swaps and the repeaters
+# Delay cells for hold, unless TOP_ECO_HOLD=0, which leaves the Vt swaps and the repeaters (these
+# always need the incremental route)
 set hold_cells [expr {[info exists ::env(TOP_ECO_HOLD)] ? $::env(TOP_ECO_HOLD) : 1}]
 global_route -start_incremental
 report_top_timing eco_before
@@ -309,6 +310,27 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wga_tile" *] -
   set to [$iterm getBBox]
   set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
   set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+  # A midpoint over a tile would be legalised to the tile's nearest edge, which may be the far
+  # one, so it goes just outside the edge nearest the pin (rst_n of tiles 0_1 and 0_2 runs from
+  # the north band round to the tiles' south pins)
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set pin_y [expr {([$to yMin] + [$to yMax]) / 2}]
+    set pin_x [expr {([$to xMin] + [$to xMax]) / 2}]
+    set margin [dbu 2.0]
+    set sides [list \
+      south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}] \
+      west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $sides] 0]
+    switch $side {
+      south { set y [expr {[$box yMin] - $margin}] }
+      north { set y [expr {[$box yMax] + $margin}] }
+      west { set x [expr {[$box xMin] - $margin}] }
+      east { set x [expr {[$box xMax] + $margin}] }
+    }
+  }
   set name eco_repeater_$repeaters
   insert_delay BUFx8_ASAP7_75t_L $iterm $x $y $name
   lappend inserted $name
@@ -329,6 +351,11 @@ set misses {}
 foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_target + 40.0}] -group_path_count 3000 -endpoint_path_count 1] {
   set target [expr {$hold_target + [allowance $path min]}]
   if {[get_property $path slack] >= $target} continue
+  # A delay cell on a path from a port also keeps the setup room that flat timing needs there
+  set setup_room $setup_margin
+  if {[endpoint_kind [get_property $path startpoint]] eq "port"} {
+    set setup_room [expr {$setup_margin + max(0.0, -$port_shift(slow)) + $flat_spare}]
+  }
   set pins {}
   foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
@@ -338,11 +365,11 @@ foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_target +
       set pins [linsert $pins 0 [get_full_name $pin]]
     }
   }
-  lappend misses [list [get_full_name [get_property $path endpoint]] $pins $target]
+  lappend misses [list [get_full_name [get_property $path endpoint]] $pins $target $setup_room]
 }
 
 foreach miss $misses {
-  lassign $miss endpoint_name pin_names target
+  lassign $miss endpoint_name pin_names target setup_room
   set endpoint [get_pins $endpoint_name]
   foreach pin_name $pin_names {
     if {[pin_slack $endpoint min] >= $target} break
@@ -354,7 +381,7 @@ foreach miss $misses {
       set name eco_hold_[llength $inserted]
       set net [$iterm getNet]
       insert_delay $cell $iterm $x $y $name
-      if {[pin_slack [get_pins $pin_name] max] < $setup_margin || [sta::worst_slack -min] < $hold_floor - 0.5} {
+      if {[pin_slack [get_pins $pin_name] max] < $setup_room || [sta::worst_slack -min] < $hold_floor - 0.5} {
         undo_insert $name
         break
       }

@@ -1,0 +1,366 @@
+Orangelotus-WGA implementation
+==============================
+
+Orangelotus-WGA is built in two levels on ASAP7 at 943 ps. ``wga_tile`` is hardened once on M1 to M5
+and placed twelve times as a 4 x 3 array under ``wga_top``. The top routes its own logic and the
+broadcast on M2 to M7, carries only its supply mesh on M8 and M9, and holds the seven memory macros in
+its east strip. Both levels start with ORFS synthesis and continue with the project's own OpenROAD
+stages, one make target per stage. This document describes the design as those stages build it. The
+pins, port budgets, reset and hand-off views are in the integration notes and the interface
+specification, and every run that decided something is listed in the run table *Runs*.
+
+Tile
+----
+
+Floorplan
+~~~~~~~~~
+
+The tile is square, and its side follows from the synthesized netlist. The floorplan stage adds the area
+that each flop gains as a scan flop, divides by the starting utilization of 52%, rounds the core side up
+to whole rows of 0.27 um, and adds a margin of four rows on each side for the edge pins.
+
+=========================  ======================================================  =======================
+quantity                   rule                                                    as built
+=========================  ======================================================  =======================
+cell area after synthesis  ORFS netlist, 26,583 cells                              3,617.8 um2
+scan growth                each ``DFFHQNx`` becomes the ``SDFHx`` of its drive/Vt  281.5 um2
+core side                  square root of (area + growth) / 0.52, up to a row      86.67 um (7,511.7 um2)
+die side                   core side + 2 x 1.08 um                                 88.83 um (7,890.8 um2)
+=========================  ======================================================  =======================
+
+Congestion rather than area sets the side. The trial global route used 35.5% of the routing resources
+and ran the north-west quarter, where the 32 multipliers sit between the operand and product registers,
+at 90 to 100% of the derated capacity without overflow, so we kept the side (*Tile trial placement at
+943 ps*, section Results). Taps go at the row ends and every 50 um between, offset by half in alternate
+rows. The sign-off goals hold the die between 7,800 and 7,950 um2 and its aspect within 1%.
+
+West and east pins are on M4 and north and south pins on M5, the layers just below the top's M6 and M7,
+so the top reaches each pin along its own direction from the channel beside the tile. The beat control
+takes 2 to 10% of the west edge from the south and ``op_grad`` 12 to 98%, ``op_act`` spans 2 to 98% of
+the north edge, and the results take the middle 30 to 70% of the east edge. ``clk`` is at the middle of
+the south edge with ``rst_n`` and ``scan_en`` about 3% to either side. Each chain's ``scan_in`` and
+``scan_out`` sit a quarter and three quarters of the way along its own quarter of the south edge. The
+pin counts are in the specification, section Pins by edge.
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts at ``clk``. The builder traces through the root gate and the leaf gates, gives every
+gated net a subtree of its own and balances the levels, so the operand registers on ``clk`` and the
+result registers two gates down arrive close to the mean that the port budgets count from. It uses LVT
+buffers only (a BUFx12 root, BUFx4, BUFx8 and BUFx12), clusters of at most 16 sinks within 20 um and
+clock wires on M4 and M5. Dummy loads are off, because with two corners loaded the builder stops on them
+(CTS-0118). The builder clusters each lockup latch with the last flop of its chain, often on a late
+leaf, so the stage moves the latch to the tree net within 25 um whose driver arrives closest to 10 ps
+before the mean. Its clock then lies within 5% of the period of the port registers' mean.
+
+The top needs the tile's insertion delay against the transition at the tile's ``clk`` pin, because the
+timing models give it only for a step input. ``flow/tile/clock_model.tcl`` writes that table for each
+corner into the views folder. On the signed-off tile (flow 257c1cd) the figures are these, as recorded in
+*Top clock balance and flat timing: causes and the trim stage*, section Three references for "the tiles'
+flops":
+
+==============================================================  ==================  =============
+tile insertion delay                                            SS                  FF
+==============================================================  ==================  =============
+flops' mean behind ``clk``, step input, nominal                 323.5 ps            196.4 ps
+the same with 60 ps of transition at ``clk``                    337.8 ps            204.2 ps
+timing model, min and max clock tree path                       272.2 and 362.3 ps  not recorded
+flops' mean with the tile's SDC (BUFx4 on ``clk``, derated)     384.8 ps            not recorded
+==============================================================  ==================  =============
+
+Scan
+~~~~
+
+The floorplan stage swaps every flop for a muxed scan flop by script, because the flow's own scan
+replacement crashes on ASAP7, and ``DFFHQx4`` is kept out of synthesis since it has no scan twin. After global
+placement the flops are stitched by location into four chains. The core is cut into four vertical strips
+with equal numbers of flops, and each chain snakes up the west half of its strip in bands of 1.35 um and
+back down the east half, so both of its ends lie by its pins on the south edge. The scan check measured
+965, 965, 965 and 966 flops (*Own checks on the routed tile and the globally routed top*, section Scan
+shift). Each chain leaves through a ``DLLx1_ASAP7_75t_L`` lockup latch on the last flop's clock, which
+gives the next chain half a cycle of hold margin, and ``scan_out`` has an output budget of 250 ps in
+``func``. The chains shift at 10 ns.
+
+Flow stages
+~~~~~~~~~~~
+
+#. ``tile-synth`` runs ORFS synthesis at 943 ps and the slow corner with LVT, RVT and SLVT, without the
+   stock adder map or the synthesis pass's own ABC run, and writes the cell figures.
+#. ``tile-floorplan`` sizes the core as above and adds taps, the scan swap, pins and the power grid.
+#. ``tile-place`` places globally, timing and routability driven at a target density of 0.60, stitches
+   the chains, buffers every port, repairs slew and capacitance, and legalises.
+#. ``tile-cts`` builds the tree at SS and FF, moves the lockup latches, reads the SDC again so that the
+   port budgets follow the tree, and repairs setup and then hold with 6 ps in hand. The kit's HB delay
+   cells stay out, because they are three times slower at SS than at FF.
+#. ``tile-route`` routes globally with 25% of M2 to M5 kept free, repairs slew to 80% of the limit,
+   setup, and hold with 10 ps in hand, routes M2 to M5 in detail, extracts and times both corners.
+#. ``tile-eco`` swaps cells on the worst paths to SLVT until setup has 5 ps in hand and drivers of pins
+   over 310 ps to SLVT, taking back any swap that costs hold below 6 ps, and splits the two detoured
+   nets of x1 scan flops with buffers. Only the split nets are routed again.
+#. ``tile-final`` places plain fillers and writes the database, DEF, netlist, SPEF and, through KLayout,
+   the GDS.
+#. ``tile-views`` writes one Liberty model per corner, each in a session of its own, the abstract LEF
+   with the M5 straps as supply pins, and the clock insertion table of each corner.
+
+``tile-grt`` is a side stage that routes the placement globally for the congestion map and the stage
+pictures, and ``tile-abstract`` writes the placed abstract that served the top's trial placement.
+
+Top
+---
+
+Floorplan
+~~~~~~~~~
+
+The top's outline is derived from the tile side s, read from the tile's abstract. Tile origins lie on a
+0.432 x 2.16 um grid, the common multiple of the site and the M1 to M5 track pitches, so every tile pin
+lands on a top-level track and every tile row lines up with the top's rows.
+
+=====================  =========================================================  ===========================
+quantity               rule                                                       as built (s = 88.83 um)
+=====================  =========================================================  ===========================
+column and row pitch   s + 10 um snapped down to the grid, no channel over 10 um  channels 9.666 and 8.370 um
+west strip             about 20 um for the ingress and the W0 banks               19.872 um
+south channel          about 10 um under row 2 for the trunk, reset and scan      10.800 um
+die width              west strip + array + east strip of about 45 um = 4s + 95   450.144 um
+die height             width / 1.3, snapped to the grid                           345.6 um (aspect 1.3025)
+north band             what the height leaves above row 0                         51.570 um
+east strip             what the width leaves east of column 3                     45.954 um
+core                   0.432 um and 0.54 um inside the die                        449.28 x 344.52 um
+=====================  =========================================================  ===========================
+
+The specification planned 459 x 353 um with s = 90 um. The edge distances were measured on the globally
+routed stand-in (*Own checks on the routed tile and the globally routed top*, section Layout targets),
+where the tiles lie 29.234 um from the history memory and 37.594 um from the result memories.
+
+The tiles sit at R0, and obstructions on M1 to M5, 0.3 um inside their edges, keep the top on M6 and
+M7 over them. The memories are flush with the east edge at R0, with their M4 pins
+facing west. The history memory takes the north-east corner, result memories 0 to 2 stack below it, and
+3 to 5 stack up from the south edge with memory 5 lowest, on a pitch of the memory height rounded up to
+the M4 track pitch. The egress window with the east pins lies between the two stacks, and each tile
+row's drain wires run straight east to its own memories. A halo of 1.08 um keeps cells off the macros,
+and soft blockages keep logic out of the channels while repeaters may still go there.
+
+Placement fences the ingress and configuration into the west strip, the collection, slots, amax unit and
+egress into the east strip, and the status logic into a 60 um piece of the north band under its pins.
+Only flops and clock gates keep their module's name after synthesis, so the gates between them join the
+strip of the named cells around their cone, and a cone that touches two strips stays free.
+
+The top's pins are on M6 (west and east) and M7 (north and south), each on a free track clear of the
+supply straps with the tracks on either side left empty. Gradient block r faces the ``op_grad`` pins of
+row r bit for bit. Each activation block takes one band of the west edge, the farthest columns the bands
+with the shortest run to their tiles (column 3 in row band 1, column 2 in row band 0, column 1 in the
+north band, column 0 in row band 2), which keeps every W0 to T0 run under about 520 um. Note that the
+specification's west pin order cuts each activation block into four slices instead. The beat control is
+at the middle of the west edge, the east pins in the egress window, the status pins at the east end of
+the north band, and ``clk`` at the middle of the south edge with ``rst_n`` and ``scan_en`` 3 um to
+either side. The scan pins of each column's six chains sit under that column.
+
+Power grid and feed
+~~~~~~~~~~~~~~~~~~~
+
+=======  ======================================================  ==========================================
+layer    tile                                                    top
+=======  ======================================================  ==========================================
+M1, M2   rails of 0.018 um on the 0.54 um rows                   the same
+M3       0.09 um straps on 5.4 um, between the M5 straps
+M4       0.12 um straps on 10.8 um, over a rail of its net       the memories' supply pins
+M5       0.12 um straps on 5.4 um, the tile's supply pins        0.12 um straps on 5.4 um, and on 1.08 um
+                                                                 over the memories
+M6, M7   left to the top                                         0.288 um (M6) and 0.544 um (M7) straps on
+                                                                 10.8 um, on 5.4 um over the tiles
+M8, M9                                                           1.5 um straps 1 um apart, on 5 um for each
+                                                                 rail, the M9 straps the supply pins
+=======  ======================================================  ==========================================
+
+In the tile, an M4 strap next to a rail of the other net would block that rail's stacked vias, so the
+M3 straps feed the rails under the M4 straps. In the top, stacked vias join the rails to M5, V6 and V8
+are arrays at cut pitches of 0.078 um and 0.114 um, and the M6 straps over the tiles drop onto the
+tile's M5 pins. The result memories are only 8.36 um wide, which is why they get M5 straps every 1.08 um
+across their M4 pins. VDD strap centres lie at 2 + 5k um (x on M9, y on M8) and VSS centres 2.5 um
+further, so the feed points land on straps.
+
+The drop analysis feeds each rail at points on M9 on a 20 um pitch over the whole outline (VDD at
+x = 2 + 20i um, VSS at x = 4.5 + 20i um, both at y = 2.8 + 20j um), with no point more than half a pitch
+from an edge. ``flow/top/feed_points.py`` writes them into the sign-off configuration. The pitch comes
+from hand trials on the third run's layout with each tile at 25.3 mW (*Top IR trials at full load*):
+
+====================================================  ===============================  ========
+grid                                                  feed pitch                       VDD drop
+====================================================  ===============================  ========
+M8/M9 1.6 um on 10 um, M6/M7 on 10.8 um (third run)   50 um, ending 40 um short of     4.64%
+                                                      the east edge
+M8/M9 1.5 um on 5 um, M6/M7 on 5.4 um over the tiles  40 um                            2.93%
+the same, as built                                    20 um                            2.39%
+====================================================  ===============================  ========
+
+Only the 20 um feed stays under the top's 2.5%. About half of the top's figure lies in the short pieces
+of tile M5 between the point where the solver draws each tile's current and the nearest M6 strap, a drop
+that the tile does not have (the design review, finding R21). The denser M6 and M7 over the tiles
+shorten those pieces. The pitch is a requirement on the chip's grid, stated in the integration notes,
+section Power.
+
+Clocking
+~~~~~~~~
+
+The tiles get a trunk built by hand, because the builder's tree over twelve sinks 100 um apart spread
+their arrivals over 170 ps. A BUFx16f root beside the clock pin drives a BUFx16f centre buffer where the
+channel between columns 1 and 2 meets the channel under the middle row. It drives one BUFx16f for each
+row, in the channel under the row, and each row buffer drives two BUFx12 leaves, each midway between two
+tile pins. Every tile pin is 49 um from its leaf and every leaf about 99 um from its row buffer. A row
+that arrives 8 ps or more ahead of the latest gets a BUFx4 in front of its row buffer.
+
+The registers and the memories' clock gates get a tree from the builder, with the tile's buffers and
+clustering. The tree stage then does the following, in order:
+
+#. Swaps every tree cell to LVT, since the SLVT and RVT repeaters of the builder's net repair scale
+   otherwise from SS to FF (22 repeaters in the fourth run).
+#. Gives the registers on a net that also feeds tree cells a BUFx8 leaf of their own, so that padding
+   them does not delay the branch below (six nets in the fourth run).
+#. Puts a BUFx12 behind each memory clock gate that drives macro clock pins itself, since a gate into
+   25 fF a pin gave the history memory 256 ps of slew at SS. That buffer is the memory's leaf.
+#. Adds BUFx4 delay buffers at the root of whichever of the register tree and the trunk is early, until
+   the latest leaf is within half a buffer of the tiles' flops at SS (two at the trunk's root in the
+   fourth run).
+#. Pads every earlier leaf with BUFx4 buffers (about 22 ps at SS and 13.6 ps at FF each) in up to three
+   rounds. The first round pads at SS, and later rounds take the count that leaves the smaller error at
+   SS and FF. The pads that a whole branch needs go in front of the highest cell of that branch, so a
+   clock gate moves with its registers and keeps its enable timing. Memories aim 10 ps before the tiles'
+   flops, which gives their reads more time.
+
+The tree stage places the tiles' flops at each tile pin plus the middle of the timing model's clock tree
+paths. In the fourth run its 191 pads brought the registers within 13.6 ps before and 18.2 ps after that
+reference at SS, and within 14.5 ps before and 18.4 ps after it at FF, on the placement estimate.
+Extracted, the same tree spreads over 78 ps at SS, and no setting of the estimate predicts the leaves to
+better than a 9 ps standard deviation, so padding before routing cannot hold the 30 ps window.
+
+The trim stage (``top-trim``) therefore runs on the extracted routes, between detailed routing and the
+ECO. It reads the route SPEF before the SDC, places the tiles' flops at each tile pin plus the tile's
+insertion table at that pin's transition, and takes every register or memory leaf whose earliest or
+latest clock pin lies more than 20 ps (nominal) from them at SS or FF. It first swaps the Vt of the cells
+that clock that leaf alone, one step slower for an early leaf and one step faster for a late one, the
+largest gain first, while each swap brings the leaf closer. A leaf that is still early then gets up to
+three BUFx4 buffers in front of its chain, placed and routed incrementally. The stage extracts again only
+when it has added buffers, since a swap moves no wire, and lists every change and every leaf left
+outside the window in ``trim_changes.txt``. The fifth run is the first to carry it, and its results are
+recorded in *Top clock balance and flat timing: causes and the trim stage*.
+
+The arrivals on the fourth run's final layout follow. The first three rows come from sta on flow eaeed48
+(*Top clock balance and flat timing: causes and the trim stage*), the fourth from the layout check on
+flow 8b7f5ef (the integration notes, section Clock), and the fifth from that check on flows 8b7f5ef and
+eaeed48 (*Top fences, clock tree and global route*).
+
+=================================================================  =================  =================
+arrival                                                            SS                 FF
+=================================================================  =================  =================
+tiles' flops, flat mean over 46,332 flops                          682.4 ps           412.7 ps
+transition at the tile pins                                        49 to 81 ps        not recorded
+top flops timed flat, from the tiles' mean                         -44.8 to +33.2 ps  -12.4 to +29.2 ps
+top flops, mean from ``clk`` (5% late derate)                      687.5 ps           425.4 ps
+top flops and memories from the tiles' flops, old layout check     -73.9 to +4.1 ps   -21.6 to +20.1 ps
+=================================================================  =================  =================
+
+The old layout check placed the tiles' flops 29 ps late, and flat timing is the reference it now uses.
+How the chip drives ``clk`` against the insertion delay is given in the integration notes, section Clock.
+
+Scan
+~~~~
+
+The top's flops become scan flops in the floorplan stage. Top chain i enters tile chain 2(i mod 2) of tile
+i div 2 and leaves through that tile's chain 2(i mod 2) + 1, as the interface specification states under
+Scan. Placement then stitches the rest of each chain through a share of the top's flops with the tile's
+snake, in 10 um bands, with the chains ordered by tile column so that the strips from west to east follow
+the tiles they leave. A top chain ends on a flop, not a lockup latch, because a latch would launch
+``scan_out`` at the falling edge (471 ps) against the 500 ps output budget, and the tester samples the
+port directly. On the globally routed stand-in the 24 chains held 2,112 to 2,114 flops. The chain lengths
+of the fourth run's final layout are not recorded, and its scan shift check passed on all 24 chains.
+
+Flow stages
+~~~~~~~~~~~
+
+#. ``top-synth`` runs ORFS synthesis with the tile's abstract and the two memories as black boxes,
+   checks that no macro input is unconnected, and writes the cell figures.
+#. ``top-floorplan`` places the tiles, obstructions, memories, taps and channel blockages, and adds the
+   power grid, the pins and the scan swap.
+#. ``top-place`` places inside the fences at a density of 0.6, not timing driven (with fences those
+   passes stop on RSZ-2008), then removes the fences, pushes cells out of the channels, stitches the
+   chains, buffers every port, adds repeaters at least every 100 um and repairs setup.
+#. ``top-cts`` builds the trunk and the register tree as above and repairs setup, then hold with 6 ps in
+   hand. Hold repair may use the kit's HB delay cells, since most hold endpoints are west inputs that
+   need 50 to 130 ps at FF.
+#. ``top-groute`` and ``top-regroute`` route globally with CUGR, with 25% of M2 to M5 and 10% of M6 and M7
+   kept free, and repair slew and capacitance with 10% in hand, setup with 15 ps and hold with 15 ps
+   (25 ps in the second pass). Each pass runs in a session of its own, since a second CUGR run in one
+   session counts the first one's wires again.
+#. ``top-route`` routes the repaired placement globally with CUGR, stops when setup is below -20 ps,
+   routes M2 to M7 in detail, extracts and times both corners.
+#. ``top-trim`` trims the clock leaves as above.
+#. ``top-eco`` swaps cells to SLVT for setup, to their slower twins for hold and to their faster twins for
+   slew, puts a BUFx8 midway on each tile input over 240 ps at SS, adds HB delay cells for what hold
+   still misses, and routes the new cells incrementally. Each path keeps room for the way flat timing
+   reads it (port budgets counted over all flops, the tile's clock behind its model) plus 5 ps.
+#. ``top-final`` places plain fillers, renames clashing nets, writes the database, DEF, netlist and
+   SPEF, runs the flow's own drop analysis (bumps on 50 um, each tile at 26.0 mW), merges the GDS with
+   the tile's, and times SS, FF and TT one corner a session, as sign-off times them.
+
+``top-grt`` is a side stage that routes the placement with the stock router and reports the track use at
+the cuts across the array.
+
+Measured figures
+----------------
+
+Tile figures are from the run *tile at full-load power* (commit d146bef, flow 257c1cd) and top figures
+from *top, fourth run, full sign-off after the slew swaps* (commit a6299e3, flow eaeed48), unless the
+last column names another run.
+
+========================  ===============  ====================  ===========================================
+figure                    tile             top                   record, other runs
+========================  ===============  ====================  ===========================================
+cells after synthesis     26,583           14,869, 19 macros     ``signoff.csv``, tile also *Tile sizing:
+                                                                 LANES = 32 against LANES = 16* (a10ec17)
+standard-cell area        4,347.8 um2      5,901.6 um2           ``signoff.csv``
+die and core area         7,890.8 and      155,570 and           ``signoff.csv``
+                          7,511.7 um2      154,786 um2
+utilization               57.9%            not recorded          *Orangelotus-WGA* (section Targets and
+                                                                 measured results), tile 51.8% placed in the
+                                                                 tile trial (flow 512a9a8, *Tile trial
+                                                                 placement at 943 ps*, section Results)
+SLVT share                15.68%           6.90%, chip 14.95%    *Orangelotus-WGA* (section Targets and
+                                                                 measured results), ``make check-layout`` on
+                                                                 flow 8b7f5ef
+setup at SS, hold         +2.35, +2.03 ps  +9.09, +2.15 ps       *Tile routing, ECO and first sign-off runs*
+                                                                 (section Slew ECO and a passing sign-off),
+                                                                 *Top fences, clock tree and global route*
+                                                                 (section Fourth run: gated memories, new
+                                                                 grid and feed, padded register tree)
+flat timing, SS and FF                     -35.6, -3.4 ps        *Flat timing, power ratios and gated-flop
+                                                                 share* (section Fourth top run),
+                                                                 ``make flat-timing`` on flows 8b7f5ef and
+                                                                 eaeed48
+static drop, VDD and VSS  0.36%, 0.43%     2.49%, 2.33%          *Top IR trials at full load*,
+                                                                 *Orangelotus-WGA* (section Targets and
+                                                                 measured results)
+summed drop                                2.92%                 *Flat timing, power ratios and gated-flop
+                                                                 share* (section Fourth top run),
+                                                                 ``make check-ir-sum`` on flow 8b7f5ef
+power at full load        25.97 mW         363.0 mW at TT        *Tile routing, ECO and first sign-off runs*
+                                                                 (section Sign-off at full-load power), *Top
+                                                                 fences, clock tree and global route*
+                                                                 (section Fourth run: gated memories, new
+                                                                 grid and feed, padded register tree)
+wire length               202,577 um       1.0358e+06 um         ``signoff.csv``
+router markers            0                0, 356,276 vias       *Tile routing, ECO and first sign-off runs*
+                                                                 (section Slew ECO and a passing sign-off),
+                                                                 *Top fences, clock tree and global route*
+                                                                 (top: route stage of flow 6f7dddb, section
+                                                                 Fourth run: gated memories, new grid and
+                                                                 feed, padded register tree)
+========================  ===============  ====================  ===========================================
+
+The tile's routed netlist has 30,749 instances and the third top run's 30,774 with its tiles and
+memories (*Hand-off views on the third run*). The top's power under the three bench loads is in the
+integration notes, section Power.
+
+Not recorded for the fourth top run are the standard-cell utilization, the cell count after routing, the
+scan chain lengths, the numbers of memory clock buffers and trunk row delay buffers, the fence counts and
+the flow's own drop figure in its final stage.
