@@ -3,8 +3,10 @@ Design review
 
 The architecture plan was reviewed against the requirements by reviewers who had no part in it, and this
 table keeps the result. Rows R11 to R13 come from a second review of the plan, R14 from the first bench runs,
-R16 from the clock gating of the memories, and R17 to R22 from a review of the top's padded register tree
-and its new power grid and feed, given the specification and the two changes only.
+R16 from the clock gating of the memories, R17 to R22 from a review of the top's padded register tree
+and its new power grid and feed, given the specification and the two changes only, R24 and R25 from the
+fourth run's failing balance and flat timing checks, and R23 and R26 from a review of the reset table and
+the clock trim, given the same way.
 
 .. list-table::
    :header-rows: 1
@@ -233,5 +235,45 @@ and its new power grid and feed, given the specification and the two changes onl
      - low
      - The specification says that the figures are added to the Liberty power of each macro.
      - sign-off ``ir`` on the fourth run
+
+   * - R23
+     - The specification's reset table started the tiles' edges at the top's second edge and left out the
+       copies of the reset register in the strip modules, which load at the same edge as the tiles'
+       copies and hold the collection in reset through edge N + 2. The count of 8 was right only because
+       the two errors cancel.
+     - low
+     - The table counts both copies. A reset of N edges needs N >= 7 with the tile's 6, and the
+       interface keeps 8. On copies of the benches, the top's ``reset`` run passed at 3 edges and failed
+       at 2, and the tile's at 2 and 1, so both minimums hold margin.
+     - top run ``reset`` and tile run ``reset`` at 8 and 6 edges, ``check-reset-top`` and
+       ``check-reset-tile``
+   * - R24
+     - The register tree is padded on the placement estimate, whose error from leaf to leaf (standard
+       deviation 11 ps, range 66 ps at SS) is larger than the 30 ps window allows, and against the
+       timing model's step-input insertion, which puts the tiles' flops 21 ps early at SS. The fourth
+       run's flops lay 44.8 ps early timed flat.
+     - high
+     - The tile publishes its insertion against the clk pin's transition, and a trim stage after
+       detailed routing moves every leaf more than 20 ps from the tiles' flops on the extracted routes,
+       by Vt swaps on the cells that clock that leaf alone and delay buffers. The layout check judges
+       the balance timed flat.
+     - ``check-layout`` on the fifth run's final layout
+   * - R25
+     - The tile's timing models hold scalar constraints and clock-to-output arcs written at a step input,
+       and no transition limit at their pins. A slow transition that the top delivers into a tile costs
+       time that only flat timing sees (scan_in into tile 0_0: +34.3 ps in the top's timing, -35.6 ps
+       flat) and breaks the limit of the tile's first cell (359 ps against 320 ps), which no sign-off
+       check reads.
+     - high
+     - Flat timing fails on any pin over its transition limit. The ECO buffers tile inputs over 240 ps
+       and keeps room for the port reference's move and the tile clock's delay behind its model. A
+       timing model written at the transitions that the top delivers would remove the need (not done).
+     - ``make flat-timing`` on the fifth run's final layout
+   * - R26
+     - sta does not count a register file's write clock as a register clock pin, so the balance checks
+       judged 7 memory clock pins instead of 13 and could miss a late write clock.
+     - medium
+     - The checks take the memory clock pins by name.
+     - ``check-layout`` on the fifth run's final layout
 
 A run named here is the one that must show the fix. Whether it passes is recorded with the runs.
