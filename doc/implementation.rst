@@ -150,8 +150,7 @@ The top's pins are on M6 (west and east) and M7 (north and south), each on a fre
 supply straps with the tracks on either side left empty. Gradient block r faces the ``op_grad`` pins of
 row r bit for bit. Each activation block takes one band of the west edge, the farthest columns the bands
 with the shortest run to their tiles (column 3 in row band 1, column 2 in row band 0, column 1 in the
-north band, column 0 in row band 2), which keeps every W0 to T0 run under about 520 um. Note that the
-specification's west pin order cuts each activation block into four slices instead. The beat control is
+north band, column 0 in row band 2), which keeps every W0 to T0 run under about 520 um. The beat control is
 at the middle of the west edge, the east pins in the egress window, the status pins at the east end of
 the north band, and ``clk`` at the middle of the south edge with ``rst_n`` and ``scan_en`` 3 um to
 either side. The scan pins of each column's six chains sit under that column.
