@@ -45,13 +45,19 @@ early-check: $(TILE_BUILD)/place.odb $(TILE_BUILD)/wga_tile.lef
 	  -D tile_slow_lib=$(TILE_BUILD)/wga_tile.lib -D tile_fast_lib=$(TILE_BUILD)/wga_tile_fast.lib \
 	  -D tile_typical_lib=$(TILE_BUILD)/wga_tile_typical.lib
 
-# Full build and sign-off from a clean checkout: both levels to GDS, the
-# sign-off command at each level, then the project's own checks. Every step
-# runs even after a failure, and the target fails if any step failed.
-SIGNOFF_STEPS = signoff-tile signoff-top own-checks gated-flops flat-timing power-ratios
+# Full build and sign-off from a clean checkout: both levels to GDS, the sign-off command at
+# each level, then the project's own checks. The tile's sign-off runs beside the top's flow once
+# the tile's views are built, which saves its half hour. Every step runs even after a failure,
+# and the target fails if any step failed.
+SIGNOFF_STEPS = signoff-top own-checks gated-flops flat-timing power-ratios
 .PHONY: signoff signoff-tile signoff-top
 signoff:
-	@failed=""; \
+	@failed=""; mkdir -p build/logs; \
+	$(MAKE) --no-print-directory tile-views || failed="$$failed tile-views"; \
+	( $(MAKE) --no-print-directory signoff-tile > build/logs/signoff-tile.log 2>&1; echo $$? > build/logs/signoff-tile.rc ) & \
+	$(MAKE) --no-print-directory top-final || failed="$$failed top-final"; \
+	wait; tail -3 build/logs/signoff-tile.log; \
+	[ "$$(cat build/logs/signoff-tile.rc)" = 0 ] || failed="$$failed signoff-tile"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
