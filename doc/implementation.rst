@@ -238,11 +238,13 @@ ECO. It reads the route SPEF before the SDC, places the tiles' flops at each til
 insertion table at that pin's transition, and takes every register or memory leaf whose earliest or
 latest clock pin lies more than 20 ps (nominal) from them at SS or FF. It first swaps the Vt of the cells
 that clock that leaf alone, one step slower for an early leaf and one step faster for a late one, the
-largest gain first, while each swap brings the leaf closer. A leaf that is still early then gets up to
-three BUFx4 buffers in front of its chain, placed and routed incrementally. The stage extracts again only
-when it has added buffers, since a swap moves no wire, and lists every change and every leaf left
-outside the window in ``trim_changes.txt``. The fifth run is the first to carry it, and its results are
-recorded in *Top clock balance and flat timing: causes and the trim stage*.
+largest gain first, while each swap brings the leaf closer. It then tries up to two cells above that
+chain, each only where every other leaf below comes out within the window or no farther out than it was.
+A swap moves no wire, so the route's extraction stands, and the stage lists every change and every leaf
+left outside the window in ``trim_changes.txt``. Delay buffers would need an incremental route, which at
+the top reroutes the whole die and stopped on pins without access points (DRT-1231) in the first trim
+run. The fifth run is the first to carry the trim, and its results are recorded in *Top clock balance
+and flat timing: causes and the trim stage*.
 
 The arrivals on the fourth run's final layout follow. The first three rows come from sta on flow eaeed48
 (*Top clock balance and flat timing: causes and the trim stage*), the fourth from the layout check on
@@ -295,9 +297,10 @@ Flow stages
    routes M2 to M7 in detail, extracts and times both corners.
 #. ``top-trim`` trims the clock leaves as above.
 #. ``top-eco`` swaps cells to SLVT for setup, to their slower twins for hold and to their faster twins for
-   slew, puts a BUFx8 midway on each tile input over 240 ps at SS, adds HB delay cells for what hold
-   still misses, and routes the new cells incrementally. Each path keeps room for the way flat timing
-   reads it (port budgets counted over all flops, the tile's clock behind its model) plus 5 ps.
+   slew. Each path keeps room for the way flat timing reads it (port budgets counted over all flops, the
+   tile's clock behind its model) plus 5 ps. With ``TOP_ECO_CELLS = 1`` it also puts a BUFx8 midway on
+   each tile input over 240 ps at SS and HB delay cells where hold still misses, and routes them
+   incrementally. The default is 0, which moves no wire.
 #. ``top-final`` places plain fillers, renames clashing nets, writes the database, DEF, netlist and
    SPEF, runs the flow's own drop analysis (bumps on 50 um, each tile at 26.0 mW), merges the GDS with
    the tile's, and times SS, FF and TT one corner a session, as sign-off times them.

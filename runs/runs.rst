@@ -327,3 +327,25 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,901.6
      - ``top_route.rst``
+   * - fourth run's final, balance and flat timing traced
+     - top
+     - flow eaeed48
+     - analysis on the final database (flat arrivals, estimate against extraction)
+     -
+     -
+     - -3.4 (flat, FF)
+     -
+     -
+     -
+     - *Top clock balance and flat timing: causes and the trim stage*
+   * - tile rebuilt from a clean checkout
+     - tile
+     - 0e5fa51
+     - ``make signoff`` stopped after the tile's sign-off (SIGNOFF PASS wga_tile, 27 checks); netlist, Liberty and LEF identical
+     - +2.35 (sign-off)
+     - 0
+     - +2.03 (sign-off)
+     - 0
+     - 0, drc and lvs pass
+     - 4,347.8
+     - *Rebuild from a clean checkout*

@@ -94,16 +94,24 @@ The trim stage
 ``flow/top/trim.tcl`` (procedures in ``flow/top/balance.tcl``) runs between detailed routing and the
 ECO. It reads the routed database with its extraction at SS and FF, places the tiles' flops at each
 tile pin plus the clock model at that pin's transition, and takes every leaf whose earliest or latest
-clock pin lies more than 20 ps (nominal) from them:
+clock pin lies more than 20 ps (nominal) from them. It moves a leaf by Vt swaps, which keep the layout:
+first on the cells that clock that leaf alone (LVT to RVT for an early leaf, LVT to SLVT for a late one),
+the largest gain first, while they bring it closer; then on up to two cells above them, each only where
+every other leaf below comes out within the window or no farther out than it was.
 
-- Vt swaps along the cells that clock that leaf alone (LVT to RVT for an early leaf, LVT to SLVT for a
-  late one), the largest gain first, while they bring it closer; the layout does not change;
-- for a leaf still early, delay buffers (BUFx4, 22 ps at SS and 13.6 ps at FF on the tree's wires) in
-  front of its chain, as many as bring it closest; the stage routes them incrementally and extracts
-  again.
+The first version also put BUFx4 delay buffers in front of leaves that swaps could not bring in, and
+routed them incrementally (flow d7fd5df). On the fourth run's route it swapped 77 cells and added 5
+buffers, predicting every leaf within 23.7 ps, but its detailed route stopped after 80 minutes, in the
+third pass at 871 markers, on two pins without access points that lie 45 um and more from any new cell::
 
-On the fourth run's final, a dry run of the procedure swapped 77 cells and asked for 5 buffers, and
-predicted every leaf within 23.7 ps (19 of 499 beyond 20 ps, all late ones at +20 to +24 ps).
+   [ERROR DRT-1231] Pin u_collect.gen_tile\[7\].data_q\[16\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_egress.gen_skid\[1\].data_q\[13\]$_DFF_P_/D does not have access point
+   Error: trim.tcl, 28 DRT-1231
+   elapsed 4816.96 s, peak memory 22904892 kB
+
+An incremental detailed route at the top reroutes the whole die from its guides (its first pass took 35
+minutes and left 1,110 markers), so any new cell costs as much as the route stage and risks this stop.
+The trim therefore keeps to Vt swaps, and the ECO adds no cell by default (``TOP_ECO_CELLS = 0``).
 
 Flat timing
 -----------
@@ -122,7 +130,9 @@ Flat timing
 - Setup -5.2 ps at SS out of tile 0_2's ``scan_out[1]``: the tile's clock-to-output is written at a
   step on ``clk``, and the real pin transition delays its flops by 15.9 ps.
 
-The ECO now keeps room for the last two: it computes both shifts from the tile's clock model and the
+The ECO keeps room for the last two: it computes both shifts from the tile's clock model and the
 trimmed tree (the port reference's move, and the tile clock's delay behind its model, each with 5 ps
 more, since the models fell 4.2 and 3.4 ps short of what the two timings read on these paths) and adds
 them to the margin of the paths they concern: from and to ports, out of tiles at SS, into tiles at FF.
+The first needs a new cell on each slow net, which only ``TOP_ECO_CELLS = 1`` allows, so with the
+default the transition into tile 0_0 and its setup miss stay.

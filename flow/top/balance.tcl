@@ -3,18 +3,18 @@
 # The tree stage pads the register tree on the placement estimate. Extracted, the fourth run's
 # leaves read 25.7 to 91.8 ps faster than that estimate at SS and the tile trunk 50 to 80 ps
 # faster, and neither the global-route estimate nor any single wire setting brought the
-# leaf-to-leaf error under a 9 ps standard deviation (runs/top_route.rst). So the top's flops
-# spread over 78 ps at SS where the placement estimate showed 32. The trim reads each leaf's
-# arrival from the extraction at SS and FF and moves every leaf that lies more than
-# trim_limit from the tiles' flops: first by Vt swaps on the cells that clock that leaf alone
-# (same layout, no wire moves), then, for a leaf still early, by a delay buffer in front of
-# it, which the ECO's incremental route wires.
+# leaf-to-leaf error under a 9 ps standard deviation. So the top's flops spread over 78 ps at
+# SS where the placement estimate showed 32. The trim reads each leaf's arrival from the
+# extraction at SS and FF and moves every leaf that lies more than trim_limit from the tiles'
+# flops by Vt swaps, which keep the layout: first on the cells that clock that leaf alone, then
+# on the cells above them, where every leaf below must come out no worse than the window.
+# Delay buffers would need an incremental route, and the first trim run's route stopped after
+# 80 minutes on pins without access points (DRT-1231) far from any new cell.
 #
 # The tiles' flops are at the tile's clk pin plus the tile's clock insertion at that pin's
 # transition (flow/tile/clock_model.tcl), not at the timing model's step-input figure.
 
 set trim_limit 20.0
-set trim_buffer BUFx4_ASAP7_75t_L
 
 # Piecewise-linear look-up of the tile's mean insertion against its clk pin transition
 proc read_tile_clock {file} {
@@ -111,6 +111,32 @@ proc leaf_chain {driver} {
   return $chain
 }
 
+# The leaves below a tree cell
+proc leaves_below {inst} {
+  set found {}
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return $found }
+  if {[dict exists $::trim_leaves $inst] || [dict exists $::trim_memories $inst]} { lappend found $inst }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+      lappend found {*}[leaves_below $load]
+    }
+  }
+  return $found
+}
+
+# The buffer that drives a cell's clock input, or empty
+proc clock_parent {inst} {
+  set input [clock_input $inst]
+  if {$input eq ""} { return "" }
+  set source [[$input getNet] getFirstOutput]
+  if {$source eq "NULL"} { return "" }
+  set above [$source getInst]
+  return [expr {[regexp {^(BUF|INV)} [[$above getMaster] getName]] ? $above : ""}]
+}
+
 # The same cell one step slower (SLVT to LVT to RVT) or faster, or empty
 proc vt_step {master direction} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} { return "" }
@@ -138,14 +164,12 @@ proc leaf_entry {driver} {
   return $entry
 }
 
-# Trim every leaf outside the window; returns the delay buffers added
+# Trim every leaf outside the window; returns the number of swaps
 proc clock_trim {report} {
   set errors [leaf_errors]
   puts $report [format "trim: tiles' flops at %.1f ps (SS) and %.1f ps (FF), nominal" \
     $::trim_reference(slow) $::trim_reference(fast)]
   set swaps 0
-  set requests {}
-  set predicted {}
   set outside 0
   dict for {driver entry} $errors {
     if {[leaf_excess $entry] != 0.0} { incr outside }
@@ -178,76 +202,49 @@ proc clock_trim {report} {
       incr swaps
       set entry [leaf_entry $driver]
     }
-    # A leaf still early gets delay buffers in front of its chain, as many as bring it closest
-    # by the buffer's delay on the tree's wires (22 ps at SS, 13.6 ps at FF, as the tree stage
-    # pads). A new buffer's nets have no extracted parasitics until the route, so the count is
-    # predicted rather than read, and the buffers go in after every leaf has been read; the
-    # extraction after the route shows the result.
-    if {[leaf_excess $entry] < 0} {
-      lassign $entry slow_low slow_high fast_low fast_high
-      set count 0
-      set best [leaf_worst $entry]
-      for {set try 1} {$try <= 3} {incr try} {
-        set trial [list [expr {$slow_low + 22.0 * $try}] [expr {$slow_high + 22.0 * $try}] \
-          [expr {$fast_low + 13.6 * $try}] [expr {$fast_high + 13.6 * $try}]]
-        if {[leaf_worst $trial] < $best - 0.5} {
-          set best [leaf_worst $trial]
-          set count $try
-          set buffered $trial
+    # Then the cells above the chain, up to two levels, each only where every other leaf below
+    # it stays within the window or no farther out than it was
+    set above [clock_parent [lindex $chain end]]
+    for {set level 0} {$level < 2 && $above ne "" && [leaf_excess $entry] != 0.0} {incr level} {
+      set group [leaves_below $above]
+      set old {}
+      foreach leaf $group { dict set old $leaf [leaf_worst [leaf_entry $leaf]] }
+      while {[leaf_excess $entry] != 0.0} {
+        set master [[$above getMaster] getName]
+        set other [vt_step $master [expr {[leaf_excess $entry] > 0 ? "faster" : "slower"}]]
+        if {$other eq ""} break
+        $above swapMaster [[ord::get_db] findMaster $other]
+        set trial [leaf_entry $driver]
+        set fits [expr {[leaf_worst $trial] < [leaf_worst $entry] - 0.5}]
+        foreach leaf $group {
+          if {$leaf eq $driver} continue
+          if {[leaf_worst [leaf_entry $leaf]] > max($::trim_limit, [dict get $old $leaf])} { set fits 0 }
         }
+        if {!$fits} {
+          $above swapMaster [[ord::get_db] findMaster $master]
+          break
+        }
+        puts $report [format "trim: %s %s to %s for leaf %s and %d others below it" [$above getName] $master $other \
+          [$driver getName] [expr {[llength $group] - 1}]]
+        incr swaps
+        set entry $trial
       }
-      if {$count} {
-        lappend requests [list $driver [lindex $chain end] $count]
-        set entry $buffered
-        dict set predicted $driver $entry
-      }
+      set above [clock_parent $above]
     }
-    puts $report [format "trim: leaf %s from %s to %s ps (SS low high, FF low high%s)" [$driver getName] \
-      [join [lmap value $before {format %+.1f $value}] " "] [join [lmap value $entry {format %+.1f $value}] " "] \
-      [expr {[dict exists $predicted $driver] ? ", predicted" : ""}]]
+    puts $report [format "trim: leaf %s from %s to %s ps (SS low high, FF low high)" [$driver getName] \
+      [join [lmap value $before {format %+.1f $value}] " "] [join [lmap value $entry {format %+.1f $value}] " "]]
   }
 
-  # Every leaf after the swaps, with the predicted figures of those that get buffers
+  # Every leaf after the swaps
   set left 0
   set worst 0.0
   dict for {driver entry} [leaf_errors] {
-    if {[dict exists $predicted $driver]} { set entry [dict get $predicted $driver] }
     if {[leaf_excess $entry] != 0.0} { incr left }
     set worst [expr {max($worst, [leaf_worst $entry])}]
   }
-
-  # The buffers
-  set buffers {}
-  foreach request $requests {
-    lassign $request driver head count
-    for {set k 0} {$k < $count} {incr k} {
-      set name clk_trim_[llength $buffers]
-      lassign [$head getLocation] x y
-      trim_insert $::trim_buffer [clock_input $head] $x $y $name
-      puts $report [format "trim: %s (%s) in front of %s for leaf %s" $name $::trim_buffer [$head getName] [$driver getName]]
-      lappend buffers $name
-      set head [[ord::get_db_block] findInst $name]
-    }
-  }
-  set line [format "trim: %d Vt swaps, %d delay buffers, %d leaves left outside %.0f ps, worst %.1f ps before the route" \
-    $swaps [llength $buffers] $left $::trim_limit $worst]
+  set line [format "trim: %d Vt swaps, %d leaves left outside %.0f ps, worst %.1f ps" $swaps $left $::trim_limit $worst]
   puts $report $line
   puts $line
-  return $buffers
+  return $swaps
 }
 
-# A buffer on a clock net by odb, since insert_buffer refuses extracted parasitics (EST-0104)
-proc trim_insert {master iterm x y name} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set net [$iterm getNet]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  lappend ::trim_touched [$net getName] ${name}_net
-  $iterm disconnect
-  $iterm connect $output
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-}

@@ -19,10 +19,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# Delay cells for hold, unless TOP_ECO_HOLD=0, which leaves the Vt swaps and the repeaters (these
-# always need the incremental route)
-set hold_cells [expr {[info exists ::env(TOP_ECO_HOLD)] ? $::env(TOP_ECO_HOLD) : 1}]
-global_route -start_incremental
+# New cells (repeaters on tile inputs, delay cells for hold) only with TOP_ECO_CELLS=1, since they
+# need an incremental route, and the first such route at the top (the trim stage's, flow d7fd5df)
+# stopped after 80 minutes on pins without access points (DRT-1231) far from any new cell. With 0
+# the ECO keeps to Vt swaps and moves no wire.
+set new_cells [expr {[info exists ::env(TOP_ECO_CELLS)] ? $::env(TOP_ECO_CELLS) : 0}]
+if {$new_cells} {
+  global_route -start_incremental
+}
 report_top_timing eco_before
 puts [format "eco_before: worst hold slack %.1f ps" [sta::worst_slack -min]]
 set report [open $top_build/reports/eco_changes.txt w]
@@ -291,12 +295,17 @@ proc undo_insert {buffer} {
 # 0_0's scan_in[2] through about 250 um from its port buffer at 332 ps (359 ps at its worst
 # edge) and read +34.3 ps here but -35.6 ps flat, where the tile's first cell took 192 ps
 # (fourth run, flow eaeed48). The tile inputs over 240 ps at SS, which leaves the tile's own
-# wire room under the cells' 320 ps limit, each get a buffer midway between driver and pin.
+# wire room under the cells' 320 ps limit, each get a buffer midway between driver and pin
+# (with TOP_ECO_CELLS=1).
 set repeater_limit 240.0
 set inserted {}
 set touched {}
 set repeaters 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wga_tile" *] -filter "direction == input"] {
+set tile_inputs {}
+if {$new_cells} {
+  set tile_inputs [get_pins -of_objects [get_cells -filter "ref_name == wga_tile" *] -filter "direction == input"]
+}
+foreach pin $tile_inputs {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew] || $slew <= $repeater_limit} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -341,7 +350,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wga_tile" *] -
 }
 puts "eco: $repeaters repeaters on tile inputs"
 
-if {$hold_cells} {
+if {$new_cells} {
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set left {}
@@ -398,14 +407,17 @@ puts $report "hold: [expr {[llength $inserted] - $repeaters}] delay cells"
 foreach line $left { puts $report "hold: left $line" }
 puts "eco: [expr {[llength $inserted] - $repeaters}] delay cells, [llength $left] hold endpoints left"
 } else {
-  puts $report "hold: no delay cells, since TOP_ECO_HOLD is 0"
-  puts "eco: no delay cells, since TOP_ECO_HOLD is 0"
+  puts $report "hold: no repeaters and no delay cells, since TOP_ECO_CELLS is 0"
+  puts "eco: no repeaters and no delay cells, since TOP_ECO_CELLS is 0"
 }
 close $report
 
 # Incremental route (flow/top/incremental.tcl)
+# The whole die is routed again from its guides: an incremental detailed route at the top reroutes
+# it anyway (35 minutes for the first pass) and stopped on pins without access points (DRT-1231)
+# that it had not touched, which a route from guides alone did not meet in the route stage.
 if {[llength $inserted]} {
-  incremental_route $inserted $touched $top_build/reports/eco_drc.rpt
+  incremental_route $inserted $touched $top_build/reports/eco_drc.rpt 1
 }
 write_db $top_build/eco.odb
 

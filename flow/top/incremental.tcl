@@ -1,8 +1,9 @@
 # wga_top incremental route of new cells on a routed database, shared by the trim and ECO stages
 #
 # global_route -start_incremental must have run before the edits. Only the new cells move:
-# every other instance is locked while they are legalised.
-proc incremental_route {inserted touched drc_report} {
+# every other instance is locked while they are legalised. With everything set, every signal
+# wire is destroyed and the die is routed again from the guides.
+proc incremental_route {inserted touched drc_report {everything 0}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -29,6 +30,12 @@ proc incremental_route {inserted touched drc_report} {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
       }
+    }
+  }
+  if {$everything} {
+    set touched {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
     }
   }
   foreach name [lsort -unique $touched] {

@@ -26,8 +26,9 @@ TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*
 TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 TOP_THREADS ?= 4
 TOP_ROUTE_THREADS ?= 8
-# 0 keeps the ECO stage to Vt swaps, without delay cells for hold (see flow/top/eco.tcl)
-TOP_ECO_HOLD ?= 1
+# 1 lets the ECO stage add repeaters and delay cells, which need an incremental route; 0 keeps it
+# to Vt swaps (see flow/top/eco.tcl)
+TOP_ECO_CELLS ?= 0
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -36,7 +37,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ENV = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) FUNC_SDC=$(TOP_FUNC_SDC) FLOW_SDC=$(TOP_FLOW_SDC) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TILE_GDS=$(TOP_TILE_GDS) \
 	TILE_CLOCK_SLOW=$(TOP_TILE_CLOCK_SLOW) TILE_CLOCK_FAST=$(TOP_TILE_CLOCK_FAST) \
-	TILE_POWER_MW=$(TOP_TILE_POWER_MW) TOP_THREADS=$(TOP_THREADS) TOP_ECO_HOLD=$(TOP_ECO_HOLD)
+	TILE_POWER_MW=$(TOP_TILE_POWER_MW) TOP_THREADS=$(TOP_THREADS) TOP_ECO_CELLS=$(TOP_ECO_CELLS)
 TOP_TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) \
@@ -74,8 +75,8 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_F
 $(eval $(call top_stamp,groute,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,regroute,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/regroute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/regroute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stamp,trim,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/incremental.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/trim.odb $(TOP_BUILD)/trim.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/incremental.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS) hold cells $(TOP_ECO_HOLD)))
+$(eval $(call top_stamp,trim,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/tree.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/trim.odb $(TOP_BUILD)/trim.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/incremental.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS) new cells $(TOP_ECO_CELLS)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corner_timing.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
