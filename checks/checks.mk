@@ -8,10 +8,12 @@ CHECK_SIGNOFF ?= build/signoff
 # Set to "estimate" to time a top without extracted parasitics
 CHECK_TOP_SPEF ?= $(CHECK_TOP_BUILD)/final.spef
 
+include checks/formal/formal.mk
+
 .PHONY: own-checks check-reset-tile check-reset-top check-scan-tile check-scan-top check-layout check-ir-sum
 
 # Every check runs even after a failure, and the target fails if any did
-OWN_CHECKS = check-reset-tile check-reset-top check-scan-tile check-scan-top check-layout check-ir-sum
+OWN_CHECKS = check-reset-tile check-reset-top check-scan-tile check-scan-top check-layout check-ir-sum check-mutant-26
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -110,3 +110,89 @@ Not run
 
 The mutant runs use the benches on the RTL only. Gate-level runs and the whole sign-off were not run for
 this record.
+
+Formal check of survivor 26
+---------------------------
+
+We proved that survivor 26 never changes ``older_done`` or ``w_ready`` of the ingress, as long as the
+east strip reports ready trailers and freed slots in pass order. The harness
+``checks/formal/slot_compare.sv`` holds ``wga_top_ingress`` from ``rtl/`` beside a mutated copy, which
+``checks/formal/mutate_slot_compare.sh`` writes to ``build/formal/`` by giving the compare with slot 3
+``{pass_slot[1], 1'b1}`` in place of ``pass_slot``. Both copies take the same inputs. The .sby script
+joins probe wires to the copies' nets after flattening, and smtbmc on z3 proves both equalities by
+k-induction. The induction rests on lemmas that are proved with it. The two copies hold the same state,
+and the real copy's ``alloc_q``, ``busy_q`` and ``unready_q`` agree with the east strip's count of passes,
+allowing for the edge that each event takes to reach the ingress.
+
+.. list-table:: Assumptions of the proof
+   :header-rows: 1
+
+   * - assumption
+     - source
+   * - ``rst_n`` is low for the first 8 edges and free afterwards
+     - interface specification, section Reset
+   * - the east strip's pass counts restart at the same edges as the ingress
+     - specification, section Reset (each strip module has its own copy of the top's reset register)
+   * - at most one trailer becomes ready per cycle, that of the oldest pass whose trailer is not ready
+     - interface specification, section East words (passes update the history in pass order), and
+       specification, section Data flow (the trailer waits for the slot's amax and scale)
+   * - a slot is freed only for the oldest pass whose trailer is ready and not yet accepted
+     - specification, section Data flow, and interface specification, section East words
+
+``w_valid``, ``w_type``, ``w_data``, ``staged_mask``, ``staged_length``, ``word_sent`` and ``scan_en``
+are free in every cycle, which covers more than the interface allows. Every assumption also admits a
+cycle with no event, so none of them can rule out a state on its own. The clock gates are modelled as
+buffers in ``checks/formal/clock_gate_model.sv``, since no flop behind a gate feeds ``older_done`` or
+``w_ready``.
+
+.. code-block:: sh
+
+   make -f checks/formal/formal.mk check-mutant-26
+   make -f checks/formal/formal.mk check-mutant-26-unordered
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - engine
+     - verdict
+     - run time
+   * - ``check-mutant-26``
+     - smtbmc z3, k-induction of depth 4
+     - pass, base case and induction
+     - 1.6 s
+   * - ``check-mutant-26-unordered``
+     - abc bmc3, depth 110
+     - fail, ``older_done`` differs at step 108
+     - 20 s
+
+::
+
+   summary: engine_0 (smtbmc z3) returned pass for basecase
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+The second target lets any unready trailer become ready next and is expected to fail. It finds the
+state described above. Passes start in slot 3 at step 59 and in slots 0 and 1 at steps 75 and 91, and
+the trailers of slots 0 and 1 become ready at steps 80 and 93 while that of slot 3 does not. One edge
+after the pass in slot 2 starts, ``older_done`` is low in the real copy and high in the mutant. The
+trace is written to ``build/formal/mutant_26_unordered/engine_0/trace.vcd``.
+
+::
+
+   summary:   failed assertion slot_compare._witness_.check_56 at slot_compare.sv:175.7-175.53 step 108
+   DONE (FAIL, rc=2)
+
+``check-mutant-26`` passes only when sby reports PASS, so a failed base case or an undecided induction
+fails it. A copy with the mutation moved to the compare with slot 2, which the benches would catch,
+passed the base case and failed the induction, and sby returned UNKNOWN (rc 4).
+
+Some points were left open. The trace stops at the first difference in ``older_done``, and we did not
+reach a difference in ``w_ready`` with trailers in any order. abc bmc3 with only the ``w_ready``
+assertion ran 20 minutes towards depth 140 without a verdict. smtbmc on z3 reached step 84 of the
+unordered task in 21 minutes, which is why that task uses abc bmc3, and abc pdr on the harness without
+the lemmas gave no verdict in 25 minutes. The order of the east strip's events is taken from the
+specification and not proved on ``wga_top_amax`` and ``wga_top_egress``. ``check-mutant-26`` is one of
+the own checks (``make own-checks``), and the sign-off tool still lists 26 as a survivor, since its own
+proof does not finish on the whole top.
