@@ -1,7 +1,7 @@
 Second mutant runs
 ==================
 
-The draw is the same as in the last runs of ``runs/mutants_first.rst``, since it comes from each
+The draw is the same as in the last runs of *First mutant runs*, since it comes from each
 expression's own text and the RTL has not changed since those runs. We traced every survivor through the
 RTL to the pins. One of them now fails the top's ``reset`` run. The others change power only, or a state
 that the design never reaches, and no bench that sees only the pins can catch them. Survivors are named

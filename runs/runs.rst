@@ -29,7 +29,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - 3,617.8 and 2,631.1
-     - ``tile_sizing.rst``
+     - *Tile sizing: LANES = 32 against LANES = 16*
    * - tile trial
      - tile
      - a10ec17, flow 512a9a8
@@ -40,7 +40,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      -
      - 3,899 with scan
-     - ``tile_trial_placement.rst``
+     - *Tile trial placement at 943 ps*
    * - top, first RTL
      - top
      - 0531d2d, flow 8de3bd5
@@ -51,7 +51,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - 1,970.9
-     - ``top_trial_placement.rst``
+     - *Top trial placement and the registered crossings*
    * - top, registered crossings
      - top
      - e9b9947, flow 8de3bd5
@@ -62,7 +62,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - 2,167.6
-     - ``top_trial_placement.rst``
+     - *Top trial placement and the registered crossings*
    * - top global route
      - top
      - e9b9947, flow 41b2c42
@@ -73,7 +73,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      -
      - 2,167.6 before repair
-     - ``top_trial_placement.rst``
+     - *Top trial placement and the registered crossings*
    * - tile clock tree and route
      - tile
      - a10ec17, flow of this landing
@@ -95,7 +95,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      -
-     - ``top_trial_placement.rst``
+     - *Top trial placement and the registered crossings*
    * - top global route, chains end on flops
      - top
      - e9b9947, flow 2f83c8e
@@ -106,7 +106,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      -
      -
-     - ``top_trial_placement.rst``
+     - *Top trial placement and the registered crossings*
    * - tile routed, Vt-swap ECO
      - tile
      - a10ec17, flow 4687015
@@ -117,7 +117,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 0
      - 4,302
-     - ``tile_route_signoff.rst``
+     - *Tile routing, ECO and first sign-off runs*
    * - tile routed, slew margin
      - tile
      - a10ec17, flow b46edf0
@@ -128,7 +128,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 0
      - 4,347
-     - ``tile_route_signoff.rst``
+     - *Tile routing, ECO and first sign-off runs*
    * - top, fenced
      - top
      - e9b9947, flow 6fb9104
@@ -139,7 +139,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 
      -
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top clock tree
      - top
      - e9b9947, flow 6fb9104
@@ -150,7 +150,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 
      -
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top route attempt
      - top
      - e9b9947, flow ec3bd6c
@@ -161,7 +161,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 225
      -
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top, CUGR route and repair
      - top
      - e9b9947, flow f54606c
@@ -172,7 +172,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 145 (CUGR)
      -
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top routed
      - top
      - e9b9947, flow 4bce1cf
@@ -183,7 +183,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 134 (CUGR)
      - 0
      - 103,432 (design area with tiles and memories)
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - tile slew ECO
      - tile
      - e9b9947, flow eac6798
@@ -194,7 +194,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 0
      - 4,347.8
-     - ``tile_route_signoff.rst``
+     - *Tile routing, ECO and first sign-off runs*
    * - top final before ECO
      - top
      - e9b9947, flow 4bce1cf (final.tcl of c3b06c3)
@@ -205,7 +205,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      - 0 (router)
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top, third run: signed-off tile's views, two repair passes
      - top
      - e9b9947, flow 257c1cd
@@ -216,7 +216,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 191 (CUGR)
      - 0 (router)
      - 5,614.9 (standard cells, sign-off)
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - tile rebuilt by make
      - tile
      - e9b9947, flow 257c1cd
@@ -227,7 +227,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 0
      - 4,347.8
-     - ``tile_route_signoff.rst``
+     - *Tile routing, ECO and first sign-off runs*
    * - top final and full sign-off
      - top
      - e9b9947, flow 2560199
@@ -238,7 +238,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 
      - 0 (router), drc passes
      - 5,614.9
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - tile at full-load power
      - tile
      - 32d7806, flow 257c1cd
@@ -249,7 +249,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0
      - 0
      - 4,347.8
-     - ``top_ir_trials.rst``
+     - *Top IR trials at full load*
    * - top IR trials on the third run's layout
      - top
      - flow 2560199, grids rebuilt by hand
@@ -260,7 +260,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      -
-     - ``top_ir_trials.rst``
+     - *Top IR trials at full load*
    * - top, fourth run, second tree try (leaf pads at SS)
      - top
      - 0249f16, flow 8b76a00
@@ -271,7 +271,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 98 (CUGR)
      -
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top, fourth run, third tree try (leaf pads, SS and FF)
      - top
      - 0249f16, flow 8b76a00 and the review's fixes
@@ -282,7 +282,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top, fourth run: pads pushed up the tree
      - top
      - 0249f16, flow 6f7dddb, ECO 8b7f5ef
@@ -293,7 +293,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 80 (CUGR, second repair pass)
      - 0 (router)
      -
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - top, fourth run, first full sign-off
      - top
      - 93695fd, flow 8b7f5ef
@@ -304,7 +304,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 80 (CUGR)
      - 0 (router), drc and lvs pass
      - 5,901.6
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - hand-off views and power report on the third run
      - top
      - 6e7835b and f4e08ac, flow 2560199
@@ -315,7 +315,7 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      -
-     - ``handoff.rst``, ``checks_sta.rst``
+     - *Hand-off views on the third run*, *Flat timing, power ratios and gated-flop share*
    * - top, fourth run, full sign-off after the slew swaps
      - top
      - a6299e3, flow eaeed48
@@ -326,7 +326,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - 80 (CUGR)
      - 0 (router), drc and lvs pass
      - 5,901.6
-     - ``top_route.rst``
+     - *Top fences, clock tree and global route*
    * - fourth run's final, balance and flat timing traced
      - top
      - flow eaeed48

@@ -136,3 +136,43 @@ more, since the models fell 4.2 and 3.4 ps short of what the two timings read on
 them to the margin of the paths they concern: from and to ports, out of tiles at SS, into tiles at FF.
 The first needs a new cell on each slow net, which only ``TOP_ECO_CELLS = 1`` allows, so with the
 default the transition into tile 0_0 and its setup miss stay.
+
+Fifth run: the trim by Vt swaps
+-------------------------------
+
+The fifth run takes the fourth run's routed database (``route.odb``, flow 6f7dddb) through the trim
+and the ECO of flow 71457b1 with their defaults, then the final stage. Of 499 leaves, 73 lay more than
+20 ps from the tiles' flops. The trim swapped 89 cells (44 to RVT, 45 to SLVT, 12 of them above a
+leaf's own chain) and left 7 leaves between 20 and 22.7 ps, all late ones. The ECO's allowances came
+out as follows, and it swapped 2 cells for setup, 3 for hold and 4 for slew::
+
+   allowance slow: top flops' mean 645.6 ps, tiles' flops 646.8 ps, flat mean 646.7 ps, budget reference u_amax.gen_amax[2].amax_q[3]$_DFF_P_/CLK 645.1 ps; tile clock 15.9 ps later than its model
+   allowance fast: top flops' mean 400.3 ps, tiles' flops 390.8 ps, flat mean 391.6 ps, budget reference u_amax.gen_amax[2].amax_q[3]$_DFF_P_/CLK 400.8 ps; tile clock 7.3 ps later than its model
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run (flow eaeed48)
+     - fifth run (flow 71457b1)
+   * - top flops and memories from the tiles' flops, flat, SS
+     - -44.8 to +33.2 ps
+     - -23.6 to +26.0 ps
+   * - the same at FF
+     - -12.4 to +29.2 ps
+     - -9.4 to +26.8 ps
+   * - spread of the top's flops, SS / FF
+     - 78.0 / 41.7 ps
+     - 43.5 / 33.4 ps
+   * - setup WNS at SS, one corner a session
+     - +9.1 ps
+     - +3.0 ps
+   * - worst hold, FF / TT / SS
+     - +2.2 / +8.4 / +13.1 ps
+     - +5.6 / +14.4 / +24.6 ps
+
+``make check-layout`` on the fifth run's final layout (snapshot ``build/top5a``) passes::
+
+   SS          46332    682.4      4389       -23.6       +26.0        13      26.0     yes
+   FF          46332    412.7      4389        -9.4       +26.8        13      26.8     yes
+   CHECK PASS layout

@@ -457,7 +457,7 @@ Fourth run: gated memories, new grid and feed, padded register tree
 The fourth run (RTL 0249f16 with the memories' gated clocks; flow 3c7e031 for the grid, 6f7dddb for
 the tree) carries every fix that the third run's reports justified:
 
-- the grid of ``runs/top_ir_trials.rst``: M8/M9 1.5 um straps on a 5 um pitch, M6/M7 at 5.4 um over the
+- the grid of *Top IR trials at full load*: M8/M9 1.5 um straps on a 5 um pitch, M6/M7 at 5.4 um over the
   tiles, feed points on a 20 um pitch over the whole outline;
 - a register tree evened out to the tiles' flops: tree cells swapped to LVT (22 repeaters), registers
   moved off six nets that also fed tree cells (``u_amax.read_valid_q`` among them), a BUFx12 behind the
