@@ -349,3 +349,36 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0, drc and lvs pass
      - 4,347.8
      - *Rebuild from a clean checkout*
+   * - top, trim with delay buffers and incremental route
+     - top
+     - 0249f16, flow d7fd5df
+     - trim stage, stopped by DRT-1231 in its third routing pass (871 markers, 80 minutes)
+     -
+     -
+     -
+     -
+     - stopped
+     -
+     - *Top clock balance and flat timing: causes and the trim stage*
+   * - top, fifth run: trim and ECO by Vt swaps
+     - top
+     - 0249f16, flow 71457b1
+     - trim (89 swaps), ECO, final, full sign-off (SIGNOFF PASS wga_top, 29 checks, 5,114 s)
+     - +2.98 (sign-off)
+     - 0
+     - +5.57 (sign-off)
+     - 80 (CUGR)
+     - 0 (router), drc and lvs pass
+     - 5,901.6
+     - *Top clock balance and flat timing: causes and the trim stage*
+   * - top, trial: ECO with new cells and the die routed again
+     - top
+     - 0249f16, flow 71457b1 with ``TOP_ECO_CELLS=1``
+     - ECO route (90 minutes), final, own checks; not signed off (four pins 323 to 327 ps)
+     - +3.9 (SS, one corner a session)
+     - 0
+     - +5.2 (FF)
+     -
+     - 0 (router)
+     -
+     - *Top clock balance and flat timing: causes and the trim stage*

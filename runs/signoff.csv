@@ -22,10 +22,10 @@ wga_top,die_area_um2,155570
 wga_top,die_aspect,1.3025
 wga_top,excepted_endpoints,0
 wga_top,exceptions,2
-wga_top,hold_slack_ns,0.002152
+wga_top,hold_slack_ns,0.005567
 wga_top,period_ns,0.943
-wga_top,power_mw,363.038
-wga_top,setup_slack_ns,0.00909
+wga_top,power_mw,363.046
+wga_top,setup_slack_ns,0.002976
 wga_top,synth_cells,14869
 wga_top,timed_endpoints,32198
 wga_top,wire_length_um,1.0358e+06

@@ -176,3 +176,61 @@ out as follows, and it swapped 2 cells for setup, 3 for hold and 4 for slew::
    SS          46332    682.4      4389       -23.6       +26.0        13      26.0     yes
    FF          46332    412.7      4389        -9.4       +26.8        13      26.8     yes
    CHECK PASS layout
+
+The full sign-off of that final layout, from a snapshot so that the trial below could use the build
+folder, ended in SIGNOFF PASS::
+
+   $ signoff run signoff/wga_top.toml -D top_build=build/top5a --out build/signoff_5a -j 8 --record
+   PASS  drc          3 of 3 items passed, 3923 s
+   PASS  ir           2 of 2 items passed, 4553 s
+   PASS  routing      6 of 6 items passed, 5114 s
+   figures: ... power_mw=363.05 period_ns=0.943 setup_slack_ns=0.002976 hold_slack_ns=0.005567 ...
+   SIGNOFF PASS wga_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on it still fails, as expected without new cells::
+
+   CHECK FAIL flat-timing-func-SS: pins over their transition limit: 1; setup WNS -36.1 ps, TNS -37.4 ps
+   CHECK FAIL flat-timing-func-FF: hold WNS -1.3 ps, TNS -1.5 ps
+   CHECK FAIL flat-timing-shift-SS: pins over their transition limit: 1
+   CHECK PASS flat-timing-shift-FF
+
+The setup miss out of tile 0_2 is gone (+14.0 ps), the hold miss shrank from -3.4 to -1.3 ps, and a
+new miss of -1.3 ps appeared on ``scan_in[0]`` into tile 0_0. That path met by 25.8 ps in the top's own
+timing: the tile's five hold buffers behind the pin and its early first flop (74 ps before the budget
+reference) carry the derates that the timing model leaves out, and the ECO keeps no allowance for
+paths into tiles at SS. The summed drop is 2.92% (``make check-ir-sum``), and scan shift passes on
+both levels.
+
+Trial: new cells with the whole die routed again
+------------------------------------------------
+
+With ``TOP_ECO_CELLS=1`` on the same trimmed database, the ECO added six BUFx8 repeaters (``scan_in``
+into the four row-0 tiles at 245 to 359 ps, ``rst_n`` into tiles 0_1 and 0_2 at 304 and 307 ps) and two
+HB delay cells, destroyed every signal wire and routed the die again from its guides: seven passes
+(5,169, 562, 484, 26, 4, 4, 0 markers) in 90 minutes, 22.7 GB, without DRT-1231. The final layout then
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth run
+     - trial
+   * - flat balance at SS / FF
+     - -23.6 to +26.0 / -9.4 to +26.8 ps
+     - -22.9 to +26.3 / -8.9 to +23.9 ps
+   * - flat setup at SS, pins over their transition limit
+     - -36.1 ps, 1
+     - -1.0 ps, 4
+   * - flat hold at FF
+     - -1.3 ps
+     - -0.8 ps
+   * - setup at SS, hold at FF, one corner a session
+     - +3.0 / +5.6 ps
+     - +3.9 / +5.2 ps
+
+The repeaters fixed the transition into the tiles, but the reroute moved wires under four of the top's
+own pins, which now read 323 to 327 ps against 320 ps (``_16571_/C1``, ``_16430_/C1``, ``_16570_/Y``,
+``_16428_/Y``); the ECO had checked slew before its route only. The trial was not signed off, and the
+build folder was put back to the fifth run's databases. The ECO needs a pass of Vt swaps after its
+route, for slew and for setup into the tiles, before new cells can be its default.

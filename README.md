@@ -10,48 +10,52 @@ and placed twelve times under `wga_top`.
 
 <img src="runs/wga_top_floorplan.png" width="460" alt="wga_top floorplan">
 
-*`wga_top` final layout without wires (fourth run, flow eaeed48, drawn by `flow/top/floorplan_picture.tcl`):
+*`wga_top` final layout without wires (fourth run, flow eaeed48, drawn by `flow/top/floorplan_picture.tcl`;
+the fifth run changed only threshold voltages):
 the twelve tiles in three rows of four, the west strip with the ingress and the west pins on the left,
 the north band above row 0, and the east strip with the history memory in the north-east corner and the
 six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
 same run with its wires.*
 
-**Status: both levels pass the sign-off command; the design is not yet signed off as a whole.** The
-tile's full sign-off run ends in SIGNOFF PASS wga_tile (27 checks) at its sustained full-load power
-(commit d146bef, flow 257c1cd). The top's fourth run (RTL 0249f16, flow 6f7dddb, ECO eaeed48) is routed
-with 0 router markers, and its full sign-off run (`signoff run signoff/wga_top.toml -j 12 --record`,
-3,351 s, at commit a6299e3) ends in SIGNOFF PASS wga_top (29 checks). Two of the project's own checks
-still fail, so the design is not signed off by the requirements' rule (one `make signoff` with every
-own script passing): flat timing (-35.6 ps setup, -3.4 ps hold) and the 30 ps balance of the top's
-flops to the tiles' flops (73.9 ps at SS). No `make signoff` from a clean checkout has been run. Each
-miss is a row in `signoff/pending`; `runs/runs.rst` lists the runs.
+**Status: both levels pass the sign-off command, and one of the project's own checks still fails,
+so the design is not signed off as a whole.** The tile's full sign-off run ends in SIGNOFF PASS
+wga_tile (27 checks) at its sustained full-load power (commit d146bef, flow 257c1cd), and a clean
+checkout of commit 0e5fa51 rebuilt it with an identical netlist, Liberty and LEF and the same verdict.
+The top's fifth run (RTL 0249f16; the fourth run's routes, trimmed and ECO'd by flow 71457b1) ends in
+SIGNOFF PASS wga_top (29 checks, `signoff run signoff/wga_top.toml -D top_build=build/top5a -j 8
+--record`, 5,114 s). The clock trim brings the top's flops and memories within 26.8 ps of the tiles'
+flops, timed flat, so the 30 ps balance now passes. Flat timing still fails on one path into tile 0_0,
+whose scan input arrives at 359 ps of transition through a wire that only a new repeater can fix, and
+a new repeater needs an incremental route, which at the top stopped on DRT-1231 in this session. No
+`make signoff` has run the top from a clean checkout. Each miss is a row in `signoff/pending`, and
+*Runs* lists the runs.
 
 ## Targets and measured results
 
-"Sign-off" is the top's passing full run (flow eaeed48, commit a6299e3) unless another run is named; its figures equal those of the run before the ECO's slew swaps (flow 8b7f5ef) except electrical.
+"Sign-off" is the top's passing full run of the fifth run (flow and commit 71457b1, snapshot `build/top5a`) unless another run is named. The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which the clean rebuild of commit 0e5fa51 repeated exactly.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
 | function, bit-exact against the model | every bench run | 6 of 6 runs pass, also on the routed netlist (`gatesim`) | 15 bench items and 24 gatesim items pass, also on the final netlist | tile and top sign-off |
 | throughput | 384 MACs per cycle | | 384 | top sign-off (`bench_macs_per_cycle`) |
 | latency at the pins | at most 22 cycles | | 17 | top sign-off |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30 (survivor 26), 20 of 20 | `mutants` in the tile sign-off (d146bef) and the top sign-off |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 26 proved harmless by k-induction (`make check-mutant-26`) | `mutants` in the tile sign-off (d146bef) and the top sign-off |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,869 and 19 macros | sign-off `size` |
-| setup at SS | 0 | +2.35 ps | +9.09 ps | tile sign-off (flow 257c1cd), top sign-off |
-| hold at FF, TT and SS | 0 | +2.03 ps | +2.15 ps (worst corner) | same runs |
-| flat timing, top with 12 tile copies | 0 | | setup -35.6 ps at SS (scan_in into tile 0_0's first scan flops), hold -3.4 ps at FF; shift mode passes | `make flat-timing`, flows 8b7f5ef and eaeed48 (same figures) |
-| global-route overflow | 0 | 0 | 80 wire overflows left by CUGR, cleared by the detailed router | `runs/top_route.rst` fourth run |
+| setup at SS | 0 | +2.35 ps | +2.98 ps | tile sign-off (flow 257c1cd), top sign-off |
+| hold at FF, TT and SS | 0 | +2.03 ps | +5.57 ps (worst corner) | same runs |
+| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup -36.1 ps at SS (scan_in into tile 0_0 at 359 ps of transition, one pin over its limit), hold -1.3 ps at FF; shift passes but for the same pin | `make flat-timing` on the fifth run |
+| global-route overflow | 0 | 0 | 80 wire overflows left by CUGR, cleared by the detailed router | fourth run (*Top fences, clock tree and global route*) |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
-| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes (the ECO swapped four drivers to LVT; the run before read six pins at 322 to 339 ps) | top sign-off |
-| clock tree | port registers near the mean; top registers within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; top flops and memories from 73.9 ps before to 4.1 ps after the tiles' flops at SS, within 21.6 ps at FF | top sign-off; `make check-layout`, flow eaeed48 |
-| SLVT share of cells | at most 25% | 15.68% | 6.90%, chip 14.95% | `make check-layout`, flow 8b7f5ef |
+| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes | top sign-off |
+| clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; timed flat, top flops and memories from -23.6 to +26.0 ps around the tiles' flops at SS and from -9.4 to +26.8 ps at FF | top sign-off; `make check-layout` on the fifth run |
+| SLVT share of cells | at most 25% | 15.68% | 7.03%, chip 14.96% | `make check-layout` on the fifth run |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
-| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (VDD), 2.33% (VSS); summed 2.92% | sign-off `ir`; `make check-ir-sum` |
-| power, full load | | 25.97 mW | 363.0 mW (sign-off, TT); 357.4 mW in the own gate-level run | sign-off `power`; `make power-ratios` |
-| idle / half power, gated flops | 15%, 58%, 90% | | 4.2%, 54.9%, 95.7% gated | `make power-ratios` on the final netlists, flow 8b7f5ef |
-| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | `make own-checks`, flow 8b7f5ef (not run again on eaeed48, whose ECO only swapped the Vt of four cells) |
+| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (worst rail); summed 2.92% | sign-off `ir`; `make check-ir-sum` on the fifth run |
+| power, full load | | 25.97 mW | 363.0 mW (sign-off, TT); 357.4 mW in the own gate-level run of the fourth run | sign-off `power`; `make power-ratios` (fourth run, flow 8b7f5ef) |
+| idle / half power, gated flops | 15%, 58%, 90% | | 4.2%, 54.9%, 95.7% gated | `make power-ratios` on the fourth run's final netlists (flow 8b7f5ef; not run again on the fifth run, which changed only threshold voltages) |
+| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the fifth run; four-state reset on the RTL (`make own-checks`) |
 
 ## RTL freeze
 
@@ -65,51 +69,53 @@ report, a review or a failing test, written in its commit. Die and core areas: t
 
 Closed:
 
-- Specification, interface specification, design review and integration notes (`doc/`); review rows
-  R1 to R22 name what covers them (R16 to R22 from the closure work: gated memory clocks, the padded
-  register tree, the new grid and feed).
+- Specification, interface specification, integration notes, implementation notes and design review
+  (`doc/`); review rows R1 to R26 name what covers them. The reset section now counts the top's reset
+  copies beside the tiles and in the strips (R23): 7 edges are needed at the top's pin and 8 specified.
 - Reference model, vector generator and the check of the committed vectors (`model/`, `tests/`).
 - RTL of both levels at full size with clock gating and operand isolation; since 0249f16 each memory's
-  clocks run only for its accesses (the reason was the power report: 38 mW of clock-pin power in every
-  run). Both testbenches pass every run, coverage and mutants pass at both levels (in CI), and extra
-  benches count the edges behind every clock gate in idle and disabled windows, which catches the
-  mutants that hold a gate open.
-- Tile flow from synthesis to GDS and hand-off views (`make tile-views`); its full sign-off ends in
-  SIGNOFF PASS (27 checks) with the power of its sustained full-load run, 25.97 mW, and 0.36% / 0.43%
-  drop (commit d146bef, flow 257c1cd).
-- Top flow from synthesis to GDS (`make top-final`) with the new power grid (M8/M9 1.5 um straps on
-  5 um, M6/M7 doubled over the tiles), a register tree evened out to the tiles' flops by pads pushed up
-  the tree, two CUGR repair passes, detailed route, an ECO with Vt swaps and delay cells, and final
-  timing written per corner as sign-off times it (`flow/top/corner_timing.tcl`, which on the third
-  run's database gives sign-off's -25.1 ps and -21.3 ps exactly).
-- Hand-off views by make (`make handoff`), each read once by its consumer; the power report for the
-  three loads (`make power-ratios`).
-- Own checks (`make own-checks`, `checks/`): scan shift, four-state reset, layout targets (now judging
-  the 30 ps balance of the top's registers and memories to the tiles' flops), summed IR, flat timing,
-  power ratios. Each was seen to fail on a bad input.
+  clocks run only for its accesses (the reason was the power report). Both testbenches pass every run,
+  coverage and mutants pass at both levels (in CI), extra benches count the edges behind every clock
+  gate, and the top's one surviving mutant (26) is proved harmless by k-induction under the
+  specification's pass order (`make check-mutant-26`, which fails with trailers in any order).
+- Tile flow from synthesis to GDS and hand-off views, now with the tile's clock insertion against its
+  clk pin's transition (`make tile-views`); SIGNOFF PASS (27 checks, commit d146bef, flow 257c1cd),
+  repeated exactly from a clean checkout of 0e5fa51 (*Rebuild from a clean checkout*).
+- Top flow from synthesis to GDS (`make top-final`): power grid and feed, register tree padded on the
+  placement estimate, two CUGR repair passes, detailed route, then a clock trim on the extracted routes
+  (Vt swaps on the leaves' own cells and the cells above them) and an ECO of Vt swaps that keeps room for
+  the differences between the top's timing and flat timing. The fifth run ends in SIGNOFF PASS wga_top
+  (29 checks) and passes the 30 ps balance timed flat (*Top clock balance and flat timing: causes and
+  the trim stage*).
+- Hand-off views by make (`make handoff`); the power report for the three loads (`make power-ratios`).
+- Own checks (`make own-checks`, `make flat-timing`, `checks/`): scan shift, four-state reset, layout
+  targets with the balance timed flat, summed IR, flat timing with every pin's transition limit, power
+  ratios and the proof of mutant 26. Each was seen to fail on a bad input.
+- `make signoff` runs the tile's sign-off beside the top's flow once the tile's views are built, and
+  each top stage's thread count is pinned.
 
 Open, in the order in which they are to be worked:
 
-1. Top flops and memories against the tiles' flops: 73.9 ps early at SS against the plan's 30 ps (own
-   layout check, flow eaeed48; within 21.6 ps at FF). The tree is padded on the placement estimate, where
-   it spreads over 32 ps; extracted it spreads over 78 ps, so the padding needs parasitics closer to the
-   extracted ones.
-2. Flat timing (flows 8b7f5ef and eaeed48): setup -35.6 ps at SS from `scan_in` into tile 0_0's first
-   scan flops, whose port budget counts from the mean of all 50,721 flops when the tiles are timed flat,
-   and hold -3.4 ps at FF into `u_ingress.blocks_left_q[1]`. Sign-off, which times the tiles by their
-   views, passes both.
-3. One `make signoff` from a clean checkout, then release 1.0 (hand-off views, power report and
-   integration notes are in place; the release section is not written).
-4. The specification's reset table counts the tiles one edge behind the top, while the RTL registers the
-   reset twice (the top's reset register and a copy beside each tile); the benches reset at the specified
-   8 edges and pass, and the table is still to be corrected.
-5. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
-   puts about half of the top's figure in 2.4 um of the tile's own straps (`runs/top_ir_trials.rst`);
-   the 20 um feed pitch that the grid needs at full-load tile current is stated as a requirement on the
-   chip's grid.
-6. Mutant survivor: top 26 (`u_ingress.pass_slot[0]` stuck at 1 in the latency rule's older-pass term),
-   which the pins do not show.
-7. `LANES = 16` is built only through synthesis.
+1. Flat timing on the fifth run: scan_in[1] reaches tile 0_0 at 359 ps of transition (over the 320 ps
+   limit of the tile's first cell, which no sign-off check sees) and misses setup by 36.1 ps, scan_in[0]
+   into the same tile misses by 1.3 ps, and hold from w_type into `u_ingress.blocks_left_q[1]` misses by
+   1.3 ps at FF. A repeater and two delay cells fix them, but new cells need an incremental route, and
+   the first one at the top stopped on DRT-1231 (router pins without access points) after 80 minutes.
+   A trial with `TOP_ECO_CELLS=1` (six repeaters, two delay cells, the whole die routed again from its
+   guides in 90 minutes, 0 markers) took flat timing to -1.0 ps setup and -0.8 ps hold and kept the
+   balance, but the reroute left four top pins at 323 to 327 ps against the 320 ps limit, which the ECO
+   had checked before routing only; it was not signed off. The next ECO needs a Vt pass after its route.
+2. One `make signoff` from a clean checkout, then release 1.0 (hand-off views, power report and
+   integration notes are in place; the release section is not written). With three detailed routes at
+   the top the clean build is estimated at 7 to 8 hours, more than a working session, so the flow first
+   needs fewer routes or more threads per route.
+3. The tile's timing models are written at a step input with scalar constraints and no transition
+   limits (R25). Models written at the transitions that the top delivers would make the top's own
+   timing track flat timing, instead of the ECO's allowances.
+4. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
+   puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
+   feed pitch is stated as a requirement on the chip's grid.
+5. `LANES = 16` is built only through synthesis.
 
 ## Test command
 
