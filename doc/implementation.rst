@@ -299,8 +299,9 @@ Flow stages
 #. ``top-eco`` swaps cells to SLVT for setup, to their slower twins for hold and to their faster twins for
    slew. Each path keeps room for the way flat timing reads it (port budgets counted over all flops, the
    tile's clock behind its model) plus 5 ps. With ``TOP_ECO_CELLS = 1`` it also puts a BUFx8 midway on
-   each tile input over 240 ps at SS and HB delay cells where hold still misses, and routes them
-   incrementally. The default is 0, which moves no wire.
+   each tile input over 240 ps at SS and HB delay cells where hold still misses, and routes the whole
+   die again from its guides, since an incremental route stopped on DRT-1231. The default is 0, which
+   moves no wire, because the ECO does not yet check slew after its route.
 #. ``top-final`` places plain fillers, renames clashing nets, writes the database, DEF, netlist and
    SPEF, runs the flow's own drop analysis (bumps on 50 um, each tile at 26.0 mW), merges the GDS with
    the tile's, and times SS, FF and TT one corner a session, as sign-off times them.
