@@ -126,8 +126,8 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. In a clean clone with an empty HOME it passed in 923 s (15 minutes) on
-this machine, at commit 66927a8 (later commits change only the README and run records).
+tile and the synthesized top. In a clean clone with an empty HOME it passed in 963 s (16 minutes) on
+this machine, at commit 93d6eb0 (later commits change only documents).
 
 ## Tools
 
