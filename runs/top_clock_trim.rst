@@ -234,3 +234,11 @@ own pins, which now read 323 to 327 ps against 320 ps (``_16571_/C1``, ``_16430_
 ``_16428_/Y``); the ECO had checked slew before its route only. The trial was not signed off, and the
 build folder was put back to the fifth run's databases. The ECO needs a pass of Vt swaps after its
 route, for slew and for setup into the tiles, before new cells can be its default.
+
+A probe for the next step: the tile's slow timing model written again with the SDC's 5% derates and
+transitions of 70 ps on ``clk`` and 40 ps on the other inputs (scratch session, not committed) gave
+``scan_in[0]`` a setup constraint of -180.3 / -170.9 ps (rise / fall) against -178.9 / -169.3 ps in the
+model in use, and clock tree paths of 287.9 and 378.0 ps against 272.2 and 362.3 ps. The model's
+constraint moves by 1.6 ps where flat timing reads the path 27 ps worse, so a better-written model does
+not close the gap; paths into tiles need an allowance of about 5% of the tile's insertion and internal
+path at SS, as the ECO keeps for the other two differences.
