@@ -266,8 +266,9 @@ the clock trim, given the same way.
        check reads.
      - high
      - Flat timing fails on any pin over its transition limit. The ECO buffers tile inputs over 240 ps
-       and keeps room for the port reference's move and the tile clock's delay behind its model. A
-       timing model written at the transitions that the top delivers would remove the need (not done).
+       (with new cells) and keeps room for the port reference's move and the tile clock's delay behind
+       its model. A model written with the derates and the top's transitions moved the worst constraint
+       by 1.6 ps only, so paths into the tiles need an allowance too (not done).
      - ``make flat-timing`` on the fifth run's final layout
    * - R26
      - sta does not count a register file's write clock as a register clock pin, so the balance checks

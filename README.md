@@ -109,9 +109,10 @@ Open, in the order in which they are to be worked:
    integration notes are in place; the release section is not written). With three detailed routes at
    the top the clean build is estimated at 7 to 8 hours, more than a working session, so the flow first
    needs fewer routes or more threads per route.
-3. The tile's timing models are written at a step input with scalar constraints and no transition
-   limits (R25). Models written at the transitions that the top delivers would make the top's own
-   timing track flat timing, instead of the ECO's allowances.
+3. The tile's timing models carry scalar constraints and no transition limits (R25), and a model
+   written with the derates and the top's transitions moved the worst constraint by 1.6 ps where flat
+   timing reads 27 ps more, so the ECO must keep an allowance for paths into the tiles at SS as well
+   (about 5% of the tile's insertion and internal path).
 4. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
    puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
    feed pitch is stated as a requirement on the chip's grid.
