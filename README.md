@@ -21,12 +21,14 @@ same run with its wires.*
 so the design is not signed off as a whole.** The tile's full sign-off run ends in SIGNOFF PASS
 wga_tile (27 checks) at its sustained full-load power (commit d146bef, flow 257c1cd), and a clean
 checkout of commit 0e5fa51 rebuilt it with an identical netlist, Liberty and LEF and the same verdict.
-The top's fifth run (RTL 0249f16; the fourth run's routes, trimmed and ECO'd by flow 71457b1) ends in
+The top's fifth run (RTL 0249f16; the fourth run's routes through the trim and ECO stages of flow
+71457b1) ends in
 SIGNOFF PASS wga_top (29 checks, `signoff run signoff/wga_top.toml -D top_build=build/top5a -j 8
 --record`, 5,114 s). The clock trim brings the top's flops and memories within 26.8 ps of the tiles'
-flops, timed flat, so the 30 ps balance now passes. Flat timing still fails on one path into tile 0_0,
-whose scan input arrives at 359 ps of transition through a wire that only a new repeater can fix, and
-a new repeater needs an incremental route, which at the top stopped on DRT-1231 in this session. No
+flops, timed flat, so the 30 ps balance now passes. Flat timing still fails: tile 0_0's scan input
+arrives at 359 ps of transition through a wire that only a new repeater can fix (-36.1 ps), and two
+misses of 1.3 ps remain (setup into the same tile, hold at FF). New cells need a route, and the first
+incremental route at the top stopped on DRT-1231 in this session. No
 `make signoff` has run the top from a clean checkout. Each miss is a row in `signoff/pending`, and
 *Runs* lists the runs.
 
