@@ -38,7 +38,7 @@ variable) passed to every stage that they need, so a clean build would have run 
 global-route stages on eight threads where the fourth run had used four. The counts are now pinned
 per stage with ``private`` (commit d7fd5df).
 
-Not run: the top's flow, the top's sign-off and the own checks from the clean checkout. With the trim
-and ECO stages each routing incrementally (about 80 minutes each at the top), we estimate from the
-stage times that a full clean ``make signoff`` now takes 7 to 8 hours on this machine, too long for one
-working session as the flow stands.
+Not run: the top's flow, the top's sign-off and the own checks from the clean checkout. From the
+stage times we estimate a full clean ``make signoff`` at about 6 hours with the flow of commit 71457b1
+(one detailed route at the top, the tile's sign-off beside the top's flow) and 7.5 hours with the ECO's
+new cells, which route the whole die a second time.

@@ -108,9 +108,10 @@ Open, in the order in which they are to be worked:
    balance, but the reroute left four top pins at 323 to 327 ps against the 320 ps limit, which the ECO
    had checked before routing only; it was not signed off. The next ECO needs a Vt pass after its route.
 2. One `make signoff` from a clean checkout, then release 1.0 (hand-off views, power report and
-   integration notes are in place; the release section is not written). With three detailed routes at
-   the top the clean build is estimated at 7 to 8 hours, more than a working session, so the flow first
-   needs fewer routes or more threads per route.
+   integration notes are in place; the release section is not written). From the stage times we
+   estimate a clean build at about 6 hours with the default flow (one detailed route at the top) and
+   7.5 hours with the ECO's new cells (a second full route), more than a working session allows, so the
+   routes need more threads or the new cells must go in before the first route.
 3. The tile's timing models carry scalar constraints and no transition limits (R25), and a model
    written with the derates and the top's transitions moved the worst constraint by 1.6 ps where flat
    timing reads 27 ps more, so the ECO must keep an allowance for paths into the tiles at SS as well
