@@ -16,3 +16,12 @@ The target failed as it should on a truncated copy of the fast model
 (``[ERROR STA-0164] ... wga_top_fast.lib line 23362, syntax error``). Not shown failing: the SPEF, SDC,
 pin-match and instance-count readers. The default path, which first brings the tile's views and the
 top's final stage up to date, was not run, and the views of the fourth run were not built.
+
+Hand-off views on the fifth run
+-------------------------------
+
+``make handoff HANDOFF_UPSTREAM=`` on the fifth run's final database (flow 71457b1) and the signed-off
+tile passed every reader: OpenROAD placed ``wga_top`` from its LEF (450.144 x 345.600 um, 1,975 pins)
+and linked the three models, KLayout read the GDS (215 cells), and sta linked the top netlist (33,520
+instances, 12 tiles, 7 memories, 1,973 ports) in both modes and the tile netlist (30,749 instances). The
+steps took 185 s together.
