@@ -55,8 +55,8 @@ incremental route at the top stopped on DRT-1231 in this session. No
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
 | static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (worst rail); summed 2.92% | sign-off `ir`; `make check-ir-sum` on the fifth run |
-| power, full load | | 25.97 mW | 363.0 mW (sign-off, TT); 357.4 mW in the own gate-level run of the fourth run | sign-off `power`; `make power-ratios` (fourth run, flow 8b7f5ef) |
-| idle / half power, gated flops | 15%, 58%, 90% | | 4.2%, 54.9%, 95.7% gated | `make power-ratios` on the fourth run's final netlists (flow 8b7f5ef; not run again on the fifth run, which changed only threshold voltages) |
+| power, full load | | 25.97 mW | 363.0 mW (sign-off, TT); 357.4 mW in the own gate-level run | sign-off `power`; `make power-ratios` on the fifth run |
+| idle / half power, gated flops | 15%, 58%, 90% | | 4.2% (15.4 mW), 54.9% (196.1 mW), 95.7% gated; memories estimated | `make power-ratios` on the fifth run's final netlists (the fourth run's figures to the 0.1 mW) |
 | scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the fifth run; four-state reset on the RTL (`make own-checks`) |
 
 ## RTL freeze
