@@ -15,7 +15,7 @@ the fifth run changed only threshold voltages):
 the twelve tiles in three rows of four, the west strip with the ingress and the west pins on the left,
 the north band above row 0, and the east strip with the history memory in the north-east corner and the
 six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
-same run with its wires.*
+fifth run with its wires (flow 71457b1, drawn by its final stage).*
 
 **Status: both levels pass the sign-off command, and one of the project's own checks still fails,
 so the design is not signed off as a whole.** The tile's full sign-off run ends in SIGNOFF PASS
