@@ -47,9 +47,10 @@ early-check: $(TILE_BUILD)/place.odb $(TILE_BUILD)/wga_tile.lef
 
 # Full build and sign-off from a clean checkout: both levels to GDS, the sign-off command at
 # each level, then the project's own checks. The tile's sign-off runs beside the top's flow once
-# the tile's views are built, which saves its half hour. Every step runs even after a failure,
-# and the target fails if any step failed.
-SIGNOFF_STEPS = signoff-top own-checks gated-flops flat-timing power-ratios
+# the tile's views are built, and the own checks that read only the final databases run beside
+# the top's sign-off (together about an hour and a half); the summed drop reads both sign-off
+# reports and runs last. Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_BESIDE = $(filter-out check-ir-sum,$(OWN_CHECKS)) gated-flops flat-timing power-ratios
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	@failed=""; mkdir -p build/logs; \
@@ -58,9 +59,13 @@ signoff:
 	$(MAKE) --no-print-directory top-final || failed="$$failed top-final"; \
 	wait; tail -3 build/logs/signoff-tile.log; \
 	[ "$$(cat build/logs/signoff-tile.rc)" = 0 ] || failed="$$failed signoff-tile"; \
-	for step in $(SIGNOFF_STEPS); do \
+	( $(MAKE) --no-print-directory signoff-top > build/logs/signoff-top.log 2>&1; echo $$? > build/logs/signoff-top.rc ) & \
+	for step in $(SIGNOFF_BESIDE); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait; tail -3 build/logs/signoff-top.log; \
+	[ "$$(cat build/logs/signoff-top.rc)" = 0 ] || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory check-ir-sum || failed="$$failed check-ir-sum"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

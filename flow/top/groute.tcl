@@ -38,6 +38,18 @@ foreach line [leaf_spread] { puts "$groute_stage tree, $line" }
 report_top_timing ${groute_stage}_before_repair
 puts [format "%s_before_repair: worst hold slack %.1f ps" $groute_stage [sta::worst_slack -min]]
 
+# Flat-timing allowances (flow/top/flatfix.tcl)
+# The fifth run's flat timing missed by -1.3 ps at FF from w_type, where the ECO's Vt swaps ran
+# out, and by -1.3 ps at SS from scan_in[0] into tile 0_0. The repair below works to budgets
+# that carry the allowances, so that the routed top starts with that room.
+source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] flatfix.tcl]
+set flat_report [open $top_build/reports/${groute_stage}_flat.txt w]
+flat_allowances $flat_report
+flat_port_budgets $flat_report
+report_top_timing ${groute_stage}_flat_budgets
+puts [format "%s_flat_budgets: worst hold slack %.1f ps" $groute_stage [sta::worst_slack -min]]
+
 # Repair on global-route parasitics
 # Setup and hold both keep 15 ps in hand. From global route to extraction, setup on the
 # w_valid paths fell by 20 ps and hold on scan paths in the east strip by up to 55 ps (the
@@ -53,6 +65,15 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # to 36 ps of hold from this stage to extraction, and the ECO's delay cells are the costly fix.
 set hold_margin [expr {$groute_stage eq "regroute" ? 25 : 15}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -verbose
+
+# Delay cells on the hold misses that the repair leaves, to the same margin and budgets, and
+# repeaters on tile inputs over 240 ps (flow/top/flatfix.tcl), legalised below. Their nets have
+# no global route in this session; the next global route takes them in.
+lassign [flat_hold_cells $flat_report $groute_stage $hold_margin 15 [sta::worst_slack -min] 0] cells nets left
+puts "$groute_stage: [llength $cells] delay cells, [llength $left] hold endpoints left"
+lassign [tile_repeaters $flat_report $groute_stage] repeaters touched
+puts "$groute_stage: [llength $repeaters] repeaters on tile inputs"
+close $flat_report
 detailed_placement
 check_placement -verbose
 report_top_timing $groute_stage

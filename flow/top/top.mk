@@ -25,7 +25,7 @@ TOP_RTL ?= $(TOP_ROOT)/rtl/wga_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/wga_top*
 	$(TOP_ROOT)/rtl/wga_result_mem.sv $(TOP_ROOT)/rtl/wga_history_mem.sv $(TOP_ROOT)/rtl/wga_clock_gate.sv
 TOP_COMMON ?= $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl))
 TOP_THREADS ?= 4
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 # 1 lets the ECO stage add repeaters and delay cells, which need an incremental route; 0 keeps it
 # to Vt swaps (see flow/top/eco.tcl)
 TOP_ECO_CELLS ?= 0
@@ -72,11 +72,11 @@ $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.odb $(TOP_FLOW)/setup.tcl $
 $(eval $(call top_stamp,place,$(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB)))
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/tree.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
-$(eval $(call top_stamp,groute,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
-$(eval $(call top_stamp,regroute,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/regroute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call top_stamp,groute,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/flatfix.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST)))
+$(eval $(call top_stamp,regroute,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/flatfix.tcl $(TOP_FLOW)/regroute.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/regroute.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stamp,trim,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/tree.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/trim.odb $(TOP_BUILD)/trim.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/incremental.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS) new cells $(TOP_ECO_CELLS)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/trim.odb $(TOP_BUILD)/trim.spef $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/incremental.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/flatfix.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK_SLOW) $(TOP_TILE_CLOCK_FAST),$(TOP_ROUTE_THREADS) new cells $(TOP_ECO_CELLS)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corner_timing.tcl $(TOP_FLOW)/picture.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS),$(TOP_TILE_POWER_MW)))
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth
