@@ -292,22 +292,51 @@ Flow stages
 #. ``top-groute`` and ``top-regroute`` route globally with CUGR, with 25% of M2 to M5 and 10% of M6 and M7
    kept free, and repair slew and capacitance with 10% in hand, setup with 15 ps and hold with 15 ps
    (25 ps in the second pass). Each pass runs in a session of its own, since a second CUGR run in one
-   session counts the first one's wires again.
+   session counts the first one's wires again. Each pass repairs to port budgets that carry the
+   flat-timing allowances below (in the session only; the SDC keeps the specification's budgets), puts HB
+   delay cells in front of the latest pin of each hold miss that the stock repair leaves, and a BUFx8
+   midway on each tile input over 240 ps at SS. The stock repair buffers a driver's whole net, and the
+   ingress control registers, clocked about 58 ps after the port budgets' reference at FF, share their
+   w_type drivers with the setup-critical w_type paths.
 #. ``top-route`` routes the repaired placement globally with CUGR, stops when setup is below -20 ps,
-   routes M2 to M7 in detail, extracts and times both corners.
+   routes M2 to M7 in detail on 12 threads, extracts and times both corners. It is the only detailed
+   route of the top.
 #. ``top-trim`` trims the clock leaves as above.
-#. ``top-eco`` swaps cells to SLVT for setup, to their slower twins for hold and to their faster twins for
-   slew. Each path keeps room for the way flat timing reads it (port budgets counted over all flops, the
-   tile's clock behind its model) plus 5 ps. With ``TOP_ECO_CELLS = 1`` it also puts a BUFx8 midway on
-   each tile input over 240 ps at SS and HB delay cells where hold still misses, and routes the whole
-   die again from its guides, since an incremental route stopped on DRT-1231. The default is 0, which
-   moves no wire, because the ECO does not yet check slew after its route.
+#. ``top-eco`` swaps cells to SLVT for setup, to their slower twins for hold and to their faster twins
+   for slew, on the extracted routes, so no wire moves. Each path keeps room for the way flat timing reads
+   it, plus 5 ps. With ``TOP_ECO_CELLS = 1`` it also adds repeaters and delay cells and routes the whole
+   die again from its guides (about 90 minutes); the default is 0, since the global-route stages now
+   place those cells before the one detailed route.
 #. ``top-final`` places plain fillers, renames clashing nets, writes the database, DEF, netlist and
    SPEF, runs the flow's own drop analysis (bumps on 50 um, each tile at 26.0 mW), merges the GDS with
    the tile's, and times SS, FF and TT one corner a session, as sign-off times them.
 
 ``top-grt`` is a side stage that routes the placement with the stock router and reports the track use at
 the cuts across the array.
+
+Flat-timing allowances
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off times each tile by its timing model, and the project's flat timing reads the twelve tile
+netlists. Three differences bind, and the flow keeps room for each (``flow/top/flatfix.tcl``); every
+allowance takes 5 ps more than its model.
+
+===================================  ===============================================  ==================
+difference                           model in the flow                                 paths
+===================================  ===============================================  ==================
+port budgets' reference              the budget register against the mean over every  from and to ports
+                                     flop, the tiles' 46,332 included
+tile clock behind its model          the tile's insertion at its clk pin's            out of the tiles
+                                     transition against the step of the model         (SS), into them (FF)
+derates inside the tile              5% of the tile's insertion (capture early) and   into the tiles (SS)
+                                     5% of 200 ps of input path (late), 27 ps
+===================================  ===============================================  ==================
+
+The third came from the fifth run's final, where flat timing read scan_in[0] into tile 0_0 27 ps worse
+than the model did; that path runs 178 ps inside the tile through the five hold buffers on the tile's
+scan input. Before routing, the first two give an input hold budget of about -9.6 ps and the scan inputs
+a setup budget of about 546.8 ps in the repair's session (figures of the global-route stages on the
+fourth run's tree); after routing, the ECO reads each path's allowance from its start and end.
 
 Measured figures
 ----------------

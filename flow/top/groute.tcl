@@ -66,11 +66,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_margin [expr {$groute_stage eq "regroute" ? 25 : 15}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -verbose
 
-# Delay cells on the hold misses that the repair leaves, to the same margin and budgets, and
-# repeaters on tile inputs over 240 ps (flow/top/flatfix.tcl), legalised below. Their nets have
+# Repeaters on tile inputs over 240 ps (flow/top/flatfix.tcl), legalised below. Their nets have
 # no global route in this session; the next global route takes them in.
-lassign [flat_hold_cells $flat_report $groute_stage $hold_margin 15 [sta::worst_slack -min] 0] cells nets left
-puts "$groute_stage: [llength $cells] delay cells, [llength $left] hold endpoints left"
+# The project's own delay cells stay out of these stages: a net that a new cell splits loses its
+# global-route parasitics in the session, so the next cell's slack is read on a bare wire. On the
+# fourth run's tree they put seven delay cells on the w_type path into the ingress control
+# registers and the route stage read -28.6 ps of setup there at global route.
 lassign [tile_repeaters $flat_report $groute_stage] repeaters touched
 puts "$groute_stage: [llength $repeaters] repeaters on tile inputs"
 close $flat_report
