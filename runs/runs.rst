@@ -382,3 +382,15 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - *Top clock balance and flat timing: causes and the trim stage*
+   * - top, sixth run: flat allowances before the one detailed route
+     - top
+     - 0249f16, flow 4c7e899 (fourth run's tree)
+     - global-route stages with flat budgets and repeaters, route on 12 threads, trim (61 swaps),
+       ECO, final, flat timing and layout check; no sign-off run on this build
+     - +3.8 (SS, one corner a session)
+     - 0
+     - +1.3 (SS), +3.3 (FF)
+     - 157 (CUGR, at the route stage)
+     - 0 (router)
+     -
+     - *Top sixth run: flat allowances before the one detailed route*
