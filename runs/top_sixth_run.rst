@@ -123,7 +123,11 @@ The one miss left is the hold from ``w_type``: the ECO's hold swaps took ``input
 13.8 ps; flat timing read 0.3 ps more than the allowance's model. A further step of ``_11768_`` to RVT
 breaks the allowance of the setup-critical ``w_type`` paths that share it (tried in a scratch session:
 with the setup floor counted after the allowances, the ECO keeps ``_11768_`` at SLVT and ends at
--2.4 ps), so the cure is a delay cell on the load pin of ``_19363_`` alone, which needs a route.
+-2.4 ps), and taking the register's clock leaf (``clkbuf_leaf_5_clk_regs``, BUFx8 LVT) to SLVT in another scratch
+session raised the miss to +1.4 ps after its allowance but took the w_valid paths into the same
+registers to -2.3 ps after theirs at SS (their flat slack in that state was not read), so neither
+scratch change was kept. The cure is a delay cell on the load pin of ``_19363_`` alone, which needs a
+route.
 
 Not run on this build: the sign-off command, the power ratios and the other own checks. The clean
 ``make signoff`` of flow 4c7e899 builds the same stages from synthesis and runs them (*Rebuild from a
