@@ -38,7 +38,60 @@ variable) passed to every stage that they need, so a clean build would have run 
 global-route stages on eight threads where the fourth run had used four. The counts are now pinned
 per stage with ``private`` (commit d7fd5df).
 
-Not run: the top's flow, the top's sign-off and the own checks from the clean checkout. From the
-stage times we estimate a full clean ``make signoff`` at about 6 hours with the flow of commit 71457b1
-(one detailed route at the top, the tile's sign-off beside the top's flow) and 7.5 hours with the ECO's
-new cells, which route the whole die a second time.
+That rebuild did not run the top's flow, the top's sign-off or the own checks; the full run below did.
+
+Full ``make signoff`` from a clean checkout (commit 4c7e899)
+------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 4c7e899 with ``build/`` a link to an empty folder and an
+empty HOME, on this machine, from 14:57:41 to 18:49:21 UTC: 3 h 51 min (13,900 s). It rebuilt both
+levels, ran the sign-off command at each level and every own check, and ended with
+``make signoff failed: flat-timing`` (exit 2), since flat timing still misses hold by 0.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - result
+   * - tile flow, synthesis to views
+     - 16:42:31 (1 h 45 min)
+     - netlist, Liberty and LEF identical to the signed-off tile's
+   * - tile sign-off, beside the top's flow
+     - 16:48:24 (351 s)
+     - SIGNOFF PASS wga_tile, 27 checks, the same figures as its recorded run
+   * - top flow, synthesis to GDS
+     - 17:52:34 (1 h 10 min, 62 min of it in the route stage)
+     - ``cts.odb``, ``regroute.odb``, ``route.odb`` and ``eco.odb`` identical to the sixth run's
+       (*Top sixth run: flat allowances before the one detailed route*)
+   * - top sign-off, with the own checks beside it
+     - 18:49:14 (3,307 s)
+     - SIGNOFF PASS wga_top, 29 checks
+   * - own checks
+     - 18:49:21
+     - reset (tile, top), scan (tile, top), layout, mutant 26, gated flops, power ratios and the summed
+       drop pass; flat timing fails at FF (-0.8 ps)
+
+Sign-off figures of the top::
+
+   setup/func/SS  +3.821 ps, w_type to u_ingress.unready_q[3]
+   hold/func/SS   +1.309 ps, u_config.reset_q to u_config.first_q[2] (SI), the worst corner
+   power          363 mW at TT on the full-load run
+   drop           VDD 2.4921%, VSS 2.3284% (at most 2.5%)
+   electrical     0 pins over; worst slew _16509_/C1 316.8 ps at SS (at most 320 ps)
+   clocks         port skew 21.2 ps at SS (at most 47.15 ps); clock-pin slew 31.6 ps at TT
+   routing, drc, lvs  0 violations, 0 shorts, 0 opens; the deck's 258 rules pass
+
+Own checks: flat balance -17.3 to +28.9 ps at SS and -6.3 to +24.7 ps at FF (pass), SLVT share 7.04%
+at the top and 14.96% for the chip, power ratios 4.2% idle and 54.9% half on 357.4 mW (pass, 95.7% of
+50,721 flops gated), summed drop 2.92% (pass), flat setup +4.6 ps at SS (pass), flat hold -0.8 ps at FF
+at ``u_ingress.blocks_left_q[1]`` (fail), both shift runs pass.
+
+Three things about this run are stated plainly:
+
+- The clone has no ``../shared`` beside it, so the sign-off command's ``lock`` check had nothing to
+  compare and reported N/A at both levels; ``signoff lock`` in the working checkout passed (0 of 2
+  locked files missing or changed).
+- ``make signoff`` runs the sign-off command without ``--record``, so ``runs/signoff.csv`` holds no row of
+  this run; its figures are the ones above, from ``build/signoff/wga_top/report.json`` of the clone.
+- No ``--release`` run was made.

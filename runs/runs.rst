@@ -394,3 +394,15 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - *Top sixth run: flat allowances before the one detailed route*
+   * - make signoff from a clean checkout
+     - both
+     - 0249f16, flow 4c7e899
+     - both levels from an empty build folder, both sign-offs and every own check (3 h 51 min);
+       SIGNOFF PASS wga_tile and wga_top, flat timing fails by 0.8 ps at FF
+     - +2.35 (tile), +3.82 (top)
+     - 0
+     - +2.03 (tile), +1.31 (top, SS)
+     -
+     - 0 (router), drc and lvs pass
+     - 5,904.2 (top)
+     - *Rebuild from a clean checkout*

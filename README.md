@@ -10,31 +10,29 @@ and placed twelve times under `wga_top`.
 
 <img src="runs/wga_top_floorplan.png" width="460" alt="wga_top floorplan">
 
-*`wga_top` final layout without wires (fourth run, flow eaeed48, drawn by `flow/top/floorplan_picture.tcl`;
-the fifth run changed only threshold voltages):
+*`wga_top` final layout without wires (drawn by `flow/top/floorplan_picture.tcl` from the fourth run,
+flow eaeed48; drawn again from the sixth run, flow 4c7e899, the picture came out byte for byte the same):
 the twelve tiles in three rows of four, the west strip with the ingress and the west pins on the left,
 the north band above row 0, and the east strip with the history memory in the north-east corner and the
 six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
-fifth run with its wires (flow 71457b1, drawn by its final stage).*
+sixth run with its wires (flow 4c7e899, drawn by its final stage).*
 
-**Status: both levels pass the sign-off command, and one of the project's own checks still fails,
-so the design is not signed off as a whole.** The tile's full sign-off run ends in SIGNOFF PASS
-wga_tile (27 checks) at its sustained full-load power (commit d146bef, flow 257c1cd), and a clean
-checkout of commit 0e5fa51 rebuilt it with an identical netlist, Liberty and LEF and the same verdict.
-The top's fifth run (RTL 0249f16; the fourth run's routes through the trim and ECO stages of flow
-71457b1) ends in
-SIGNOFF PASS wga_top (29 checks, `signoff run signoff/wga_top.toml -D top_build=build/top5a -j 8
---record`, 5,114 s). The clock trim brings the top's flops and memories within 26.8 ps of the tiles'
-flops, timed flat, so the 30 ps balance now passes. Flat timing still fails: tile 0_0's scan input
-arrives at 359 ps of transition through a wire that only a new repeater can fix (-36.1 ps), and two
-misses of 1.3 ps remain (setup into the same tile, hold at FF). New cells need a route, and the first
-incremental route at the top stopped on DRT-1231 in this session. No
-`make signoff` has run the top from a clean checkout. Each miss is a row in `signoff/pending`, and
-*Runs* lists the runs.
+**Status: one `make signoff` from a clean checkout gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top,
+and one of the project's own checks still fails by 0.8 ps, so the design is not signed off as a
+whole.** The clean build (commit 4c7e899, started in a fresh clone with an empty `build/`, 3 h 51 min)
+rebuilt the tile exactly (netlist, Liberty, LEF) and built the top to the same routed and ECO databases
+as its sixth run, whose flow now repairs to the flat-timing allowances before its one detailed route
+and puts repeaters on long tile inputs (*Top sixth
+run: flat allowances before the one detailed route*). Flat timing now passes setup at SS (+4.6 ps, no pin
+over its transition limit; the fifth run read -36.1 ps) and both shift runs; hold at FF misses by 0.8 ps
+on one ingress control register (`u_ingress.blocks_left_q[1]` from `w_type`), which Vt swaps cannot mend
+without breaking the setup allowance of the `w_type` paths that share its cells. The 30 ps balance of the
+top's flops and memories to the tiles' flops passes, timed flat. The miss is a row in `signoff/pending`,
+and *Runs* lists the runs.
 
 ## Targets and measured results
 
-"Sign-off" is the top's passing full run of the fifth run (flow and commit 71457b1, snapshot `build/top5a`) unless another run is named. The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which the clean rebuild of commit 0e5fa51 repeated exactly.
+"Sign-off" is the top's sign-off in the clean `make signoff` of commit 4c7e899 (*Rebuild from a clean checkout*), whose layout is the sixth run's, unless another run is named. The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which both clean builds repeated exactly.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -44,20 +42,20 @@ incremental route at the top stopped on DRT-1231 in this session. No
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 26 proved harmless by k-induction (`make check-mutant-26`) | `mutants` in the tile sign-off (d146bef) and the top sign-off |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,869 and 19 macros | sign-off `size` |
-| setup at SS | 0 | +2.35 ps | +2.98 ps | tile sign-off (flow 257c1cd), top sign-off |
-| hold at FF, TT and SS | 0 | +2.03 ps | +5.57 ps (worst corner) | same runs |
-| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup -36.1 ps at SS (scan_in into tile 0_0 at 359 ps of transition, one pin over its limit), hold -1.3 ps at FF; shift passes but for the same pin | `make flat-timing` on the fifth run |
-| global-route overflow | 0 | 0 | 80 wire overflows left by CUGR, cleared by the detailed router | fourth run (*Top fences, clock tree and global route*) |
+| setup at SS | 0 | +2.35 ps | +3.82 ps | tile sign-off (flow 257c1cd), top sign-off |
+| hold at FF, TT and SS | 0 | +2.03 ps | +1.31 ps (worst corner, SS) | same runs |
+| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold -0.8 ps at FF (`u_ingress.blocks_left_q[1]` from `w_type`); shift passes | `make flat-timing` in the clean build |
+| global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run (*Top sixth run*) |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
 | slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes | top sign-off |
-| clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; timed flat, top flops and memories from -23.6 to +26.0 ps around the tiles' flops at SS and from -9.4 to +26.8 ps at FF | top sign-off; `make check-layout` on the fifth run |
-| SLVT share of cells | at most 25% | 15.68% | 7.03%, chip 14.96% | `make check-layout` on the fifth run |
+| clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; timed flat, top flops and memories from -17.3 to +28.9 ps around the tiles' flops at SS and from -6.3 to +24.7 ps at FF | top sign-off; `make check-layout` in the clean build |
+| SLVT share of cells | at most 25% | 15.68% | 7.04%, chip 14.96% | `make check-layout` in the clean build |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
-| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (worst rail); summed 2.92% | sign-off `ir`; `make check-ir-sum` on the fifth run |
-| power, full load | | 25.97 mW | 363.0 mW (sign-off, TT); 357.4 mW in the own gate-level run | sign-off `power`; `make power-ratios` on the fifth run |
-| idle / half power, gated flops | 15%, 58%, 90% | | 4.2% (15.4 mW), 54.9% (196.1 mW), 95.7% gated; memories estimated | `make power-ratios` on the fifth run's final netlists (the fourth run's figures to the 0.1 mW) |
-| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the fifth run; four-state reset on the RTL (`make own-checks`) |
+| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (VDD), 2.33% (VSS); summed 2.92% | sign-off `ir`; `make check-ir-sum` in the clean build |
+| power, full load | | 25.97 mW | 363 mW (sign-off, TT); 357.4 mW in the own gate-level run | sign-off `power`; `make power-ratios` in the clean build |
+| idle / half power, gated flops | 15%, 58%, 90% | | 4.2% (15.3 mW), 54.9% (196.1 mW), 95.7% gated; memories estimated | `make power-ratios` in the clean build |
+| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the clean build's netlists; four-state reset on the RTL (`make own-checks` in the clean build) |
 
 ## RTL freeze
 
@@ -84,38 +82,37 @@ Closed:
   clk pin's transition (`make tile-views`); SIGNOFF PASS (27 checks, commit d146bef, flow 257c1cd),
   repeated exactly from a clean checkout of 0e5fa51 (*Rebuild from a clean checkout*).
 - Top flow from synthesis to GDS (`make top-final`): power grid and feed, register tree padded on the
-  placement estimate, two CUGR repair passes, detailed route, then a clock trim on the extracted routes
-  (Vt swaps on the leaves' own cells and the cells above them) and an ECO of Vt swaps that keeps room for
-  the differences between the top's timing and flat timing. The fifth run ends in SIGNOFF PASS wga_top
-  (29 checks) and passes the 30 ps balance timed flat (*Top clock balance and flat timing: causes and
-  the trim stage*).
+  placement estimate, two CUGR repair passes that work to the flat-timing allowances and put repeaters on
+  long tile inputs, one detailed route, then a clock trim on the extracted routes (Vt swaps on the
+  leaves' own cells and the cells above them) and an ECO of Vt swaps that keeps room for the differences
+  between the top's timing and flat timing. The sixth run ends in SIGNOFF PASS wga_top (29 checks),
+  passes the 30 ps balance and flat setup, and misses flat hold by 0.8 ps (*Top sixth run: flat
+  allowances before the one detailed route*).
 - Hand-off views by make (`make handoff`); the power report for the three loads (`make power-ratios`).
 - Own checks (`make own-checks`, `make flat-timing`, `checks/`): scan shift, four-state reset, layout
   targets with the balance timed flat, summed IR, flat timing with every pin's transition limit, power
   ratios and the proof of mutant 26. Each was seen to fail on a bad input.
-- `make signoff` runs the tile's sign-off beside the top's flow once the tile's views are built, and
-  each top stage's thread count is pinned.
+- One `make signoff` from a clean checkout of commit 4c7e899 (empty `build/`, empty HOME): 3 h 51 min,
+  SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, every own check passes but flat timing (*Rebuild from
+  a clean checkout*). The tile's sign-off runs beside the top's flow, the own checks beside the top's
+  sign-off, and each stage's thread count is pinned; the clean build repeated the tile and the sixth
+  run's routed top exactly.
 
 Open, in the order in which they are to be worked:
 
-1. Flat timing on the fifth run: scan_in[1] reaches tile 0_0 at 359 ps of transition (over the 320 ps
-   limit of the tile's first cell, which no sign-off check sees) and misses setup by 36.1 ps, scan_in[0]
-   into the same tile misses by 1.3 ps, and hold from w_type into `u_ingress.blocks_left_q[1]` misses by
-   1.3 ps at FF. A repeater and two delay cells fix them, but new cells need an incremental route, and
-   the first one at the top stopped on DRT-1231 (router pins without access points) after 80 minutes.
-   A trial with `TOP_ECO_CELLS=1` (six repeaters, two delay cells, the whole die routed again from its
-   guides in 90 minutes, 0 markers) took flat timing to -1.0 ps setup and -0.8 ps hold and kept the
-   balance, but the reroute left four top pins at 323 to 327 ps against the 320 ps limit, which the ECO
-   had checked before routing only; it was not signed off. The next ECO needs a Vt pass after its route.
-2. One `make signoff` from a clean checkout, then release 1.0 (hand-off views, power report and
-   integration notes are in place; the release section is not written). From the stage times we
-   estimate a clean build at about 6 hours with the default flow (one detailed route at the top) and
-   7.5 hours with the ECO's new cells (a second full route), more than a working session allows, so the
-   routes need more threads or the new cells must go in before the first route.
-3. The tile's timing models carry scalar constraints and no transition limits (R25), and a model
-   written with the derates and the top's transitions moved the worst constraint by 1.6 ps where flat
-   timing reads 27 ps more, so the ECO must keep an allowance for paths into the tiles at SS as well
-   (about 5% of the tile's insertion and internal path).
+1. Flat timing: hold at FF misses by 0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type`. The ingress
+   control registers are clocked 58 ps after the port budgets' reference at FF and about 80 ps before
+   it at SS, the flat budget counts from a mean 8.8 ps earlier, and the path's cells are shared with
+   the setup-critical `w_type` paths, so Vt swaps stop at -0.5 ps after the allowance and a faster clock
+   leaf breaks the setup allowance (*Top sixth run*). The cure is a delay cell on one load pin, which
+   needs a route: either placed before the one detailed route with parasitics that the edit keeps, or
+   an ECO route that retries after DRT-1231 with the named nets' wires removed.
+2. Release 1.0: `signoff run --release` at both levels on a clean build, and the README's release
+   section. Not run; the clean build took 3 h 51 min, and a release run of the top takes about an hour
+   more.
+3. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
+   keeps allowances for the derates that the model leaves out (27 ps on paths into a tile at SS) and
+   puts repeaters on tile inputs over 240 ps, which flat timing then confirmed.
 4. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
    puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
    feed pitch is stated as a requirement on the chip's grid.
@@ -130,8 +127,8 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. In a clean clone with an empty HOME it passed in 963 s (16 minutes) on
-this machine, at commit 93d6eb0 (later commits change only documents).
+tile and the synthesized top. In a clean clone with an empty HOME it passed in 831 s (14 minutes) on
+this machine, at commit f775685 (later commits change only documents and run records).
 
 ## Tools
 
