@@ -341,58 +341,47 @@ fourth run's tree); after routing, the ECO reads each path's allowance from its 
 Measured figures
 ----------------
 
-Tile figures are from the run *tile at full-load power* (commit d146bef, flow 257c1cd) and top figures
-from *top, fourth run, full sign-off after the slew swaps* (commit a6299e3, flow eaeed48), unless the
-last column names another run.
+Tile figures are from the run *tile at full-load power* (commit d146bef, flow 257c1cd), and top figures
+from the clean ``make signoff`` of commit 4c7e899 (*Rebuild from a clean checkout*, section Full make
+signoff from a clean checkout), whose layout is the sixth run's, unless the last column names another
+run.
 
 ========================  ===============  ====================  ===========================================
 figure                    tile             top                   record, other runs
 ========================  ===============  ====================  ===========================================
-cells after synthesis     26,583           14,869, 19 macros     ``signoff.csv``, tile also *Tile sizing:
-                                                                 LANES = 32 against LANES = 16* (a10ec17)
-standard-cell area        4,347.8 um2      5,901.6 um2           ``signoff.csv``
-die and core area         7,890.8 and      155,570 and           ``signoff.csv``
+cells after synthesis     26,583           14,869, 19 macros     ``signoff.csv`` (tile), the clean build's
+                                                                 sign-off report (top); tile also *Tile
+                                                                 sizing: LANES = 32 against LANES = 16*
+standard-cell area        4,347.8 um2      5,904.2 um2           the same
+die and core area         7,890.8 and      155,570 and           the same
                           7,511.7 um2      154,786 um2
 utilization               57.9%            not recorded          *Orangelotus-WGA* (section Targets and
                                                                  measured results), tile 51.8% placed in the
                                                                  tile trial (flow 512a9a8, *Tile trial
                                                                  placement at 943 ps*, section Results)
-SLVT share                15.68%           6.90%, chip 14.95%    *Orangelotus-WGA* (section Targets and
-                                                                 measured results), ``make check-layout`` on
-                                                                 flow 8b7f5ef
-setup at SS, hold         +2.35, +2.03 ps  +9.09, +2.15 ps       *Tile routing, ECO and first sign-off runs*
-                                                                 (section Slew ECO and a passing sign-off),
-                                                                 *Top fences, clock tree and global route*
-                                                                 (section Fourth run: gated memories, new
-                                                                 grid and feed, padded register tree)
-flat timing, SS and FF                     -35.6, -3.4 ps        *Flat timing, power ratios and gated-flop
-                                                                 share* (section Fourth top run),
-                                                                 ``make flat-timing`` on flows 8b7f5ef and
-                                                                 eaeed48
-static drop, VDD and VSS  0.36%, 0.43%     2.49%, 2.33%          *Top IR trials at full load*,
-                                                                 *Orangelotus-WGA* (section Targets and
-                                                                 measured results)
-summed drop                                2.92%                 *Flat timing, power ratios and gated-flop
-                                                                 share* (section Fourth top run),
-                                                                 ``make check-ir-sum`` on flow 8b7f5ef
-power at full load        25.97 mW         363.0 mW at TT        *Tile routing, ECO and first sign-off runs*
-                                                                 (section Sign-off at full-load power), *Top
-                                                                 fences, clock tree and global route*
-                                                                 (section Fourth run: gated memories, new
-                                                                 grid and feed, padded register tree)
-wire length               202,577 um       1.0358e+06 um         ``signoff.csv``
-router markers            0                0, 356,276 vias       *Tile routing, ECO and first sign-off runs*
-                                                                 (section Slew ECO and a passing sign-off),
-                                                                 *Top fences, clock tree and global route*
-                                                                 (top: route stage of flow 6f7dddb, section
-                                                                 Fourth run: gated memories, new grid and
-                                                                 feed, padded register tree)
+SLVT share                15.68%           7.04%, chip 14.96%    ``make check-layout`` in the clean build
+setup at SS, hold         +2.35, +2.03 ps  +3.82, +1.31 ps       *Tile routing, ECO and first sign-off runs*
+                                                                 (section Slew ECO and a passing sign-off);
+                                                                 top from its sign-off, hold at SS, the
+                                                                 worst corner
+flat timing, SS and FF                     +4.6, -0.8 ps         ``make flat-timing`` in the clean build;
+                                                                 *Top sixth run: flat allowances before the
+                                                                 one detailed route*
+static drop, VDD and VSS  0.36%, 0.43%     2.49%, 2.33%          sign-off ``ir``
+summed drop                                2.92%                 ``make check-ir-sum`` in the clean build
+power at full load        25.97 mW         363 mW at TT          *Tile routing, ECO and first sign-off runs*
+                                                                 (section Sign-off at full-load power);
+                                                                 top from its sign-off
+wire length               202,577 um       1.0342e+06 um         ``signoff.csv`` (tile), the top's sign-off
+router markers            0                0                     *Tile routing, ECO and first sign-off runs*
+                                                                 (section Slew ECO and a passing sign-off);
+                                                                 the sixth run's route stage
 ========================  ===============  ====================  ===========================================
 
 The tile's routed netlist has 30,749 instances and the third top run's 30,774 with its tiles and
 memories (*Hand-off views on the third run*). The top's power under the three bench loads is in the
 integration notes, section Power.
 
-Not recorded for the fourth top run are the standard-cell utilization, the cell count after routing, the
-scan chain lengths, the numbers of memory clock buffers and trunk row delay buffers, the fence counts and
-the flow's own drop figure in its final stage.
+Not recorded for the sixth top run are the standard-cell utilization, the cell count after routing, the
+numbers of memory clock buffers and trunk row delay buffers, the fence counts and the flow's own drop
+figure in its final stage.

@@ -162,15 +162,16 @@ chip registers they talk to.
    * - figure
      - value
    * - insertion delay, ``clk`` pin to the mean arrival at the top's flops, slow corner (SS)
-     - 687.5 ps
+     - 687.0 ps
    * - insertion delay, fast corner (FF)
-     - 425.4 ps
+     - 425.2 ps
    * - spread of the top's flops, SS and FF
-     - 637.6 to 715.6 ps, and 400.3 to 442.0 ps
+     - 664.4 to 710.6 ps, and 405.8 to 436.8 ps
 
-The figures are the layout check's on the fourth run's final layout (``make check-layout``, flow
-8b7f5ef), late arrivals with the SDC's 5% derates. The plan keeps the top's flops within 30 ps of the
-tiles' flops; at SS that run misses it by up to 44 ps on the early side.
+The figures are the layout check's on the final layout of the clean ``make signoff`` of commit 4c7e899
+(``make check-layout``, the sixth run's layout), late arrivals with the SDC's 5% derates. The plan keeps
+the top's flops within 30 ps of the tiles' flops; timed flat, that layout keeps them from -17.3 to
++28.9 ps at SS and from -6.3 to +24.7 ps at FF.
 
 Port timing
 -----------
@@ -250,7 +251,7 @@ specification (section Power). The memory figures are estimates, because the kit
 typical view only and charges the macros' power to their clock pins. The chip total is 64 times the
 figure for the load that the clusters run.
 
-On the fourth run's final netlists (flow 8b7f5ef) the report reads:
+On the final netlists of the clean ``make signoff`` of commit 4c7e899 the report reads:
 
 .. list-table::
    :header-rows: 1
@@ -266,18 +267,18 @@ On the fourth run's final netlists (flow 8b7f5ef) the report reads:
      - 120.6 mW
      - 10.0 mW
    * - ``idle``
-     - 15.4 mW
-     - 14.5 mW
+     - 15.3 mW
+     - 14.4 mW
      - 11.8 mW
      - 0.9 mW
    * - ``half``
      - 196.1 mW
-     - 190.7 mW
+     - 190.6 mW
      - 67.5 mW
      - 5.4 mW
 
 Idle standard-cell power is 4.2% of full load, half load 54.9%, and 95.7% of the flops sit behind clock
-gates. The sign-off power run of the same layout reads 363.0 mW for the top with each tile at its own
+gates. The sign-off power run of the same layout reads 363 mW for the top with each tile at its own
 full-load run.
 
 Operating the block
