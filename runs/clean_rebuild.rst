@@ -94,4 +94,18 @@ Three things about this run are stated plainly:
   locked files missing or changed).
 - ``make signoff`` runs the sign-off command without ``--record``, so ``runs/signoff.csv`` holds no row of
   this run; its figures are the ones above, from ``build/signoff/wga_top/report.json`` of the clone.
-- No ``--release`` run was made.
+
+After the build
+---------------
+
+- ``make handoff`` in the same clone built every hand-off view and read each one with the tool that
+  would consume it (``read_views``, ``read_gds``, ``read_netlist`` in both modes, ``read_tile_netlist``
+  passed), in 191 s.
+- The release runs were made in the working checkout (commit 88b584e, whose sources and flow equal
+  4c7e899's), on its build folder: the tile's files there are identical to the clean build's, and the
+  top's final database, DEF, synthesized and final netlists are identical, its SPEF identical but for
+  the ``*DATE`` line; its GDS, written by the same final stage from the same database, differs in its
+  bytes and was not compared further. ``signoff run signoff/wga_tile.toml --release`` ended in
+  SIGNOFF PASS wga_tile (28 checks, ``lock`` among them). ``signoff run signoff/wga_top.toml --release --out build/release_top -j 9``
+  ended in SIGNOFF PASS wga_top (30 checks, ``lock`` and ``levels`` among them, 3,151 s), with the
+  same figures as the clean build's sign-off.

@@ -107,9 +107,8 @@ Open, in the order in which they are to be worked:
    leaf breaks the setup allowance (*Top sixth run*). The cure is a delay cell on one load pin, which
    needs a route: either placed before the one detailed route with parasitics that the edit keeps, or
    an ECO route that retries after DRT-1231 with the named nets' wires removed.
-2. Release 1.0: `signoff run --release` at both levels on a clean build, and the README's release
-   section. Not run; the clean build took 3 h 51 min, and a release run of the top takes about an hour
-   more.
+2. Release 1.0 went out with the flat hold miss above (section Release 1.0); a release with every own
+   check passing needs item 1 and one more clean `make signoff`.
 3. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
    keeps allowances for the derates that the model leaves out (27 ps on paths into a tile at SS) and
    puts repeaters on tile inputs over 240 ps, which flat timing then confirmed.
@@ -117,6 +116,32 @@ Open, in the order in which they are to be worked:
    puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
    feed pitch is stated as a requirement on the chip's grid.
 5. `LANES = 16` is built only through synthesis.
+
+## Release 1.0
+
+Release 1.0 is built from commit 4c7e899. Later commits change only documents, run records, the README
+and `signoff/pending`; the sources, constraints, flow scripts and makefiles are those of 4c7e899.
+
+- `make signoff` in a fresh clone of 4c7e899 with an empty `build/` and an empty HOME: 3 h 51 min,
+  SIGNOFF PASS wga_tile (27 checks) and SIGNOFF PASS wga_top (29 checks); every own check passes but flat
+  timing (*Rebuild from a clean checkout*).
+- `make handoff` in the same clone: every view built and read by the tool that would consume it (191 s).
+- `signoff run signoff/wga_tile.toml --release`: SIGNOFF PASS wga_tile, 28 checks with `lock`, in the
+  working checkout on a tile build identical to the clean one.
+- `signoff run signoff/wga_top.toml --release`: SIGNOFF PASS wga_top, 30 checks with `lock` and `levels`
+  (3,151 s), in the working checkout on a top build whose database, DEF and netlists are identical to the
+  clean build's; same figures as the clean build's sign-off (setup +3.82 ps, hold +1.31 ps, 363 mW).
+
+The design is not signed off as a whole. Known limitations:
+
+- Flat timing misses hold at FF by 0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type` (open item 1).
+- The tile's timing models carry scalar constraints and no transition limits; the top's flow keeps
+  allowances for what they leave out (R25).
+- The memories' power comes from a typical-only macro model and is an estimate.
+- The top's drop analysis draws each tile's current at the middle of its pin straps (R21).
+- `LANES = 16` is built only through synthesis.
+- In the clean clone the sign-off command's `lock` check had no locked copy to compare and reported N/A;
+  `signoff lock` in the working checkout passed.
 
 ## Test command
 
@@ -128,7 +153,7 @@ make ci
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
 tile and the synthesized top. In a clean clone with an empty HOME it passed in 831 s (14 minutes) on
-this machine, at commit f775685 (later commits change only documents and run records).
+this machine, at commit f775685 (later commits change only documents, run records and the pending list).
 
 ## Tools
 
