@@ -89,8 +89,8 @@ at ``u_ingress.blocks_left_q[1]`` (fail), both shift runs pass.
 
 Three things about this run are stated plainly:
 
-- The clone has no ``../shared`` beside it, so the sign-off command's ``lock`` check had nothing to
-  compare and reported N/A at both levels; ``signoff lock`` in the working checkout passed (0 of 2
+- The clone stood where the sign-off command finds no locked copy of the limits beside it, so its
+  ``lock`` check had nothing to compare and reported N/A at both levels; ``signoff lock`` in the working checkout passed (0 of 2
   locked files missing or changed).
 - ``make signoff`` runs the sign-off command without ``--record``, so ``runs/signoff.csv`` holds no row of
   this run; its figures are the ones above, from ``build/signoff/wga_top/report.json`` of the clone.
