@@ -382,6 +382,17 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - *Top clock balance and flat timing: causes and the trim stage*
+   * - top, sixth run, first try: own delay cells in the global-route stages (failed)
+     - top
+     - 0249f16, flow 82882f7 (fourth run's tree)
+     - route stage stopped at global route by its -20 ps limit; no detailed route
+     - -28.6 (global route)
+     - -34.2
+     - +11.6 (global route)
+     - 175 (CUGR)
+     -
+     -
+     - *Top sixth run: flat allowances before the one detailed route* (section A first try that failed)
    * - top, sixth run: flat allowances before the one detailed route
      - top
      - 0249f16, flow 4c7e899 (fourth run's tree)
@@ -406,3 +417,15 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,904.2 (top)
      - *Rebuild from a clean checkout*
+   * - release runs and hand-off views on the clean build
+     - both
+     - build of 4c7e899; release runs from the checkout at 88b584e
+     - ``make handoff`` in the clean clone (191 s); ``signoff run --release`` SIGNOFF PASS wga_tile (28
+       checks) and wga_top (30 checks, 3,151 s)
+     - +2.35 (tile), +3.82 (top)
+     - 0
+     - +2.03 (tile), +1.31 (top, SS)
+     -
+     - 0 (router), drc and lvs pass
+     - 5,904.2 (top)
+     - *Rebuild from a clean checkout* (section After the build)

@@ -45,7 +45,7 @@ and *Runs* lists the runs.
 | setup at SS | 0 | +2.35 ps | +3.82 ps | tile sign-off (flow 257c1cd), top sign-off |
 | hold at FF, TT and SS | 0 | +2.03 ps | +1.31 ps (worst corner, SS) | same runs |
 | flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold -0.8 ps at FF (`u_ingress.blocks_left_q[1]` from `w_type`); shift passes | `make flat-timing` in the clean build |
-| global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run (*Top sixth run*) |
+| global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run, flow 4c7e899 (*Top sixth run*) |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
 | slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes | top sign-off |
 | clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; timed flat, top flops and memories from -17.3 to +28.9 ps around the tiles' flops at SS and from -6.3 to +24.7 ps at FF | top sign-off; `make check-layout` in the clean build |
