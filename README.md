@@ -152,8 +152,8 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. In a clean clone with an empty HOME it passed in 831 s (14 minutes) on
-this machine, at commit f775685 (later commits change only documents, run records and the pending list).
+tile and the synthesized top. In a clean clone with an empty HOME it passed in 813 s (14 minutes) on
+this machine, at commit 33a6c4f (later commits change only documents and run records).
 
 ## Tools
 
