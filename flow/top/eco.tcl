@@ -1,5 +1,6 @@
-# wga_top timing ECO on the routed and trimmed top: Vt swaps for setup, hold and slew on the extracted
-# routes; repeaters, delay cells and a new route of the die only with TOP_ECO_CELLS=1
+# wga_top timing ECO on the routed and trimmed top: Vt swaps for setup, hold (with hold trades on
+# cells shared with setup paths) and slew on the extracted routes; repeaters, delay cells and a new
+# route of the die only with TOP_ECO_CELLS=1
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] incremental.tcl]
@@ -46,6 +47,8 @@ puts "eco: $swaps Vt swaps for setup, worst setup slack [format %.1f [sta::worst
 set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
 set hold_swaps [flat_hold_swaps $report $hold_target $setup_floor]
 puts "eco: $hold_swaps Vt swaps for hold, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+set trades [flat_hold_trades $report $hold_target $setup_margin]
+puts "eco: $trades Vt swaps in hold trades, worst hold slack [format %.1f [sta::worst_slack -min]] ps, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 set slew_swaps [flat_slew_swaps $report $hold_floor]
 puts "eco: $slew_swaps Vt swaps for slew, [llength [slew_violators]] pins over the slew limit left"
 

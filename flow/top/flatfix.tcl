@@ -440,3 +440,142 @@ proc flat_hold_cells {report prefix hold_target setup_margin hold_floor use_allo
   foreach line $left { puts $report "hold: left $line" }
   return [list $inserted $touched $left]
 }
+
+# Hold swaps on cells shared with setup-critical paths
+# flat_hold_swaps stops where the next slower cell of a hold path would take setup below its
+# floor: the clean build of flow 4c7e899 left u_ingress.blocks_left_q[1] at -0.8 ps flat at FF
+# from w_type, because its path shares _11768_ and _11769_ with the w_type setup paths into
+# u_ingress.unready_q[3]. Two more moves need no wire: the capturing flop's own Vt (its hold
+# time is shorter at SLVT, and its setup time too), and, where a slower cell on the hold path
+# costs setup, faster twins for the cells of the setup path that are not on the hold path.
+# Each move is judged after its allowance, a recovery swap is taken back when it takes hold
+# below its floor, and a trade that cannot restore the setup floor is taken back whole.
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} { lappend cells [get_full_name [get_cells -of_objects $pin]] }
+  }
+  return $cells
+}
+
+proc worst_allowed_slack {check margin} {
+  return [lindex [worst_allowed $check $margin] 1]
+}
+
+# Faster twins on the worst setup paths, off the cells in keep, until setup after its allowance
+# is back at setup_floor; returns {swapped cells and their old masters} or "" when it falls short
+proc recover_setup {report keep setup_margin setup_floor hold_floor} {
+  set undo {}
+  set tried {}
+  for {set step 0} {$step < 8} {incr step} {
+    lassign [worst_allowed max $setup_margin] path slack
+    if {$path eq "" || $slack >= $setup_floor} { return [list ok $undo] }
+    set candidate ""
+    set candidate_delay 0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && $name ni $keep && $name ni $tried
+          && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
+          && [get_lib_cells -quiet */${base}_ASAP7_75t_SL] ne ""
+          && ![regexp {^(SDF|DLL|ICG|DFF)} $master]
+          && $arrival - $previous > $candidate_delay} {
+        set candidate $cell
+        set candidate_master $master
+        set candidate_base $base
+        set candidate_delay [expr {$arrival - $previous}]
+      }
+      set previous $arrival
+    }
+    if {$candidate eq ""} break
+    set name [get_full_name $candidate]
+    lappend tried $name
+    replace_cell $candidate ${candidate_base}_ASAP7_75t_SL
+    if {[worst_allowed_slack min $hold_floor] < $hold_floor} {
+      replace_cell $candidate $candidate_master
+      continue
+    }
+    lappend undo $name $candidate_master
+    puts $report [format "hold trade: %s %s to SL for setup, %.1f ps on a path of %.1f ps after its allowance" \
+      $name $candidate_master $candidate_delay $slack]
+  }
+  if {[worst_allowed_slack max $setup_margin] >= $setup_floor} { return [list ok $undo] }
+  for {set i [expr {[llength $undo] - 2}]} {$i >= 0} {incr i -2} {
+    replace_cell [get_cells [lindex $undo $i]] [lindex $undo [expr {$i + 1}]]
+  }
+  return [list short {}]
+}
+
+proc flat_hold_trades {report hold_target setup_margin} {
+  set setup_floor [expr {min([worst_allowed_slack max $setup_margin], $setup_margin)}]
+  set moves 0
+  set tried {}
+  for {set round 0} {$round < 10} {incr round} {
+    lassign [worst_allowed min $hold_target] worst before
+    if {$worst eq "" || $before >= $hold_target} break
+    set extra [allowance $worst min]
+    set endpoint [get_property $worst endpoint]
+    set endpoint_name [get_full_name $endpoint]
+    set keep [path_cells $worst]
+    set flop [get_cells -of_objects $endpoint]
+    lappend keep [get_full_name $flop]
+    # Candidates: the capturing flop's other Vt twins, then each cell of the path to its slower twin
+    set candidates {}
+    set flop_master [get_property $flop ref_name]
+    if {[regexp {^((SDF|DFF)[^_]*_ASAP7_75t)_(SL|L|R)$} $flop_master -> base]} {
+      foreach vt {SL L R} {
+        if {"${base}_$vt" ne $flop_master && [get_lib_cells -quiet */${base}_$vt] ne ""} {
+          lappend candidates [get_full_name $flop] ${base}_$vt
+        }
+      }
+    }
+    foreach name [lrange $keep 0 end-1] {
+      set master [get_property [get_cells $name] ref_name]
+      if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+        set slower ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
+        if {[get_lib_cells -quiet */$slower] ne ""} { lappend candidates $name $slower }
+      }
+    }
+    set moved 0
+    foreach {name new} $candidates {
+      if {"$name $new" in $tried} continue
+      lappend tried "$name $new"
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      replace_cell $cell $new
+      set after [get_property $endpoint slack_min]
+      if {![string is double -strict $after] || $after - $extra <= $before + 0.2} {
+        replace_cell $cell $master
+        continue
+      }
+      set after [expr {$after - $extra}]
+      set hold_floor [expr {min([worst_allowed_slack min $hold_target], $hold_target)}]
+      if {$hold_floor < $before} {
+        replace_cell $cell $master
+        continue
+      }
+      lassign [recover_setup $report $keep $setup_margin $setup_floor $hold_floor] verdict recovery
+      if {$verdict ne "ok"} {
+        replace_cell $cell $master
+        puts $report "hold trade: $name kept as $master, setup after its allowance not restored"
+        continue
+      }
+      puts $report [format "hold trade: %s %s to %s, %.1f ps to %.1f ps at %s, with %d setup swaps" \
+        $name $master $new $before [expr {[get_property $endpoint slack_min] - $extra}] $endpoint_name \
+        [expr {[llength $recovery] / 2}]]
+      incr moves [expr {1 + [llength $recovery] / 2}]
+      set moved 1
+      break
+    }
+    if {!$moved} {
+      puts $report [format "hold trade: nothing left on the path to %s, %.1f ps after its allowance" $endpoint_name $before]
+      break
+    }
+  }
+  return $moves
+}
