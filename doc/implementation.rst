@@ -304,7 +304,14 @@ Flow stages
 #. ``top-trim`` trims the clock leaves as above.
 #. ``top-eco`` swaps cells to SLVT for setup, to their slower twins for hold and to their faster twins
    for slew, on the extracted routes, so no wire moves. Each path keeps room for the way flat timing reads
-   it, plus 5 ps. With ``TOP_ECO_CELLS = 1`` it also adds repeaters and delay cells and routes the whole
+   it, plus 5 ps. Where a hold miss is left because the next slower cell on its path also serves a
+   setup-critical path, a hold trade follows: the capturing flop takes its other Vt (its hold time is
+   shorter at SLVT), or the shared cell takes its slower twin and the cells of the setup path that are not
+   on the hold path take their SLVT twins until setup after its allowance is back at its floor; a trade
+   that cannot restore setup is taken back whole. On the sixth run's routes ten such swaps took flat
+   hold at FF from -0.8 ps (``u_ingress.blocks_left_q[1]``) to +2.0 ps, the worst endpoint then being a
+   scan input inside a tile, and kept flat setup at SS at +4.6 ps (*Top sixth run: flat allowances before
+   the one detailed route*, section Hold trades). With ``TOP_ECO_CELLS = 1`` it also adds repeaters and delay cells and routes the whole
    die again from its guides (about 90 minutes); the default is 0, since the global-route stages now
    place those cells before the one detailed route.
 #. ``top-final`` places plain fillers, renames clashing nets, writes the database, DEF, netlist and

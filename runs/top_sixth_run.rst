@@ -132,3 +132,40 @@ route.
 Not run on this build: the sign-off command, the power ratios and the other own checks. The clean
 ``make signoff`` of flow 4c7e899 builds the same stages from synthesis and runs them (*Rebuild from a
 clean checkout*).
+
+Hold trades
+-----------
+
+Three scratch sessions of flat timing on this run's final (the netlist with single cells swapped, the
+same SPEF, since a Vt swap moves no wire) read the choices for the -0.8 ps miss:
+
+===============================================  ===================  ===================
+change                                           flat hold at FF      flat setup at SS
+===============================================  ===================  ===================
+the register ``u_ingress.blocks_left_q[1]`` to   -0.39 ps / -0.22 ps  +4.59 ps
+RVT / SLVT
+``_11769_`` (BUFx2, fanout 7) SLVT to LVT        +1.41 ps             -0.08 ps
+``_11768_`` LVT to RVT                           +2.03 ps             -7.42 ps
+===============================================  ===================  ===================
+
+So no single swap passes both, but the worst setup path through the shared cells
+(``w_type`` to ``u_ingress.unready_q[3]``) runs through an OR3, an HB4 hold buffer and two more cells
+that the hold path does not use. The ECO's hold trade (flow commit 4a37809) moves the capturing register
+to SLVT, then ``_11768_`` to RVT with seven recovery swaps off the hold path (six HB4 hold buffers and
+one OA222 to SLVT), then ``u_config.first_q[2]`` to RVT for its scan-input hold. Its stage run on this
+run's ``trim.odb`` (65 s) ended at setup +4.6 ps and hold +3.3 ps in its own session.
+
+Timed on this run's final with those ten swaps applied, in scratch sessions outside the flow:
+
+=================================  ==============================
+check                              result
+=================================  ==============================
+flat timing, func, SS              setup +4.6 ps, no pin over its transition limit (pass)
+flat timing, func, FF              hold +2.0 ps, worst at a tile's scan input (pass)
+flat timing, shift, SS / FF        pass / +2.0 ps (pass)
+sign-off's way, one corner a       SS setup +4.5 ps, FF hold +3.3 ps
+session (``corner_timing.tcl``)
+=================================  ==============================
+
+These are trial figures; the clean ``make signoff`` of commit 4a37809 builds the flow with the trade
+from synthesis (*Rebuild from a clean checkout*).
