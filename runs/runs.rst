@@ -429,3 +429,16 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,904.2 (top)
      - *Rebuild from a clean checkout* (section After the build)
+   * - top, sixth run's routes with the ECO's hold trades
+     - top
+     - 0249f16, flow 4a37809 (sixth run's routes)
+     - ``make top-final`` in the working checkout (global-route stages and route identical, ECO with
+       ten more swaps, final); flat timing passes in both modes; ``signoff run --release`` SIGNOFF PASS
+       wga_top (30 checks, 3,609 s) and wga_tile (28 checks, 646 s)
+     - +4.51 (top, SS)
+     - 0
+     - +3.25 (top, FF)
+     -
+     - 0 (router), drc and lvs pass
+     - 5,904.2 (top)
+     - *Top sixth run: flat allowances before the one detailed route* (section Hold trades)

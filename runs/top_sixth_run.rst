@@ -169,3 +169,18 @@ session (``corner_timing.tcl``)
 
 These are trial figures; the clean ``make signoff`` of commit 4a37809 builds the flow with the trade
 from synthesis (*Rebuild from a clean checkout*).
+
+The flow then did the same: ``make top-final`` in the working checkout at commit 4a37809 re-ran the two
+global-route stages (their databases came out identical, so the route and trim stages did not run
+again), the ECO (the same ten trade swaps, its database identical to the trial's) and the final stage.
+On that build:
+
+- ``make flat-timing``: setup +4.6 ps at SS with no pin over its transition limit, hold +2.0 ps at FF,
+  both shift runs pass.
+- ``signoff run signoff/wga_top.toml --release -j 6`` (commit 83d9f96, whose sources and flow equal
+  4a37809's): SIGNOFF PASS wga_top, 30 checks, 3,609 s. Setup +4.514 ps at SS (``w_type`` to
+  ``u_ingress.descriptor_open[2]``), hold +3.253 ps at FF (``u_amax.gen_level3[1].pair_q[11]`` to
+  ``u_amax.level4[11]``), +8.6 ps at SS; drop 2.4921% VDD and 2.3284% VSS, 363 mW, worst slew
+  316.8 ps against 320 ps, as before the trades.
+- ``signoff run signoff/wga_tile.toml --release -j 4``: SIGNOFF PASS wga_tile, 28 checks, 646 s, the
+  signed-off tile's figures.

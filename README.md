@@ -17,22 +17,21 @@ the north band above row 0, and the east strip with the history memory in the no
 six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
 sixth run with its wires (flow 4c7e899, drawn by its final stage).*
 
-**Status: one `make signoff` from a clean checkout gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top,
-and one of the project's own checks still fails by 0.8 ps, so the design is not signed off as a
-whole.** The clean build (commit 4c7e899, started in a fresh clone with an empty `build/`, 3 h 51 min)
-rebuilt the tile exactly (netlist, Liberty, LEF) and built the top to the same routed and ECO databases
-as its sixth run, whose flow now repairs to the flat-timing allowances before its one detailed route
-and puts repeaters on long tile inputs (*Top sixth
-run: flat allowances before the one detailed route*). Flat timing now passes setup at SS (+4.6 ps, no pin
-over its transition limit; the fifth run read -36.1 ps) and both shift runs; hold at FF misses by 0.8 ps
-on one ingress control register (`u_ingress.blocks_left_q[1]` from `w_type`), which Vt swaps cannot mend
-without breaking the setup allowance of the `w_type` paths that share its cells. The 30 ps balance of the
-top's flops and memories to the tiles' flops passes, timed flat. The miss is a row in `signoff/pending`,
-and *Runs* lists the runs.
+**Status: both levels pass the sign-off command and every own check passes on the build of commit
+4a37809.** The sixth run's flow misses flat hold at FF by 0.8 ps (`u_ingress.blocks_left_q[1]` from
+`w_type`, whose cells are shared with the setup-critical `w_type` paths); commit 4a37809 adds hold
+trades to the top's ECO (the capturing flop's own Vt, and a slower shared cell paid for by faster cells
+of the setup path that the hold path does not use), which mends it by Vt swaps alone, with no new wire
+(*Top sixth run: flat allowances before the one detailed route*, section Hold trades). Built from the
+sixth run's unchanged routes in the working checkout, the top then passes `signoff run
+signoff/wga_top.toml --release` (SIGNOFF PASS wga_top, 30 checks: setup +4.51 ps, hold +3.25 ps) and
+flat timing in both modes (setup +4.6 ps at SS, hold +2.0 ps at FF). A `make signoff` from a clean
+checkout of 4a37809 is the one run not yet on record (open item 1). The 30 ps balance of the top's flops
+and memories to the tiles' flops passes, timed flat, and *Runs* lists the runs.
 
 ## Targets and measured results
 
-"Sign-off" is the top's sign-off in the clean `make signoff` of commit 4c7e899 (*Rebuild from a clean checkout*), whose layout is the sixth run's, unless another run is named. The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which both clean builds repeated exactly.
+"Sign-off" is the top's sign-off in the clean `make signoff` of commit 4c7e899 (*Rebuild from a clean checkout*), whose layout is the sixth run's, unless another run is named. "Release run" is `signoff run signoff/wga_top.toml --release` on the build of commit 4a37809 in the working checkout: the sixth run's routes with the ECO's hold trades (*Top sixth run*, section Hold trades). The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which both clean builds repeated exactly.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -42,9 +41,9 @@ and *Runs* lists the runs.
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 26 proved harmless by k-induction (`make check-mutant-26`) | `mutants` in the tile sign-off (d146bef) and the top sign-off |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,869 and 19 macros | sign-off `size` |
-| setup at SS | 0 | +2.35 ps | +3.82 ps | tile sign-off (flow 257c1cd), top sign-off |
-| hold at FF, TT and SS | 0 | +2.03 ps | +1.31 ps (worst corner, SS) | same runs |
-| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold -0.8 ps at FF (`u_ingress.blocks_left_q[1]` from `w_type`); shift passes | `make flat-timing` in the clean build |
+| setup at SS | 0 | +2.35 ps | +4.51 ps (+3.82 ps before the hold trades) | tile sign-off (flow 257c1cd); top release run |
+| hold at FF, TT and SS | 0 | +2.03 ps | +3.25 ps (worst corner, FF; +1.31 ps at SS before the hold trades) | same runs |
+| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.0 ps at FF (-0.8 ps before the hold trades); shift passes | `make flat-timing` on the build of 4a37809 |
 | global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run, flow 4c7e899 (*Top sixth run*) |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
 | slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes | top sign-off |
@@ -85,9 +84,15 @@ Closed:
   placement estimate, two CUGR repair passes that work to the flat-timing allowances and put repeaters on
   long tile inputs, one detailed route, then a clock trim on the extracted routes (Vt swaps on the
   leaves' own cells and the cells above them) and an ECO of Vt swaps that keeps room for the differences
-  between the top's timing and flat timing. The sixth run ends in SIGNOFF PASS wga_top (29 checks),
-  passes the 30 ps balance and flat setup, and misses flat hold by 0.8 ps (*Top sixth run: flat
+  between the top's timing and flat timing, with hold trades where a hold path shares cells with a
+  setup path. The sixth run ends in SIGNOFF PASS wga_top (29 checks), passes the 30 ps balance and flat
+  setup, and missed flat hold by 0.8 ps until the hold trades of commit 4a37809 (*Top sixth run: flat
   allowances before the one detailed route*).
+- Flat timing: the ECO's hold trades (commit 4a37809, ten Vt swaps, no new wire) take the last miss,
+  `u_ingress.blocks_left_q[1]` from `w_type`, from -0.8 ps to above the worst flat hold of +2.0 ps, with
+  flat setup at +4.6 ps and both shift runs passing, on the sixth run's routes built by make in the
+  working checkout. There, `signoff run --release` gives SIGNOFF PASS wga_top (30 checks, 3,609 s;
+  setup +4.51 ps, hold +3.25 ps) and SIGNOFF PASS wga_tile (28 checks, 646 s).
 - Hand-off views by make (`make handoff`); the power report for the three loads (`make power-ratios`).
 - Own checks (`make own-checks`, `make flat-timing`, `checks/`): scan shift, four-state reset, layout
   targets with the balance timed flat, summed IR, flat timing with every pin's transition limit, power
@@ -100,22 +105,16 @@ Closed:
 
 Open, in the order in which they are to be worked:
 
-1. Flat timing: hold at FF misses by 0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type`. The ingress
-   control registers are clocked 58 ps after the port budgets' reference at FF and about 80 ps before
-   it at SS, the flat budget counts from a mean 8.8 ps earlier, and the path's cells are shared with
-   the setup-critical `w_type` paths, so Vt swaps stop at -0.5 ps after the allowance and a faster clock
-   leaf breaks the setup allowance (*Top sixth run*). The cure is a delay cell on one load pin, which
-   needs a route: either placed before the one detailed route with parasitics that the edit keeps, or
-   an ECO route that retries after DRT-1231 with the named nets' wires removed.
-2. Release 1.0 went out with the flat hold miss above (section Release 1.0); a release with every own
-   check passing needs item 1 and one more clean `make signoff`.
-3. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
+1. One `make signoff` from a clean checkout of commit 4a37809, which rebuilds both levels with the hold
+   trades and runs every own check; it is the record that a release with every check passing needs
+   (section Release 1.0).
+2. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
    keeps allowances for the derates that the model leaves out (27 ps on paths into a tile at SS) and
    puts repeaters on tile inputs over 240 ps, which flat timing then confirmed.
-4. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
+3. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
    puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
    feed pitch is stated as a requirement on the chip's grid.
-5. `LANES = 16` is built only through synthesis.
+4. `LANES = 16` is built only through synthesis.
 
 ## Release 1.0
 
@@ -134,7 +133,9 @@ and `signoff/pending`; the sources, constraints, flow scripts and makefiles are 
 
 The design is not signed off as a whole. Known limitations:
 
-- Flat timing misses hold at FF by 0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type` (open item 1).
+- Flat timing misses hold at FF by 0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type`; the hold
+  trades of commit 4a37809, which are not in release 1.0, mend it (section What is closed and what is
+  open).
 - The tile's timing models carry scalar constraints and no transition limits; the top's flow keeps
   allowances for what they leave out (R25).
 - The memories' power comes from a typical-only macro model and is an estimate.
@@ -152,8 +153,8 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. In a clean clone with an empty HOME it passed in 813 s (14 minutes) on
-this machine, at commit 33a6c4f (later commits change only documents and run records).
+tile and the synthesized top. In a clean clone with an empty HOME it passed in 891 s (15 minutes) on
+this machine, at commit 4a37809 (later commits change only documents and run records).
 
 ## Tools
 
