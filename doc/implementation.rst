@@ -349,9 +349,9 @@ Measured figures
 ----------------
 
 Tile figures are from the run *tile at full-load power* (commit d146bef, flow 257c1cd), and top figures
-from the clean ``make signoff`` of commit 4c7e899 (*Rebuild from a clean checkout*, section Full make
-signoff from a clean checkout), whose layout is the sixth run's, unless the last column names another
-run.
+from the clean ``make signoff`` of commit 4a37809 (*Rebuild from a clean checkout*, section Full make
+signoff from a clean checkout (commit 4a37809)), whose layout is the sixth run's routes with the ECO's
+hold trades, unless the last column names another run.
 
 ========================  ===============  ====================  ===========================================
 figure                    tile             top                   record, other runs
@@ -366,12 +366,12 @@ utilization               57.9%            not recorded          *Orangelotus-WG
                                                                  measured results), tile 51.8% placed in the
                                                                  tile trial (flow 512a9a8, *Tile trial
                                                                  placement at 943 ps*, section Results)
-SLVT share                15.68%           7.04%, chip 14.96%    ``make check-layout`` in the clean build
-setup at SS, hold         +2.35, +2.03 ps  +3.82, +1.31 ps       *Tile routing, ECO and first sign-off runs*
+SLVT share                15.68%           7.07%, chip 14.96%    ``make check-layout`` in the clean build
+setup at SS, hold         +2.35, +2.03 ps  +4.51, +3.25 ps       *Tile routing, ECO and first sign-off runs*
                                                                  (section Slew ECO and a passing sign-off);
-                                                                 top from its sign-off, hold at SS, the
+                                                                 top from its sign-off, hold at FF, the
                                                                  worst corner
-flat timing, SS and FF                     +4.6, -0.8 ps         ``make flat-timing`` in the clean build;
+flat timing, SS and FF                     +4.6, +2.0 ps         ``make flat-timing`` in the clean build;
                                                                  *Top sixth run: flat allowances before the
                                                                  one detailed route*
 static drop, VDD and VSS  0.36%, 0.43%     2.49%, 2.33%          sign-off ``ir``

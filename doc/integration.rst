@@ -168,8 +168,8 @@ chip registers they talk to.
    * - spread of the top's flops, SS and FF
      - 664.4 to 710.6 ps, and 405.8 to 436.8 ps
 
-The figures are the layout check's on the final layout of the clean ``make signoff`` of commit 4c7e899
-(``make check-layout``, the sixth run's layout), late arrivals with the SDC's 5% derates. The plan keeps
+The figures are the layout check's on the final layout of the clean ``make signoff`` of commit 4a37809
+(``make check-layout``, the sixth run's routes; the clean build of 4c7e899 read the same), late arrivals with the SDC's 5% derates. The plan keeps
 the top's flops within 30 ps of the tiles' flops; timed flat, that layout keeps them from -17.3 to
 +28.9 ps at SS and from -6.3 to +24.7 ps at FF.
 
@@ -251,7 +251,8 @@ specification (section Power). The memory figures are estimates, because the kit
 typical view only and charges the macros' power to their clock pins. The chip total is 64 times the
 figure for the load that the clusters run.
 
-On the final netlists of the clean ``make signoff`` of commit 4c7e899 the report reads:
+On the final netlists of the clean ``make signoff`` of commit 4a37809 the report reads (the clean build of
+4c7e899 read the same figures):
 
 .. list-table::
    :header-rows: 1

@@ -109,3 +109,80 @@ After the build
   SIGNOFF PASS wga_tile (28 checks, ``lock`` among them). ``signoff run signoff/wga_top.toml --release --out build/release_top -j 9``
   ended in SIGNOFF PASS wga_top (30 checks, ``lock`` and ``levels`` among them, 3,151 s), with the
   same figures as the clean build's sign-off.
+
+Full ``make signoff`` from a clean checkout (commit 4a37809)
+------------------------------------------------------------
+
+Commit 4a37809 adds the ECO's hold trades (*Top sixth run: flat allowances before the one detailed
+route*, section Hold trades). ``make signoff`` ran in a fresh clone of it with ``build/`` a link to an
+empty folder and an empty HOME, from 21:26:11 to 01:03:36 UTC: 3 h 37 min (13,045 s). It ended in
+``make signoff passed`` (exit 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - result
+   * - tile flow, synthesis to views
+     - 22:53:36 (1 h 27 min)
+     - netlist, Liberty and LEF identical to the signed-off tile's
+   * - tile sign-off, beside the top's flow
+     - 22:59:23 (345 s for its longest check)
+     - SIGNOFF PASS wga_tile, 27 checks, the signed-off tile's figures
+   * - top flow, synthesis to GDS
+     - 00:06:26 (1 h 13 min, 48 min of it in the route stage)
+     - ``regroute.odb``, ``route.odb``, ``trim.odb``, ``eco.odb``, ``final.odb``, ``final.def`` and
+       ``final.v`` identical to the working checkout's build of the same commit, ``final.spef`` identical
+       but for its ``*DATE`` line
+   * - top sign-off, with the own checks beside it
+     - 01:03:29 (3,418 s for its longest check)
+     - SIGNOFF PASS wga_top, 29 checks
+   * - summed drop, the last own check
+     - 01:03:36
+     - every own check passes
+
+Sign-off figures of the top::
+
+   setup/func/SS  +4.514 ps, w_type to u_ingress.descriptor_open[2]
+   hold/func/FF   +3.253 ps, u_amax.gen_level3[1].pair_q[11] to u_amax.level4[11], the worst corner
+   hold/func/SS   +8.628 ps, u_config.reset_q to u_config.first_q[2] (SI)
+   power          363 mW at TT on the full-load run
+   drop           VDD 2.4921%, VSS 2.3284% (at most 2.5%)
+   electrical     0 pins over; worst slew _16509_/C1 316.8 ps at SS (at most 320 ps)
+   clocks         port skew 21.2 ps at SS (at most 47.15 ps); clock-pin slew 31.6 ps at TT
+
+Own checks, all passing:
+
+==========================  ==================================================================
+check                       result
+==========================  ==================================================================
+flat timing, func           setup +4.6 ps at SS, no pin over its transition limit; hold +2.0 ps
+                            at FF
+flat timing, shift          setup passes at SS, hold +2.0 ps at FF
+layout                      balance -17.3 to +28.9 ps at SS and -6.3 to +24.7 ps at FF; SLVT
+                            7.07% at the top (7.04% before the trades) and 14.96% for the chip
+scan shift                  4 tile chains and 24 top chains, no wrong bit
+four-state reset            tile and top pass
+mutant 26                   proved harmless by k-induction
+gated flops                 95.7% of 50,721
+power ratios                357.4 mW full, idle 4.2%, half 54.9%
+summed drop                 2.92% (VSS, against 3%)
+==========================  ==================================================================
+
+The clone again had no locked copy of the limits beside it, so the sign-off command's ``lock`` check
+reported N/A at both levels; ``signoff lock`` in the working checkout passes. ``make signoff`` runs
+without ``--record``, so ``runs/signoff.csv`` holds no row of this run.
+
+After the build
+^^^^^^^^^^^^^^^
+
+``make handoff`` in the same clone built every hand-off view and read each one with the tool that would
+consume it (``read_views``, ``read_gds``, ``read_netlist`` in both modes, ``read_tile_netlist`` passed),
+in 167 s.
+
+The release runs were made in the working checkout at commit 83d9f96 (sources and flow equal to
+4a37809's) on its own build of that commit, whose files are identical to the clean build's as listed
+above: ``signoff run signoff/wga_top.toml --release -j 6`` ended in SIGNOFF PASS wga_top (30 checks,
+``lock`` and ``levels`` among them, 3,609 s) with the figures above, and ``signoff run
+signoff/wga_tile.toml --release -j 4`` in SIGNOFF PASS wga_tile (28 checks, 646 s).

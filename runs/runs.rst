@@ -442,3 +442,15 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,904.2 (top)
      - *Top sixth run: flat allowances before the one detailed route* (section Hold trades)
+   * - make signoff from a clean checkout, with the hold trades
+     - both
+     - 0249f16, flow 4a37809
+     - both levels from an empty build folder, both sign-offs and every own check (3 h 37 min);
+       SIGNOFF PASS wga_tile and wga_top, every own check passes (``make signoff passed``)
+     - +2.35 (tile), +4.51 (top)
+     - 0
+     - +2.03 (tile), +3.25 (top, FF)
+     -
+     - 0 (router), drc and lvs pass
+     - 5,904.2 (top)
+     - *Rebuild from a clean checkout* (section Full make signoff from a clean checkout (commit 4a37809))

@@ -17,21 +17,19 @@ the north band above row 0, and the east strip with the history memory in the no
 six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
 sixth run with its wires (flow 4c7e899, drawn by its final stage).*
 
-**Status: both levels pass the sign-off command and every own check passes on the build of commit
-4a37809.** The sixth run's flow misses flat hold at FF by 0.8 ps (`u_ingress.blocks_left_q[1]` from
-`w_type`, whose cells are shared with the setup-critical `w_type` paths); commit 4a37809 adds hold
-trades to the top's ECO (the capturing flop's own Vt, and a slower shared cell paid for by faster cells
-of the setup path that the hold path does not use), which mends it by Vt swaps alone, with no new wire
-(*Top sixth run: flat allowances before the one detailed route*, section Hold trades). Built from the
-sixth run's unchanged routes in the working checkout, the top then passes `signoff run
-signoff/wga_top.toml --release` (SIGNOFF PASS wga_top, 30 checks: setup +4.51 ps, hold +3.25 ps) and
-flat timing in both modes (setup +4.6 ps at SS, hold +2.0 ps at FF). A `make signoff` from a clean
-checkout of 4a37809 is the one run not yet on record (open item 1). The 30 ps balance of the top's flops
-and memories to the tiles' flops passes, timed flat, and *Runs* lists the runs.
+**Status: signed off. One `make signoff` from a clean checkout of commit 4a37809 (empty `build/`,
+empty HOME, 3 h 37 min) gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check
+passes (*Rebuild from a clean checkout*).** Commit 4a37809 added hold trades to the top's ECO, which
+mended the last miss, flat hold at FF (-0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type`, whose
+cells are shared with the setup-critical `w_type` paths), by Vt swaps alone: the capturing flop's own
+Vt, and a slower shared cell paid for by faster cells of the setup path that the hold path does not use
+(*Top sixth run: flat allowances before the one detailed route*, section Hold trades). Flat timing now
+passes in both modes (setup +4.6 ps at SS, hold +2.0 ps at FF), and the 30 ps balance of the top's flops
+and memories to the tiles' flops passes, timed flat. *Runs* lists the runs.
 
 ## Targets and measured results
 
-"Sign-off" is the top's sign-off in the clean `make signoff` of commit 4c7e899 (*Rebuild from a clean checkout*), whose layout is the sixth run's, unless another run is named. "Release run" is `signoff run signoff/wga_top.toml --release` on the build of commit 4a37809 in the working checkout: the sixth run's routes with the ECO's hold trades (*Top sixth run*, section Hold trades). The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which both clean builds repeated exactly.
+"Sign-off" is the top's sign-off in the clean `make signoff` of commit 4a37809 (*Rebuild from a clean checkout*), whose layout is the sixth run's routes with the ECO's hold trades, and "the clean build" is that run's build, unless another run is named. The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which every clean build since has repeated exactly.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -41,14 +39,14 @@ and memories to the tiles' flops passes, timed flat, and *Runs* lists the runs.
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 26 proved harmless by k-induction (`make check-mutant-26`) | `mutants` in the tile sign-off (d146bef) and the top sign-off |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
 | cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,869 and 19 macros | sign-off `size` |
-| setup at SS | 0 | +2.35 ps | +4.51 ps (+3.82 ps before the hold trades) | tile sign-off (flow 257c1cd); top release run |
+| setup at SS | 0 | +2.35 ps | +4.51 ps (+3.82 ps before the hold trades) | tile sign-off (flow 257c1cd); top sign-off |
 | hold at FF, TT and SS | 0 | +2.03 ps | +3.25 ps (worst corner, FF; +1.31 ps at SS before the hold trades) | same runs |
-| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.0 ps at FF (-0.8 ps before the hold trades); shift passes | `make flat-timing` on the build of 4a37809 |
+| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.0 ps at FF (-0.8 ps before the hold trades); shift passes | `make flat-timing` in the clean build |
 | global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run, flow 4c7e899 (*Top sixth run*) |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
 | slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes | top sign-off |
 | clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; timed flat, top flops and memories from -17.3 to +28.9 ps around the tiles' flops at SS and from -6.3 to +24.7 ps at FF | top sign-off; `make check-layout` in the clean build |
-| SLVT share of cells | at most 25% | 15.68% | 7.04%, chip 14.96% | `make check-layout` in the clean build |
+| SLVT share of cells | at most 25% | 15.68% | 7.07%, chip 14.96% | `make check-layout` in the clean build |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
 | static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (VDD), 2.33% (VSS); summed 2.92% | sign-off `ir`; `make check-ir-sum` in the clean build |
@@ -90,59 +88,55 @@ Closed:
   allowances before the one detailed route*).
 - Flat timing: the ECO's hold trades (commit 4a37809, ten Vt swaps, no new wire) take the last miss,
   `u_ingress.blocks_left_q[1]` from `w_type`, from -0.8 ps to above the worst flat hold of +2.0 ps, with
-  flat setup at +4.6 ps and both shift runs passing, on the sixth run's routes built by make in the
-  working checkout. There, `signoff run --release` gives SIGNOFF PASS wga_top (30 checks, 3,609 s;
-  setup +4.51 ps, hold +3.25 ps) and SIGNOFF PASS wga_tile (28 checks, 646 s).
+  flat setup at +4.6 ps and both shift runs passing.
 - Hand-off views by make (`make handoff`); the power report for the three loads (`make power-ratios`).
 - Own checks (`make own-checks`, `make flat-timing`, `checks/`): scan shift, four-state reset, layout
   targets with the balance timed flat, summed IR, flat timing with every pin's transition limit, power
   ratios and the proof of mutant 26. Each was seen to fail on a bad input.
-- One `make signoff` from a clean checkout of commit 4c7e899 (empty `build/`, empty HOME): 3 h 51 min,
-  SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, every own check passes but flat timing (*Rebuild from
-  a clean checkout*). The tile's sign-off runs beside the top's flow, the own checks beside the top's
-  sign-off, and each stage's thread count is pinned; the clean build repeated the tile and the sixth
-  run's routed top exactly.
+- One `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME): 3 h 37 min,
+  SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
+  checkout*). The tile's sign-off runs beside the top's flow, the own checks beside the top's sign-off,
+  and each stage's thread count is pinned; the clean build repeated the tile, and the top's databases,
+  DEF and netlist of the working checkout's build of the same commit, exactly.
 
 Open, in the order in which they are to be worked:
 
-1. One `make signoff` from a clean checkout of commit 4a37809, which rebuilds both levels with the hold
-   trades and runs every own check; it is the record that a release with every check passing needs
-   (section Release 1.0).
-2. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
+1. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
    keeps allowances for the derates that the model leaves out (27 ps on paths into a tile at SS) and
    puts repeaters on tile inputs over 240 ps, which flat timing then confirmed.
-3. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
+2. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
    puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
    feed pitch is stated as a requirement on the chip's grid.
-4. `LANES = 16` is built only through synthesis.
+3. `LANES = 16` is built only through synthesis.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit 4c7e899. Later commits change only documents, run records, the README
-and `signoff/pending`; the sources, constraints, flow scripts and makefiles are those of 4c7e899.
+Release 1.1 is built from commit 4a37809 and is signed off. Later commits change only documents, run
+records and the README; the sources, constraints, flow scripts and makefiles are those of 4a37809.
 
-- `make signoff` in a fresh clone of 4c7e899 with an empty `build/` and an empty HOME: 3 h 51 min,
-  SIGNOFF PASS wga_tile (27 checks) and SIGNOFF PASS wga_top (29 checks); every own check passes but flat
-  timing (*Rebuild from a clean checkout*).
-- `make handoff` in the same clone: every view built and read by the tool that would consume it (191 s).
-- `signoff run signoff/wga_tile.toml --release`: SIGNOFF PASS wga_tile, 28 checks with `lock`, in the
-  working checkout on a tile build identical to the clean one.
+- `make signoff` in a fresh clone of 4a37809 with an empty `build/` and an empty HOME: 3 h 37 min,
+  SIGNOFF PASS wga_tile (27 checks) and SIGNOFF PASS wga_top (29 checks), and every own check passes
+  (*Rebuild from a clean checkout*).
+- `make handoff` in the same clone: every view built and read by the tool that would consume it (167 s).
+- `signoff run signoff/wga_tile.toml --release`: SIGNOFF PASS wga_tile, 28 checks with `lock` (646 s),
+  in the working checkout on a tile build identical to the clean one.
 - `signoff run signoff/wga_top.toml --release`: SIGNOFF PASS wga_top, 30 checks with `lock` and `levels`
-  (3,151 s), in the working checkout on a top build whose database, DEF and netlists are identical to the
-  clean build's; same figures as the clean build's sign-off (setup +3.82 ps, hold +1.31 ps, 363 mW).
+  (3,609 s), in the working checkout on a top build whose databases, DEF and netlist are identical to
+  the clean build's; the same figures as the clean build's sign-off (setup +4.51 ps, hold +3.25 ps,
+  363 mW).
 
-The design is not signed off as a whole. Known limitations:
+Known limitations:
 
-- Flat timing misses hold at FF by 0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type`; the hold
-  trades of commit 4a37809, which are not in release 1.0, mend it (section What is closed and what is
-  open).
 - The tile's timing models carry scalar constraints and no transition limits; the top's flow keeps
-  allowances for what they leave out (R25).
+  allowances for what they leave out (R25), and flat timing confirms the result.
 - The memories' power comes from a typical-only macro model and is an estimate.
 - The top's drop analysis draws each tile's current at the middle of its pin straps (R21).
 - `LANES = 16` is built only through synthesis.
 - In the clean clone the sign-off command's `lock` check had no locked copy to compare and reported N/A;
-  `signoff lock` in the working checkout passed.
+  `signoff lock` in the working checkout passes.
+
+Release 1.0 (commit 4c7e899) went out before the hold trades. Its clean `make signoff` gave SIGNOFF PASS
+at both levels, but flat timing missed hold at FF by 0.8 ps, so it was not signed off as a whole.
 
 ## Test command
 
