@@ -186,3 +186,7 @@ The release runs were made in the working checkout at commit 83d9f96 (sources an
 above: ``signoff run signoff/wga_top.toml --release -j 6`` ended in SIGNOFF PASS wga_top (30 checks,
 ``lock`` and ``levels`` among them, 3,609 s) with the figures above, and ``signoff run
 signoff/wga_tile.toml --release -j 4`` in SIGNOFF PASS wga_tile (28 checks, 646 s).
+
+The signed-off figures were then recorded with ``signoff run signoff/wga_top.toml --record -j 8`` in
+the working checkout at commit f619c76 on the same build: SIGNOFF PASS wga_top (29 checks, 3,895 s),
+its figures written to ``runs/signoff.csv``.

@@ -446,7 +446,8 @@ fast corner (FF). A blank cell was not measured in that run.
      - both
      - 0249f16, flow 4a37809
      - both levels from an empty build folder, both sign-offs and every own check (3 h 37 min);
-       SIGNOFF PASS wga_tile and wga_top, every own check passes (``make signoff passed``)
+       SIGNOFF PASS wga_tile and wga_top, every own check passes (``make signoff passed``); then
+       ``--release`` at both levels and ``--record`` at the top in the working checkout
      - +2.35 (tile), +4.51 (top)
      - 0
      - +2.03 (tile), +3.25 (top, FF)

@@ -16,16 +16,16 @@ wga_tile,timed_endpoints,15680
 wga_tile,wire_length_um,202577
 wga_top,bench_latency_cycles,17
 wga_top,bench_macs_per_cycle,384
-wga_top,cell_area_um2,5901.59
+wga_top,cell_area_um2,5904.23
 wga_top,core_area_um2,154786
 wga_top,die_area_um2,155570
 wga_top,die_aspect,1.3025
 wga_top,excepted_endpoints,0
 wga_top,exceptions,2
-wga_top,hold_slack_ns,0.005567
+wga_top,hold_slack_ns,0.003253
 wga_top,period_ns,0.943
-wga_top,power_mw,363.046
-wga_top,setup_slack_ns,0.002976
+wga_top,power_mw,363.001
+wga_top,setup_slack_ns,0.004514
 wga_top,synth_cells,14869
 wga_top,timed_endpoints,32198
-wga_top,wire_length_um,1.0358e+06
+wga_top,wire_length_um,1.03422e+06
