@@ -455,3 +455,14 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,904.2 (top)
      - *Rebuild from a clean checkout* (section Full make signoff from a clean checkout (commit 4a37809))
+   * - tile LANES = 16 through detailed routing
+     - tile
+     - 8889e95
+     - synthesis, placement, tree and route of the LANES = 16 copy; no ECO
+     - -25.4
+     - -34.3
+     - +3.87
+     -
+     - 0 (router)
+     - 3,241 (design area after routing)
+     - *Tile sizing: LANES = 32 against LANES = 16* (section LANES = 16 through detailed routing)

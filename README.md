@@ -107,7 +107,7 @@ Open, in the order in which they are to be worked:
 2. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
    puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
    feed pitch is stated as a requirement on the chip's grid.
-3. `LANES = 16` is built only through synthesis.
+3. `LANES = 16` is built only through detailed routing (setup -25.4 ps extracted before the ECO, where the LANES = 32 tile read -75.4 ps and its ECO closed it; *Tile sizing: LANES = 32 against LANES = 16*).
 
 ## Release 1.1
 
@@ -131,7 +131,7 @@ Known limitations:
   allowances for what they leave out (R25), and flat timing confirms the result.
 - The memories' power comes from a typical-only macro model and is an estimate.
 - The top's drop analysis draws each tile's current at the middle of its pin straps (R21).
-- `LANES = 16` is built only through synthesis.
+- `LANES = 16` is built only through detailed routing, without its ECO or sign-off.
 - In the clean clone the sign-off command's `lock` check had no locked copy to compare and reported N/A;
   `signoff lock` in the working checkout passes.
 
