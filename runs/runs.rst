@@ -429,6 +429,18 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,904.2 (top)
      - *Rebuild from a clean checkout* (section After the build)
+   * - top, trial of the hold trades on the sixth run's final (scratch sessions)
+     - top
+     - 0249f16, flow 4a37809 before commit (sixth run's routes)
+     - single Vt swaps timed flat (none passes both setup and hold), then the ECO stage with hold trades
+       on the sixth run's trim database (65 s) and flat timing of its ten swaps on the final netlist
+     - +4.6 (flat, SS)
+     - 0
+     - +2.0 (flat, FF)
+     -
+     -
+     -
+     - *Top sixth run: flat allowances before the one detailed route* (section Hold trades)
    * - top, sixth run's routes with the ECO's hold trades
      - top
      - 0249f16, flow 4a37809 (sixth run's routes)

@@ -15,7 +15,8 @@ flow eaeed48; drawn again from the sixth run, flow 4c7e899, the picture came out
 the twelve tiles in three rows of four, the west strip with the ingress and the west pins on the left,
 the north band above row 0, and the east strip with the history memory in the north-east corner and the
 six result memories in two stacks of three around the egress window. `runs/wga_top_final.png` shows the
-sixth run with its wires (flow 4c7e899, drawn by its final stage).*
+sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
+byte for byte the same).*
 
 **Status: signed off. One `make signoff` from a clean checkout of commit 4a37809 (empty `build/`,
 empty HOME, 3 h 37 min) gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check
@@ -42,7 +43,7 @@ and memories to the tiles' flops passes, timed flat. *Runs* lists the runs.
 | setup at SS | 0 | +2.35 ps | +4.51 ps (+3.82 ps before the hold trades) | tile sign-off (flow 257c1cd); top sign-off |
 | hold at FF, TT and SS | 0 | +2.03 ps | +3.25 ps (worst corner, FF; +1.31 ps at SS before the hold trades) | same runs |
 | flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.0 ps at FF (-0.8 ps before the hold trades); shift passes | `make flat-timing` in the clean build |
-| global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run, flow 4c7e899 (*Top sixth run*) |
+| global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run, flow 4c7e899 (*Top sixth run*); the clean build of 4a37809 has the same routes |
 | router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
 | slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes | top sign-off |
 | clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; timed flat, top flops and memories from -17.3 to +28.9 ps around the tiles' flops at SS and from -6.3 to +24.7 ps at FF | top sign-off; `make check-layout` in the clean build |
