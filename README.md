@@ -148,8 +148,9 @@ make ci
 `.ci/run` installs pytest and runs it. It runs the model's tests and the vector check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
-tile and the synthesized top. In a clean clone with an empty HOME it passed in 891 s (15 minutes) on
-this machine, at commit 4a37809 (later commits change only documents and run records).
+tile and the synthesized top. In a clean clone with an empty HOME it passed in 831 s (14 minutes) on
+this machine, at commit b9540d3 (later commits change only documents and run records), and in 891 s at
+4a37809.
 
 ## Tools
 
