@@ -16,6 +16,14 @@ synth = "$top_build/synth.v"
 odb = "$top_build/final.odb"
 gds = "$top_build/final.gds"
 
+# Release 1.1's die, rows and pins (written by flow/top/frozen_start.py from that release's final
+# database, commit 4a37809): the release 1.1 LEF is the published abstract, and the west budget
+# rests on the feeder abutting those pins
+[frozen]
+start = "signoff/wga_top.start.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 adds spare cells and decaps and reroutes behind the published pins and outline"
+
 # Feed points on M9 for each rail on a 20 um pitch over the whole outline, no point more than
 # half a pitch from an edge, as the chip's grid above must reach the block. Written by
 # flow/top/feed_points.py.

@@ -4,11 +4,14 @@ set_thread_count 4
 
 read_db $build/eco.odb
 
+source flow/common/spares.tcl
+
 # Fill
 #
-# Plain fillers only, because the decap cells carry M1 shapes that can break
-# spacing to the wires that are already routed beside them. The placer fills
-# each gap with the threshold voltage of its neighbours, so all three are given.
+# The decaps went in before detailed routing (route stage); plain fillers take the gaps left,
+# because the decap cells carry M1 shapes that can break spacing to the wires that are already
+# routed beside them. The placer fills each gap with the threshold voltage of its neighbours, so
+# all three are given.
 set fillers {}
 foreach vt {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -17,11 +20,16 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 report_design_area
+decap_report $build/reports/final_decaps.txt
+
+# Supply pins
+source flow/tile/supply_pins.tcl
 
 # Database, DEF and netlist
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/final.v
+# Decaps, fillers and taps are physical-only and stay out of the netlist
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers [decap_masters]] $build/final.v
 
 # Parasitics for the views
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -2,6 +2,7 @@
 source flow/common/kit.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 set build $::env(TILE_BUILD)
 set_thread_count 4
 
@@ -31,6 +32,22 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Spare groups, one at the middle of each square of a 4 x 4 grid over the core (22 um squares),
+# legalised with every other cell locked (flow/common/spares.tcl). Their flops join clk here, so
+# the tree is built and balanced with them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set points {}
+for {set row 0} {$row < 4} {incr row} {
+  for {set column 0} {$column < 4} {incr column} {
+    set x [expr {([$core xMin] + ([$core dx] * (2 * $column + 1)) / 8.0) / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$core yMin] + ([$core dy] * (2 * $row + 1)) / 8.0) / [$block getDbUnitsPerMicron]}]
+    lappend points [list r${row}c${column} $x $y]
+  }
+}
+set spare_cells [insert_spare_groups $points [[$block findBTerm clk] getNet] $build/reports/spares.txt]
+puts "spares: $spare_cells cells in [llength $points] groups"
 
 # Placement figures
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # wga_tile routing: global and detailed route, then timing on extracted parasitics
 source flow/common/kit.tcl
+source flow/common/spares.tcl
 set build $::env(TILE_BUILD)
 set_thread_count 8
 
@@ -60,6 +61,10 @@ global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/route_grt_timing.txt
+
+# Decaps in the free sites, after the last placement change (flow/common/spares.tcl)
+insert_decaps $build/reports/route_decaps.txt
+check_placement -verbose
 
 # Detailed route
 #
