@@ -32,7 +32,8 @@ puts $figures [format "clock_latency_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$la
 puts $figures [format "clock_latency_max_ps %.1f" [lindex $latencies end]]
 close $figures
 
-# Abstract LEF, with the M5 straps as the supply pins, written once after the last model
+# Abstract LEF, written once after the last model. Its supply pins are the final database's pin
+# boxes where the top's M6 straps cross the M5 straps.
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $build/views/wga_tile.lef
 }
