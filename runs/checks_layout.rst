@@ -423,3 +423,96 @@ Not run
 - The reset check judges the RTL only. The netlist reset simulation above was run once by hand and is not
   a make target.
 - The scan check does not simulate the kit's sequential models, for the reason given above.
+
+Spare cells and decaps
+----------------------
+
+Release 1.2 adds spare groups and decaps at both levels, and ``checks/layout/spare_check.py``
+(``make check-spares-tile`` and ``check-spares-top``, both in ``own-checks``) judges them on a level's
+``final.odb`` and ``final.v`` against the record ``reports/spares.txt`` that the flow writes when it
+inserts the groups. ``spare_level.tcl`` lists the spare cells with their pins, the tie nets, the registers
+and the decaps, and the script judges the list. It fails when:
+
+- a required group is missing (at the tile r0c0 to r3c3, at the top every group of the record) or lacks
+  one of its 16 cells, or a cell has another master than its role's;
+- a recorded cell was removed, or its master, place, orientation or placement status (FIRM, which is DEF's
+  FIXED) differs from the record, or a cell other than a flop lost its dont-touch, or a ``spare_*`` cell is
+  not in the record;
+- an input is not on its group's tie net of the right polarity, a flop's ``CLK`` is not on a clock net, an
+  output other than a tie cell's is connected, or a tie net reaches another cell or a port;
+- the netlist holds a decap, or another number of spare cells than the database;
+- the record or the database is missing, or OpenROAD does not finish.
+
+It also reports each group's centre (the mean of its cells' centres), the Manhattan distance from every
+flop and latch of the level (spare flops left out) to the nearest group, and the decap count, area and
+share of the core rows. None of these figures has a limit.
+
+The trial tile placement with spares was not written in time, so we inserted the groups with
+``insert_spare_groups`` into a copy of the signed-off tile's ``place.odb`` (commit 4a37809), with the
+points of ``flow/tile/place.tcl``, and wrote its netlist. The check passed in under a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile trial
+   * - groups, cells
+     - 16, 256
+   * - group centres
+     - 14.1 to 79.2 um in x, 12.0 to 77.3 um in y, about 21.7 um apart
+   * - registers nearest to one group
+     - 52 (r2c0) to 386 (r0c2)
+   * - register distance to the nearest group
+     - mean 11.07 um, largest 23.05 um
+   * - decaps after ``insert_decaps`` on the same copy
+     - 19,050 cells, 3,142.60 um2, 41.84% of 7,511.69 um2 of rows
+
+The decap figures agree with ``decap_report``. On the release 1.1 databases, which have no spares, both
+targets fail as they should:
+
+.. code-block:: text
+
+   CHECK FAIL spares_tile: spare record /var/cache/wga/r11/wga_tile/reports/spares.txt missing or empty
+   CHECK FAIL spares_top: spare record /var/cache/wga/r11/wga_top/reports/spares.txt missing or empty
+
+To see it fail on bad input, we changed copies of the trial database. A dont-touch cell cannot be
+resized, moved or removed in odb, so each change clears the flag first and sets it again after.
+
+.. code-block:: text
+
+   one NAND2 resized to x2 and one XOR2 moved a site east
+   Cells changed since insertion: 2
+     spare_r1c2_nand2_0: master NAND2x1_ASAP7_75t_L -> NAND2x2_ASAP7_75t_L
+     spare_r3c0_xor2: place (15228, 76140) -> (15444, 76140) dbu
+   CHECK FAIL spares_tile: 1 fault in the spare groups, first spare_r1c2_nand2_0 is a NAND2x2_ASAP7_75t_L,
+   expected NAND2x1_ASAP7_75t_L (and 1 more)
+
+   group r2c1 and its tie nets removed
+   CHECK FAIL spares_tile: group r2c1 is missing (and 1 more)
+
+   an inverter's output on the tie net, a NOR2 input opened, a flop's clock on the tie net
+   CHECK FAIL spares_tile: 3 faults in the spare groups, first spare_r0c1_flop_1/CLK is on spare_r0c1_lo
+   (SIGNAL), not a clock net
+
+   the netlist written without removing the decaps
+   CHECK FAIL spares_tile: 19050 decaps in the netlist, first DECAP_0_1007
+
+A clock net is one that odb types CLOCK or that reaches the clock pin of a cell other than a spare. The
+second case is needed because the top's ``clk`` net is still typed SIGNAL before its tree is built, and a first
+version that asked for the type alone failed the top's placement on every spare flop.
+
+At the top we inserted four groups (``w0`` to ``w2`` by the west edge, ``e0`` by the east edge) into a copy
+of the release 1.1 top's ``place.odb`` at points picked by hand. The check passed there in about a second
+(64 cells, 4,389 registers, largest distance 316.28 um, which says only that four groups are too few).
+No routed database with spares existed, so the check has not yet seen the stages after placement.
+
+Spare flops in the scan check
+-----------------------------
+
+The stitch runs before the spares are inserted, so the spare flops are in no chain. ``scan_check.py`` now
+counts the scan flops of the level's own netlist and fails unless they equal the flops of its chain
+report, with the ``spare_*`` flops left out by name and their count reported. A spare flop named in a
+chain report also fails. The tile trial's netlist shifted through all four chains in Icarus (3,861 flops
+chained, 32 spare flops left out, no wrong bit). On the release 1.1 top the count is 4,389 against 4,389.
+A copy of that netlist with one more scan flop failed (``4390 scan flops in the netlist, 4389 in its
+chains``), as did a chain report with a spare flop added.

@@ -17,6 +17,7 @@ TILE_CHAINS = 4
 TOP_CHAINS = 24
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
+SPARE_PREFIX = "spare_"
 SUMMARY = re.compile(r"^chain (\d+): (\d+) flops, scan_in\[(\d+)\] to scan_out\[(\d+)\] through (\S+),")
 
 
@@ -67,7 +68,21 @@ def top_lengths(check, top_report, tile_report):
         lengths[port] = tile[2 * half] + tile[2 * half + 1] + top[port]
         check.line(f"top chain {port}: tile {port // 2} chains {2 * half} and {2 * half + 1} "
                    f"({tile[2 * half]} + {tile[2 * half + 1]}) then {top[port]} top flops")
-    return lengths
+    return lengths, sum(top.values()), text
+
+
+def judge_members(check, netlist, chained, chain_text, level):
+    """Every scan flop of the level's own netlist in a chain. Spare flops are inserted after the
+    stitch and belong to no chain, so they are left out by name."""
+    names = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", netlist.read_text(), re.M)
+    spares = [name for name in names if name.startswith(SPARE_PREFIX)]
+    stitched = [line for line in chain_text.splitlines() if line.startswith(SPARE_PREFIX)]
+    check.line(f"wga_{level}: {len(names) - len(spares)} scan flops in the netlist and {chained} in its chains, "
+               f"{len(spares)} spare flops ({SPARE_PREFIX}*) left out")
+    if stitched:
+        check.fail(f"wga_{level}: spare flop {stitched[0]} is in a chain")
+    if len(names) - len(spares) != chained:
+        check.fail(f"wga_{level}: {len(names) - len(spares)} scan flops in the netlist, {chained} in its chains")
 
 
 def cell_library(out, netlists, kit):
@@ -155,10 +170,12 @@ def main(check, options):
     if options.level == "top":
         netlists.append(need_file(options.top_netlist, "top netlist"))
         check.line(f"top netlist: {options.top_netlist}")
-        lengths = top_lengths(check, options.top_chains, options.tile_chains)
+        lengths, chained, text = top_lengths(check, options.top_chains, options.tile_chains)
     else:
-        lengths, _ = read_chains(options.tile_chains, TILE_CHAINS)
+        lengths, text = read_chains(options.tile_chains, TILE_CHAINS)
+        chained = sum(lengths.values())
     check.line(f"chain reports: {options.tile_chains}" + (f", {options.top_chains}" if options.level == "top" else ""))
+    judge_members(check, netlists[-1], chained, text, options.level)
 
     libraries, vts = cell_library(out, netlists, kit)
     check.line(f"cells: kit combinational models ({', '.join(vts)}), project sequential models")

@@ -10,6 +10,8 @@ import netlist
 
 NAME = "gated-flops"
 LIMIT = 0.90
+# Spare flops sit on the ungated clock until a metal change uses them, so they are left out by name
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -91,7 +93,7 @@ def classify(module, modules, cells):
         if instance.cell not in cells:
             continue
         cell = cells[instance.cell]
-        if not cell.is_flop:
+        if not cell.is_flop or instance.name.startswith(SPARE_PREFIX):
             continue
         clock_pin = cell.ff["clocked_on"].replace(" ", "").lstrip("!")
         source = trace(instance.pins.get(clock_pin), module, cells, driver_map, memo)
@@ -106,6 +108,11 @@ def own_counts(module, modules, cells):
     own.assigns = module.assigns
     own.instances = [instance for instance in module.instances if instance.cell not in modules]
     return classify(own, {}, cells)
+
+
+def spare_flops(module, cells):
+    return sum(1 for instance in module.instances
+               if instance.name.startswith(SPARE_PREFIX) and instance.cell in cells and cells[instance.cell].is_flop)
 
 
 def share(sources):
@@ -138,6 +145,8 @@ def main():
         tile = own_counts(modules["wga_tile"], modules, cells)
         top = own_counts(modules["wga_top"], modules, cells)
         whole = classify(modules["wga_top"], modules, cells)
+        tile_spares = spare_flops(modules["wga_tile"], cells)
+        top_spares = spare_flops(modules["wga_top"], cells)
     except (CheckError, liberty.LibertyError, netlist.NetlistError, OSError) as error:
         return finish(arguments.report, [], f"CHECK FAIL {NAME}: {error}")
 
@@ -154,6 +163,8 @@ def main():
                          for source, count in sorted(sources.items(), key=str) if source != "gate")
         ratio = gated / total if total else 0.0
         lines.append(f"{label:24} {total:7d} {gated:7d} {100 * ratio:6.1f}%  {rest or 'none'}")
+    lines.append(f"spare flops ({SPARE_PREFIX}*) left out: {tile_spares} per tile, {top_spares} in the top, "
+                 f"{top_spares + 12 * tile_spares} in all")
     gated, total = share(whole)
     tile_gated, tile_total = share(tile)
     top_gated, top_total = share(top)

@@ -83,6 +83,9 @@ try {
     fail "cannot read $reports/gated_flops.txt"
   }
   if {$flops == 0} { fail "the gated-flop report counts no flops" }
+  if {![regexp -line {^spare flops \(spare_\*\) left out: .*, (\d+) in all$} $gated_text -> spare_flops]} {
+    fail "no count of spare flops in $reports/gated_flops.txt"
+  }
   set gated_share [expr {double($gated_flops) / $flops}]
 
   # Parts of the design
@@ -281,13 +284,13 @@ try {
   set limit_rows [list \
     [list "idle standard cells / full-load standard cells" [expr {100 * $idle_ratio}] "at most [expr {round(100 * $idle_limit)}]%" $idle_pass] \
     [list "half load / full load, total" [expr {100 * $half_ratio}] "at most [expr {round(100 * $half_limit)}]%" $half_pass] \
-    [list "flops behind clock gates ($gated_flops of $flops)" [expr {100 * $gated_share}] "at least [expr {round(100 * $gated_limit)}]%" $gated_pass]]
-  puts $out [format "%-50s %8s  %-12s %s" figure value limit result]
+    [list "flops behind clock gates ($gated_flops of $flops, $spare_flops spares out)" [expr {100 * $gated_share}] "at least [expr {round(100 * $gated_limit)}]%" $gated_pass]]
+  puts $out [format "%-62s %8s  %-12s %s" figure value limit result]
   foreach row $limit_rows {
     lassign $row label value limit passed
-    puts $out [format "%-50s %7.1f%%  %-12s %s" $label $value $limit [verdict $passed]]
+    puts $out [format "%-62s %7.1f%%  %-12s %s" $label $value $limit [verdict $passed]]
   }
-  puts $out [format "%-50s %7.1f%%  %-12s" "half load / full load, standard cells only" [expr {100 * $half_cells_ratio}] "(no limit)"]
+  puts $out [format "%-62s %7.1f%%  %-12s" "half load / full load, standard cells only" [expr {100 * $half_cells_ratio}] "(no limit)"]
   puts $out "the half-load total contains the memories' estimate, the idle ratio does not"
   puts $out "gated-flop check: $gated_verdict"
 
@@ -348,6 +351,8 @@ try {
   puts $out "  pins included. The register clock pins are the internal power of the [llength $registers] flops and"
   puts $out "  latches with every other pin held still, which is taken out of the tiles' and the top's"
   puts $out "  own figures. The memories' clock pins stay with the memories."
+  puts $out "- Spare flops: their clock pins are counted with the registers' above, but the $spare_flops of them"
+  puts $out "  (spare_*) are left out of the gated-flop share by name, because they stay on the ungated clock."
   puts $out "- Memories: the kit's fake macro Liberty is typical-only and charges the macros' power to their"
   puts $out "  clock pins, so their figures are estimates that follow how often each clock runs."
   puts $out "- Activity: each SAIF holds toggle counts of one steady-state window with every duty at one half."

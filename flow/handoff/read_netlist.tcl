@@ -2,6 +2,7 @@
 set views $::env(VIEWS_DIR)
 set mode $::env(HANDOFF_MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] parasitics.tcl]
 set corners {slow SS fast FF typical TT}
 
 # Cells, tile models and memories at every corner
@@ -31,29 +32,9 @@ if {[llength $tiles] != 12 || [llength $memories] != 7} {
 }
 
 # Parasitics
-# One extraction serves every corner, because the kit has a single rule set. A driver
-# without parasitics passes only when its net has no load (the history memory's unused
-# read bits).
+# One extraction serves every corner, because the kit has a single rule set.
 read_spef $views/wga_top.spef
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-set loaded {}
-set unloaded 0
-foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
-      || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
-    lappend loaded $name
-  } else {
-    incr unloaded
-  }
-}
-puts "wga_top.spef: $unloaded drivers without parasitics drive no load"
-if {[llength $loaded]} {
-  error "wga_top.spef: [llength $loaded] loaded nets without parasitics, [lrange $loaded 0 9]"
-}
+check_driver_parasitics wga_top.spef
 
 # Constraints
 # The port budgets count from the registers' mean clock arrival, which the SDC takes

@@ -1,6 +1,7 @@
 # wga_tile netlist and parasitics from the hand-off, read by OpenSTA at the slow corner
 set views $::env(VIEWS_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] parasitics.tcl]
 
 suppress_msg 1212
 foreach vt {L R SL} {
@@ -13,11 +14,5 @@ link_design -no_black_boxes wga_tile
 puts "wga_tile.v: [llength [get_cells -hierarchical *]] instances, [llength [get_ports *]] ports"
 
 read_spef $views/wga_tile.spef
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "wga_tile.spef: some drivers have no parasitics"
-}
+check_driver_parasitics wga_tile.spef
 puts "read_tile_netlist: passed"

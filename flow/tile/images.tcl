@@ -1,4 +1,4 @@
-# wga_tile pictures after global route: placement, and routing congestion
+# wga_tile pictures after global route: placement, pipeline stages, spare groups and routing congestion
 set build $::env(TILE_BUILD)
 read_db $build/grt.odb
 file mkdir $build/images
@@ -38,6 +38,28 @@ foreach patterns $stages {
 }
 save_image -area $area -width 1000 $build/images/stages.png
 gui::clear_highlights -1
+
+# Spare groups, highlighted and labelled just above their centres
+source flow/common/spares.tcl
+set roles [join [lmap {role base tie} $::spares::contents {set role}] |]
+set groups {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp "^spare_(.+)_($roles)\$" [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+gui::set_display_controls "Misc/Labels" visible true
+select -type Inst -name spare_* -highlight 0
+dict for {group centres} $groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres] / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres] / $dbu}]
+  add_label -position [list $x [expr {$y + 2.5}]] -anchor center -color yellow -size 14 $group
+}
+puts "spare groups marked: [dict size $groups]"
+save_image -area $area -width 1000 $build/images/spares.png
+gui::clear_highlights -1
+gui::clear_labels
 
 # Congestion from the global route's grid, which the database keeps
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
