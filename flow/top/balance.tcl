@@ -104,7 +104,7 @@ proc leaf_chain {driver} {
     set source [$net getFirstOutput]
     if {$sinks != 1 || $source eq "NULL"} break
     set above [$source getInst]
-    if {![regexp {^(BUF|INV)} [[$above getMaster] getName]]} break
+    if {![regexp {^(BUF|INV)} [[$above getMaster] getName]] || [is_spare [$above getName]]} break
     lappend chain $above
     set inst $above
   }
@@ -134,6 +134,7 @@ proc clock_parent {inst} {
   set source [[$input getNet] getFirstOutput]
   if {$source eq "NULL"} { return "" }
   set above [$source getInst]
+  if {[is_spare [$above getName]]} { return "" }
   return [expr {[regexp {^(BUF|INV)} [[$above getMaster] getName]] ? $above : ""}]
 }
 
@@ -184,6 +185,7 @@ proc clock_trim {report} {
       set direction [expr {[leaf_excess $entry] > 0 ? "faster" : "slower"}]
       set best ""
       foreach inst $chain {
+        if {[is_spare [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         set other [vt_step $master $direction]
         if {$other eq ""} continue

@@ -50,6 +50,7 @@ clock_tree_synthesis {*}$tree_options
 # (ingress control registers early at SS and late at FF). Each becomes its LVT twin.
 set swapped 0
 foreach inst [clock_tree_cells] {
+  if {[is_spare [$inst getName]]} continue
   if {[regsub {_ASAP7_75t_(SL|R)$} [[$inst getMaster] getName] {_ASAP7_75t_L} lvt_name]} {
     $inst swapMaster [[ord::get_db] findMaster $lvt_name]
     incr swapped
@@ -403,6 +404,25 @@ foreach corner {slow fast} {
     set high [expr {max($high, $arrival)}]
   }
   puts $report [format "register arrival %s: %.1f to %.1f ps, mean %.1f ps" $corner $low $high [mean_clock_arrival clk $corner]]
+}
+
+# Spare flops
+set spare_pins {}
+foreach inst [$block getInsts] {
+  if {[is_spare [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    lappend spare_pins [$inst getName]/CLK
+  }
+}
+set leaf_pins [concat {*}[dict values [clock_leaves]]]
+foreach pin $spare_pins {
+  if {$pin ni $leaf_pins} { error "Spare flop clock pin $pin is not on the register tree" }
+}
+if {[llength $spare_pins]} {
+  foreach corner {slow fast} {
+    set arrivals [lmap pin $spare_pins {pin_arrival $pin $corner}]
+    puts $report [format "spare flops %s: %d at %.1f to %.1f ps" $corner [llength $spare_pins] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
 }
 close $report
 report_top_timing cts

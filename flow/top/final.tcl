@@ -6,8 +6,9 @@ load_stage $top_build/eco.odb
 set block [ord::get_db_block]
 
 # Fill
-# Plain fillers only: the decap cells carry M1 shapes that can break spacing to the wires
-# already routed beside them. The filler takes the threshold voltage of its neighbours.
+# The decaps went in before detailed routing. Plain fillers take the gaps left, since the decap
+# cells carry M1 shapes that can break spacing to the wires already routed beside them. The
+# filler takes the threshold voltage of its neighbours.
 set fillers {}
 foreach vt {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -16,6 +17,7 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 report_design_area
+decap_report $top_build/reports/final_decaps.txt
 
 # The tree stage renames its nets that share a buffer's name; the ECO's new nets are
 # checked again here
@@ -24,7 +26,7 @@ rename_clashing_nets
 # Database, DEF and netlist
 write_db $top_build/final.odb
 write_def $top_build/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $top_build/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers [decap_masters]] $top_build/final.v
 
 # Parasitics and timing at both corners
 define_process_corner -ext_model_index 0 X

@@ -234,7 +234,7 @@ proc flat_setup_swaps {report setup_margin hold_floor} {
           && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
           && [get_lib_cells -quiet */${base}_ASAP7_75t_SL] ne ""
           && ![regexp {^(SDF|DLL|ICG|DFF)} $master]
-          && [get_full_name $cell] ni $tried
+          && [get_full_name $cell] ni $tried && ![is_spare [get_full_name $cell]]
           && $arrival - $previous > $candidate_delay} {
         set candidate $cell
         set candidate_master $master
@@ -282,7 +282,7 @@ proc flat_hold_swaps {report hold_target setup_floor} {
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {$name in $hold_tried || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
+      if {$name in $hold_tried || [is_spare $name] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
       set slower ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
       if {[get_lib_cells -quiet */$slower] eq ""} continue
       lappend hold_tried $name
@@ -341,7 +341,7 @@ proc flat_slew_swaps {report hold_floor} {
       set cell [get_cells -of_objects $pin]
       set cell_name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {$cell_name in $slew_tried || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+      if {$cell_name in $slew_tried || [is_spare $cell_name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
       set faster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]
       if {[get_lib_cells -quiet */$faster] eq ""} continue
       lappend slew_tried $cell_name
@@ -397,7 +397,7 @@ proc flat_hold_cells {report prefix hold_target setup_margin hold_floor use_allo
       set pin [get_property $point pin]
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal]
-          && ![[[$iterm getInst] getMaster] isBlock]} {
+          && ![[[$iterm getInst] getMaster] isBlock] && ![is_spare [[$iterm getInst] getName]]} {
         set pins [linsert $pins 0 [get_full_name $pin]]
       }
     }
@@ -481,6 +481,7 @@ proc recover_setup {report keep setup_margin setup_floor hold_floor} {
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
       if {$previous ne "" && [get_property $pin direction] eq "output" && $name ni $keep && $name ni $tried
+          && ![is_spare $name]
           && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
           && [get_lib_cells -quiet */${base}_ASAP7_75t_SL] ne ""
           && ![regexp {^(SDF|DLL|ICG|DFF)} $master]
@@ -527,7 +528,7 @@ proc flat_hold_trades {report hold_target setup_margin} {
     # Candidates: the capturing flop's other Vt twins, then each cell of the path to its slower twin
     set candidates {}
     set flop_master [get_property $flop ref_name]
-    if {[regexp {^((SDF|DFF)[^_]*_ASAP7_75t)_(SL|L|R)$} $flop_master -> base]} {
+    if {![is_spare [get_full_name $flop]] && [regexp {^((SDF|DFF)[^_]*_ASAP7_75t)_(SL|L|R)$} $flop_master -> base]} {
       foreach vt {SL L R} {
         if {"${base}_$vt" ne $flop_master && [get_lib_cells -quiet */${base}_$vt] ne ""} {
           lappend candidates [get_full_name $flop] ${base}_$vt
@@ -535,6 +536,7 @@ proc flat_hold_trades {report hold_target setup_margin} {
       }
     }
     foreach name [lrange $keep 0 end-1] {
+      if {[is_spare $name]} continue
       set master [get_property [get_cells $name] ref_name]
       if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
         set slower ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]

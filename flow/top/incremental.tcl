@@ -5,6 +5,16 @@
 # wire is destroyed and the die is routed again from the guides.
 proc incremental_route {inserted touched drc_report {everything 0}} {
   set block [ord::get_db_block]
+
+  # The route stage filled the free sites with decaps, so those within 2 um of a new cell go
+  # first to leave it room beside its place; the final stage's fillers take what stays empty.
+  set points {}
+  foreach name $inserted {
+    set box [[$block findInst $name] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  puts "Decaps removed beside new cells: [remove_decaps_near $points 2.0]"
+
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getName] in $inserted || [$inst getPlacementStatus] ne "PLACED"} continue

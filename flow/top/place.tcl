@@ -1,4 +1,4 @@
-# wga_top placement: timing-driven global placement, scan stitch, repeaters, legalisation
+# wga_top placement: timing-driven global placement, scan stitch, repeaters, legalisation, spare groups
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $top_build/floorplan.odb
 set block [ord::get_db_block]
@@ -308,6 +308,108 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "Netlist cells in the channels: $channel_cells"
+
+# Spare groups
+# One group about every 40 um along the west strip, the north band and the east strip, each at
+# the middle of the free rows across its strip. The channels get none, and neither does the
+# north band over tile columns 0 and 1, where the activation wires turn down onto M7. The spare
+# flops join clk here, so the tree stage clocks and pads them like the other registers.
+set core [$block getCoreArea]
+set tile_columns [lsort -integer -unique [lmap box $tile_boxes {$box xMin}]]
+
+# Middle of the longest stretch of row at height y between low and high (dbu)
+proc free_middle {y low high} {
+  set longest 0
+  set middle ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    set start [expr {max([$box xMin], $low)}]
+    set end [expr {min([$box xMax], $high)}]
+    if {$end - $start > $longest} {
+      set longest [expr {$end - $start}]
+      set middle [expr {($start + $end) / 2}]
+    }
+  }
+  if {$middle eq ""} { error "No free row at [um $y] um between [um $low] and [um $high] um" }
+  return $middle
+}
+
+set spare_points {}
+foreach {strip low high} [list w [$core yMin] [$core yMax] n [lindex $tile_columns 2] $tile_right \
+                            e [$core yMin] [$core yMax]] {
+  set count [expr {max(1, round(double($high - $low) / [dbu 40.0]))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set along [expr {int(round($low + ($high - $low) * ($k + 0.5) / $count))}]
+    switch $strip {
+      w { set x [free_middle $along [$core xMin] $tile_left]; set y $along }
+      n { set x $along; set y [expr {($tile_top + [$core yMax]) / 2}] }
+      e { set x [free_middle $along $tile_right [$core xMax]]; set y $along }
+    }
+    lappend spare_points [list $strip$k [um $x] [um $y]]
+  }
+}
+
+# Each point on a row, clear of the channels
+foreach point $spare_points {
+  lassign $point label x y
+  set x [dbu $x]
+  set y [dbu $y]
+  set free 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set free 1 }
+  }
+  foreach box $channel_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set free 0 }
+  }
+  if {!$free} { error "Spare group $label at [um $x] [um $y] um is not on a free row" }
+}
+set spare_cells [insert_spare_groups $spare_points [[$block findBTerm clk] getNet] $top_build/reports/spares.txt]
+
+# Every spare cell near its point and out of the channels, and the register farthest from a group
+set group_centres {}
+foreach point $spare_points {
+  lassign $point label x y
+  set reach 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {role master tie} $::spares::contents {
+    set inst [$block findInst spare_${label}_$role]
+    set box [$inst getBBox]
+    set reach [expr {max($reach, abs([um [$box xMin]] - $x) + abs([um [$box yMin]] - $y))}]
+    set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    foreach channel $channel_boxes {
+      lassign $channel x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        error "Spare cell [$inst getName] lies in a channel"
+      }
+    }
+  }
+  set count [expr {[llength $::spares::contents] / 3}]
+  lappend group_centres [list $label [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  puts [format "Spare group %-3s at %6.1f %6.1f um, its cells up to %.1f um away" $label $x $y $reach]
+  if {$reach > 15.0} { error "Spare group $label spread over more than 15 um from its point" }
+}
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {[is_spare [$inst getName]] || ![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set nearest 1e9
+  foreach centre $group_centres {
+    lassign $centre label x y
+    set nearest [expr {min($nearest, abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x)
+                                     + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_register [$inst getName]
+  }
+}
+puts [format "Spares: %d cells in %d groups, farthest register %s %.1f um from a group (x + y)" \
+  $spare_cells [llength $spare_points] $farthest_register $farthest]
 
 estimate_parasitics -placement
 report_top_timing place

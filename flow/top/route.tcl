@@ -21,6 +21,10 @@ if {[sta::worst_slack -max] < $limit} {
   error [format "WNS %.1f ps at global route is below %s ps: no detailed route" [sta::worst_slack -max] $limit]
 }
 
+# Decaps in the free sites, after the last placement change (flow/common/spares.tcl)
+insert_decaps $top_build/reports/route_decaps.txt
+check_placement -verbose
+
 # Detailed route
 # M2 to M7 only (set_routing_layers above), since M8 and M9 carry the supply mesh
 detailed_route -verbose 1 \

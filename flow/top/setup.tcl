@@ -2,6 +2,7 @@
 set top_flow [file dirname [info script]]
 source $top_flow/../common/kit.tcl
 source $top_flow/../common/scan.tcl
+source $top_flow/../common/spares.tcl
 set_thread_count [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -97,4 +98,10 @@ proc rename_clashing_nets {} {
     }
   }
   puts "Nets renamed for sharing an instance's name: $renamed"
+}
+
+# Spare cells (flow/common/spares.tcl) are placed and sized for a later metal-only change,
+# so no swap, padding or repair of the flow may pick one
+proc is_spare {name} {
+  return [string match spare_* $name]
 }

@@ -229,6 +229,7 @@ proc branch_need {inst} {
 }
 
 proc place_pads {inst above tag} {
+  if {[is_spare [$inst getName]]} return
   set need [branch_need $inst]
   if {$need > $above} {
     pad_leaf $inst [expr {$need - $above}] ${tag}_[incr ::pad_index]
