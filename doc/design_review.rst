@@ -5,8 +5,9 @@ The architecture plan was reviewed against the requirements by reviewers who had
 table keeps the result. Rows R11 to R13 come from a second review of the plan, R14 from the first bench runs,
 R16 from the clock gating of the memories, R17 to R22 from a review of the top's padded register tree
 and its new power grid and feed, given the specification and the two changes only, R24 and R25 from the
-fourth run's failing balance and flat timing checks, and R23 and R26 from a review of the reset table and
-the clock trim, given the same way.
+fourth run's failing balance and flat timing checks, R23 and R26 from a review of the reset table and
+the clock trim, given the same way, and R27 to R31 from a review of the changes for release 1.2 (spare
+cells, decaps, the tile's slew ECO, the top's drop and its global route).
 
 .. list-table::
    :header-rows: 1
@@ -276,5 +277,77 @@ the clock trim, given the same way.
      - medium
      - The checks take the memory clock pins by name.
      - ``check-layout`` on the fifth run's final layout
+   * - R27
+     - Spare flops with their clock pins tied would be registers without a clock. With the clock pins
+       of a tile's 32 spare flops tied low, the sign-off ``constrained`` check fails at both levels, and
+       so does the early sign-off of the placed tile. Leaving the clocks until a fix needs a flop is no
+       better: hanging a spare flop on a leaf of the built tree adds about 4 fF to it, 2 to 5 ps on a
+       leaf at SS, against a few ps of setup slack and a balance that stands at +28.9 ps of its 30 ps.
+     - high
+     - The spare flops' clock pins join ``clk`` before the tree is built, so they are sinks that the
+       tree builds and balances with the other flops. D, SE and SI are tied low.
+     - ``signoff run --early`` on the placed tile, and the sign-off ``constrained`` check at both
+       levels. A copy with one spare clock tied low is not run, because the project does not test the
+       sign-off command's checks
+   * - R28
+     - The top's route stage leaves overflow in its global route (157 in release 1.1). In the first
+       routes of the top it lay mostly at the top of row 0 over columns 0 and 1, where the activation
+       wires turn down onto M7. The obvious cures move the published west pins: another pin order,
+       another share of activation wires in each band or a taller north band each move ``w_data``
+       pins. The release 1.1 LEF is the published abstract, and the 425 ps input budget rests on the
+       feeder abutting those pins.
+     - high
+     - The pins and the outline stay as they are, and the fix works behind the pins: where the columns
+       turn onto M7, and in the straps and layer margins of the north band over columns 0 and 1, which
+       also gets no spare group.
+     - the route stage's global route, which must end with 0 overflow, and the sign-off ``frozen``
+       check, which holds the pins, the pin order and the outline to release 1.1's start DEF
+       (``signoff/wga_top.start.def``). ``flow/top/frozen_start.py`` writes that DEF from the final
+       database of commit 4a37809. The check needs placed cells in its start besides the pins, so the
+       DEF keeps the placed cells and drops fill and nets
+   * - R29
+     - The tile's slew ECO split two nets that it named (``_00189_`` and ``_03172_``) with buffers at
+       fixed coordinates. A new placement moves their loads and detours other nets, and the plan still
+       buffers the old nets at the old places without complaint. Without a working ECO the route had 21
+       pins over 320 ps (worst 555.5 ps), so ``electrical`` fails hours into an otherwise clean build.
+     - medium
+     - The ECO finds its nets by query, as the nets still over the limit after the Vt swaps. It groups
+       the far loads of each net, places each buffer from its loads and driver, and writes every split
+       to ``reports/eco_splits.txt``. Nothing depends on a net's name or a cell's position from an
+       earlier build.
+     - the tile's ``electrical`` and ``routing`` checks in a clean ``make signoff`` of the 1.2 build,
+       and that build's split report
+   * - R30
+     - The spare cells' outputs are open and have no parasitics. The tile's hand-off read-back requires
+       0 unannotated drivers in the SPEF, so it fails on the 224 open spare outputs of each tile.
+     - medium
+     - Both read-backs judge loaded drivers only, as the top's already did. A driver without parasitics
+       passes only when its net has no load.
+     - ``make handoff`` on the 1.2 build, and the tile read-back on a copy with a planted loaded net
+       without parasitics, which must still fail
+   * - R31
+     - The top's drop leaves no room for a tile that is closed again. VDD reads 2.4921% against 2.5%,
+       and a tile at 26.05 mW instead of 25.97 mW fails the top's ``ir``. The kit's decaps also have no
+       Liberty view, so decaps kept in ``final.v`` break the link of the hand-off.
+     - medium
+     - Room in the top's drop is regained at its cause before the tile is closed again. The tile offers
+       supply pin shapes where the top's M6 straps cross its M5 straps, so the top's analysis no longer
+       draws the tile's current along the M5 (finding R21). The tile's full-load power is recorded, and
+       the power that the top assumes for each tile is kept equal to it. Decaps are physical-only and
+       left out of every netlist.
+     - the top's ``ir`` check and ``make check-ir-sum`` on the 1.2 build, and the spare checks
+       (``check-spares-tile`` and ``check-spares-top``), which fail when a final netlist holds a decap
 
 A run named here is the one that must show the fix. Whether it passes is recorded with the runs.
+
+The review of release 1.2 also checked the following and found them sound:
+
+- Gate-level and four-state simulation. A spare flop's output drives nothing, and the four-state reset
+  check runs on the RTL, which has no spare cells.
+- Scan shift. The chains are stitched before the spares are inserted, so no spare flop is in a chain.
+- LVS, with the spares' inputs tied and their outputs open.
+- The SLVT share, which can only fall, since every spare cell is LVT.
+- The gated-flop share, which stays above 90% even with every spare flop counted as ungated.
+- Area. A group takes about 2 um2, so the tile's 16 groups cost 0.4 points of its utilization.
+- The channels and the size check, which do not change. No group sits in a channel, and spare cells are
+  counted apart from the synthesized cells.

@@ -82,6 +82,59 @@ shift). Each chain leaves through a ``DLLx1_ASAP7_75t_L`` lockup latch on the la
 gives the next chain half a cycle of hold margin, and ``scan_out`` has an output budget of 250 ps in
 ``func``. The chains shift at 10 ns.
 
+Spare groups and decaps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The place stage inserts the tile's 16 spare groups once the placement is legal, with the procedures of
+``flow/common/spares.tcl``. Their points are the middles of the squares of a 4 x 4 grid over the core,
+about 22 um on a side, and group ``r1c2`` (for example) takes grid row 1 and column 2, counted from the
+south-west corner. Each group starts as a block of its 16 cells, two rows high, at its point, and the
+detailed placer legalises the spare cells alone while every other cell is locked. The cells are then
+fixed, and all but the two flops are marked dont-touch, as are the group's tie nets
+``spare_<group>_hi`` and ``spare_<group>_lo``. The flops are only fixed, because a dont-touch flop stops
+the tree builder (ODB-0370). Every cell is named ``spare_<group>_<role>``, and the stage lists each one
+with its master, place and orientation in ``reports/spares.txt``, which the spare check compares with
+the final database.
+
+The flops' clock pins join ``clk`` in the place stage, so the clock tree stage builds and balances them
+like any other flop. The scan chains were stitched earlier in the same stage, so the spare flops are in
+none of them. The ECO leaves out every spare driver and spare net, and the dont-touch marks keep the
+repairs off the other spare cells.
+
+The route stage fills the free sites with decaps after its last repair and legalisation, just before
+detailed routing. The filler placer is given the decaps of sizes 10, 6, 4, 2 and 1 in all three Vts and
+fills each gap in the Vt of its neighbours. The stage writes the decap count and area against the row
+area to ``reports/route_decaps.txt``. The final stage puts plain fillers in the gaps that are left,
+writes the same report again as ``reports/final_decaps.txt`` and leaves decaps, fillers and taps out of
+``final.v``. No build has recorded the decap share of the tile's rows yet.
+
+Slew ECO
+~~~~~~~~
+
+After the ECO's Vt swaps a few nets driven by x1 scan flops can still be over the 320 ps slew limit at
+SS. Their routes detour round the operand banks in the north-west quarter, and the far loads see too
+much wire resistance for any driver (555.5 ps at worst before the ECO of release 1.1, *Tile routing, ECO
+and first sign-off runs*, section Slew ECO and a passing sign-off). The stage finds these nets by query.
+Every input pin still over 310 ps puts its net on the list, except the spare tie nets, so the stage
+depends on no net name or cell position from an earlier build.
+
+The pins of each net that are over the limit are grouped, each joining the first group whose running
+centre lies within 12 um of it (x + y). Each group gets a BUFx4f SLVT buffer halfway between the driver
+and the group's centre, and the group's loads move onto the buffer's new net. A group within 8 um of the
+driver stays on the driver when the net also has a farther group, since its slew comes from the far
+wire that the driver carries. Every split goes into ``reports/eco_splits.txt`` with the net, the driver,
+the number of loads and their worst slew, and the buffer's place.
+
+A driver that loses its far wire gets faster, and in release 1.1 that took hold on a scan input beside
+one of them to -5 ps at FF. The stage therefore times hold with the new nets still unrouted, which is no
+better than routed, and puts a BUFx2 RVT buffer in front of each endpoint below the hold floor that the
+Vt swaps keep. The decaps within 2 um of every new buffer are removed, and the new buffers alone are
+legalised with every other cell locked. The split nets, the new nets and every net with a pin on a cell
+within 2 um of a new buffer then lose their wires and are routed again from incremental guides. In
+release 1.1 the router stopped on a pin without an access point (DRT-1231) next to the new cells until
+the wire of that pin's net was removed. The detailed router runs with the clock nets' spacing rule off,
+which is put back before the database is written.
+
 Flow stages
 ~~~~~~~~~~~
 
@@ -89,17 +142,20 @@ Flow stages
    stock adder map or the synthesis pass's own ABC run, and writes the cell figures.
 #. ``tile-floorplan`` sizes the core as above and adds taps, the scan swap, pins and the power grid.
 #. ``tile-place`` places globally, timing and routability driven at a target density of 0.60, stitches
-   the chains, buffers every port, repairs slew and capacitance, and legalises.
+   the chains, buffers every port, repairs slew and capacitance, legalises, and inserts the spare
+   groups.
 #. ``tile-cts`` builds the tree at SS and FF, moves the lockup latches, reads the SDC again so that the
    port budgets follow the tree, and repairs setup and then hold with 6 ps in hand. The kit's HB delay
    cells stay out, because they are three times slower at SS than at FF.
 #. ``tile-route`` routes globally with 25% of M2 to M5 kept free, repairs slew to 80% of the limit,
-   setup, and hold with 10 ps in hand, routes M2 to M5 in detail, extracts and times both corners.
+   setup, and hold with 10 ps in hand, fills the free sites with decaps, routes M2 to M5 in detail,
+   extracts and times both corners.
 #. ``tile-eco`` swaps cells on the worst paths to SLVT until setup has 5 ps in hand and drivers of pins
-   over 310 ps to SLVT, taking back any swap that costs hold below 6 ps, and splits the two detoured
-   nets of x1 scan flops with buffers. Only the split nets are routed again.
-#. ``tile-final`` places plain fillers and writes the database, DEF, netlist, SPEF and, through KLayout,
-   the GDS.
+   over 310 ps to SLVT, taking back any swap that costs hold below 6 ps, then splits the nets still over
+   the slew limit with buffers as described under Slew ECO. Only the changed nets and their neighbours
+   are routed again.
+#. ``tile-final`` places plain fillers and writes the database, DEF, netlist (without decaps, fillers
+   and taps), SPEF and, through KLayout, the GDS.
 #. ``tile-views`` writes one Liberty model per corner, each in a session of its own, the abstract LEF
    with the M5 straps as supply pins, and the clock insertion table of each corner.
 
@@ -276,6 +332,30 @@ the tiles they leave. A top chain ends on a flop, not a lockup latch, because a 
 port directly. On the globally routed stand-in the 24 chains held 2,112 to 2,114 flops. The chain lengths
 of the fourth run's final layout are not recorded, and its scan shift check passed on all 24 chains.
 
+Spare groups and decaps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The place stage inserts the top's spare groups at its end, after the scan stitch and the setup repair,
+with the same procedures as the tile. Groups go about every 40 um along the west strip and the east
+strip, from the south of the core to the north, each at the middle of the longest free stretch of row
+across its strip. In the north band they go about every 40 um from the west edge of column 2 to the east
+edge of column 3, halfway up the band. The north band over columns 0 and 1 gets none, because the
+activation wires turn down onto M7 there, which is where the top's global route has been most
+congested. Groups are
+labelled by strip and number (``w0``, ``n0``, ``e0`` and so on). The stage stops with an error when a
+point is off the rows or in a channel, or when a group's cells land in a channel or more than 15 um
+(x + y) from their point, and it prints each group with the register farthest from any group.
+
+The spare flops join ``clk`` in the place stage, so the builder's register tree takes them as sinks. The
+tree stage stops when a spare flop's clock pin is not a leaf of the register tree, and it reports the
+spare flops' arrivals at SS and FF. The tree's LVT swap and padding, the clock trim and the ECO's Vt
+swaps, hold cells and hold trades all pass over spare cells.
+
+The ECO's incremental route removes the decaps within 2 um of every new cell before legalising it, and
+the final stage writes the decap report and leaves decaps out of ``final.v``, as in the tile. The top's
+route stage does not yet place the decaps, so until it does the top's free sites take plain fillers
+only.
+
 Flow stages
 ~~~~~~~~~~~
 
@@ -285,7 +365,8 @@ Flow stages
    power grid, the pins and the scan swap.
 #. ``top-place`` places inside the fences at a density of 0.6, not timing driven (with fences those
    passes stop on RSZ-2008), then removes the fences, pushes cells out of the channels, stitches the
-   chains, buffers every port, adds repeaters at least every 100 um and repairs setup.
+   chains, buffers every port, adds repeaters at least every 100 um, repairs setup and inserts the
+   spare groups.
 #. ``top-cts`` builds the trunk and the register tree as above and repairs setup, then hold with 6 ps in
    hand. Hold repair may use the kit's HB delay cells, since most hold endpoints are west inputs that
    need 50 to 130 ps at FF.

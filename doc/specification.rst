@@ -264,24 +264,33 @@ lanes fill the west half, the reduction tree takes the middle, and normalization
 drain sit by the east edge. Congestion rather than cell area sets the side, so the tile is judged at
 global route before its outline is frozen.
 
-The side follows from the cell count N alone. The first synthesis of the tile replaces the planned
-N = 28,000, and nothing else in this table needs to change by hand.
+The side follows from the cell count N and the average cell area. The budgets were set from an
+estimate of N = 28,000. Synthesis at ``LANES`` = 32, the top of its range, gives 26,583 cells, and that
+count is now the planned size of the tile. The design is neither padded nor cut to meet the estimate.
+The synthesized cells are a little larger on average than we assumed (0.147 um2 with scan against
+0.14 um2), so the side comes out almost where the estimate put it. Spare cells are added after
+synthesis and are not part of N (section Spare cells and decoupling capacitance).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - rule
-     - at N = 28,000 (estimate)
+     - estimate, N = 28,000
+     - synthesized, N = 26,583
    * - cell area A
-     - N x 0.14 um2 (ASAP7 average with scan)
+     - N x 0.14 um2 (ASAP7 average with scan) for the estimate, the synthesized area plus the growth
+       of the scan flops once synthesis has run
      - 3,920 um2
+     - 3,899.3 um2
    * - core area
      - A / 0.52 at the starting utilization
      - 7,540 um2, 86.8 um on a side
+     - 7,511.7 um2, 86.67 um on a side (whole rows)
    * - tile side s
      - core side plus about 1 um on each side for pins and the core boundary
      - 88.8 um
+     - 88.83 um
 
 We plan the top with s = 90 um, which leaves a little room for the side to grow at global route.
 
@@ -633,11 +642,93 @@ about 20 us at 10 ns.
 
 In ``func``, ``scan_en`` is held at 0 by case analysis, and in ``shift`` at 1, with the clock at 10 ns.
 
+Spare cells and decoupling capacitance
+--------------------------------------
+
+Both levels carry groups of spare cells, so that a logic fix found after the base layers are made can
+be done in metal alone. Every group holds the same 16 LVT cells, and its own TIEHI and TIELO tie every
+input that is not a clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+     - note
+   * - ``NAND2x1``
+     - 2
+     - high
+     -
+   * - ``NOR2x1``
+     - 2
+     - low
+     -
+   * - ``INVx1``
+     - 2
+     - low
+     -
+   * - ``AOI22x1``
+     - 1
+     - high
+     -
+   * - ``OAI22x1``
+     - 1
+     - low
+     -
+   * - ``AO22x1`` and ``INVx1``
+     - 1 each
+     - low
+     - together a 2:1 multiplexer, because the kit has no MUX2
+   * - ``XOR2x1``
+     - 1
+     - low
+     -
+   * - ``BUFx4``
+     - 1
+     - low
+     - for a fix that drives a longer wire
+   * - ``SDFHx1``
+     - 2
+     - D, SE and SI low
+     - CLK on ``clk``, a sink of the clock tree
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+     - drive the group's tied inputs
+
+A group takes about 2 um2. In the tile the groups form a 4 x 4 grid, one at the middle of each 22 um
+square of the core, which is 256 cells and 0.4 points of the tile's utilization. At the top a group is
+placed about every 40 um along the west strip, the north band and the east strip, which gives about 20
+groups. The channels get none, since they hold only routing and repeaters, and neither does the north
+band over columns 0 and 1, where the activation wires turn onto M7 (design review, finding R28). Each
+group is legalised into the free sites nearest its point with every other cell held in place, so the
+insertion moves no other cell.
+
+The spare flops' clock pins join ``clk`` before the clock tree is built. The tree builder then treats
+them as sinks like any other flop, and a later fix that uses one changes data wires only, with no new
+load on a balanced leaf. The outputs of the spare flops and logic cells are left open.
+
+Every stage after insertion keeps the spare cells as they are. They are fixed in place, and no repair,
+Vt swap, clock padding or buffering may pick one. They are in the final netlist of each level, so LVS
+compares them like any other cell. They belong to no scan chain, because the chains are stitched before
+the spares are inserted. The spare flops run on the ungated clock and are left out of the gated-flop
+share. Counted in, they would lower it by less than one point. Spare cells are counted apart from the
+synthesized cells (section Budgets).
+
+Decap cells (``DECAPx1`` to ``DECAPx10``, in the Vt of their neighbours) fill the free sites. They are
+placed after the last placement change and before detailed routing, because a decap's M1 shapes can
+break spacing to wires already routed beside it, and plain fillers take whatever gaps are left at the
+final stage. The kit has no Liberty view of the decaps, so they are physical-only like the taps and
+fillers. They are in the layout, the GDS and LVS, and are left out of every netlist. An ECO that adds
+cells after detailed routing removes the decaps beside each new cell to make room for it.
+
 Budgets
 -------
 
 The budgets follow the architecture plan, section 9. Figures marked as estimates stand until the runs
-that measure them exist.
+that measure them exist. The cell counts are those of synthesis, and each limit stays as it was set
+from the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -645,11 +736,17 @@ that measure them exist.
    * - item
      - budget
    * - tile cells
-     - 28,000 at ``LANES`` = 32 (estimate, set by the first synthesis), ceiling 56,000
+     - 26,583 at ``LANES`` = 32 after synthesis (the limits were set from an estimate of 28,000),
+       ceiling 56,000
    * - top cells
-     - 17,000 placed with repeaters and clock buffers (estimate), ceiling 34,000
+     - 14,869 after synthesis besides the 19 macros (the limits were set from an estimate of 17,000
+       placed with repeaters and clock buffers), ceiling 34,000
    * - total cells
-     - 12 x 28,000 + 17,000 = 353,000 (estimate)
+     - 12 x 26,583 + 14,869 = 333,865, which is 5.4% under the estimate of 12 x 28,000 + 17,000 =
+       353,000
+   * - spare cells
+     - 256 in each tile (16 groups of 16) and about 20 groups at the top, counted apart from the cells
+       above
    * - SLVT
      - at most 25% of the cells of each level and of the whole design. Flops and clock buffers are LVT
    * - tile utilization
@@ -802,3 +899,8 @@ that it reads is missing.
    * - power figures
      - idle and half load against full load, and the gated-flop share, from the three runs
      - idle above 15%, half above 58% or gated share below 90%
+   * - spare cells and decaps
+     - each level's spare groups in the final database against the record written when they were
+       inserted, and the decaps and spare cells in the final netlist
+     - a group is missing, incomplete or moved, a spare cell has changed or lost its ties, or a decap
+       is in the netlist
