@@ -1,23 +1,10 @@
-# Spare-cell groups and decoupling capacitance, for both levels
-#
-# A spare group is the logic that a metal-only change after the base layers may need: two NAND2,
-# two NOR2, two inverters, an AOI22, an OAI22, an AO22 with an inverter beside it (the kit has no
-# MUX2), an XOR2, an x4 buffer and two scan flops, with a TIEHI and a TIELO that tie every input.
-# All are LVT, as are the flops and clock buffers of the design. The flops' clock pins join the
-# clock net before the tree is built, so the tree builder balances them as sinks like any other
-# register and a later change moves data connections only. Their D, SE and SI pins are tied low.
-# Outputs are left open.
-#
-# A group is legalised into the free sites nearest its point with every other cell locked, so
-# its place follows from the point and the placement of this build only. Spare cells are then
-# fixed, and all but the flops are marked dont-touch, as are their tie nets, so that no repair,
-# Vt swap or buffering touches them; a dont-touch flop stops the tree builder (ODB-0370), so the
-# flops are only fixed. Every spare instance is named spare_<group>_<role>, and the record that
-# the layout check compares with the final database lists each one as
-#   name master x_dbu y_dbu orientation
+# Spare-cell groups and decaps, for both levels
 
+# A group's flops join the clock net before the tree is built, so the tree balances them like any
+# other register. The flops are only fixed, because a dont-touch flop stops the tree builder
+# (ODB-0370); every other spare cell and both tie nets are dont-touch.
 namespace eval spares {
-  # role, master without the library suffix, supply of its tied inputs
+  # role, master, tie of its inputs
   variable contents {
     nand2_0 NAND2x1 hi
     nand2_1 NAND2x1 hi
@@ -39,8 +26,8 @@ namespace eval spares {
   variable suffix _ASAP7_75t_L
 }
 
-# Inserts one group at each point {label x_um y_um}. clock_net is the odb net that the spare flops'
-# clock pins join. Writes the record to record_file and returns the number of cells.
+# One group at each point {label x_um y_um}, legalised with every other cell locked; the record
+# lists each cell as: name master x_dbu y_dbu orientation
 proc insert_spare_groups {points clock_net record_file} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -53,7 +40,7 @@ proc insert_spare_groups {points clock_net record_file} {
     lassign $point label x y
     set hi [odb::dbNet_create $block spare_${label}_hi]
     set lo [odb::dbNet_create $block spare_${label}_lo]
-    # Start the group as a block of cells about the point, two rows high, for the legaliser
+    # Rows of about 6 um from the point
     set x0 [expr {int(round($x * $dbu / $site_width)) * $site_width}]
     set y0 [expr {int(round($y * $dbu / $row_height)) * $row_height}]
     set offset 0
@@ -123,10 +110,8 @@ proc insert_spare_groups {points clock_net record_file} {
   return [llength $spare_insts]
 }
 
-# Decap cells in every free site that one fits, after the last placement change before
-# detailed routing; fillers take the gaps that are left at the final stage. The placer fills
-# each gap with the threshold voltage of its neighbours, so all three are given. The kit's decaps
-# have no Liberty view: they are physical-only, like the fillers, and are left out of netlists.
+# Decaps in each Vt, since the filler placer matches a gap's neighbours. They have no Liberty view,
+# so they stay out of every netlist.
 proc decap_masters {} {
   set masters {}
   foreach size {10 6 4 2 1} {
@@ -137,12 +122,23 @@ proc decap_masters {} {
   return $masters
 }
 
+# The filler placer stops on a gap that its cells can't fill exactly (DPL-0002), and the smallest
+# decap takes four sites, so fillers close the gaps and are taken out again for the final stage.
 proc insert_decaps {report_file} {
-  filler_placement -prefix DECAP_ [decap_masters]
+  set fillers {}
+  foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement -prefix DECAP_ [concat [decap_masters] $fillers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]] && [string match DECAP_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
   decap_report $report_file
 }
 
-# Decap area against the core's area and the standard cells' area
+# Decap area and share of the rows
 proc decap_report {report_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -173,8 +169,7 @@ proc decap_report {report_file} {
   close $report
 }
 
-# Decaps within half_um of each point {x_dbu y_dbu} are removed before an ECO legalises its new
-# cells there, so that they find free sites beside the point. Returns the number removed.
+# Room for an ECO's new cells at points {x_dbu y_dbu}
 proc remove_decaps_near {points half_um} {
   set block [ord::get_db_block]
   set half [ord::microns_to_dbu $half_um]
