@@ -99,19 +99,23 @@ foreach net [$block getNets] {
 target layers [expr {![llength $high]}] "[llength [lsort -unique $high]] pins or supply nets above M5"
 
 # Scan: every sequential cell is a scan flop, and each chain runs from its
-# scan_in port through SI pins to a lockup latch that drives its scan_out
+# scan_in port through SI pins to a lockup latch that drives its scan_out.
+# Spare flops are in no chain, by design.
 set scan_flops {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match SDFH* $master]
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops [$inst getName]
   } elseif {[regexp {^(DFF|SDFL|DHL)} $master]} {
     lappend plain [$inst getName]
   }
 }
 target scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain]}] \
-  "[llength $scan_flops] scan flops, [llength $plain] flops off scan"
+  "[llength $scan_flops] scan flops, [llength $plain] flops off scan, $spare_flops spare flops left out"
 
 # Port and repair buffers may sit on a chain: the trace passes through
 # buffers and inverters (input A, output Y), looking first for a scan input
