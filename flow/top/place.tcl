@@ -132,11 +132,25 @@ set tile_left [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box xMin}]]
 set tile_right [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box xMax}]]
 set tile_top [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box yMax}]]
 set die [$block getDieArea]
+
+# The east fence ends at the memories' west edge, where the history memory has its pins.
+# Global placement takes a fence's bounding box and counts no fixed cell in it, so with the
+# fence up to the die's edge the amax logic spread over the memory at the target density,
+# and legalisation then packed it at full density into the 10 um in front of the pins
+# (release 1.1: 126 of the 157 wire overflows at global route, on M4 and M6 there).
+set memory_left [$die xMax]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "wga_tile"} {
+    set memory_left [expr {min($memory_left, [[$inst getBBox] xMin])}]
+  }
+}
+
 # The north fence takes the band's east end, 60 um wide under the status pins, and leaves
 # the rest of the band to the free cells.
 set fence_boxes [list \
   west [list [$die xMin] [$die yMin] $tile_left [$die yMax]] \
-  east [list $tile_right [$die yMin] [$die xMax] [$die yMax]] \
+  east [list $tile_right [$die yMin] $memory_left [$die yMax]] \
   north [list [expr {$tile_right - [dbu 60]}] $tile_top $tile_right [$die yMax]]]
 set fence_groups {}
 foreach {strip box} $fence_boxes {
@@ -281,13 +295,87 @@ set placed_logic {}
 foreach inst [$block getInsts] { dict set placed_logic [$inst getName] 1 }
 # Every port meets a buffer first, for the sign-off's electrical check
 buffer_ports -inputs -outputs
+set cells_before_repair {}
+foreach inst [$block getInsts] { dict set cells_before_repair [$inst getName] 1 }
 estimate_parasitics -placement
 repair_design -max_wire_length 100
+
+# Repeater chains over tile columns 0 and 1 and between the tile rows
+# repair_design and repair_timing put the activation chains' repeaters on their Steiner
+# trunks. These run just above the tiles in the north band, so in release 1.1 every wire
+# there ran in its bottom 17 um and M4 overflowed where the vias of the M5 straps cut it.
+# The trunks in the channels between the tile rows bunch in the same way. After each of the
+# two repairs, every chain of repeaters in such an area moves, whole, to a row of its own,
+# in the order of the chains' heights: in the band over columns 0 and 1 over its lower half,
+# in a channel over its whole height. Port buffers stay where buffer_ports put them.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tile_columns [lsort -integer -unique [lmap box $tile_boxes {$box xMin}]]
+set band_middle [expr {($tile_top + [$core yMax]) / 2 - $row_height}]
+set spread_areas [list [list $tile_left $tile_top [lindex $tile_columns 2] [$core yMax] $tile_top $band_middle]]
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$x1 - $x0 > $y1 - $y0 && $y0 > [$core yMin]} {
+    lappend spread_areas [list $x0 $y0 $x1 $y1 $y0 [expr {$y1 - $row_height}]]
+  }
+}
+
+proc spread_chains {x0 y0 x1 y1 low high} {
+  global block cells_before_repair core row_height
+  set repeaters {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before_repair [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { dict set repeaters [$inst getName] $inst }
+  }
+  set chains {}
+  set chained {}
+  dict for {name inst} $repeaters {
+    if {[dict exists $chained $name]} continue
+    dict set chained $name 1
+    set chain {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+      set queue [lassign $queue current]
+      lappend chain $current
+      foreach iterm [$current getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {[dict exists $repeaters $other_name] && ![dict exists $chained $other_name]} {
+            dict set chained $other_name 1
+            lappend queue [$other getInst]
+          }
+        }
+      }
+    }
+    set height [tcl::mathop::+ {*}[lmap inst $chain {lindex [$inst getLocation] 1}]]
+    lappend chains [list [expr {double($height) / [llength $chain]}] [[lindex $chain 0] getName] $chain]
+  }
+  set chains [lsort -real -index 0 [lsort -index 1 $chains]]
+  set first_row [expr {int(ceil(double($low - [$core yMin]) / $row_height))}]
+  set level_rows [expr {int(($high - [$core yMin]) / $row_height) - $first_row + 1}]
+  set levels [llength $chains]
+  set rank 0
+  foreach chain $chains {
+    set row [expr {$first_row + round(double($rank) * ($level_rows - 1) / max(1, $levels - 1))}]
+    foreach inst [lindex $chain 2] {
+      $inst setLocation [lindex [$inst getLocation] 0] [expr {[$core yMin] + $row * $row_height}]
+    }
+    incr rank
+  }
+  puts [format "Repeaters in %.1f %.1f %.1f %.1f um: %d in %d chains, from %.2f to %.2f um" \
+    [um $x0] [um $y0] [um $x1] [um $y1] [dict size $repeaters] $levels [um $low] [um $high]]
+}
+
+foreach area $spread_areas { spread_chains {*}$area }
 detailed_placement
 
 # Setup repair on the placed wires, sizing and rebuffering the repeater chains
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+foreach area $spread_areas { spread_chains {*}$area }
 detailed_placement
 check_placement -verbose
 
@@ -314,8 +402,6 @@ puts "Netlist cells in the channels: $channel_cells"
 # the middle of the free rows across its strip. The channels get none, and neither does the
 # north band over tile columns 0 and 1, where the activation wires turn down onto M7. The spare
 # flops join clk here, so the tree stage clocks and pads them like the other registers.
-set core [$block getCoreArea]
-set tile_columns [lsort -integer -unique [lmap box $tile_boxes {$box xMin}]]
 
 # Middle of the longest stretch of row at height y between low and high (dbu)
 proc free_middle {y low high} {
