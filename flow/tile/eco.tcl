@@ -1,5 +1,6 @@
 # wga_tile ECO on the routed tile: threshold-voltage swaps, and buffers on the nets still over the slew limit
 source flow/common/kit.tcl
+source flow/common/spares.tcl
 set build $::env(TILE_BUILD)
 set_thread_count 6
 
@@ -42,7 +43,7 @@ set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match TAPCELL* $master]} continue
+  if {[regexp {^(TAPCELL|DECAP|FILLER)} $master]} continue
   incr cells
   if {[string match *_SL $master]} {
     incr slvt
@@ -110,7 +111,7 @@ set drivers {}
 foreach pin [get_pins -hierarchical * -filter "direction==input"] {
   if {[get_property $pin slew_max] > $slew_limit} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {$driver ne ""} {
+    if {$driver ne "" && ![string match spare_* [get_full_name [get_cells -of_objects $driver]]]} {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
@@ -141,50 +142,219 @@ puts $swaps "$over pins over $slew_limit ps after the swaps"
 puts $swaps [format "SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 close $swaps
 
-# Buffers on the detoured nets
+# Buffers on the nets still over the limit
 #
-# Two nets driven by x1 scan flops stay over the limit after the swaps, with
-# up to 555 ps at SS. Their pins lie in the crowded north-west quarter and
-# their routes go round the operand banks (173 and 148 um of wire), so the
-# far loads see too much wire resistance for any driver. Each far group of
-# loads is given a buffer about half way to it, the routes of the nets that
-# change are removed, and only those nets are routed again. Other cells stay
-# where they are, and other wires move only where the router makes room.
-#
-# The scan input beside the driver of _00189_ then loses its hold margin
-# (-5 ps at FF), because that flop drives far less wire, so it gets a hold
-# buffer.
+# Some nets driven by x1 scan flops stay over the limit after the swaps: their routes detour round
+# the operand banks, so the far loads see too much wire resistance for any driver (up to 555 ps
+# at SS in release 1.1). Each such net is found here by its slews, never by name. Its loads over
+# the limit are grouped by distance, and each group beyond 8 um of the driver gets an x4 SLVT
+# buffer half way from the driver to the group's centre. Only the changed nets are routed again,
+# with their neighbours.
 set block [ord::get_db_block]
-set buffer_plan {
-  _00189_ BUFx4f_ASAP7_75t_SL slew_buffer {8.0 67.0} {_31020_/A _31141_/A _32209_/A _33013_/A}
-  _00189_ BUFx4f_ASAP7_75t_SL slew_buffer {16.5 76.5} {_24104_/A _31399_/A}
-  _00189_ BUFx2_ASAP7_75t_R hold_buffer {6.5 78.5} {{operand_bank[2].grad_register[187]$_DFF_P_/SI}}
-  _03172_ BUFx4f_ASAP7_75t_SL slew_buffer {17.5 65.0} {_24627_/A _24637_/A _24640_/B _25042_/B _28515_/A _28794_/B}
+set dbu [$block getDbUnitsPerMicron]
+set group_radius [ord::microns_to_dbu 12]
+set near_limit [ord::microns_to_dbu 8]
+
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
 }
 
-# The detailed router stops with DRT-1231 (no access point) on the D pin of
-# exponent_bank[0].register[55] unless the wire of its net is removed first.
-# That net is routed again on its own route-stage guides.
-set stuck [$block findNet {emax.exponent\[37\]}]
-odb::dbWire_destroy [$stuck getWire]
+set split_nets {}
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  if {[get_property $pin slew_max] <= $slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  if {[string match spare_* [get_full_name $net]]} continue
+  dict lappend split_nets [get_full_name $net] $pin
+}
+
+set splits [open $build/reports/eco_splits.txt w]
+set buffer_plan {}
+set count 0
+dict for {net_name far_pins} $split_nets {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  lassign [pin_location $driver] driver_x driver_y
+  set groups {}
+  foreach pin $far_pins {
+    lassign [pin_location $pin] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y members
+      if {abs($group_x - $x) + abs($group_y - $y) <= $group_radius} {
+        lappend members $pin
+        set size [llength $members]
+        set group_x [expr {($group_x * ($size - 1) + $x) / $size}]
+        set group_y [expr {($group_y * ($size - 1) + $y) / $size}]
+        lset groups $i [list $group_x $group_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  # Loads near the driver stay on it when a farther group is split off, since their slew comes
+  # from the far wire that the driver carries
+  set farthest 0
+  foreach group $groups {
+    lassign $group group_x group_y
+    set farthest [expr {max($farthest, abs($group_x - $driver_x) + abs($group_y - $driver_y))}]
+  }
+  foreach group $groups {
+    lassign $group group_x group_y members
+    set distance [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+    if {$distance <= $near_limit && $farthest > $near_limit} {
+      puts $splits [format "%s: %d loads %.1f um from the driver stay on it" $net_name [llength $members] \
+        [expr {$distance / double($dbu)}]]
+      continue
+    }
+    set x [expr {round(($driver_x + $group_x) / 2.0)}]
+    set y [expr {round(($driver_y + $group_y) / 2.0)}]
+    set name slew_buffer_$count
+    incr count
+    lappend buffer_plan $net_name $name [list $x $y] [lmap pin $members {get_full_name $pin}]
+    set worst 0
+    foreach pin $members {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts $splits [format "%s from %s at (%.2f, %.2f): %d loads up to %.1f ps about (%.2f, %.2f), %s at (%.2f, %.2f), %.1f um from the loads' centre" \
+      $net_name [get_full_name $driver] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] \
+      [llength $members] $worst [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}] \
+      $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {(abs($x - $group_x) + abs($y - $group_y)) / double($dbu)}]]
+  }
+}
+if {$count == 0} {
+  puts $splits "no net over $slew_limit ps after the swaps"
+}
+
+# Hold at the flop inputs that stay on a split driver
+#
+# A driver that loses its far wire gets faster, and a scan input beside it lost its hold margin
+# that way in release 1.1 (-3 to -5 ps at FF). The placement estimate does not see the detour
+# that the driver carried, so it cannot tell how much faster. Each flop data or scan input left
+# on a split driver with less than 30 ps over the hold margin gets a hold buffer in front of it.
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+set hold_plan {}
+foreach net_name [lsort -unique [lmap {net_name name location loads} $buffer_plan {set net_name}]] {
+  set moved [concat {*}[lmap {other name location loads} $buffer_plan {
+    expr {$other eq $net_name ? $loads : [list]}}]]
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    if {[get_full_name $pin] in $moved} continue
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ni {D SI}} continue
+    set slack [hold_slack $pin]
+    if {$slack < $hold_margin + 30} {
+      lappend hold_plan [get_full_name $pin] $slack
+    }
+  }
+}
+
+# Hold endpoints still under the target
+#
+# The route can leave hold misses that repair on global-route wires did not see, such as a clock
+# leaf whose far sinks sit behind 60 ps of wire at FF. Each endpoint under 4 ps gets a chain of
+# BUFx2 RVT in front of it, one for each 8 ps it lacks (a buffer gives 9 to 12 ps at FF before
+# its wire), provided its setup slack at SS covers 25 ps a buffer. The path ends are read out
+# before any other query, since a setup query frees them and reading one then crashed the timer.
+set hold_target 4
+set hold_misses {}
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $hold_target] {
+  lappend hold_misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set hold_chains {}
+foreach {endpoint_name slack} $hold_misses {
+  if {[get_ports -quiet $endpoint_name] ne "" || [dict exists $hold_plan $endpoint_name]} continue
+  set endpoint [get_pins $endpoint_name]
+  set stages [expr {int(ceil(($hold_target - $slack) / 8.0))}]
+  set setup [setup_slack $endpoint]
+  if {$setup < 25.0 * $stages + 5} {
+    puts $splits [format "%s: hold %.1f ps left, setup %.1f ps has no room for %d buffers" \
+      $endpoint_name $slack $setup $stages]
+    continue
+  }
+  lappend hold_chains $endpoint_name $slack $setup $stages
+}
 
 global_route -start_incremental
 set buffers {}
 set changed_nets {}
-foreach {net cell name location loads} $buffer_plan {
-  set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell \
-    -location $location -buffer_name $name -net_name ${name}_net]
+set locations {}
+foreach {net_name name location loads} $buffer_plan {
+  set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx4f_ASAP7_75t_SL \
+    -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
   lappend buffers [get_full_name $buffer]
-  if {$net ni $changed_nets} {
-    lappend changed_nets $net
+  lappend locations $location
+  if {$net_name ni $changed_nets} {
+    lappend changed_nets $net_name
   }
   lappend changed_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
 }
 
-# Only the new buffers are legalised
+# Hold buffers
+set hold_count 0
+foreach {endpoint extracted} $hold_plan {
+  set pin [get_pins $endpoint]
+  set name hold_buffer_$hold_count
+  incr hold_count
+  set location [pin_location $pin]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
+  lappend buffers [get_full_name $buffer]
+  lappend locations $location
+  if {$net_name ni $changed_nets} {
+    lappend changed_nets $net_name
+  }
+  lappend changed_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
+  puts $splits [format "%s in front of %s, which stays on its split driver with %.1f ps of hold" \
+    $name $endpoint $extracted]
+}
+
+# Hold chains
+set chained 0
+foreach {endpoint_name slack setup stages} $hold_chains {
+  set endpoint [get_pins $endpoint_name]
+  set location [pin_location $endpoint]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net_name [get_full_name [get_nets -of_objects $endpoint]]
+    set name hold_buffer_$hold_count
+    incr hold_count
+    set buffer [insert_buffer -load_pins [list $endpoint] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
+    lappend buffers [get_full_name $buffer]
+    lappend locations $location
+    if {$net_name ni $changed_nets} {
+      lappend changed_nets $net_name
+    }
+    lappend changed_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
+  }
+  incr chained
+  puts $splits [format "%s: hold %.1f ps, setup %.1f ps, %d hold buffers" $endpoint_name $slack $setup $stages]
+}
+puts $splits "$chained endpoints under $hold_target ps of hold given buffers"
+
+# Only the new buffers are legalised, into room cleared of decaps (flow/common/spares.tcl)
+set removed [remove_decaps_near $locations 2.0]
+puts $splits "$removed decaps removed beside the new buffers"
 set statuses {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] in $buffers} continue
+  if {[$inst getName] in $buffers || ![$inst isPlaced]} continue
   dict set statuses [$inst getName] [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
@@ -194,12 +364,40 @@ dict for {name status} $statuses {
 }
 check_placement -verbose
 
+# Neighbours of the new buffers are routed again too
+#
+# The detailed router stopped with DRT-1231 (a pin without access point) on a net beside the new
+# cells in release 1.1, so every net with a pin on a cell within 1 um of a new buffer loses its
+# wire and is routed again from the incremental guides.
+set near [ord::microns_to_dbu 1]
+foreach name $buffers {
+  set box [[$block findInst $name] getBBox]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $near || [$other xMin] > [$box xMax] + $near
+        || [$other yMax] < [$box yMin] - $near || [$other yMin] > [$box yMax] + $near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+      if {[$net getName] ni $changed_nets} {
+        lappend changed_nets [$net getName]
+      }
+    }
+  }
+}
+# Names from the timer escape no brackets, odb's do
 foreach name $changed_nets {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [sta::sta_to_db_net [get_nets $name]]
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+puts $splits "[llength $buffers] buffers, [llength $changed_nets] nets routed again"
+close $splits
 global_route -end_incremental -allow_congestion -verbose
 
 # Detailed route
@@ -244,7 +442,15 @@ foreach name $buffers {
 }
 foreach name $changed_nets {
   set worst 0
-  foreach pin [get_pins -of_objects [get_nets $name]] {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    set net [get_nets -quiet [string map {\\ {}} $name]]
+  }
+  if {$net eq ""} {
+    puts $slew_report "$name not found by the timer"
+    continue
+  }
+  foreach pin [get_pins -of_objects $net] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   puts $slew_report [format "%s worst slew %.1f ps" $name $worst]
