@@ -4,7 +4,31 @@ set_thread_count 4
 
 read_db $build/eco.odb
 
+source flow/common/kit.tcl
 source flow/common/spares.tcl
+source flow/tile/setup_swaps.tcl
+
+# Setup swaps on the ECO's extracted wires
+#
+# The ECO swaps to 5 ps of setup on the route's wires and then routes its new cells and their
+# neighbours again, which moved the worst path by up to 7 ps. Vt swaps need no new wire.
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    dict for {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_$release
+    }
+  }
+}
+set ::clock_tree_built 1
+read_sdc flow/constraints/wga_tile.flow.sdc
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+set swap_report [open $build/reports/final_swaps.txt w]
+setup_swaps $swap_report 3 [expr {min([sta::worst_slack -min], 2.0)}] 0.24
+close $swap_report
 
 # Fill
 #

@@ -96,7 +96,7 @@ $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
 	$(TILE_OPENROAD) flow/tile/eco.tcl > $(TILE_BUILD)/logs/eco.log 2>&1
 
 $(TILE_BUILD)/final.stamp: $(TILE_BUILD)/eco.odb FORCE
-	$(call tile_stamp,$< flow/tile/final.tcl flow/tile/supply_pins.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS) $(shell klayout -v))
+	$(call tile_stamp,$< $(TILE_BUILD)/eco.spef flow/tile/final.tcl flow/tile/supply_pins.tcl flow/tile/setup_swaps.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS) $(shell klayout -v))
 
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.stamp
 	$(TILE_OPENROAD) flow/tile/final.tcl > $(TILE_BUILD)/logs/final.log 2>&1
