@@ -76,6 +76,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # M1 and M2 follow the rails and reach the M5 straps, every 5.4 um, through
 # stacked vias. The M5 straps are the tile's supply pins for the top.
 #
+# The M5 straps are 0.216 um wide. With the supply pins at the crossings of the
+# top's M6 straps, the tile's own drop counts each strap from a crossing inward,
+# and 0.12 um straps read 0.526% on VSS against the tile's 0.5% (0.469% at 0.216).
+#
 # Each M4 strap lies right over a rail of its own net. Next to a rail of the
 # other net, a wide M4 strap (72 nm spacing) would block that rail's stacked
 # vias. The rail under a strap loses its own stacks too, so the M3 straps,
@@ -89,7 +93,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09 -pitch 5.4 -offset 4.05
 add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.15 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M4}
