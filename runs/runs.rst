@@ -478,3 +478,74 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      - 3,241 (design area after routing)
      - *Tile sizing: LANES = 32 against LANES = 16* (section LANES = 16 through detailed routing)
+   * - top drop with the tile's supply pins at the crossings
+     - both
+     - 4a37809 builds, flow 5490e75
+     - ``--only power,ir`` at both levels on release 1.1's databases with the new pins; top VDD
+       2.49% to 0.92%, VSS 2.33% to 1.05%; tile VSS 0.43% to 0.49%; summed 2.92% to 1.53%
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Room in the top's IR drop*
+   * - top global route, routing-side trials
+     - top
+     - 4a37809 build (regroute database)
+     - the route stage's global route alone: region adjustments (no effect, CUGR ignores them), M4
+       margin 15% (116), an M4 blockage over columns 0 and 1 (193), padding before legalisation (339)
+     - -11.0 (as built)
+     -
+     - +6.0 (as built)
+     - 157 as built
+     -
+     -
+     - *Global-route overflow of the top*
+   * - top global route, placement trials
+     - top
+     - flow 75ea123 (on release 1.1's floorplan and tile views, 4 threads)
+     - place to the route stage's global route; east fence to the memories and repeater chains spread
+       over the band and channels
+     - -6.4
+     - -6.6
+     - +10.4
+     - 3 (193 at the start of release 1.2)
+     -
+     -
+     - *Global-route overflow of the top*
+   * - tile ECO by query, trials on release 1.1's route
+     - tile
+     - flow aa361a3 and its drafts
+     - ECO stage only; four trials (neighbours within 2 um, far groups only, hold from the placement
+       estimate, hold buffers on flop inputs left on a split driver)
+     - -4.16 to +3.76
+     -
+     - -3.46 to +1.77
+     -
+     - 0 (router)
+     -
+     - *Release 1.2: first build with spare cells and decaps*
+   * - tile, first release 1.2 build
+     - tile
+     - flow ebc69dd
+     - synthesis to views and sign-off: SIGNOFF FAIL, 26 checks pass, ``ir`` (VSS 0.526%) and
+       ``clocks`` (178.7 ps on one detoured leaf) fail
+     - +3.18
+     - 0
+     - +2.12
+     - 0
+     - 0 (router), drc and lvs pass
+     - 4,381.7
+     - *Release 1.2: first build with spare cells and decaps*
+   * - tile grid trials for the drop
+     - tile
+     - first release 1.2 tile, regridded copies
+     - ``--only power,ir``: as built 0.526%, M4 at 5.4 um 0.522%, M5 at 0.216 um 0.469%
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.2: first build with spare cells and decaps*

@@ -18,15 +18,15 @@ six result memories in two stacks of three around the egress window. `runs/wga_t
 sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
 byte for byte the same).*
 
-**Status: signed off. One `make signoff` from a clean checkout of commit 4a37809 (empty `build/`,
-empty HOME, 3 h 37 min) gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check
-passes (*Rebuild from a clean checkout*).** Commit 4a37809 added hold trades to the top's ECO, which
-mended the last miss, flat hold at FF (-0.8 ps at `u_ingress.blocks_left_q[1]` from `w_type`, whose
-cells are shared with the setup-critical `w_type` paths), by Vt swaps alone: the capturing flop's own
-Vt, and a slower shared cell paid for by faster cells of the setup path that the hold path does not use
-(*Top sixth run: flat allowances before the one detailed route*, section Hold trades). Flat timing now
-passes in both modes (setup +4.6 ps at SS, hold +2.0 ps at FF), and the 30 ps balance of the top's flops
-and memories to the tiles' flops passes, timed flat. *Runs* lists the runs.
+**Status: release 1.1 (commit 4a37809) is signed off; release 1.2 is being built and is not signed
+off.** One `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min)
+gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
+checkout*). Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the
+tile's slew ECO nets by query, moves the tile's supply pins to the crossings of the top's M6 straps
+(the top's drop fell from 2.49% to about 1.05% on release 1.1's build), and works the top's
+global-route overflow down at placement (157 to 10 in the flow). Its first tile build fails two tile
+checks (section Release 1.2, work in progress); the figures below are release 1.1's unless a release
+1.2 run is named.
 
 ## Targets and measured results
 
@@ -102,13 +102,45 @@ Closed:
 
 Open, in the order in which they are to be worked:
 
-1. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
+1. Release 1.2 is not signed off (section Release 1.2, work in progress). Its first tile build fails
+   the tile's `ir` (VSS 0.526% against 0.5%, now that the tile's own analysis counts its M5 straps
+   from the crossings) and `clocks` (one clock leaf detoured by the router, 178.7 ps at TT against
+   60 ps). The tile is being built again with 0.216 um M5 straps (0.469% on a regridded copy) and an
+   ECO that reroutes clock nets over 50 ps at SS.
+2. The top's global route still ends with overflow: 10 wire overflows in the flow's route stage (157 in
+   release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
+   (region adjustments, layer margins, a blockage) did not help.
+3. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
    keeps allowances for the derates that the model leaves out (27 ps on paths into a tile at SS) and
    puts repeaters on tile inputs over 240 ps, which flat timing then confirmed.
-2. The top's drop analysis draws each tile's current from the middle of each of its M5 pin straps, which
-   puts about half of the top's figure in the tile's own straps (*Top IR trials at full load*); the 20 um
-   feed pitch is stated as a requirement on the chip's grid.
-3. `LANES = 16` is built only through detailed routing (setup -25.4 ps extracted before the ECO, where the LANES = 32 tile read -75.4 ps and its ECO closed it; *Tile sizing: LANES = 32 against LANES = 16*).
+4. `LANES = 16` is built only through detailed routing (setup -25.4 ps extracted before the ECO, where the LANES = 32 tile read -75.4 ps and its ECO closed it; *Tile sizing: LANES = 32 against LANES = 16*).
+5. The farthest top register from a top spare group is `tile_reset[1]` in the north band over column 1,
+   about 82 um away, since that area gets no group; every other top register is within about 42 um
+   (x + y).
+
+## Release 1.2, work in progress
+
+Release 1.2 keeps release 1.1's outline, pins, RTL and limits. The changes so far, each with the run
+that judged it:
+
+| change | where | result so far | record |
+|---|---|---|---|
+| spare groups: 16 in the tile (256 cells), 23 at the top (368 cells), flops on the clock tree, fixed and dont-touch | `flow/common/spares.tcl`, both place stages | early sign-off of the placed tile passes `constrained`; `make check-spares-tile/top` compares each group with its insertion record | *Release 1.2: first build with spare cells and decaps* |
+| decaps in the free sites before detailed routing, physical-only | both route stages | tile: 16,819 decaps, 2,645 um2, 35.2% of the rows; detailed route converged | same |
+| tile's slew ECO by query, with hold buffers and decap removal | `flow/tile/eco.tcl` | 7 far groups split on 5 nets, 0 pins over 320 ps, 0 router violations | same |
+| setup Vt swaps on the ECO's extracted wires | `flow/tile/final.tcl` | -1.78 ps to +3.2 ps in two swaps | same |
+| tile supply pins at the crossings of the top's M6 straps | `flow/tile/supply_pins.tcl` | top drop 2.49% to 1.05% (VSS) on release 1.1's build; the tile's own VSS drop 0.49% there, 0.526% on the first 1.2 tile | *Room in the top's IR drop* |
+| wider tile M5 straps (0.216 um) | `flow/tile/floorplan.tcl` | 0.469% on a regridded copy of the first 1.2 tile; rebuild running | *Release 1.2: first build* |
+| top placement against the global-route overflow | `flow/top/place.tcl` | 10 overflows in the flow (157 before) | *Global-route overflow of the top* |
+| the top's pins, pin order and outline held to release 1.1 | `[frozen]` in `signoff/wga_top.toml`, start `signoff/wga_top.start.def` | `frozen` passes on release 1.1's build | |
+| checks: spare groups, read-backs on loaded drivers, spares out of scan and gated counts | `checks/`, `flow/handoff/` | each seen to fail on a bad input | *Own checks on the routed tile and the globally routed top*, *Hand-off views on the third run* |
+
+Spare cells are added after synthesis, so the synthesized counts (26,583 per tile, 14,869 at the top)
+are unchanged; the specification now carries them as the planned size.
+
+The first tile of release 1.2 signs off 26 of 28 checks (`signoff run signoff/wga_tile.toml -j 8`):
+setup +3.18 ps, hold +2.12 ps, 26.06 mW, and fails `ir` and `clocks` as listed under Open. The top's
+assumed tile power (`TOP_TILE_POWER_MW`) is 26.06 mW, that tile's figure.
 
 ## Release 1.1
 
