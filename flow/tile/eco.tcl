@@ -1,6 +1,7 @@
 # wga_tile ECO on the routed tile: threshold-voltage swaps, and buffers on the nets still over the slew limit
 source flow/common/kit.tcl
 source flow/common/spares.tcl
+source flow/tile/setup_swaps.tcl
 set build $::env(TILE_BUILD)
 set_thread_count 6
 
@@ -39,66 +40,11 @@ report_stage_timing $build/reports/eco_before_timing.txt
 set setup_margin 5
 set hold_margin 6
 set slvt_limit 0.24
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|DECAP|FILLER)} $master]} continue
-  incr cells
-  if {[string match *_SL $master]} {
-    incr slvt
-  }
-}
-
 set swaps [open $build/reports/eco_swaps.txt w]
-set tried {}
 set hold_floor [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
 set hold_floor [expr {min($hold_floor, $hold_margin)}]
-while {$slvt < $slvt_limit * $cells} {
-  set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  if {$worst eq ""} break
-  set worst_slack [get_property $worst slack]
-  if {$worst_slack >= $setup_margin} break
-
-  set candidate ""
-  set candidate_delay 0
-  set previous ""
-  foreach point [get_property $worst points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {$previous ne "" && [get_property $pin direction] eq "output"
-        && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
-        && [get_lib_cells -quiet ${base}_ASAP7_75t_SL] ne ""
-        && ![regexp {^(SDF|DLL|ICG|DFF)} $master]
-        && [get_full_name $cell] ni $tried
-        && $arrival - $previous > $candidate_delay} {
-      set candidate $cell
-      set candidate_master $master
-      set candidate_base $base
-      set candidate_delay [expr {$arrival - $previous}]
-    }
-    set previous $arrival
-  }
-  if {$candidate eq ""} {
-    puts $swaps "no cell left to swap on the path to [get_full_name [get_property $worst endpoint]]"
-    break
-  }
-
-  set name [get_full_name $candidate]
-  lappend tried $name
-  replace_cell $candidate ${candidate_base}_ASAP7_75t_SL
-  set hold [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
-  if {[get_property $hold slack] < $hold_floor} {
-    replace_cell $candidate $candidate_master
-    puts $swaps "$name kept as $candidate_master for hold"
-    continue
-  }
-  incr slvt
-  puts $swaps [format "%s %s to SL, %.1f ps on the path of slack %.1f ps" $name $candidate_master \
-    $candidate_delay $worst_slack]
-}
+setup_swaps $swaps $setup_margin $hold_floor $slvt_limit
+lassign [cell_counts] cells slvt
 
 # Slew at the slow corner
 #
@@ -264,6 +210,25 @@ foreach net_name [lsort -unique [lmap {net_name name location loads} $buffer_pla
   }
 }
 
+# Clock nets detoured by the router
+#
+# One clock leaf of the first release 1.2 route came out with twice the wire of the same net in
+# release 1.1 (28 fF against 13.6 fF), which put 178.7 ps at TT on its far clock pins against
+# 60 ps and 34 ps of hold misses behind them. A clock net with a sink over 50 ps at SS loses its
+# wire and is routed again with the changed nets. Its endpoints get no hold buffers, since the
+# new route takes the late clock away.
+set clock_slew_limit 50
+set clock_reroute {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {$net_name ni $clock_reroute} {
+    lappend clock_reroute $net_name
+    puts $splits [format "clock net %s rerouted: %.1f ps at %s" $net_name [get_property $pin slew_max] \
+      [get_full_name $pin]]
+  }
+}
+
 # Hold endpoints still under the target
 #
 # The route can leave hold misses that repair on global-route wires did not see, such as a clock
@@ -281,6 +246,11 @@ set hold_chains {}
 foreach {endpoint_name slack} $hold_misses {
   if {[get_ports -quiet $endpoint_name] ne "" || [dict exists $hold_plan $endpoint_name]} continue
   set endpoint [get_pins $endpoint_name]
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+  if {$clock_pin ne "" && [get_full_name [get_nets -of_objects $clock_pin]] in $clock_reroute} {
+    puts $splits [format "%s: hold %.1f ps behind a rerouted clock net, no buffer" $endpoint_name $slack]
+    continue
+  }
   set stages [expr {int(ceil(($hold_target - $slack) / 8.0))}]
   set setup [setup_slack $endpoint]
   if {$setup < 25.0 * $stages + 5} {
@@ -348,6 +318,12 @@ foreach {endpoint_name slack setup stages} $hold_chains {
   puts $splits [format "%s: hold %.1f ps, setup %.1f ps, %d hold buffers" $endpoint_name $slack $setup $stages]
 }
 puts $splits "$chained endpoints under $hold_target ps of hold given buffers"
+
+foreach net_name $clock_reroute {
+  if {$net_name ni $changed_nets} {
+    lappend changed_nets $net_name
+  }
+}
 
 # Only the new buffers are legalised, into room cleared of decaps (flow/common/spares.tcl)
 set removed [remove_decaps_near $locations 2.0]
@@ -464,5 +440,13 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 puts $slew_report "$over pins over 320 ps after the ECO"
+set clock_over 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    incr clock_over
+    puts $slew_report [format "clock pin %s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+puts $slew_report "$clock_over clock pins over $clock_slew_limit ps at SS after the ECO"
 close $slew_report
 report_design_area

@@ -1,8 +1,7 @@
 # Setup swaps on extracted wires
 
-# The slowest cell of the worst path goes to its SLVT twin, which has the same layout, so every
-# routed wire stays valid. A swap that takes hold below the floor is taken back.
-proc setup_swaps {report setup_margin hold_floor slvt_limit} {
+# Cells and SLVT cells, without taps, decaps and fillers
+proc cell_counts {} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -13,6 +12,13 @@ proc setup_swaps {report setup_margin hold_floor slvt_limit} {
       incr slvt
     }
   }
+  return [list $cells $slvt]
+}
+
+# The slowest cell of the worst path goes to its SLVT twin, which has the same layout, so every
+# routed wire stays valid. A swap that takes hold below the floor is taken back.
+proc setup_swaps {report setup_margin hold_floor slvt_limit} {
+  lassign [cell_counts] cells slvt
 
   set tried {}
   set swaps 0

@@ -89,7 +89,7 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
 	$(TILE_OPENROAD) flow/tile/route.tcl > $(TILE_BUILD)/logs/route.log 2>&1
 
 $(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/route.odb FORCE
-	$(call tile_stamp,$< $(TILE_BUILD)/route.spef flow/tile/eco.tcl $(TILE_COMMON) $(TILE_SDC),6)
+	$(call tile_stamp,$< $(TILE_BUILD)/route.spef flow/tile/eco.tcl flow/tile/setup_swaps.tcl $(TILE_COMMON) $(TILE_SDC),6)
 
 $(TILE_BUILD)/eco.odb: private TILE_THREADS = 6
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
