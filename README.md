@@ -39,7 +39,7 @@ checks (section Release 1.2, work in progress); the figures below are release 1.
 | latency at the pins | at most 22 cycles | | 17 | top sign-off |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 26 proved harmless by k-induction (`make check-mutant-26`) | `mutants` in the tile sign-off (d146bef) and the top sign-off |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
-| cells after synthesis | planned 28,000 (tile), 17,000 (top) | 26,583 | 14,869 and 19 macros | sign-off `size` |
+| cells after synthesis | planned 26,583 (tile) and 14,869 (top) from synthesis at `LANES` = 32; the budgets were set from estimates of 28,000 and 17,000 | 26,583, and 256 spare cells added after synthesis (release 1.2) | 14,869 and 19 macros, and 368 spare cells (release 1.2) | sign-off `size` |
 | setup at SS | 0 | +2.35 ps | +4.51 ps (+3.82 ps before the hold trades) | tile sign-off (flow 257c1cd); top sign-off |
 | hold at FF, TT and SS | 0 | +2.03 ps | +3.25 ps (worst corner, FF; +1.31 ps at SS before the hold trades) | same runs |
 | flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.0 ps at FF (-0.8 ps before the hold trades); shift passes | `make flat-timing` in the clean build |
