@@ -261,19 +261,27 @@ foreach {endpoint_name slack} $hold_misses {
   lappend hold_chains $endpoint_name $slack $setup $stages
 }
 
+# One new buffer in front of the given load pins, with its nets listed for the incremental route
+proc add_buffer {loads cell name location} {
+  global buffers changed_nets locations dbu
+  set net_name [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $cell \
+    -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
+  lappend buffers [get_full_name $buffer]
+  lappend locations $location
+  foreach net [list $net_name [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]] {
+    if {$net ni $changed_nets} {
+      lappend changed_nets $net
+    }
+  }
+}
+
 global_route -start_incremental
 set buffers {}
 set changed_nets {}
 set locations {}
 foreach {net_name name location loads} $buffer_plan {
-  set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx4f_ASAP7_75t_SL \
-    -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
-  lappend buffers [get_full_name $buffer]
-  lappend locations $location
-  if {$net_name ni $changed_nets} {
-    lappend changed_nets $net_name
-  }
-  lappend changed_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
+  add_buffer [get_pins $loads] BUFx4f_ASAP7_75t_SL $name $location
 }
 
 # Hold buffers
@@ -282,16 +290,7 @@ foreach {endpoint extracted} $hold_plan {
   set pin [get_pins $endpoint]
   set name hold_buffer_$hold_count
   incr hold_count
-  set location [pin_location $pin]
-  set net_name [get_full_name [get_nets -of_objects $pin]]
-  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
-    -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
-  lappend buffers [get_full_name $buffer]
-  lappend locations $location
-  if {$net_name ni $changed_nets} {
-    lappend changed_nets $net_name
-  }
-  lappend changed_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
+  add_buffer [list $pin] BUFx2_ASAP7_75t_R $name [pin_location $pin]
   puts $splits [format "%s in front of %s, which stays on its split driver with %.1f ps of hold" \
     $name $endpoint $extracted]
 }
@@ -302,17 +301,8 @@ foreach {endpoint_name slack setup stages} $hold_chains {
   set endpoint [get_pins $endpoint_name]
   set location [pin_location $endpoint]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set net_name [get_full_name [get_nets -of_objects $endpoint]]
-    set name hold_buffer_$hold_count
+    add_buffer [list $endpoint] BUFx2_ASAP7_75t_R hold_buffer_$hold_count $location
     incr hold_count
-    set buffer [insert_buffer -load_pins [list $endpoint] -buffer_cell BUFx2_ASAP7_75t_R \
-      -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
-    lappend buffers [get_full_name $buffer]
-    lappend locations $location
-    if {$net_name ni $changed_nets} {
-      lappend changed_nets $net_name
-    }
-    lappend changed_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
   }
   incr chained
   puts $splits [format "%s: hold %.1f ps, setup %.1f ps, %d hold buffers" $endpoint_name $slack $setup $stages]
