@@ -133,5 +133,36 @@ tile is being built again from its floorplan with that grid.
 Top
 ---
 
-The top ran from synthesis on these views. Its route stage's global route ended with 10 wire overflows
-(157 in release 1.1, 3 in the placement trials on release 1.1's floorplan at 4 threads).
+The top ran from synthesis on these views (``make top-route``, then ``make top-final``). The place
+stage put 23 spare groups (368 cells) along the west strip, the north band over columns 2 and 3 and
+the east strip, and the route stage 154,013 decaps (45,648 um2, 87% of the top's rows, which lie only
+in the strips and channels). The detailed route converged to 0 violations in 68 minutes on 12 threads
+(62 minutes for release 1.1) while the tile's second route ran beside it.
+
+::
+
+   Total wire overflow:   10
+   route_grt: WNS -10.6 ps, TNS -21.8 ps
+   route: WNS -0.7 ps, TNS -0.8 ps
+   route: worst hold slack -11.1 ps
+   trim: 182 Vt swaps, 88 leaves left outside 20 ps, worst 32.4 ps
+   eco: 6 Vt swaps in hold trades, worst hold slack 2.1 ps, worst setup slack 10.2 ps
+   eco: 3 Vt swaps for slew, 0 pins over the slew limit left
+   final: WNS 2.7 ps, TNS 0.0 ps
+   final: worst hold slack 2.1 ps
+
+The global route ended with 10 wire overflows (157 in release 1.1, 3 in the placement trials on
+release 1.1's floorplan at 4 threads), so the goal of 0 is not met. ``make check-spares-top`` and
+``make check-spares-tile`` pass on both final databases: every group is whole, no spare cell was
+moved, resized or swapped by any stage, and neither netlist holds a decap. The farthest top register
+from a top group is ``tile_reset[1]`` in the north band over column 1 (102.9 um, x + y), since that
+area gets no group; the tile's farthest register is 23.1 um from its group.
+
+``runs/wga_top_release_1_2_spares.png`` is this top's final layout with the groups labelled, drawn by
+its final stage.
+
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit 57886b3 with an empty HOME (2,817 s at the lowest
+priority beside both routes; earlier landings took about 830 s on an idle machine).
