@@ -138,6 +138,11 @@ that judged it:
 Spare cells are added after synthesis, so the synthesized counts (26,583 per tile, 14,869 at the top)
 are unchanged; the specification now carries them as the planned size.
 
+The first top of release 1.2, built on that tile's views, routed to 0 violations with 10 global-route
+overflows left, and its final stage reads setup +2.7 ps and hold +2.1 ps. `make check-spares-tile` and
+`make check-spares-top` pass on both final databases. CI (`.ci/run`) passed in a fresh clone of commit
+57886b3 with an empty HOME.
+
 The first tile of release 1.2 signs off 26 of 28 checks (`signoff run signoff/wga_tile.toml -j 8`):
 setup +3.18 ps, hold +2.12 ps, 26.06 mW, and fails `ir` and `clocks` as listed under Open. The top's
 assumed tile power (`TOP_TILE_POWER_MW`) is 26.06 mW, that tile's figure.
