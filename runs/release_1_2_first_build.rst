@@ -158,6 +158,23 @@ moved, resized or swapped by any stage, and neither netlist holds a decap. The f
 from a top group is ``tile_reset[1]`` in the north band over column 1 (102.9 um, x + y), since that
 area gets no group; the tile's farthest register is 23.1 um from its group.
 
+``signoff run signoff/wga_top.toml --only gatesim,equiv,frozen,placement,macros,grid,routing,power,ir,lvs,parasitics,slack,clocks,electrical,constrained -j 6``
+on this top: all 15 checks pass (SIGNOFF PARTIAL, since the rest were left out; `drc`, `rtl`,
+`crossings` and the RTL checks were not run on this build). `frozen` holds pins, pin order and
+outline to release 1.1's start DEF, `equiv` passes with the spare flops in the final netlist, and
+`lvs` with the decaps in the layout.
+
+::
+
+   PASS  frozen       3 of 3 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 79 s
+   PASS  lvs          7 of 7 items passed, 374 s
+   PASS  ir           2 of 2 items passed, 705 s
+   figures: power_mw=364.13 setup_slack_ns=0.007714 hold_slack_ns=0.00211 ir_drop_pct=1.114
+
+The top's drop is 1.114% (7.80 mV) against 2.49% in release 1.1, with each tile drawing this tile's
+26.06 mW at its pins under the top's M6 straps.
+
 ``runs/wga_top_release_1_2_spares.png`` is this top's final layout with the groups labelled, drawn by
 its final stage.
 

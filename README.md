@@ -139,7 +139,10 @@ Spare cells are added after synthesis, so the synthesized counts (26,583 per til
 are unchanged; the specification now carries them as the planned size.
 
 The first top of release 1.2, built on that tile's views, routed to 0 violations with 10 global-route
-overflows left, and its final stage reads setup +2.7 ps and hold +2.1 ps. `make check-spares-tile` and
+overflows left, and its final stage reads setup +2.7 ps and hold +2.1 ps. Fifteen of the top's sign-off
+checks pass on it (`--only`, without `drc`, `rtl`, `crossings` and the RTL checks): setup +7.7 ps,
+hold +2.1 ps, drop 1.114% (2.49% in release 1.1), 364.1 mW, and `frozen` holds pins, pin order and
+outline to release 1.1. `make check-spares-tile` and
 `make check-spares-top` pass on both final databases. CI (`.ci/run`) passed in a fresh clone of commit
 57886b3 with an empty HOME.
 
