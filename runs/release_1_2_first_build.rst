@@ -94,8 +94,13 @@ Tile sign-off
    FAIL  ir      fail drop/VSS: 0.52614 % (at most 0.5), 3.68 mV at operand_bank[3].grad_register[227]$_DFF_P_ (1.863, 79.38)
    figures: power_mw=26.059 setup_slack_ns=0.003178 hold_slack_ns=0.002121 cell_area_um2=4381.7
 
-The clock slew is the detoured leaf above. The ECO now reroutes every clock net with a sink over
-50 ps at SS and gives its endpoints no hold buffers (a trial on this route is recorded below).
+The clock slew is the detoured leaf above. The ECO was then made to reroute every clock net with a
+sink over 50 ps at SS and to give that net's endpoints no hold buffers (commit 5452687). A trial of
+that ECO on this tile's route (scratch folder, 6 threads) failed: the rerouted leaf came back with
+210.7 ps at its far clock pins at SS, six clock pins stayed over 50 ps, and hold fell to -42.7 ps
+because those endpoints got no buffers (setup met, 0 pins over 320 ps, 0 router violations). A
+reroute does not cure this leaf. It needs a clock buffer near its far sinks, or a tree that does not
+leave six sinks 40 um apart on one net. Until then the ECO's clock reroute is a known weakness.
 
 The drop is the cost of the supply pins at the crossings. The tile's own analysis now counts its M5
 straps from each crossing inward, which on release 1.1's tile read 0.486% on VSS. This build draws

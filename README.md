@@ -105,8 +105,11 @@ Open, in the order in which they are to be worked:
 1. Release 1.2 is not signed off (section Release 1.2, work in progress). Its first tile build fails
    the tile's `ir` (VSS 0.526% against 0.5%, now that the tile's own analysis counts its M5 straps
    from the crossings) and `clocks` (one clock leaf detoured by the router, 178.7 ps at TT against
-   60 ps). The tile is being built again with 0.216 um M5 straps (0.469% on a regridded copy) and an
-   ECO that reroutes clock nets over 50 ps at SS.
+   60 ps). The tile is being built again with 0.216 um M5 straps (0.469% on a regridded copy); its
+   route had not converged when these notes were written, so its ECO, sign-off and the top on its
+   views are still to come. The ECO's reroute of clock nets over 50 ps at SS did not cure the
+   detoured leaf in a trial on the first tile's route (210.7 ps at SS after it, hold -42.7 ps with
+   its endpoints left unbuffered); the leaf needs a clock buffer near its far sinks or a better tree.
 2. The top's global route still ends with overflow: 10 wire overflows in the flow's route stage (157 in
    release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
    (region adjustments, layer margins, a blockage) did not help.
