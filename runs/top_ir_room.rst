@@ -40,11 +40,11 @@ the same 480 vias with the new abstract as with the old one.
 Measurement
 -----------
 
-Both levels were measured on copies of the 1.1 builds. The tile copy (``build/h3_ir/wga_tile``) got
+Both levels were measured on copies of the 1.1 builds. The tile copy (``build/ir_room/wga_tile``) got
 the new step on its final database, its DEF, GDS and abstract written again. The top's ``ir`` check
 reads the tile abstract stored in the top's database when it was floorplanned, so pointing
 ``tile_lef`` at another LEF changes nothing there. So the top's 1.1 DEF was read back with the new
-abstract (``build/h3_ir/wga_top``) and, as a control, with the old one (``build/h3_ir/wga_top_control``).
+abstract (``build/ir_room/wga_top``) and, as a control, with the old one (``build/ir_room/wga_top_control``).
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +82,8 @@ abstract (``build/h3_ir/wga_top``) and, as a control, with the old one (``build/
      -
      - 25.97 mW
 
-The runs were ``signoff run ... --only power,ir`` with ``-j 2``, in ``build/h3_ir/top_ir``,
-``build/h3_ir/top_ir_control`` and ``build/h3_ir/tile_ir`` (930, 897 and 228 s). The 1.1
+The runs were ``signoff run ... --only power,ir`` with ``-j 2``, in ``build/ir_room/top_ir``,
+``build/ir_room/top_ir_control`` and ``build/ir_room/tile_ir`` (930, 897 and 228 s). The 1.1
 figures are those of ``runs/signoff.csv``. The same V5 current enters each tile in the signed-off run and the new one
 (37.10 and 37.12 mA for ``u_tile_1_1``), now spread over all 240 vias. The control reproduces the
 signed-off figures exactly, so reading the DEF back changes nothing that the analysis sees.
@@ -92,7 +92,7 @@ The tile's own analysis is fed at its block pins, so it now counts the straps be
 its VSS drop rose by 0.058 points to 0.486% of its 0.5%. This is now the tightest margin, and a tile at
 26.05 mW would read about 0.487%. The top keeps 1.45 points.
 
-The tile copy also passed ``grid``, ``routing``, ``drc`` and ``lvs`` (``build/h3_ir/tile_layout``). The
+The tile copy also passed ``grid``, ``routing``, ``drc`` and ``lvs`` (``build/ir_room/tile_layout``). The
 top's ``macros``, ``grid``, ``routing``, ``drc`` and ``lvs`` were not run with the new abstract. The
 1.2 top must be built with it, because its database keeps the abstract that it was floorplanned with.
 The power that the top's own flow assumes for each tile is 26.0 mW, against 25.97 mW measured.
