@@ -133,7 +133,9 @@ so these copies serve the drop analysis only.
 The control reproduces the sign-off figure exactly. The M5 straps carry the current from the stacks
 above each rail to the crossings, so their width is what counts. The floorplan now draws them
 0.216 um wide (commit 94aaaec), which costs each strap pair 0.19 um of the 5.4 um pitch on M5. The
-tile is being built again from its floorplan with that grid.
+tile was built again from its floorplan with that grid, through detailed routing (0 violations,
+extracted setup -60.0 ps and hold -4.2 ps before the ECO, against -80.6 and -34.2 ps for the first
+tile). Its ECO, final stage and sign-off were not run.
 
 Top
 ---

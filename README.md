@@ -106,8 +106,9 @@ Open, in the order in which they are to be worked:
    the tile's `ir` (VSS 0.526% against 0.5%, now that the tile's own analysis counts its M5 straps
    from the crossings) and `clocks` (one clock leaf detoured by the router, 178.7 ps at TT against
    60 ps). The tile is being built again with 0.216 um M5 straps (0.469% on a regridded copy); its
-   route had not converged when these notes were written, so its ECO, sign-off and the top on its
-   views are still to come. The ECO's reroute of clock nets over 50 ps at SS did not cure the
+   detailed route converged (0 violations; extracted setup -60.0 ps and hold -4.2 ps before its ECO,
+   against -80.6 and -34.2 ps for the first tile), and its ECO, sign-off and the top on its views are
+   still to come. The ECO's reroute of clock nets over 50 ps at SS did not cure the
    detoured leaf in a trial on the first tile's route (210.7 ps at SS after it, hold -42.7 ps with
    its endpoints left unbuffered); the leaf needs a clock buffer near its far sinks or a better tree.
 2. The top's global route still ends with overflow: 10 wire overflows in the flow's route stage (157 in
