@@ -183,7 +183,10 @@ The top's drop is 1.114% (7.80 mV) against 2.49% in release 1.1, with each tile 
 26.06 mW at its pins under the top's M6 straps.
 
 ``runs/wga_top_release_1_2_spares.png`` is this top's final layout with the groups labelled, drawn by
-its final stage.
+its final stage. ``runs/wga_tile_release_1_2_spares.png`` is the first tile's final layout with its 16
+groups labelled, drawn by ``flow/tile/images.tcl`` from its final database. The summed drop of the
+two sign-off reports (``checks/layout/ir_sum.py``) is 1.640% against 3%, with the tile's 0.526%
+failing its own share.
 
 CI
 --

@@ -549,3 +549,50 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - *Release 1.2: first build with spare cells and decaps*
+   * - top, first release 1.2 build
+     - top
+     - flow 57886b3, on the first release 1.2 tile's views
+     - synthesis to final (route 68 minutes, 154,013 decaps, 23 spare groups); ``--only`` 15 sign-off
+       checks pass (frozen, equiv, lvs, ir 1.114%, 364.1 mW); drc, rtl, crossings and the RTL checks
+       not run; spare checks pass at both levels
+     - +7.71
+     - 0
+     - +2.11
+     - 10
+     - 0 (router), lvs passes
+     - 5,946.6
+     - *Release 1.2: first build with spare cells and decaps*
+   * - tile ECO with clock reroute, trial on the first tile's route
+     - tile
+     - flow 57886b3
+     - ECO stage only; the detoured leaf rerouted came back at 210.7 ps at SS, 6 clock pins over 50 ps,
+       its endpoints left unbuffered (failed)
+     - 0
+     - 0
+     - -42.69
+     -
+     - 0 (router)
+     -
+     - *Release 1.2: first build with spare cells and decaps*
+   * - tile, second release 1.2 build (0.216 um M5 straps)
+     - tile
+     - flow 94aaaec to 57886b3
+     - synthesis to detailed route; ECO, final and sign-off not run
+     - -60.03
+     - -341.1
+     - -4.20
+     - 0
+     - 0 (router)
+     -
+     - *Release 1.2: first build with spare cells and decaps*
+   * - CI, release 1.2 work
+     - both
+     - 57886b3 and f7fabdb
+     - ``.ci/run`` in fresh clones with an empty HOME; passed at 57886b3 in 2,817 s beside both routes
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.2: first build with spare cells and decaps*

@@ -55,6 +55,25 @@ checks (section Release 1.2, work in progress); the figures below are release 1.
 | idle / half power, gated flops | 15%, 58%, 90% | | 4.2% (15.3 mW), 54.9% (196.1 mW), 95.7% gated; memories estimated | `make power-ratios` in the clean build |
 | scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the clean build's netlists; four-state reset on the RTL (`make own-checks` in the clean build) |
 
+Release 1.2's first build (tile: flow ebc69dd, `signoff run signoff/wga_tile.toml -j 8`; top: flow 57886b3
+on that tile's views, `signoff run signoff/wga_top.toml --only` 15 checks; *Release 1.2: first build
+with spare cells and decaps*). Not signed off.
+
+| target | limit | tile | top |
+|---|---|---|---|
+| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +7.71 ps / +2.11 ps |
+| clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | passes |
+| static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 1.107% (VDD), 1.114% (VSS); summed 1.640% (`checks/layout/ir_sum.py` on both reports) |
+| power, full load | | 26.06 mW | 364.1 mW |
+| global-route overflow | 0 | 0 | 10 at the route stage |
+| router markers, LVS | clean | 0, lvs passes | 0, lvs passes |
+| pins, pin order, outline | release 1.1's | | `frozen` passes |
+| spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) |
+| decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 154,013, 45,648 um2, 87.1% of the rows |
+
+The second tile (0.216 um M5 straps, flow 94aaaec and later) reached detailed routing only: 0 violations,
+setup -60.0 ps and hold -4.2 ps extracted before its ECO.
+
 ## RTL freeze
 
 The RTL was frozen at commit e9b9947. Since then one change landed, with its reason in the commit: the
