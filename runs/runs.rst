@@ -588,7 +588,7 @@ fast corner (FF). A blank cell was not measured in that run.
    * - CI, release 1.2 work
      - both
      - 57886b3 and f7fabdb
-     - ``.ci/run`` in fresh clones with an empty HOME; passed at 57886b3 in 2,817 s beside both routes
+     - ``.ci/run`` in fresh clones with an empty HOME; passed at 57886b3 in 2,817 s beside both routes and at f7fabdb in 846 s
      -
      -
      -

@@ -166,8 +166,8 @@ overflows left, and its final stage reads setup +2.7 ps and hold +2.1 ps. Fiftee
 checks pass on it (`--only`, without `drc`, `rtl`, `crossings` and the RTL checks): setup +7.7 ps,
 hold +2.1 ps, drop 1.114% (2.49% in release 1.1), 364.1 mW, and `frozen` holds pins, pin order and
 outline to release 1.1. `make check-spares-tile` and
-`make check-spares-top` pass on both final databases. CI (`.ci/run`) passed in a fresh clone of commit
-57886b3 with an empty HOME.
+`make check-spares-top` pass on both final databases. CI (`.ci/run`) passed in fresh clones with an empty HOME
+at commit 57886b3 and at f7fabdb (846 s, with the pending rows).
 
 The first tile of release 1.2 signs off 26 of 28 checks (`signoff run signoff/wga_tile.toml -j 8`):
 setup +3.18 ps, hold +2.12 ps, 26.06 mW, and fails `ir` and `clocks` as listed under Open. The top's
