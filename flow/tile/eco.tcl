@@ -120,19 +120,15 @@ foreach pin [get_pins -hierarchical * -filter "direction==input"] {
   dict lappend split_nets [get_full_name $net] $pin
 }
 
-set splits [open $build/reports/eco_splits.txt w]
-set buffer_plan {}
-set count 0
-dict for {net_name far_pins} $split_nets {
-  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
-  lassign [pin_location $driver] driver_x driver_y
+# Pins within the radius of a group's centre join it, and the centre follows its members
+proc group_pins {pins radius} {
   set groups {}
-  foreach pin $far_pins {
+  foreach pin $pins {
     lassign [pin_location $pin] x y
     set placed 0
     for {set i 0} {$i < [llength $groups]} {incr i} {
       lassign [lindex $groups $i] group_x group_y members
-      if {abs($group_x - $x) + abs($group_y - $y) <= $group_radius} {
+      if {abs($group_x - $x) + abs($group_y - $y) <= $radius} {
         lappend members $pin
         set size [llength $members]
         set group_x [expr {($group_x * ($size - 1) + $x) / $size}]
@@ -146,6 +142,16 @@ dict for {net_name far_pins} $split_nets {
       lappend groups [list $x $y [list $pin]]
     }
   }
+  return $groups
+}
+
+set splits [open $build/reports/eco_splits.txt w]
+set buffer_plan {}
+set count 0
+dict for {net_name far_pins} $split_nets {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  lassign [pin_location $driver] driver_x driver_y
+  set groups [group_pins $far_pins $group_radius]
   # Loads near the driver stay on it when a farther group is split off, since their slew comes
   # from the far wire that the driver carries
   set farthest 0
@@ -210,22 +216,39 @@ foreach net_name [lsort -unique [lmap {net_name name location loads} $buffer_pla
   }
 }
 
-# Clock nets detoured by the router
+# Clock leaves detoured by the router
 #
-# One clock leaf of the first release 1.2 route came out with twice the wire of the same net in
-# release 1.1 (28 fF against 13.6 fF), which put 178.7 ps at TT on its far clock pins against
-# 60 ps and 34 ps of hold misses behind them. A clock net with a sink over 50 ps at SS loses its
-# wire and is routed again with the changed nets. Its endpoints get no hold buffers, since the
-# new route takes the late clock away.
+# One clock leaf came out of both release 1.2 routes with its far sinks behind 46 um of M2 and M3
+# (28 fF against 13.6 fF for the same net in release 1.1), which put 178.7 ps at TT on four clock
+# pins against 60 ps, and hold misses behind them. Routing the leaf again made it worse in a trial
+# (210.7 ps at SS). Each clock net with a sink over 50 ps at SS is found here by its slews. Its
+# sinks over the limit are grouped as the slew splits are, and each group gets an LVT clock buffer
+# at its centre, driven from the leaf: the long wire then loads one buffer input, and the flops
+# hang on a short net. Sinks under the limit stay on the leaf.
 set clock_slew_limit 50
-set clock_reroute {}
+set clock_far {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
-  set net_name [get_full_name [get_nets -of_objects $pin]]
-  if {$net_name ni $clock_reroute} {
-    lappend clock_reroute $net_name
-    puts $splits [format "clock net %s rerouted: %.1f ps at %s" $net_name [get_property $pin slew_max] \
-      [get_full_name $pin]]
+  dict lappend clock_far [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set clock_plan {}
+set clock_count 0
+dict for {net_name far_pins} $clock_far {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  lassign [pin_location $driver] driver_x driver_y
+  foreach group [group_pins $far_pins $group_radius] {
+    lassign $group group_x group_y members
+    set location [list [expr {round($group_x)}] [expr {round($group_y)}]]
+    set name clock_buffer_$clock_count
+    incr clock_count
+    lappend clock_plan $net_name $name $location [lmap pin $members {get_full_name $pin}]
+    set worst 0
+    foreach pin $members {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts $splits [format "clock net %s from %s at (%.2f, %.2f): %d sinks up to %.1f ps at SS, %s at their centre (%.2f, %.2f)" \
+      $net_name [get_full_name $driver] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] \
+      [llength $members] $worst $name [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}]]
   }
 }
 
@@ -246,11 +269,6 @@ set hold_chains {}
 foreach {endpoint_name slack} $hold_misses {
   if {[get_ports -quiet $endpoint_name] ne "" || [dict exists $hold_plan $endpoint_name]} continue
   set endpoint [get_pins $endpoint_name]
-  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
-  if {$clock_pin ne "" && [get_full_name [get_nets -of_objects $clock_pin]] in $clock_reroute} {
-    puts $splits [format "%s: hold %.1f ps behind a rerouted clock net, no buffer" $endpoint_name $slack]
-    continue
-  }
   set stages [expr {int(ceil(($hold_target - $slack) / 8.0))}]
   set setup [setup_slack $endpoint]
   if {$setup < 25.0 * $stages + 5} {
@@ -309,10 +327,11 @@ foreach {endpoint_name slack setup stages} $hold_chains {
 }
 puts $splits "$chained endpoints under $hold_target ps of hold given buffers"
 
-foreach net_name $clock_reroute {
-  if {$net_name ni $changed_nets} {
-    lappend changed_nets $net_name
-  }
+# Clock buffers, whose new nets are marked as clock nets for the router
+foreach {net_name name location loads} $clock_plan {
+  add_buffer [get_pins $loads] BUFx4_ASAP7_75t_L $name $location
+  set output [get_pins -of_objects [get_cells [lindex $buffers end]] -filter "direction==output"]
+  [sta::sta_to_db_net [get_nets -of_objects $output]] setSigType CLOCK
 }
 
 # Only the new buffers are legalised, into room cleared of decaps (flow/common/spares.tcl)
