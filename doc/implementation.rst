@@ -106,7 +106,8 @@ detailed routing. The filler placer is given the decaps of sizes 10, 6, 4, 2 and
 fills each gap in the Vt of its neighbours. The stage writes the decap count and area against the row
 area to ``reports/route_decaps.txt``. The final stage puts plain fillers in the gaps that are left,
 writes the same report again as ``reports/final_decaps.txt`` and leaves decaps, fillers and taps out of
-``final.v``. No build has recorded the decap share of the tile's rows yet.
+``final.v``. The first release 1.2 tile recorded 16,819 decaps, 35.2% of its rows (*Release 1.2: first
+build with spare cells and decaps*).
 
 Slew ECO
 ~~~~~~~~
@@ -135,6 +136,23 @@ release 1.1 the router stopped on a pin without an access point (DRT-1231) next 
 the wire of that pin's net was removed. The detailed router runs with the clock nets' spacing rule off,
 which is put back before the database is written.
 
+Clock leaves and detoured chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both release 1.2 routes gave one clock leaf a detour of about 90 um, mostly on M2 and M3, and its far
+clock pins read up to 178.7 ps at TT against 60 ps. Routing the leaf again made it worse. The ECO
+therefore groups the clock pins over 50 ps at SS the way it groups the loads of a slew split, and puts
+an LVT BUFx4 at each group's centre, driven from the leaf. The long wire then carries one buffer input,
+and the flops hang on a short net. Each clock buffer's output net is marked as a clock net for the
+router.
+
+After the Vt swaps, which take the failing paths in order of slack and swap the clock gate first where
+a path ends at its enable, each endpoint still under the setup margin and with at least 30 ps of hold
+at FF is traced back through buffers only. Where the chain from some net's driver to the endpoint is
+over 40 um longer than the straight distance, the endpoints of that net move to one new BUFx4f SLVT
+buffer beside the driver. This cured the port ``op_en``'s path into the far clock gates of the second
+release 1.2 tile, which placement had sent 30 um west and back (*Release 1.2: closing the tile*).
+
 Flow stages
 ~~~~~~~~~~~
 
@@ -150,10 +168,11 @@ Flow stages
 #. ``tile-route`` routes globally with 25% of M2 to M5 kept free, repairs slew to 80% of the limit,
    setup, and hold with 10 ps in hand, fills the free sites with decaps, routes M2 to M5 in detail,
    extracts and times both corners.
-#. ``tile-eco`` swaps cells on the worst paths to SLVT until setup has 5 ps in hand and drivers of pins
-   over 310 ps to SLVT, taking back any swap that costs hold below 6 ps, then splits the nets still over
-   the slew limit with buffers as described under Slew ECO. Only the changed nets and their neighbours
-   are routed again.
+#. ``tile-eco`` swaps cells on the failing paths to SLVT until setup has 5 ps in hand and drivers of
+   pins over 310 ps to SLVT, taking back any swap that costs hold below 6 ps, then splits the nets still
+   over the slew limit with buffers as described under Slew ECO, buffers the far sinks of slow clock
+   leaves and re-drives endpoints behind detoured buffer chains (Clock leaves and detoured chains).
+   Only the changed nets and their neighbours are routed again.
 #. ``tile-final`` places plain fillers and writes the database, DEF, netlist (without decaps, fillers
    and taps), SPEF and, through KLayout, the GDS.
 #. ``tile-views`` writes one Liberty model per corner, each in a session of its own, the abstract LEF

@@ -101,6 +101,7 @@ that ECO on this tile's route (scratch folder, 6 threads) failed: the rerouted l
 because those endpoints got no buffers (setup met, 0 pins over 320 ps, 0 router violations). A
 reroute does not cure this leaf. It needs a clock buffer near its far sinks, or a tree that does not
 leave six sinks 40 um apart on one net. Until then the ECO's clock reroute is a known weakness.
+The ECO now buffers such sinks instead (*Release 1.2: closing the tile*).
 
 The drop is the cost of the supply pins at the crossings. The tile's own analysis now counts its M5
 straps from each crossing inward, which on release 1.1's tile read 0.486% on VSS. This build draws

@@ -163,6 +163,69 @@ M4 and M6 demand against capacity (blue under 50%, yellow at 80%, red over 100%)
 gcells that are short by a whole track or more on any layer. ``congestion_map.py`` draws the
 picture from two dumps of ``congestion_dump.tcl``.
 
+Third attempt: padding round the overflowed gcells
+--------------------------------------------------
+
+The first release 1.2 top (flow 57886b3, on the first 1.2 tile's views) ended its route stage's
+global route with 10 overflows. Its worst gcells, read from the route database's gcell grid
+(``congestion_dump.tcl``) and from the guides of the same global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (um)
+     - M4 use / capacity
+     - what crosses it
+   * - west strip, (13.7, 165.9)
+     - 11.7 / 9
+     - 22 nets, 17 of them local ingress nets
+   * - channel between tile rows 0 and 1, y = 106.6, x = 64 to 71
+     - 11.0 / 9
+     - 45 nets: 25 ``op_act`` nets and 19 repeater nets that run 40 to 50 um along the channel;
+       M6 in the same gcells at 6.3 / 8.1
+   * - channel between tile rows 1 and 2, (318.1, 197.8)
+     - 10.7 / 9
+     - 27 nets, mostly repeater nets, and one clock net
+
+The gcells beside each of these have room on M4 and M6, so CUGR leaves single gcells over where it
+could have spread. The trial padded the cells round the overflowed gcells (2 sites each side,
+cells within 1 um of such a gcell), legalised, wrote the database and ran the route stage's global
+route again in a fresh session. All runs started from that top's regroute database with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells padded
+     - overflow
+     - WNS (ps)
+     - worst hold (ps)
+   * - as built (the route stage's global route alone)
+     - 0
+     - 10
+     - -10.6
+     - +5.0
+   * - every gcell whose use exceeds its capacity (4,285 gcells, nearly all by a fraction of a track)
+     - 4,354
+     - 18
+     - -16.7
+     - +2.2
+   * - gcells over by 0.9 track or more (15 gcells)
+     - 295
+     - 11
+     - -15.6
+     - +6.3
+
+Padding moved the overflow elsewhere and cost setup. We also tried to route only the nets of the
+moved cells again with ``global_route -start_incremental`` after the padding, in the same session:
+the incremental router is FastRoute, which does not carry CUGR's usage (its table showed 0.33% of
+the capacity in use), so its count of 0 says nothing and is not a result.
+
+The second release 1.2 top (flow 7b911dc, on the second tile's views) ends its route stage's
+global route with 10 overflows again (WNS -10.3 ps, hold +7.9 ps). The overflow is a listed miss
+after three attempts: the placement fix above (157 to 10 in the flow, 3 in trials), the routing-side
+trials in the run table, and this padding. Every detailed route so far cleared it (0 violations).
+
 Not run
 -------
 

@@ -252,6 +252,79 @@ dict for {net_name far_pins} $clock_far {
   }
 }
 
+# Setup endpoints behind a detoured buffer chain
+#
+# On the second release 1.2 tile the port op_en reached the far clock gates' enables through two
+# buffers that placement had put 30 um west of both the source and the gates (152 um of chain for
+# 89 um between them), and those paths missed by 10 ps at sign-off with every cell on them SLVT.
+# Each endpoint still under the setup margin after the swaps is traced back through buffers only,
+# so that the logic stays as it is, net by net. Where the chain from a net's driver to the endpoint
+# is over 40 um longer than the straight distance, the net that saves most is the endpoint's tap.
+# The endpoints of each tap net move to one new SLVT buffer beside the tap's driver, so that the
+# tap net takes only a pin and a short wire more; their old nets keep their other loads. In the
+# first build of this step the buffer stood half way to the endpoints, and the 45 um of wire that
+# it added to the tap net slowed the gates that stayed on the old chain by 6 ps, so that one of
+# them missed by 0.8 ps at sign-off. An endpoint with less than 30 ps of hold at FF is left alone,
+# since the chain may hold the buffers that hold repair put there; a trial that also took endpoints
+# up to 10 ps over the margin re-drove a port input past its hold buffers (-7.4 ps of hold).
+set detour_limit [ord::microns_to_dbu 40]
+set redrive_hold 30
+set setup_ends {}
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max [expr {$setup_margin - 0.001}]] {
+  lappend setup_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set redrive_taps {}
+foreach {endpoint_name slack} $setup_ends {
+  if {[get_ports -quiet $endpoint_name] ne ""} continue
+  set endpoint [get_pins $endpoint_name]
+  if {[hold_slack $endpoint] < $redrive_hold} continue
+  lassign [pin_location $endpoint] end_x end_y
+  set x $end_x
+  set y $end_y
+  set pin $endpoint
+  set chain 0
+  set best 0
+  set tap ""
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    if {[string match spare_* [get_full_name $net]]} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    lassign [pin_location $driver] driver_x driver_y
+    set chain [expr {$chain + abs($driver_x - $x) + abs($driver_y - $y)}]
+    set saving [expr {$chain - abs($driver_x - $end_x) - abs($driver_y - $end_y)}]
+    if {$saving > $best} {
+      set best $saving
+      set tap [list [get_full_name $net] $driver_x $driver_y]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+    lassign [pin_location $pin] x y
+  }
+  if {$best <= $detour_limit} continue
+  lassign $tap tap_net tap_x tap_y
+  if {![dict exists $redrive_taps $tap_net]} {
+    dict set redrive_taps $tap_net [dict create driver [list $tap_x $tap_y] ends {}]
+  }
+  dict set redrive_taps $tap_net ends [concat [dict get $redrive_taps $tap_net ends] [list $endpoint_name]]
+  puts $splits [format "%s: setup %.1f ps, its buffer chain from %s runs %.1f um more than the straight %.1f um" \
+    $endpoint_name $slack $tap_net [expr {$best / double($dbu)}] \
+    [expr {(abs($tap_x - $end_x) + abs($tap_y - $end_y)) / double($dbu)}]]
+}
+# One buffer for each tap net, beside its driver
+set redrive_plan {}
+dict for {tap_net entry} $redrive_taps {
+  lassign [dict get $entry driver] tap_x tap_y
+  set ends [dict get $entry ends]
+  set location [list [expr {round($tap_x)}] [expr {round($tap_y)}]]
+  set name redrive_buffer_[expr {[llength $redrive_plan] / 4}]
+  lappend redrive_plan $ends $tap_net $name $location
+  puts $splits [format "%s re-drives %d endpoints from %s at (%.2f, %.2f)" $name [llength $ends] $tap_net \
+    [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+
 # Hold endpoints still under the target
 #
 # The route can leave hold misses that repair on global-route wires did not see, such as a clock
@@ -332,6 +405,31 @@ foreach {net_name name location loads} $clock_plan {
   add_buffer [get_pins $loads] BUFx4_ASAP7_75t_L $name $location
   set output [get_pins -of_objects [get_cells [lindex $buffers end]] -filter "direction==output"]
   [sta::sta_to_db_net [get_nets -of_objects $output]] setSigType CLOCK
+}
+
+# Re-driving buffers: the endpoints leave their nets for the new buffer's, fed from the tap net
+foreach {ends tap_net name location} $redrive_plan {
+  set tap [sta::sta_to_db_net [get_nets $tap_net]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $tap
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend buffers $name
+  lappend locations $location
+  set touched [list [$tap getName] [$net getName]]
+  foreach endpoint_name $ends {
+    set end_iterm [sta::sta_to_db_pin [get_pins $endpoint_name]]
+    lappend touched [[$end_iterm getNet] getName]
+    $end_iterm disconnect
+    $end_iterm connect $net
+  }
+  foreach changed $touched {
+    if {$changed ni $changed_nets} {
+      lappend changed_nets $changed
+    }
+  }
 }
 
 # Only the new buffers are legalised, into room cleared of decaps (flow/common/spares.tcl)

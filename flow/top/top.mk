@@ -15,8 +15,8 @@ TOP_TILE_TYPICAL_LIB ?= $(TOP_TILE_VIEWS)/wga_tile_typical.lib
 TOP_TILE_CLOCK_SLOW ?= $(TOP_TILE_VIEWS)/wga_tile_slow.clock
 TOP_TILE_CLOCK_FAST ?= $(TOP_TILE_VIEWS)/wga_tile_fast.clock
 TOP_TILE_GDS ?= $(TOP_ROOT)/build/wga_tile/final.gds
-# Each tile's power for the top's own drop analysis, equal to the tile's sign-off figure (26.059 mW, first release 1.2 tile)
-TOP_TILE_POWER_MW ?= 26.06
+# Each tile's power for the top's own drop analysis, equal to the tile's sign-off figure (26.211 mW, release 1.2 tile)
+TOP_TILE_POWER_MW ?= 26.21
 TOP_FUNC_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.func.sdc
 TOP_FLOW_SDC ?= $(TOP_ROOT)/flow/constraints/wga_top.flow.sdc
 # The views' SDC is read only by the hand-off views
