@@ -585,6 +585,77 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - *Release 1.2: first build with spare cells and decaps*
+   * - tile ECO with clock buffers, second release 1.2 tile
+     - tile
+     - flow 7b911dc (``build/wga_tile_r2``)
+     - ECO, final, views, sign-off: SIGNOFF FAIL, 25 passed; setup -10.2 ps on ``op_en`` into the far
+       clock gates (7 endpoints); ir 0.415% and clock slew 29.8 ps pass; 26.206 mW
+     - -10.19
+     - -28.6
+     - +5.78
+     - 0
+     - 0 (router), drc passes
+     -
+     - *Release 1.2: closing the tile*
+   * - tile ECO with gate swaps and a re-driving buffer half way
+     - tile
+     - flow between 7b911dc and cfcaa93 (``build/wga_tile_r3``)
+     - ECO, final, views, sign-off: SIGNOFF FAIL, 25 passed; setup -0.8 ps on one gate that the new
+       buffer's wire slowed; 26.212 mW
+     - -0.79
+     - -0.8
+     - +2.57
+     - 0
+     - 0 (router)
+     -
+     - *Release 1.2: closing the tile*
+   * - tile ECO with the buffer beside the tap and a 10 ps window
+     - tile
+     - flow between 7b911dc and cfcaa93 (``build/wga_tile_r4``)
+     - ECO only: setup +3.8 ps in the flow, hold -7.4 ps (a port input re-driven past its hold
+       buffers); final, views and sign-off not run
+     - +3.82 (flow)
+     -
+     - -7.44 (flow)
+     - 0
+     - 0 (router)
+     -
+     - *Release 1.2: closing the tile*
+   * - release 1.2 tile
+     - tile
+     - flow cfcaa93 (``build/wga_tile``)
+     - ECO, final, views, sign-off (``-j 6``, no ``--record``): SIGNOFF PASS wga_tile, 28 checks; drop
+       0.414%, clock slew 29.8 ps, 26.211 mW; ``check-spares-tile`` and ``check-scan-tile`` pass
+     - +2.31
+     - 0
+     - +2.91
+     - 0
+     - 0 (router), drc passes
+     - 4,387.6
+     - *Release 1.2: closing the tile*
+   * - top on the intermediate tile (``build/wga_tile_r2``'s views)
+     - top
+     - flow 7b911dc
+     - synthesis to final; route 0 violations, 10 overflows; ``--only drc,rtl,crossings`` pass (drc
+       1,971 s)
+     - +8.2 (final stage)
+     - 0
+     - +1.1 (final stage)
+     - 10
+     - 0 (router), drc passes
+     -
+     - *Global-route overflow of the top*
+   * - top global route, padding round overflowed gcells
+     - top
+     - first release 1.2 top's regroute database (flow 57886b3)
+     - global route alone after padding: 18 (all over-capacity gcells), 11 (gcells over by 0.9 track)
+     - -15.6 (best)
+     -
+     - +6.3
+     - 10 as built
+     -
+     -
+     - *Global-route overflow of the top*
    * - CI, release 1.2 work
      - both
      - 57886b3 and f7fabdb

@@ -18,15 +18,16 @@ six result memories in two stacks of three around the egress window. `runs/wga_t
 sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
 byte for byte the same).*
 
-**Status: release 1.1 (commit 4a37809) is signed off; release 1.2 is being built and is not signed
-off.** One `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min)
-gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
-checkout*). Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the
-tile's slew ECO nets by query, moves the tile's supply pins to the crossings of the top's M6 straps
-(the top's drop fell from 2.49% to about 1.05% on release 1.1's build), and works the top's
-global-route overflow down at placement (157 to 10 in the flow). Its first tile build fails two tile
-checks (section Release 1.2, work in progress); the figures below are release 1.1's unless a release
-1.2 run is named.
+**Status: release 1.1 (commit 4a37809) is signed off; release 1.2's tile is signed off and its top is
+being built again on that tile.** One `make signoff` from a clean checkout of commit 4a37809 (empty
+`build/`, empty HOME, 3 h 37 min) gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own
+check passes (*Rebuild from a clean checkout*). Release 1.2 adds spare cells for metal-only changes and
+decaps at both levels, finds the tile's ECO nets by query, moves the tile's supply pins to the crossings
+of the top's M6 straps (the top's drop fell from 2.49% to 1.114% on the first release 1.2 top), and
+works the top's global-route overflow down at placement (157 to 10 in the flow, which stays open after
+three attempts). The release 1.2 tile (flow cfcaa93) gives SIGNOFF PASS wga_tile with 28 checks
+(*Release 1.2: closing the tile*); the top on it and the clean rebuild are still to run (section
+Release 1.2, work in progress). The figures below are release 1.1's unless a release 1.2 run is named.
 
 ## Targets and measured results
 
@@ -57,22 +58,21 @@ checks (section Release 1.2, work in progress); the figures below are release 1.
 
 Release 1.2's first build (tile: flow ebc69dd, `signoff run signoff/wga_tile.toml -j 8`; top: flow 57886b3
 on that tile's views, `signoff run signoff/wga_top.toml --only` 15 checks; *Release 1.2: first build
-with spare cells and decaps*). Not signed off.
+with spare cells and decaps*), and the release 1.2 tile (flow cfcaa93, `signoff run
+signoff/wga_tile.toml -j 6`; *Release 1.2: closing the tile*). Only the release 1.2 tile is signed off.
 
-| target | limit | tile | top |
-|---|---|---|---|
-| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +7.71 ps / +2.11 ps |
-| clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | passes |
-| static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 1.107% (VDD), 1.114% (VSS); summed 1.640% (`checks/layout/ir_sum.py` on both reports) |
-| power, full load | | 26.06 mW | 364.1 mW |
-| global-route overflow | 0 | 0 | 10 at the route stage |
-| router markers, LVS | clean | 0, lvs passes | 0, lvs passes |
-| pins, pin order, outline | release 1.1's | | `frozen` passes |
-| spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) |
-| decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 154,013, 45,648 um2, 87.1% of the rows |
-
-The second tile (0.216 um M5 straps, flow 94aaaec and later) reached detailed routing only: 0 violations,
-setup -60.0 ps and hold -4.2 ps extracted before its ECO.
+| target | limit | first tile | release 1.2 tile | first top |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | fails `ir` and `clocks` (26 of 28 pass) | SIGNOFF PASS, 28 checks | 15 checks run with `--only`, all pass |
+| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +2.31 ps / +2.91 ps | +7.71 ps / +2.11 ps |
+| clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | 29.8 ps | passes |
+| static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 0.414% (VDD), 0.414% (VSS) | 1.107% (VDD), 1.114% (VSS); summed 1.640% with the first tile (`checks/layout/ir_sum.py` on both reports) |
+| power, full load | | 26.06 mW | 26.21 mW | 364.1 mW |
+| global-route overflow | 0 | 0 | 0 | 10 at the route stage |
+| router markers, LVS | clean | 0, lvs passes | 0, lvs passes | 0, lvs passes |
+| pins, pin order, outline | release 1.1's | | | `frozen` passes |
+| spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um; `make check-spares-tile` passes | 23 groups, 368 cells, farthest register 102.9 um (x + y) |
+| decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 17,088, 2,705 um2, 36.0% of the rows | 154,013, 45,648 um2, 87.1% of the rows |
 
 ## RTL freeze
 
@@ -121,18 +121,17 @@ Closed:
 
 Open, in the order in which they are to be worked:
 
-1. Release 1.2 is not signed off (section Release 1.2, work in progress). Its first tile build fails
-   the tile's `ir` (VSS 0.526% against 0.5%, now that the tile's own analysis counts its M5 straps
-   from the crossings) and `clocks` (one clock leaf detoured by the router, 178.7 ps at TT against
-   60 ps). The tile is being built again with 0.216 um M5 straps (0.469% on a regridded copy); its
-   detailed route converged (0 violations; extracted setup -60.0 ps and hold -4.2 ps before its ECO,
-   against -80.6 and -34.2 ps for the first tile), and its ECO, sign-off and the top on its views are
-   still to come. The ECO's reroute of clock nets over 50 ps at SS did not cure the
-   detoured leaf in a trial on the first tile's route (210.7 ps at SS after it, hold -42.7 ps with
-   its endpoints left unbuffered); the leaf needs a clock buffer near its far sinks or a better tree.
+1. Release 1.2 is not signed off (section Release 1.2, work in progress). The tile is: SIGNOFF PASS
+   wga_tile on flow cfcaa93, after its ECO learnt to buffer the far sinks of a detoured clock leaf and
+   to re-drive endpoints behind a detoured buffer chain (*Release 1.2: closing the tile*). Its margins
+   are thin: setup +2.3 ps, hold +2.9 ps, port skew 43.7 ps against 47.15 ps. The top is being built
+   again on that tile; its full sign-off, the own checks and the clean `make signoff` with `--release`
+   are still to run.
 2. The top's global route still ends with overflow: 10 wire overflows in the flow's route stage (157 in
    release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
-   (region adjustments, layer margins, a blockage) did not help.
+   (region adjustments, layer margins, a blockage) and padding round the overflowed gcells (10 to 11)
+   did not help. After these three attempts it stands in `signoff/pending` as the project's own row;
+   every detailed route so far has cleared it.
 3. The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
    keeps allowances for the derates that the model leaves out (27 ps on paths into a tile at SS) and
    puts repeaters on tile inputs over 240 ps, which flat timing then confirmed.
@@ -151,10 +150,11 @@ that judged it:
 | spare groups: 16 in the tile (256 cells), 23 at the top (368 cells), flops on the clock tree, fixed and dont-touch | `flow/common/spares.tcl`, both place stages | early sign-off of the placed tile passes `constrained`; `make check-spares-tile/top` compares each group with its insertion record | *Release 1.2: first build with spare cells and decaps* |
 | decaps in the free sites before detailed routing, physical-only | both route stages | tile: 16,819 decaps, 2,645 um2, 35.2% of the rows; detailed route converged | same |
 | tile's slew ECO by query, with hold buffers and decap removal | `flow/tile/eco.tcl` | 7 far groups split on 5 nets, 0 pins over 320 ps, 0 router violations | same |
+| tile ECO: clock buffers at the far sinks of a slow clock leaf; setup swaps in slack order, a clock gate first at its own enable; endpoints behind a detoured buffer chain re-driven | `flow/tile/eco.tcl`, `flow/tile/setup_swaps.tcl` | clock pins 174.5 ps at SS to under 50 ps; `op_en` into the far gates -10.2 ps to +2.3 ps at sign-off; SIGNOFF PASS wga_tile | *Release 1.2: closing the tile* |
 | setup Vt swaps on the ECO's extracted wires | `flow/tile/final.tcl` | -1.78 ps to +3.2 ps in two swaps | same |
 | tile supply pins at the crossings of the top's M6 straps | `flow/tile/supply_pins.tcl` | top drop 2.49% to 1.05% (VSS) on release 1.1's build; the tile's own VSS drop 0.49% there, 0.526% on the first 1.2 tile | *Room in the top's IR drop* |
-| wider tile M5 straps (0.216 um) | `flow/tile/floorplan.tcl` | 0.469% on a regridded copy of the first 1.2 tile; rebuild running | *Release 1.2: first build* |
-| top placement against the global-route overflow | `flow/top/place.tcl` | 10 overflows in the flow (157 before) | *Global-route overflow of the top* |
+| wider tile M5 straps (0.216 um) | `flow/tile/floorplan.tcl` | 0.469% on a regridded copy of the first 1.2 tile; 0.414% on the release 1.2 tile | *Release 1.2: first build*, *Release 1.2: closing the tile* |
+| top placement against the global-route overflow | `flow/top/place.tcl` | 10 overflows in the flow (157 before); a listed miss after three attempts | *Global-route overflow of the top* |
 | the top's pins, pin order and outline held to release 1.1 | `[frozen]` in `signoff/wga_top.toml`, start `signoff/wga_top.start.def` | `frozen` passes on release 1.1's build | |
 | checks: spare groups, read-backs on loaded drivers, spares out of scan and gated counts | `checks/`, `flow/handoff/` | each seen to fail on a bad input | *Own checks on the routed tile and the globally routed top*, *Hand-off views on the third run* |
 
@@ -169,9 +169,14 @@ outline to release 1.1. `make check-spares-tile` and
 `make check-spares-top` pass on both final databases. CI (`.ci/run`) passed in fresh clones with an empty HOME
 at commit 57886b3 and at f7fabdb (846 s, with the pending rows).
 
-The first tile of release 1.2 signs off 26 of 28 checks (`signoff run signoff/wga_tile.toml -j 8`):
-setup +3.18 ps, hold +2.12 ps, 26.06 mW, and fails `ir` and `clocks` as listed under Open. The top's
-assumed tile power (`TOP_TILE_POWER_MW`) is 26.06 mW, that tile's figure.
+The first tile of release 1.2 signed off 26 of 28 checks (`signoff run signoff/wga_tile.toml -j 8`):
+setup +3.18 ps, hold +2.12 ps, 26.06 mW, failing `ir` and `clocks`. The release 1.2 tile, built with
+0.216 um M5 straps and closed by the ECO above, gives SIGNOFF PASS wga_tile (flow cfcaa93): setup
++2.31 ps, hold +2.91 ps, drop 0.414%, clock slew 29.8 ps at TT, 26.211 mW. The top's assumed tile
+power (`TOP_TILE_POWER_MW`) is 26.21 mW, that tile's figure. A second top on the intermediate tile
+build (before the enable fix) routed to 0 violations with 10 overflows again and read setup +8.2 ps
+and hold +1.1 ps at its final stage; `drc`, `rtl` and `crossings`, which had not run on a 1.2 top,
+passed on it (`signoff run signoff/wga_top.toml --only drc,rtl,crossings`, 1,971 s for `drc`).
 
 ## Release 1.1
 
