@@ -73,14 +73,21 @@ proc read_flat_design {corner out} {
   }
   puts $out "  unannotated drivers left: $after"
 
-  # Outputs that drive nothing, such as the history read bits that drop out, carry no parasitics
+  # Outputs that drive nothing carry no parasitics: the history read bits that drop out (a net
+  # with the driver alone) and the spare cells' open outputs (no net at all). A net with an input
+  # pin or an output port is loaded, and a name that sta cannot find counts as loaded.
   set dangling 0
   set missing {}
   foreach line [split [capture report_parasitic_annotation -report_unannotated] "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
     set pin [get_pins -quiet $pin_name]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] == 1} {
+    if {![llength $pin]} {
+      lappend missing $pin_name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                             && ![llength [get_ports -quiet -of_objects $net -filter "direction != input"]])} {
       incr dangling
     } else {
       lappend missing $pin_name

@@ -89,7 +89,9 @@ proc leaf_worst {entry} {
 }
 
 # The cells that clock this leaf alone: the leaf's driver and each buffer above it whose
-# output drives nothing else
+# output drives nothing else. A memory's clock gate with one sink belongs to the chain too, so
+# that the padding buffers above it can be trimmed: in the third release 1.2 top the history
+# memory's leaf stopped at its gate at +37.4 ps at FF, and hold into the memory missed by 14.2 ps.
 proc leaf_chain {driver} {
   set chain [list $driver]
   set inst $driver
@@ -104,7 +106,7 @@ proc leaf_chain {driver} {
     set source [$net getFirstOutput]
     if {$sinks != 1 || $source eq "NULL"} break
     set above [$source getInst]
-    if {![regexp {^(BUF|INV)} [[$above getMaster] getName]] || [is_spare [$above getName]]} break
+    if {![regexp {^(BUF|INV|ICG)} [[$above getMaster] getName]] || [is_spare [$above getName]]} break
     lappend chain $above
     set inst $above
   }
