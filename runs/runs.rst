@@ -656,6 +656,33 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - *Global-route overflow of the top*
+   * - release 1.2 top, on the release 1.2 tile
+     - top
+     - flow cfcaa93, trim from 325daab (``build/wga_top``)
+     - synthesis to final, route 0 violations (58 minutes); trim reaches above the memory clock
+       gates (history memory +39.4 to +29.9 ps at FF); sign-off (``-j 8``): SIGNOFF FAIL, 30 passed,
+       hold -6.0 ps into the history memory's chip enable; drop 1.138%, 366.1 mW
+     - +6.22
+     - 0
+     - -6.01
+     - 18
+     - 0 (router), drc and lvs pass
+     - 5,963.9
+     - *Release 1.2: the top on the signed-off tile*
+   * - own checks on the release 1.2 build
+     - both
+     - 325daab
+     - spares, scan, reset, mutant 26, gated flops (95.7%) and summed drop (1.553%) pass;
+       check-layout fails the balance (+55.7 ps at SS); flat timing fails (setup -13.6 ps at SS,
+       hold -6.0 ps at FF); a tile SPEF without one net's parasitics fails the flat reader with 12
+       loaded drivers
+     - -13.6 (flat)
+     -
+     - -6.0 (flat)
+     -
+     -
+     -
+     - *Release 1.2: the top on the signed-off tile*
    * - CI, release 1.2 work
      - both
      - 57886b3 and f7fabdb
@@ -667,3 +694,16 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - *Release 1.2: first build with spare cells and decaps*
+   * - CI, release 1.2 tile and top
+     - both
+     - cfcaa93 and b5f19fa
+     - ``.ci/run`` in fresh clones with an empty HOME: cfcaa93 stopped in 68 s (SIGNOFF ERROR, a
+       pending row whose key named wga_top with a check that the configuration does not have);
+       b5f19fa passed in 1,054 s beside the top's route
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.2: closing the tile*

@@ -18,16 +18,17 @@ six result memories in two stacks of three around the egress window. `runs/wga_t
 sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
 byte for byte the same).*
 
-**Status: release 1.1 (commit 4a37809) is signed off; release 1.2's tile is signed off and its top is
-being built again on that tile.** One `make signoff` from a clean checkout of commit 4a37809 (empty
-`build/`, empty HOME, 3 h 37 min) gives SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own
-check passes (*Rebuild from a clean checkout*). Release 1.2 adds spare cells for metal-only changes and
-decaps at both levels, finds the tile's ECO nets by query, moves the tile's supply pins to the crossings
-of the top's M6 straps (the top's drop fell from 2.49% to 1.114% on the first release 1.2 top), and
-works the top's global-route overflow down at placement (157 to 10 in the flow, which stays open after
-three attempts). The release 1.2 tile (flow cfcaa93) gives SIGNOFF PASS wga_tile with 28 checks
-(*Release 1.2: closing the tile*); the top on it and the clean rebuild are still to run (section
-Release 1.2, work in progress). The figures below are release 1.1's unless a release 1.2 run is named.
+**Status: release 1.1 (commit 4a37809) is signed off; release 1.2 is not: its tile is signed off,
+and its top misses hold by 6.0 ps on one memory pin and the 30 ps clock balance.** One `make signoff`
+from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives SIGNOFF PASS
+wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean checkout*).
+Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the tile's ECO
+nets by query, moves the tile's supply pins to the crossings of the top's M6 straps, and works the
+top's global-route overflow down at placement (157 to 10 in the flow, which stays open after three
+attempts). The release 1.2 tile (flow cfcaa93) gives SIGNOFF PASS wga_tile with 28 checks (*Release
+1.2: closing the tile*). The top built on it (flow 325daab) fails only `slack` in its sign-off, on
+hold into the history memory at FF, and fails the own balance check (*Release 1.2: the top on the
+signed-off tile*). The figures below are release 1.1's unless a release 1.2 run is named.
 
 ## Targets and measured results
 
@@ -56,23 +57,27 @@ Release 1.2, work in progress). The figures below are release 1.1's unless a rel
 | idle / half power, gated flops | 15%, 58%, 90% | | 4.2% (15.3 mW), 54.9% (196.1 mW), 95.7% gated; memories estimated | `make power-ratios` in the clean build |
 | scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the clean build's netlists; four-state reset on the RTL (`make own-checks` in the clean build) |
 
-Release 1.2's first build (tile: flow ebc69dd, `signoff run signoff/wga_tile.toml -j 8`; top: flow 57886b3
-on that tile's views, `signoff run signoff/wga_top.toml --only` 15 checks; *Release 1.2: first build
-with spare cells and decaps*), and the release 1.2 tile (flow cfcaa93, `signoff run
-signoff/wga_tile.toml -j 6`; *Release 1.2: closing the tile*). Only the release 1.2 tile is signed off.
+Release 1.2's runs: the first build (tile: flow ebc69dd, `signoff run signoff/wga_tile.toml -j 8`; top:
+flow 57886b3 on that tile's views, `signoff run signoff/wga_top.toml --only` 15 checks; *Release 1.2:
+first build with spare cells and decaps*), the release 1.2 tile (flow cfcaa93, `signoff run
+signoff/wga_tile.toml -j 6`; *Release 1.2: closing the tile*) and the top on it (flow 325daab,
+`signoff run signoff/wga_top.toml -j 8`; *Release 1.2: the top on the signed-off tile*). Only the
+release 1.2 tile is signed off.
 
-| target | limit | first tile | release 1.2 tile | first top |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | fails `ir` and `clocks` (26 of 28 pass) | SIGNOFF PASS, 28 checks | 15 checks run with `--only`, all pass |
-| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +2.31 ps / +2.91 ps | +7.71 ps / +2.11 ps |
-| clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | 29.8 ps | passes |
-| static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 0.414% (VDD), 0.414% (VSS) | 1.107% (VDD), 1.114% (VSS); summed 1.640% with the first tile (`checks/layout/ir_sum.py` on both reports) |
-| power, full load | | 26.06 mW | 26.21 mW | 364.1 mW |
-| global-route overflow | 0 | 0 | 0 | 10 at the route stage |
-| router markers, LVS | clean | 0, lvs passes | 0, lvs passes | 0, lvs passes |
-| pins, pin order, outline | release 1.1's | | | `frozen` passes |
-| spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um; `make check-spares-tile` passes | 23 groups, 368 cells, farthest register 102.9 um (x + y) |
-| decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 17,088, 2,705 um2, 36.0% of the rows | 154,013, 45,648 um2, 87.1% of the rows |
+| target | limit | first tile | release 1.2 tile | first top | release 1.2 top |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | fails `ir` and `clocks` (26 of 28 pass) | SIGNOFF PASS, 28 checks | 15 checks run with `--only`, all pass | fails `slack` (30 of 31 pass) |
+| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +2.31 ps / +2.91 ps | +7.71 ps / +2.11 ps | +6.22 ps / -6.01 ps (one memory pin; +8.6 ps at TT) |
+| flat timing, 30 ps balance | 0; 30 ps | | | not run | fail: setup -13.6 ps at SS, hold -6.0 ps at FF; flops -16.4 to +55.7 ps at SS |
+| clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | 29.8 ps | passes | 38.5 ps |
+| static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 0.414% (VDD), 0.414% (VSS) | 1.107% (VDD), 1.114% (VSS) | 1.138% (VDD), 1.125% (VSS); summed 1.553% (`make check-ir-sum`) |
+| power, full load | | 26.06 mW | 26.21 mW | 364.1 mW | 366.1 mW |
+| global-route overflow | 0 | 0 | 0 | 10 at the route stage | 18 at the route stage |
+| router markers, DRC, LVS | clean | 0, lvs passes | 0, drc and lvs pass | 0, lvs passes | 0, drc and lvs pass |
+| pins, pin order, outline | release 1.1's | | | `frozen` passes | `frozen` passes |
+| spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) | the same; `make check-spares-top` passes |
+| decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 17,088, 2,705 um2, 36.0% of the rows | 154,013, 45,648 um2, 87.1% of the rows | 153,975, 45,631 um2, 87.0% of the rows |
+| utilization (routed) | | | 58.8% | | 67.1% |
 
 ## RTL freeze
 
@@ -124,9 +129,16 @@ Open, in the order in which they are to be worked:
 1. Release 1.2 is not signed off (section Release 1.2, work in progress). The tile is: SIGNOFF PASS
    wga_tile on flow cfcaa93, after its ECO learnt to buffer the far sinks of a detoured clock leaf and
    to re-drive endpoints behind a detoured buffer chain (*Release 1.2: closing the tile*). Its margins
-   are thin: setup +2.3 ps, hold +2.9 ps, port skew 43.7 ps against 47.15 ps. The top is being built
-   again on that tile; its full sign-off, the own checks and the clean `make signoff` with `--release`
-   are still to run.
+   are thin: setup +2.3 ps, hold +2.9 ps, port skew 43.7 ps against 47.15 ps. The top on that tile
+   (flow 325daab) misses hold at FF by 6.0 ps from `u_amax.history_enable` into the history memory's
+   chip enable: the memory's clock came out of routing 39 ps later than the tree stage had padded it,
+   the trim now reaches the padding above the memory's clock gate (-14.2 to -6.0 ps), and the delay
+   cell that would close it needs the ECO's cell mode, which routes the whole die again. The next step
+   is a hold margin at the memory clock pins for the repair stages before routing. The same top fails
+   the own 30 ps balance: its flops run from -16.4 to +55.7 ps around the tiles' flops at SS (+0.2 to
+   +36.2 ps at FF), timed flat; the tree stage aimed at 738.4 ps for the tiles' flops at SS where flat
+   timing puts them at 714.1 ps, which we have not yet traced. The clean `make signoff` with
+   `--release` is still to run.
 2. The top's global route still ends with overflow: 10 wire overflows in the flow's route stage (157 in
    release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
    (region adjustments, layer margins, a blockage) and padding round the overflowed gcells (10 to 11)
@@ -137,8 +149,8 @@ Open, in the order in which they are to be worked:
    puts repeaters on tile inputs over 240 ps, which flat timing then confirmed.
 4. `LANES = 16` is built only through detailed routing (setup -25.4 ps extracted before the ECO, where the LANES = 32 tile read -75.4 ps and its ECO closed it; *Tile sizing: LANES = 32 against LANES = 16*).
 5. The farthest top register from a top spare group is `tile_reset[1]` in the north band over column 1,
-   about 82 um away, since that area gets no group; every other top register is within about 42 um
-   (x + y).
+   102.9 um away (x + y), since that area gets no group; the mean over the top's 4,389 registers is
+   15.8 um (`make check-spares-top` on the release 1.2 top).
 
 ## Release 1.2, work in progress
 
@@ -173,10 +185,14 @@ The first tile of release 1.2 signed off 26 of 28 checks (`signoff run signoff/w
 setup +3.18 ps, hold +2.12 ps, 26.06 mW, failing `ir` and `clocks`. The release 1.2 tile, built with
 0.216 um M5 straps and closed by the ECO above, gives SIGNOFF PASS wga_tile (flow cfcaa93): setup
 +2.31 ps, hold +2.91 ps, drop 0.414%, clock slew 29.8 ps at TT, 26.211 mW. The top's assumed tile
-power (`TOP_TILE_POWER_MW`) is 26.21 mW, that tile's figure. A second top on the intermediate tile
-build (before the enable fix) routed to 0 violations with 10 overflows again and read setup +8.2 ps
-and hold +1.1 ps at its final stage; `drc`, `rtl` and `crossings`, which had not run on a 1.2 top,
-passed on it (`signoff run signoff/wga_top.toml --only drc,rtl,crossings`, 1,971 s for `drc`).
+power (`TOP_TILE_POWER_MW`) is 26.21 mW, that tile's figure.
+
+The top built on that tile (flow 325daab) routed to 0 violations with 18 global-route overflows left,
+and its sign-off passes 30 of 31 checks, `frozen`, `drc`, `lvs`, `equiv`, `ir` (1.138%) and `power`
+(366.1 mW) among them; it fails `slack` on one hold path into the history memory (-6.0 ps at FF). The
+own checks pass except the 30 ps balance and flat timing (*Release 1.2: the top on the signed-off
+tile*). `make power-ratios` had not finished when these figures were written. CI (`.ci/run`) passed in
+a fresh clone with an empty HOME at b5f19fa (1,054 s).
 
 ## Release 1.1
 
