@@ -114,3 +114,6 @@ registers at 738.4 ps for the tiles' flops at SS (the tile's clock model at its 
 and flat timing puts the tiles' flops at 714.1 ps, so the top's registers run about 20 ps late on
 average (mean 734.2 ps) and a port path into a tile loses that much. We have not traced why the
 model and flat timing differ by 24 ps on this tile.
+
+``runs/wga_top_release_1_2_second.png`` is this top's final layout with its spare groups labelled,
+drawn by its final stage (``flow/top/picture.tcl``).
