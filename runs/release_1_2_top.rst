@@ -94,6 +94,8 @@ check-scan-tile/top    pass    4 tile chains, 24 top chains
 check-reset-tile/top   pass    no X after reset on the judged outputs
 check-mutant-26        pass    the k-induction proof
 gated-flops            pass    95.7% of 50,721 flops gated
+power-ratios           pass    full 360.3 mW, idle 16.2 mW (4.4% of the standard cells'),
+                               half 198.1 mW (55.0%); memories estimated
 check-ir-sum           pass    summed 1.553% (VDD: top 1.138%, tile 0.414%) against 3%
 check-layout           fail    top flops -16.4 to +55.7 ps around the tiles' flops at SS and
                                +0.2 to +36.2 ps at FF, timed flat, against 30 ps

@@ -78,6 +78,7 @@ release 1.2 tile is signed off.
 | spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) | the same; `make check-spares-top` passes |
 | decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 17,088, 2,705 um2, 36.0% of the rows | 154,013, 45,648 um2, 87.1% of the rows | 153,975, 45,631 um2, 87.0% of the rows |
 | utilization (routed) | | | 58.8% | | 67.1% |
+| idle / half power, gated flops | 15%, 58%, 90% | | | | 4.4% (16.2 mW), 55.0% (198.1 mW), 95.7% (`make power-ratios`; memories estimated) |
 
 ## RTL freeze
 
@@ -191,7 +192,7 @@ The top built on that tile (flow 325daab) routed to 0 violations with 18 global-
 and its sign-off passes 30 of 31 checks, `frozen`, `drc`, `lvs`, `equiv`, `ir` (1.138%) and `power`
 (366.1 mW) among them; it fails `slack` on one hold path into the history memory (-6.0 ps at FF). The
 own checks pass except the 30 ps balance and flat timing (*Release 1.2: the top on the signed-off
-tile*). `make power-ratios` had not finished when these figures were written. CI (`.ci/run`) passed in
+tile*). `make power-ratios` passes: 360.3 mW at full load, idle 4.4% of the standard cells' full-load power (16.2 mW), half load 55.0% (198.1 mW), 95.7% of flops gated. CI (`.ci/run`) passed in
 a fresh clone with an empty HOME at b5f19fa (1,054 s).
 
 ## Release 1.1
