@@ -696,10 +696,10 @@ fast corner (FF). A blank cell was not measured in that run.
      - *Release 1.2: first build with spare cells and decaps*
    * - CI, release 1.2 tile and top
      - both
-     - cfcaa93 and b5f19fa
+     - cfcaa93, b5f19fa and cab3670
      - ``.ci/run`` in fresh clones with an empty HOME: cfcaa93 stopped in 68 s (SIGNOFF ERROR, a
        pending row whose key named wga_top with a check that the configuration does not have);
-       b5f19fa passed in 1,054 s beside the top's route
+       b5f19fa passed in 1,054 s beside the top's route; cab3670 passed in 903 s
      -
      -
      -

@@ -193,7 +193,8 @@ and its sign-off passes 30 of 31 checks, `frozen`, `drc`, `lvs`, `equiv`, `ir` (
 (366.1 mW) among them; it fails `slack` on one hold path into the history memory (-6.0 ps at FF). The
 own checks pass except the 30 ps balance and flat timing (*Release 1.2: the top on the signed-off
 tile*). `make power-ratios` passes: 360.3 mW at full load, idle 4.4% of the standard cells' full-load power (16.2 mW), half load 55.0% (198.1 mW), 95.7% of flops gated. CI (`.ci/run`) passed in
-a fresh clone with an empty HOME at b5f19fa (1,054 s).
+fresh clones with an empty HOME at b5f19fa (1,054 s) and at cab3670 (903 s); the commits after cab3670
+change only documents and the run record.
 
 ## Release 1.1
 
