@@ -99,3 +99,7 @@ Its sign-off (``signoff run signoff/wga_tile.toml -j 6``, without ``--record``):
 The tile draws 26.211 mW at full load (25.97 mW in release 1.1), and ``TOP_TILE_POWER_MW`` is set to
 26.21. The margins are thin: setup 2.3 ps, hold 2.9 ps (which the top's flat timing judges again in each
 copy) and the port skew 43.7 ps against 47.15 ps.
+
+``runs/wga_tile_release_1_2_signed_off.png`` is this tile's final layout with its 16 spare groups
+marked, drawn by ``flow/tile/images.tcl`` from a copy of its final database (the script's GUI session
+was stopped by a time-out after it had written its pictures).

@@ -669,11 +669,25 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,963.9
      - *Release 1.2: the top on the signed-off tile*
+   * - release 1.2 top before the trim change
+     - top
+     - flow cfcaa93 (``build/wga_top``, replaced)
+     - synthesis to final; ECO hold -14.2 ps into the history memory's chip enable (leaf +39.4 ps
+       at FF, trim stopped at its clock gate); its full sign-off was stopped after 3 minutes for
+       the trim change
+     - +6.2 (final stage)
+     - 0
+     - -14.16
+     - 18
+     - 0 (router)
+     -
+     - *Release 1.2: the top on the signed-off tile*
    * - own checks on the release 1.2 build
      - both
      - 325daab
      - spares, scan, reset, mutant 26, gated flops (95.7%) and summed drop (1.553%) pass;
-       check-layout fails the balance (+55.7 ps at SS); flat timing fails (setup -13.6 ps at SS,
+       check-layout first failed on the flat reader (3,010 spare outputs counted as loaded), then
+       fails the balance (+55.7 ps at SS); flat timing fails (setup -13.6 ps at SS,
        hold -6.0 ps at FF); a tile SPEF without one net's parasitics fails the flat reader with 12
        loaded drivers
      - -13.6 (flat)
