@@ -192,9 +192,11 @@ The top built on that tile (flow 325daab) routed to 0 violations with 18 global-
 and its sign-off passes 30 of 31 checks, `frozen`, `drc`, `lvs`, `equiv`, `ir` (1.138%) and `power`
 (366.1 mW) among them; it fails `slack` on one hold path into the history memory (-6.0 ps at FF). The
 own checks pass except the 30 ps balance and flat timing (*Release 1.2: the top on the signed-off
-tile*). `make power-ratios` passes: 360.3 mW at full load, idle 4.4% of the standard cells' full-load power (16.2 mW), half load 55.0% (198.1 mW), 95.7% of flops gated. CI (`.ci/run`) passed in
-fresh clones with an empty HOME at b5f19fa (1,054 s) and at cab3670 (903 s); the commits after cab3670
-change only documents and the run record.
+tile*). `make power-ratios` passes: 360.3 mW at full load, idle 4.4% of the standard cells' full-load power (16.2 mW), half load 55.0% (198.1 mW), 95.7% of flops gated.
+`signoff/pending` lists the hold miss, the balance, flat timing and the global-route overflow, each with
+its figure; with them the top's `slack` reads OPEN. Layout pictures: `runs/wga_tile_release_1_2_signed_off.png`
+(tile) and `runs/wga_top_release_1_2_second.png` (top). CI (`.ci/run`) passed in fresh clones with an
+empty HOME at b5f19fa (1,054 s) and at cab3670 (903 s), before the pending rows of commit b307fd7.
 
 ## Release 1.1
 
