@@ -710,10 +710,11 @@ fast corner (FF). A blank cell was not measured in that run.
      - *Release 1.2: first build with spare cells and decaps*
    * - CI, release 1.2 tile and top
      - both
-     - cfcaa93, b5f19fa and cab3670
+     - cfcaa93, b5f19fa, cab3670 and e7a9454
      - ``.ci/run`` in fresh clones with an empty HOME: cfcaa93 stopped in 68 s (SIGNOFF ERROR, a
        pending row whose key named wga_top with a check that the configuration does not have);
-       b5f19fa passed in 1,054 s beside the top's route; cab3670 passed in 903 s
+       b5f19fa passed in 1,054 s beside the top's route; cab3670 passed in 903 s; e7a9454, with
+       the pending rows of the top's misses, passed in 811 s
      -
      -
      -

@@ -196,7 +196,8 @@ tile*). `make power-ratios` passes: 360.3 mW at full load, idle 4.4% of the stan
 `signoff/pending` lists the hold miss, the balance, flat timing and the global-route overflow, each with
 its figure; with them the top's `slack` reads OPEN. Layout pictures: `runs/wga_tile_release_1_2_signed_off.png`
 (tile) and `runs/wga_top_release_1_2_second.png` (top). CI (`.ci/run`) passed in fresh clones with an
-empty HOME at b5f19fa (1,054 s) and at cab3670 (903 s), before the pending rows of commit b307fd7.
+empty HOME at b5f19fa (1,054 s), cab3670 (903 s) and e7a9454 (811 s, with the pending rows); later
+commits change only documents.
 
 ## Release 1.1
 
