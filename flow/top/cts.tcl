@@ -244,7 +244,8 @@ proc latest_leaf {} {
 
 # Balance
 # Delay buffers go in front of the early side's root, the register tree's or the tile
-# trunk's, until the latest leaf is within half a buffer of the tiles' flops at SS.
+# trunk's, until the latest leaf is within half a buffer of the tiles' flops at SS, less the
+# correlation offset (flow/top/tree.tcl).
 # Every earlier leaf is then padded up to them, so the registers do not spread by the
 # builder's skew (120 ps at SS before).
 set root [register_root]
@@ -253,7 +254,7 @@ set delay_cell BUFx4_ASAP7_75t_L
 set added 0
 set step 20.0
 while {$added < 40} {
-  set gap [expr {[tile_flop_mean slow] - [latest_leaf]}]
+  set gap [expr {[tree_target slow] - [latest_leaf]}]
   if {abs($gap) < $step / 2} break
   set early [expr {$gap > 0 ? $root : $trunk_root}]
   set input [clock_input $early]
@@ -263,7 +264,7 @@ while {$added < 40} {
     -location [list [um $x] [um $y]] -buffer_name clk_balance_$added -net_name clk_balance
   incr added
   estimate_parasitics -placement
-  set step [expr {max(5.0, abs($gap - ([tile_flop_mean slow] - [latest_leaf])))}]
+  set step [expr {max(5.0, abs($gap - ([tree_target slow] - [latest_leaf])))}]
 }
 puts $report "balance buffers: $added"
 detailed_placement
@@ -284,9 +285,9 @@ puts $report "padding buffers: $pads"
 foreach corner {slow fast} {
   set arrivals [dict values [leaf_arrivals $leaves $corner]]
   set memory_arrivals [dict values [leaf_arrivals $memory_leaves $corner]]
-  puts $report [format "leaves at %s: %.1f to %.1f ps, memories %.1f to %.1f ps, against the tiles' flops at %.1f ps" \
+  puts $report [format "leaves at %s: %.1f to %.1f ps, memories %.1f to %.1f ps, against the tiles' flops at %.1f ps, aimed at %.1f ps" \
     $corner [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals] [tile_flop_mean $corner]]
+    [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals] [tile_flop_mean $corner] [tree_target $corner]]
 }
 balance_line "padded"
 

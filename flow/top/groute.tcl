@@ -64,7 +64,27 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The second pass keeps 25 ps of hold in hand: in flow 2560199 scan links and w_type lost up
 # to 36 ps of hold from this stage to extraction, and the ECO's delay cells are the costly fix.
 set hold_margin [expr {$groute_stage eq "regroute" ? 25 : 15}]
+# The memories' clock pins keep 40 ps more: their clocks came out of routing later against
+# their registers than this stage reads them. In flow 325daab the history memory's clock read
+# 39 ps later against the tiles' flops after routing than the tree stage had padded it, and its
+# ce_in, left here with its 25 ps, read -22.5 ps of hold at FF after routing and -6.0 ps after
+# the trim. The extra margin is a clock uncertainty on those pins for this repair alone. A pin's
+# uncertainty stands in for the clock's, so the clock's own setup and hold uncertainties are read
+# from the SDC and set on the pins as well.
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
+if {[llength $memory_clock_pins] != 13} { error "expected 13 memory clock pins, found [llength $memory_clock_pins]" }
+set sdc_channel [open [file join [file dirname $::env(FLOW_SDC)] wga_top.sdc]]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+foreach kind {setup hold} {
+  if {![regexp "set_clock_uncertainty -$kind (\[0-9.\]+) \\\[get_clocks clk\\\]" $sdc_text -> clock_uncertainty($kind)]} {
+    error "no $kind uncertainty on clk in wga_top.sdc"
+  }
+}
+set_clock_uncertainty -setup $clock_uncertainty(setup) $memory_clock_pins
+set_clock_uncertainty -hold [expr {$clock_uncertainty(hold) + 40.0}] $memory_clock_pins
 repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -verbose
+unset_clock_uncertainty -setup -hold $memory_clock_pins
 
 # Repeaters on tile inputs over 240 ps (flow/top/flatfix.tcl), legalised below. Their nets have
 # no global route in this session; the next global route takes them in.

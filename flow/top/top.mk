@@ -45,7 +45,7 @@ TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_OPENROAD = cd $(TOP_ROOT) && $(TOP_ENV) $(TOP_TIME) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-grt top-cts top-groute top-regroute top-route top-trim top-eco top-final top-force-stamps
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-groute top-regroute top-route top-trim top-eco top-final top-force-stamps top-tree-correlation
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
@@ -101,6 +101,12 @@ $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/grt.odb $(TOP_BUI
 # target variable does (synthesis, floorplan and placement of the fourth run took eight that way).
 $(TOP_BUILD)/synth.odb $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb: private TOP_THREADS = 8
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/trim.odb $(TOP_BUILD)/eco.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+
+# The tree stage's correlation offset, measured on the routed top (flow/top/tree_correlation.tcl)
+top-tree-correlation: $(TOP_BUILD)/route.odb
+	$(TOP_OPENROAD) $(TOP_FLOW)/tree_correlation.tcl > $(TOP_BUILD)/logs/tree_correlation.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/tree_correlation.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/tree_correlation.txt
 
 # The trim stage writes its SPEF beside its database
 $(TOP_BUILD)/trim.spef: $(TOP_BUILD)/trim.odb

@@ -20,6 +20,21 @@ proc tile_insertion {lib} {
 set insertion(slow) [tile_insertion $::env(TILE_LIB)]
 set insertion(fast) [tile_insertion $::env(TILE_FAST_LIB)]
 
+# Correlation offset of the tree against the tiles' trunk
+# The tree stage pads on the placement estimate, which reads the tiles' trunk (200 um nets with
+# few neighbours, on M4 to M6 once routed) slower than extraction does, and more so than the
+# register tree's leaves. On the release 1.2 top (flow 325daab), flow/top/tree_correlation.tcl
+# put each leaf's arrival less the tiles' flops 13.4 ps (SS) and 20.2 ps (FF) lower on the
+# estimate than extracted against the tiles' clock model, on the mean, so the leaves came out
+# of routing late; the trim's Vt swaps left 166 of 505 leaves outside 20 ps, and the registers
+# ran 16.4 ps early to 55.7 ps late around the tiles' flops, timed flat at SS. The tree aims
+# each leaf that much before the tiles' flops on the estimate.
+set tree_correlation(slow) -13.4
+set tree_correlation(fast) -20.2
+proc tree_target {corner} {
+  return [expr {[tile_flop_mean $corner] + $::tree_correlation($corner)}]
+}
+
 # Arrival of the rising edge at a pin, in ps, at one corner
 proc pin_arrival {pin corner} {
   sta::worst_slack_cmd max
@@ -174,13 +189,14 @@ proc pad_leaf {driver count tag} {
 
 
 # Pads a leaf needs: the first round pads to just short of the tiles' flops at SS; later
-# rounds take the number, none to most, that leaves the smaller of the errors at SS and FF,
+# rounds take the number, none to most, that leaves the smaller of the errors at SS and FF
+# (each against the tiles' flops with the correlation offset above),
 # since a leaf's own cells and wires scale otherwise from SS to FF than the pads (about
 # 22 ps at SS and 13.6 ps at FF each). The memories aim 10 ps early, which gives their
 # reads more time and stays inside the 30 ps window at both corners.
 proc leaf_needs {round most} {
-  set target(slow) [tile_flop_mean slow]
-  set target(fast) [tile_flop_mean fast]
+  set target(slow) [tree_target slow]
+  set target(fast) [tree_target fast]
   set needs {}
   foreach {group offset} [list [clock_leaves] 0.0 [memory_leaves] -10.0] {
     set fast_arrivals [leaf_arrivals $group fast]
