@@ -97,12 +97,14 @@ proc allowance {path check} {
   return $extra
 }
 
-# The path with the least slack after its allowance, and that slack: {path slack}
-proc worst_allowed {check margin} {
+# The path with the least slack after its allowance, and that slack: {path slack}; paths to the
+# endpoints named in skip are passed over
+proc worst_allowed {check margin {skip {}}} {
   set reach [expr {$margin + 50.0}]
   set worst ""
   set worst_slack 1e9
   foreach path [find_timing_paths -path_delay $check -slack_max $reach -group_path_count 3000 -endpoint_path_count 1] {
+    if {[llength $skip] && [get_full_name [get_property $path endpoint]] in $skip} continue
     set slack [expr {[get_property $path slack] - [allowance $path $check]}]
     if {$slack < $worst_slack} {
       set worst $path
@@ -267,11 +269,25 @@ proc flat_setup_swaps {report setup_margin hold_floor} {
 # A cell on a hold miss, the launching flop included, goes to its slower twin (SLVT to LVT, LVT
 # to RVT), which has the same layout, so no wire moves and no route is needed. A swap that does
 # not help or takes setup below its floor is taken back.
+# An endpoint with no cell left to swap is set aside with its slack, and the swaps go on to the
+# next worst path (in flow 371245b the stage stopped at an input path that needed a delay cell,
+# -16.6 ps, and left four register paths at FF from -4.6 to -0.1 ps untouched). No swap may
+# take a set-aside endpoint below the slack it was set aside with.
+proc set_aside_holds {given_up} {
+  dict for {name entry} $given_up {
+    lassign $entry slack extra
+    set now [get_property [get_pins $name] slack_min]
+    if {![string is double -strict $now] || $now - $extra < $slack - 0.2} { return 0 }
+  }
+  return 1
+}
+
 proc flat_hold_swaps {report hold_target setup_floor} {
   set hold_tried {}
   set hold_swaps 0
+  set given_up {}
   for {set round 0} {$round < 50} {incr round} {
-    lassign [worst_allowed min $hold_target] worst before
+    lassign [worst_allowed min $hold_target [dict keys $given_up]] worst before
     if {$worst eq "" || $before >= $hold_target} break
     set extra [allowance $worst min]
     set endpoint [get_property $worst endpoint]
@@ -289,7 +305,8 @@ proc flat_hold_swaps {report hold_target setup_floor} {
       replace_cell $cell $slower
       set after [get_property $endpoint slack_min]
       if {[string is double -strict $after]} { set after [expr {$after - $extra}] }
-      if {![string is double -strict $after] || $after <= $before + 0.2 || [sta::worst_slack -max] < $setup_floor} {
+      if {![string is double -strict $after] || $after <= $before + 0.2 || [sta::worst_slack -max] < $setup_floor
+          || ![set_aside_holds $given_up]} {
         replace_cell $cell $master
         continue
       }
@@ -302,7 +319,7 @@ proc flat_hold_swaps {report hold_target setup_floor} {
     if {!$swapped_one} {
       puts $report [format "hold: no cell left to swap on the path to %s, %.1f ps after its allowance" \
         [get_full_name $endpoint] $before]
-      break
+      dict set given_up [get_full_name $endpoint] [list $before $extra]
     }
   }
   return $hold_swaps
@@ -465,7 +482,7 @@ proc worst_allowed_slack {check margin} {
 
 # Faster twins on the worst setup paths, off the cells in keep, until setup after its allowance
 # is back at setup_floor; returns {swapped cells and their old masters} or "" when it falls short
-proc recover_setup {report keep setup_margin setup_floor hold_floor} {
+proc recover_setup {report keep setup_margin setup_floor hold_floor {given_up {}}} {
   set undo {}
   set tried {}
   for {set step 0} {$step < 8} {incr step} {
@@ -497,7 +514,7 @@ proc recover_setup {report keep setup_margin setup_floor hold_floor} {
     set name [get_full_name $candidate]
     lappend tried $name
     replace_cell $candidate ${candidate_base}_ASAP7_75t_SL
-    if {[worst_allowed_slack min $hold_floor] < $hold_floor} {
+    if {[lindex [worst_allowed min $hold_floor [dict keys $given_up]] 1] < $hold_floor || ![set_aside_holds $given_up]} {
       replace_cell $candidate $candidate_master
       continue
     }
@@ -516,8 +533,9 @@ proc flat_hold_trades {report hold_target setup_margin} {
   set setup_floor [expr {min([worst_allowed_slack max $setup_margin], $setup_margin)}]
   set moves 0
   set tried {}
-  for {set round 0} {$round < 10} {incr round} {
-    lassign [worst_allowed min $hold_target] worst before
+  set given_up {}
+  for {set round 0} {$round < 20} {incr round} {
+    lassign [worst_allowed min $hold_target [dict keys $given_up]] worst before
     if {$worst eq "" || $before >= $hold_target} break
     set extra [allowance $worst min]
     set endpoint [get_property $worst endpoint]
@@ -556,12 +574,12 @@ proc flat_hold_trades {report hold_target setup_margin} {
         continue
       }
       set after [expr {$after - $extra}]
-      set hold_floor [expr {min([worst_allowed_slack min $hold_target], $hold_target)}]
-      if {$hold_floor < $before} {
+      set hold_floor [expr {min([lindex [worst_allowed min $hold_target [dict keys $given_up]] 1], $hold_target)}]
+      if {$hold_floor < $before || ![set_aside_holds $given_up]} {
         replace_cell $cell $master
         continue
       }
-      lassign [recover_setup $report $keep $setup_margin $setup_floor $hold_floor] verdict recovery
+      lassign [recover_setup $report $keep $setup_margin $setup_floor $hold_floor $given_up] verdict recovery
       if {$verdict ne "ok"} {
         replace_cell $cell $master
         puts $report "hold trade: $name kept as $master, setup after its allowance not restored"
@@ -576,7 +594,7 @@ proc flat_hold_trades {report hold_target setup_margin} {
     }
     if {!$moved} {
       puts $report [format "hold trade: nothing left on the path to %s, %.1f ps after its allowance" $endpoint_name $before]
-      break
+      dict set given_up $endpoint_name [list $before $extra]
     }
   }
   return $moves
