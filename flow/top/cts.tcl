@@ -252,34 +252,44 @@ set root [register_root]
 puts $report "register tree root [$root getName] ([[$root getMaster] getName])"
 set delay_cell BUFx4_ASAP7_75t_L
 set added 0
-set step 20.0
-while {$added < 40} {
-  set gap [expr {[tree_target slow] - [latest_leaf]}]
-  if {abs($gap) < $step / 2} break
-  set early [expr {$gap > 0 ? $root : $trunk_root}]
-  set input [clock_input $early]
-  lassign [$early getLocation] x y
-  insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] \
-    -load_pins [get_pins "[$early getName]/[[$input getMTerm] getName]"] \
-    -location [list [um $x] [um $y]] -buffer_name clk_balance_$added -net_name clk_balance
-  incr added
-  estimate_parasitics -placement
-  set step [expr {max(5.0, abs($gap - ([tree_target slow] - [latest_leaf])))}]
-}
-puts $report "balance buffers: $added"
-detailed_placement
-estimate_parasitics -placement
-balance_line "balanced"
-
-# Padding in rounds, since each pad also loads the net above it
 set pads 0
-for {set round 0} {$round < 3} {incr round} {
-  set padded [pad_round $round c$round]
-  puts $report "padding round $round: $padded buffers"
-  incr pads $padded
-  if {!$padded} break
+# The pads load the branches above them, so the latest leaf can end later than the balance left
+# it: in flow 371245b it was 729.8 ps at SS before padding and 743.7 ps after, 18.7 ps after the
+# aim, and those leaves (the amax block's gated subtrees) left routing 37 ps after the tiles'
+# flops, where the trim's swaps could not reach. When the latest leaf ends more than half a
+# buffer after the aim, a second pass balances and pads again.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set step 20.0
+  while {$added < 40} {
+    set gap [expr {[tree_target slow] - [latest_leaf]}]
+    if {abs($gap) < $step / 2} break
+    set early [expr {$gap > 0 ? $root : $trunk_root}]
+    set input [clock_input $early]
+    lassign [$early getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] \
+      -load_pins [get_pins "[$early getName]/[[$input getMTerm] getName]"] \
+      -location [list [um $x] [um $y]] -buffer_name clk_balance_$added -net_name clk_balance
+    incr added
+    estimate_parasitics -placement
+    set step [expr {max(5.0, abs($gap - ([tree_target slow] - [latest_leaf])))}]
+  }
+  puts $report "pass $pass: balance buffers: $added"
   detailed_placement
   estimate_parasitics -placement
+  balance_line "pass $pass balanced"
+
+  # Padding in rounds, since each pad also loads the net above it
+  for {set round 0} {$round < 3} {incr round} {
+    set padded [pad_round $round [expr {$pass ? "p${pass}c$round" : "c$round"}]]
+    puts $report "pass $pass padding round $round: $padded buffers"
+    incr pads $padded
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set over [expr {[latest_leaf] - [tree_target slow]}]
+  puts $report [format "pass %d: latest leaf %+.1f ps from the aim at SS" $pass $over]
+  if {$over < 11.0} break
 }
 puts $report "padding buffers: $pads"
 foreach corner {slow fast} {

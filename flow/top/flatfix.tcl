@@ -163,15 +163,20 @@ proc undo_insert {buffer} {
 # tile pin is seen only by flat timing: scan_in[1] reached tile 0_0's scan_in[2] through about
 # 250 um from its port buffer at 332 ps (359 ps at its worst edge, against the cells' 320 ps),
 # and read -36.1 ps flat (fifth run). The tile inputs over 240 ps at SS, which leaves the tile's
-# own wire room under the limit, each get a buffer midway between driver and pin. Returns
-# {names nets} of the new cells and the nets that they touch.
-proc tile_repeaters {report prefix {limit 240.0}} {
+# own wire room under the limit, each get a buffer midway between driver and pin. The tiles' scan
+# inputs take a tighter limit, 100 ps: the first cell behind each is one of the tile's hold
+# buffers, whose delay grows steeply with its input's transition. In flow 535d232 scan_in[1]
+# reached tile 0_0's scan_in[2] at 293 ps, under the 240 ps limit before routing; the buffer
+# behind it took 176 ps and flat timing missed setup by 9.3 ps at SS. Returns {names nets} of the
+# new cells and the nets that they touch.
+proc tile_repeaters {report prefix {limit 240.0} {scan_limit 100.0}} {
   set inserted {}
   set touched {}
   set count 0
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == wga_tile" *] -filter "direction == input"] {
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $limit} continue
+    set pin_limit [expr {[regexp {/scan_in\[\d+\]$} [get_full_name $pin]] ? $scan_limit : $limit}]
+    if {![string is double -strict $slew] || $slew <= $pin_limit} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
@@ -358,10 +363,12 @@ proc flat_slew_swaps {report hold_floor} {
       set cell [get_cells -of_objects $pin]
       set cell_name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {$cell_name in $slew_tried || [is_spare $cell_name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+      # A cell may take a second step in a later round (RVT to LVT, then SLVT): in flow 535d232 two
+      # pins stayed at 324 and 332 ps at SS after one step, timed flat
+      if {"$cell_name $master" in $slew_tried || [is_spare $cell_name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
       set faster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]
       if {[get_lib_cells -quiet */$faster] eq ""} continue
-      lappend slew_tried $cell_name
+      lappend slew_tried "$cell_name $master"
       replace_cell $cell $faster
       if {[sta::worst_slack -min] < $hold_floor} {
         replace_cell $cell $master

@@ -23,14 +23,17 @@ set insertion(fast) [tile_insertion $::env(TILE_FAST_LIB)]
 # Correlation offset of the tree against the tiles' trunk
 # The tree stage pads on the placement estimate, which reads the tiles' trunk (200 um nets with
 # few neighbours, on M4 to M6 once routed) slower than extraction does, and more so than the
-# register tree's leaves. On the release 1.2 top (flow 325daab), flow/top/tree_correlation.tcl
-# put each leaf's arrival less the tiles' flops 13.4 ps (SS) and 20.2 ps (FF) lower on the
-# estimate than extracted against the tiles' clock model, on the mean, so the leaves came out
-# of routing late; the trim's Vt swaps left 166 of 505 leaves outside 20 ps, and the registers
-# ran 16.4 ps early to 55.7 ps late around the tiles' flops, timed flat at SS. The tree aims
-# each leaf that much before the tiles' flops on the estimate.
-set tree_correlation(slow) -13.4
-set tree_correlation(fast) -20.2
+# register tree's leaves. flow/top/tree_correlation.tcl measures, on a routed top, each leaf's
+# arrival less the tiles' flops on the estimate against the same extracted with the tiles' clock
+# model. On the release 1.2 top (flow 325daab, no offset) the estimate read 13.4 ps (SS) and
+# 20.2 ps (FF) low on the mean, the leaves left routing late, the trim's Vt swaps left 166 of 505
+# leaves outside 20 ps, and the registers ran 16.4 ps early to 55.7 ps late around the tiles'
+# flops, timed flat at SS. With those two figures as the offset (flow 371245b) the tree came out
+# with fewer pads and the estimate read 18.6 ps and 24.4 ps low (standard deviations 16.5 and
+# 12.8 ps); the offset is now that second measurement. The tree aims each leaf that much before
+# the tiles' flops on the estimate.
+set tree_correlation(slow) -18.6
+set tree_correlation(fast) -24.4
 proc tree_target {corner} {
   return [expr {[tile_flop_mean $corner] + $::tree_correlation($corner)}]
 }
