@@ -308,6 +308,26 @@ reference at SS, and within 14.5 ps before and 18.4 ps after it at FF, on the pl
 Extracted, the same tree spreads over 78 ps at SS, and no setting of the estimate predicts the leaves to
 better than a 9 ps standard deviation, so padding before routing cannot hold the 30 ps window.
 
+The estimate is also off on the mean, and by more on the tiles' trunk than on the register tree. On the
+release 1.2 top (flow 325daab) the placement estimate put the tiles' flops at 738.4 ps at SS and 457.4 ps
+at FF, where extraction and the tile's clock model put them at 676.9 ps and 409.4 ps: the trunk's long
+nets (about 200 um each, routed on M4 to M6 with few neighbours) carry 0.08 to 0.18 fF/um extracted
+against the 0.17 fF/um of the estimate's M5, and the clock port's net read 24.0 fF against 15.8 fF. Each
+leaf's arrival less the tiles' flops came out 13.4 ps (SS) and 20.2 ps (FF) lower on the estimate than
+extracted, on the mean (standard deviations 13.9 and 10.5 ps), so the leaves left routing late and the
+trim's Vt swaps left 166 of 505 leaves outside the window. Scaling the estimate's clock wire capacitance
+does not help (a trial on the same routed top, not part of the flow): at 0.137 fF/um, the mean of the
+extracted clock nets over 20 um, the error on the mean grows to 24.9 ps at SS, since the register tree's
+own wires speed up on the estimate more than they do extracted. The tree stage therefore aims each leaf,
+and the balance step the latest leaf, before the tiles' flops by a correlation offset
+(``tree_correlation`` in ``flow/top/tree.tcl``). ``make top-tree-correlation`` measures it on a routed
+top (``flow/top/tree_correlation.tcl``, which writes ``reports/tree_correlation.txt``). With the first
+offset the tree had fewer pads and the measurement gave 18.6 ps and 24.4 ps (flow 371245b), which is the
+offset now. The pads load the branches above them, so the latest leaf can end after the aim once padded
+(743.7 ps against 725.0 ps at SS in that build, the amax block's gated subtrees, which left routing
+37 ps after the tiles' flops); a second balance and padding pass follows when it ends more than half a
+buffer late. The records are in *Release 1.2: the top's tree correlated with extraction*.
+
 The trim stage (``top-trim``) therefore runs on the extracted routes, between detailed routing and the
 ECO. It reads the route SPEF before the SDC, places the tiles' flops at each tile pin plus the tile's
 insertion table at that pin's transition, and takes every register or memory leaf whose earliest or
@@ -391,11 +411,13 @@ Flow stages
    need 50 to 130 ps at FF.
 #. ``top-groute`` and ``top-regroute`` route globally with CUGR, with 25% of M2 to M5 and 10% of M6 and M7
    kept free, and repair slew and capacitance with 10% in hand, setup with 15 ps and hold with 15 ps
-   (25 ps in the second pass). Each pass runs in a session of its own, since a second CUGR run in one
+   (25 ps in the second pass; 40 ps more at the 13 memory clock pins, set as a clock uncertainty on
+   those pins for the hold repair alone). Each pass runs in a session of its own, since a second CUGR run in one
    session counts the first one's wires again. Each pass repairs to port budgets that carry the
    flat-timing allowances below (in the session only; the SDC keeps the specification's budgets), puts HB
    delay cells in front of the latest pin of each hold miss that the stock repair leaves, and a BUFx8
-   midway on each tile input over 240 ps at SS. The stock repair buffers a driver's whole net, and the
+   midway on each tile input over 240 ps at SS, or over 100 ps on a tile's scan input, where the tile's
+   first cell is a hold buffer whose delay grows steeply with its input's transition. The stock repair buffers a driver's whole net, and the
    ingress control registers, clocked about 58 ps after the port budgets' reference at FF, share their
    w_type drivers with the setup-critical w_type paths.
 #. ``top-route`` routes the repaired placement globally with CUGR, stops when setup is below -20 ps,
@@ -408,7 +430,9 @@ Flow stages
    setup-critical path, a hold trade follows: the capturing flop takes its other Vt (its hold time is
    shorter at SLVT), or the shared cell takes its slower twin and the cells of the setup path that are not
    on the hold path take their SLVT twins until setup after its allowance is back at its floor; a trade
-   that cannot restore setup is taken back whole. On the sixth run's routes ten such swaps took flat
+   that cannot restore setup is taken back whole. An endpoint with nothing left to swap is set aside with
+   its slack, which no later swap may lower, and the swaps go on to the next path. A cell over the slew
+   limit may take a second step (RVT to LVT, then SLVT). On the sixth run's routes ten such swaps took flat
    hold at FF from -0.8 ps (``u_ingress.blocks_left_q[1]``) to +2.0 ps, the worst endpoint then being a
    scan input inside a tile, and kept flat setup at SS at +4.6 ps (*Top sixth run: flat allowances before
    the one detailed route*, section Hold trades). With ``TOP_ECO_CELLS = 1`` it also adds repeaters and delay cells and routes the whole

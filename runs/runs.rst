@@ -682,6 +682,44 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router)
      -
      - *Release 1.2: the top on the signed-off tile*
+   * - release 1.2 top, tree with the first correlation offset and a memory hold margin
+     - top
+     - 371245b (``build/wga_top``, replaced)
+     - tree to final; route 0 violations (64 minutes); history memory chip enable +40.5 ps at FF;
+       the ECO stopped at an input path it could not mend and left four register paths; trim left
+       146 leaves outside 20 ps
+     - +11.3 (final stage)
+     - 0
+     - -4.6 (final stage, FF)
+     - 16
+     - 0 (router)
+     -
+     - *Release 1.2: the top's tree correlated with extraction*
+   * - clean ``make signoff`` at 371245b
+     - both
+     - 371245b
+     - started in a fresh clone with the locked limits beside it; stopped during the tile's detailed
+       route once the working checkout's top of the same commit missed hold at FF; no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.2: the top's tree correlated with extraction*
+   * - release 1.2 top, ECO passes over endpoints it cannot mend
+     - top
+     - 535d232 (``build/wga_top``)
+     - ECO and final on the routes above; sign-off (``-j 8``): SIGNOFF FAIL, 29 passed, ``slack`` only on
+       a stale pending row, ``electrical`` on two pins over 320 ps at SS; flat timing and the balance
+       fail (setup -9.3 ps, hold -6.1 ps, flops +43.6 ps at SS)
+     - +9.02
+     - 0
+     - +2.83
+     - 16
+     - 0 (router), drc and lvs pass
+     - 5,982.8
+     - *Release 1.2: the top's tree correlated with extraction*
    * - own checks on the release 1.2 build
      - both
      - 325daab
