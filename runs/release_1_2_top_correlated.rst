@@ -124,3 +124,79 @@ fails only on the pending row of the old hold miss, which nothing fails under an
 gone. ``electrical`` fails on the two pins above, 331.7 ps and 324.1 ps at SS against 320 ps (TT and
 FF pass). ``ir`` 1.109% (VDD) and 1.124% (VSS), ``power`` 365.89 mW, ``clocks`` passes (clock pin slew
 37.5 ps at TT, port skew 23.6 ps at SS against 47.15 ps), ``drc``, ``lvs``, ``equiv``, ``frozen`` pass.
+
+Build of flow ffe859a: a second balance pass, scan-input repeaters, a second slew step
+-------------------------------------------------------------------------------------
+
+Three changes, each at the cause read above, and the correlation offset from its second measurement
+(-18.6 ps at SS, -24.4 ps at FF):
+
+- The tree stage balances and pads a second time when the latest leaf ends more than half a buffer
+  after the aim once padded.
+- The global-route stages put a repeater on each tile scan input over 100 ps (240 ps stays the limit
+  on the other tile inputs): the tile's first cell behind a scan input is a hold buffer whose delay
+  grows steeply with its input's transition, which the tile's timing model does not carry (R25).
+- The ECO's slew swaps may take a cell a second Vt step.
+
+``make top-final`` from the floorplan stage in a copy of the build (``build/wga_top_n``, renamed
+``build/wga_top`` afterwards); its floorplan and placement databases came out byte for byte those
+of the build above.
+
+=====================================  ===========================================================
+stage                                  result
+=====================================  ===========================================================
+tree                                   first pass: 3 balance buffers, 132 pads, latest leaf 16.6 ps
+                                       after the aim; second pass: a fourth balance buffer (tiles'
+                                       flops 738.4 to 762.8 ps at SS), 156 more pads, latest leaf
+                                       13.7 ps after the aim; 288 pads in all
+groute, regroute                       11 and 18 wire overflows; worst hold 7.2 ps after repair
+route stage                            16 wire overflows at its global route; 0 violations after
+                                       detailed routing (65 minutes); extracted setup -16.4 ps,
+                                       hold -15.0 ps
+trim                                   115 of 505 leaves outside 20 ps (216 before), 145 Vt swaps,
+                                       54 left outside, worst 41.0 ps
+ECO                                    27 setup swaps, 6 hold swaps, 1 hold trade, no pin over the
+                                       slew limit; one endpoint set aside
+final stage                            SS setup +13.2 ps, hold +17.7 ps; FF hold -1.4 ps; TT hold
+                                       +10.3 ps
+=====================================  ===========================================================
+
+The miss at FF is one scan link, ``u_collect.mask_q[0]/QN`` straight to the ``SI`` pin of
+``u_collect.gen_tile[2].data_q[0]``, with no cell between them: the launching register's leaf
+(behind the mask clock gate) and the capturing one's (behind a collection clock gate) arrive 62 ps
+apart at FF, each inside the trim's 20 ps window on its own side of the tiles' flops, and both flops
+are already RVT. The global-route stages had left that link above their 25 ps margin.
+
+Own checks on this build:
+
+=====================  ======  ==============================================================
+check                  result  figures
+=====================  ======  ==============================================================
+flat-timing-func-SS    pass    setup +4.6 ps (into a tile +25.1 ps, out of a tile +30.6 ps);
+                               no pin over its transition limit
+flat-timing-func-FF    fail    hold -1.4 ps, the scan link above (the input paths to
+                               ``u_config.sweep_open_q`` and ``u_ingress.drain_slot[0]`` pass)
+flat-timing-shift-SS   pass    no pin over its transition limit
+flat-timing-shift-FF   fail    hold -1.4 ps, the same link
+check-layout           fail    top flops -39.9 to +26.7 ps around the tiles' flops at SS (30 ps
+                               allowed), -9.2 to +23.7 ps at FF (passes); tile clock pins 362.1
+                               to 391.6 ps at SS; SLVT share 6.84% (top), 14.76% (chip)
+check-spares-top       pass
+=====================  ======  ==============================================================
+
+The balance moved from its late end (+43.6 ps) to its early end: after the trim no leaf is more than
+20 ps late at SS and 54 are more than 20 ps early. The worst two, ``clkbuf_leaf_50_clk_regs`` and
+``clkbuf_leaf_51_clk_regs``, came out of routing 76 ps early at SS (26 ps at FF), and the trim's
+slower twins took them to -41 ps.
+
+Sign-off of this build (``signoff run signoff/wga_top.toml -j 8``, 2,607 s for ``drc``): SIGNOFF FAIL,
+30 checks pass. ``slack`` fails only on the scan link above, hold -1.43 ps at FF in both modes (1 of
+16,004 endpoints), with setup +13.22 ps at SS. ``electrical`` passes (no pin over 320 ps), ``clocks``
+passes (clock pin slew 39.4 ps at TT, port skew 23.5 ps at SS against 47.15 ps), ``ir`` 1.084% (VDD)
+and 1.109% (VSS), ``power`` 366.05 mW, ``drc``, ``lvs``, ``equiv`` and ``frozen`` pass. The pending
+row for the miss went in after this run had read the list, so its verdict is FAIL rather than OPEN.
+``make power-ratios`` passes (idle 4.4% of the standard cells' full-load power, half load 55.0%,
+95.7% of flops gated), and ``make check-ir-sum`` gives 1.523% (top 1.109%, tile 0.414%).
+
+``runs/wga_top_release_1_2_correlated.png`` is this build's final layout with its spare groups labelled,
+drawn by its final stage (``flow/top/picture.tcl``).

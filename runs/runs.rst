@@ -720,6 +720,44 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 5,982.8
      - *Release 1.2: the top's tree correlated with extraction*
+   * - release 1.2 top, second balance pass, scan-input repeaters, second slew step
+     - top
+     - ffe859a (``build/wga_top``)
+     - floorplan to final (floorplan and placement byte for byte the earlier ones); route 0 violations
+       (65 minutes); trim left 54 leaves outside 20 ps, all early; final stage hold -1.4 ps at FF on
+       one scan link; sign-off: SIGNOFF FAIL, 30 passed, ``slack`` on that link (hold -1.43 ps), ``electrical`` passes; drop 1.109%, 366.05 mW
+     - +13.2 (final stage)
+     - 0
+     - -1.4 (final stage, FF)
+     - 16
+     - 0 (router), drc and lvs pass
+     - 6,015.8
+     - *Release 1.2: the top's tree correlated with extraction*
+   * - own checks on the ffe859a top
+     - both
+     - ffe859a
+     - flat setup passes (+4.6 ps, no pin over its limit); flat hold -1.4 ps at FF in both modes;
+       balance -39.9 to +26.7 ps at SS (fails), -9.2 to +23.7 ps at FF; spares, scan (24 chains),
+       gated flops (95.7%) pass; tile spares, scan and reset, top reset and mutant 26 pass on the
+       same checkout; power ratios pass (idle 4.4%, half 55.0%); summed drop 1.523%
+     - +4.6 (flat)
+     -
+     - -1.4 (flat)
+     -
+     -
+     -
+     - *Release 1.2: the top's tree correlated with extraction*
+   * - CI, correlated tree
+     - both
+     - 3cb6905
+     - ``.ci/run`` in a fresh clone with an empty HOME: passed in 1,146 s beside the top's route
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.2: the top's tree correlated with extraction*
    * - own checks on the release 1.2 build
      - both
      - 325daab
