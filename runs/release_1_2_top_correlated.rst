@@ -194,7 +194,8 @@ Sign-off of this build (``signoff run signoff/wga_top.toml -j 8``, 2,607 s for `
 16,004 endpoints), with setup +13.22 ps at SS. ``electrical`` passes (no pin over 320 ps), ``clocks``
 passes (clock pin slew 39.4 ps at TT, port skew 23.5 ps at SS against 47.15 ps), ``ir`` 1.084% (VDD)
 and 1.109% (VSS), ``power`` 366.05 mW, ``drc``, ``lvs``, ``equiv`` and ``frozen`` pass. The pending
-row for the miss went in after this run had read the list, so its verdict is FAIL rather than OPEN.
+row for the miss went in after this run had read the list, so its verdict is FAIL rather than OPEN;
+``signoff run signoff/wga_top.toml --only slack`` afterwards reads ``slack`` as open.
 ``make power-ratios`` passes (idle 4.4% of the standard cells' full-load power, half load 55.0%,
 95.7% of flops gated), and ``make check-ir-sum`` gives 1.523% (top 1.109%, tile 0.414%).
 

@@ -153,6 +153,10 @@ Open, in the order in which they are to be worked:
 5. The farthest top register from a top spare group is `tile_reset[1]` in the north band over column 1,
    102.9 um away (x + y), since that area gets no group; the mean over the top's 4,389 registers is
    15.8 um (`make check-spares-top` on the release 1.2 top).
+6. Repeated code, as the `duplicates` command lists it against the last session's commit: the loading
+   of a routed top in `flow/top/tree_correlation.tcl` repeats that of `flow/top/trim.tcl` (and, by
+   shape, `flow/top/eco.tcl`). Merging them into the shared setup would change every top stage's
+   inputs and rebuild the top, so it waits for the next top build.
 
 ## Release 1.2, work in progress
 
