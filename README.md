@@ -64,13 +64,15 @@ Release 1.2's runs: the first build (tile: flow ebc69dd, `signoff run signoff/wg
 flow 57886b3 on that tile's views, `signoff run signoff/wga_top.toml --only` 15 checks; *Release 1.2:
 first build with spare cells and decaps*), the release 1.2 tile (flow cfcaa93, `signoff run
 signoff/wga_tile.toml -j 6`; *Release 1.2: closing the tile*) and the top on it (flow 325daab,
-`signoff run signoff/wga_top.toml -j 8`; *Release 1.2: the top on the signed-off tile*). Only the
-release 1.2 tile is signed off.
+`signoff run signoff/wga_top.toml -j 8`; *Release 1.2: the top on the signed-off tile*), and the top
+with the correlated tree on the same tile (flow ffe859a, `signoff run signoff/wga_top.toml -j 8`, own
+checks by make; *Release 1.2: the top's tree correlated with extraction*). Only the release 1.2 tile
+is signed off.
 
 | target | limit | first tile | release 1.2 tile | first top | top on that tile (325daab) | top, correlated tree (ffe859a) |
 |---|---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS | fails `ir` and `clocks` (26 of 28 pass) | SIGNOFF PASS, 28 checks | 15 checks run with `--only`, all pass | fails `slack` (30 of 31 pass) | fails `slack` only (30 of 31 pass), on one scan link |
-| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +2.31 ps / +2.91 ps | +7.71 ps / +2.11 ps | +6.22 ps / -6.01 ps (one memory pin; +8.6 ps at TT) | +13.22 ps / -1.43 ps (one scan link; +10.3 ps at TT) |
+| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +2.31 ps / +2.91 ps | +7.71 ps / +2.11 ps | +6.22 ps / -6.01 ps (one memory pin; +8.6 ps at TT) | +13.22 ps / -1.43 ps (one scan link; the final stage reads +10.3 ps of hold at TT) |
 | flat timing, 30 ps balance | 0; 30 ps | | | not run | fail: setup -13.6 ps at SS, hold -6.0 ps at FF; flops -16.4 to +55.7 ps at SS | flat setup +4.6 ps at SS, hold -1.4 ps at FF (one scan link); flops -39.9 to +26.7 ps at SS (fails), -9.2 to +23.7 ps at FF |
 | clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | 29.8 ps | passes | 38.5 ps | 39.4 ps |
 | static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 0.414% (VDD), 0.414% (VSS) | 1.107% (VDD), 1.114% (VSS) | 1.138% (VDD), 1.125% (VSS); summed 1.553% (`make check-ir-sum`) | 1.084% (VDD), 1.109% (VSS); summed 1.523% (`make check-ir-sum`) |
@@ -174,6 +176,10 @@ that judged it:
 | wider tile M5 straps (0.216 um) | `flow/tile/floorplan.tcl` | 0.469% on a regridded copy of the first 1.2 tile; 0.414% on the release 1.2 tile | *Release 1.2: first build*, *Release 1.2: closing the tile* |
 | top placement against the global-route overflow | `flow/top/place.tcl` | 10 overflows in the flow (157 before); a listed miss after three attempts | *Global-route overflow of the top* |
 | the top's pins, pin order and outline held to release 1.1 | `[frozen]` in `signoff/wga_top.toml`, start `signoff/wga_top.start.def` | `frozen` passes on release 1.1's build | |
+| top tree aimed by the measured error of the placement estimate against extraction, balanced a second time when padding leaves the latest leaf late | `flow/top/tree.tcl`, `flow/top/cts.tcl`, `flow/top/tree_correlation.tcl` | flat setup -13.6 to +4.6 ps; balance at SS +55.7 ps (late end) to -39.9 ps (early end), FF passes (flows 325daab to ffe859a) | *Release 1.2: the top's tree correlated with extraction* |
+| 40 ps more hold at the memory clock pins in the global-route repair | `flow/top/groute.tcl` | history memory hold at FF -6.0 to +40.5 ps (flow 371245b) | same |
+| ECO sets aside an endpoint it cannot mend and goes on; a second Vt step for slew | `flow/top/flatfix.tcl` | final hold at FF -4.6 to +2.8 ps (flow 535d232); no pin over 320 ps (flow ffe859a) | same |
+| repeaters on tile scan inputs over 100 ps | `flow/top/flatfix.tcl` | worst flat setup into a tile -9.3 ps (flow 535d232, a scan input) to +25.1 ps (flow ffe859a) | same |
 | checks: spare groups, read-backs on loaded drivers, spares out of scan and gated counts | `checks/`, `flow/handoff/` | each seen to fail on a bad input | *Own checks on the routed tile and the globally routed top*, *Hand-off views on the third run* |
 
 Spare cells are added after synthesis, so the synthesized counts (26,583 per tile, 14,869 at the top)
