@@ -749,8 +749,9 @@ fast corner (FF). A blank cell was not measured in that run.
      - *Release 1.2: the top's tree correlated with extraction*
    * - CI, correlated tree
      - both
-     - 3cb6905
-     - ``.ci/run`` in a fresh clone with an empty HOME: passed in 1,146 s beside the top's route
+     - 3cb6905 and f769fc0
+     - ``.ci/run`` in fresh clones with an empty HOME: passed at 3cb6905 in 1,146 s beside the top's route
+       and at f769fc0 in 958 s
      -
      -
      -

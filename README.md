@@ -234,7 +234,8 @@ recorded in *Release 1.2: the top's tree correlated with extraction* with its ow
 ffe859a build, each with its figure; with them the top's `slack` reads OPEN. Its layout picture is `runs/wga_top_release_1_2_correlated.png`. `make check-spares-top`,
 `make check-spares-tile`, the scan checks at both levels, the reset checks and the proof of mutant 26
 pass on the same checkout. CI (`.ci/run`) passed in a fresh clone with an empty HOME at
-3cb6905 in 1,146 s; later commits change only documents, run records and `signoff/pending`. A clean `make signoff` of flow 371245b with the locked limits beside it was
+3cb6905 in 1,146 s and at f769fc0 (the last pending list) in 958 s; later commits change only
+documents. A clean `make signoff` of flow 371245b with the locked limits beside it was
 stopped during the tile's route, once the working top of the same commit had missed hold; no clean
 run of release 1.2 has finished.
 
@@ -278,7 +279,7 @@ command's function checks (lock, design, bench, coverage, mutants) at both level
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
 tile and the synthesized top. In a clean clone with an empty HOME it passed in 831 s (14 minutes) on
 this machine, at commit b9540d3 (later commits change only documents and run records), in 891 s at
-4a37809, and in 1,146 s at 3cb6905 (release 1.2 work).
+4a37809, in 1,146 s at 3cb6905 and in 958 s at f769fc0 (release 1.2 work).
 
 ## Tools
 
