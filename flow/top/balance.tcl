@@ -16,6 +16,12 @@
 
 set trim_limit 20.0
 
+# Cells above a leaf's own chain that the trim may swap. Two levels left leaves 50 and 51 (the
+# east strip's tile_reset flops and a spare group) at -41 ps at SS on flow ffe859a, with the
+# third cell above them, which clocks those two leaves alone, still at LVT; the flat balance at
+# SS then failed on its early end at -39.9 ps.
+set trim_levels 4
+
 # Piecewise-linear look-up of the tile's mean insertion against its clk pin transition
 proc read_tile_clock {file} {
   set table {}
@@ -206,10 +212,10 @@ proc clock_trim {report} {
       incr swaps
       set entry [leaf_entry $driver]
     }
-    # Then the cells above the chain, up to two levels, each only where every other leaf below
-    # it stays within the window or no farther out than it was
+    # Then the cells above the chain, up to trim_levels levels, each only where every other leaf
+    # below it stays within the window or no farther out than it was
     set above [clock_parent [lindex $chain end]]
-    for {set level 0} {$level < 2 && $above ne "" && [leaf_excess $entry] != 0.0} {incr level} {
+    for {set level 0} {$level < $::trim_levels && $above ne "" && [leaf_excess $entry] != 0.0} {incr level} {
       set group [leaves_below $above]
       set old {}
       foreach leaf $group { dict set old $leaf [leaf_worst [leaf_entry $leaf]] }

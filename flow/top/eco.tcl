@@ -1,5 +1,6 @@
 # wga_top timing ECO on the routed and trimmed top: Vt swaps for setup, hold (with hold trades on
-# cells shared with setup paths) and slew on the extracted routes; repeaters, delay cells and a new
+# cells shared with setup paths, then on the clock cells of the two registers) and slew on the
+# extracted routes; repeaters, delay cells and a new
 # route of the die only with TOP_ECO_CELLS=1
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -37,6 +38,7 @@ set report [open $top_build/reports/eco_changes.txt w]
 source [file join [file dirname [info script]] tree.tcl]
 source [file join [file dirname [info script]] balance.tcl]
 source [file join [file dirname [info script]] flatfix.tcl]
+source [file join [file dirname [info script]] clock_trades.tcl]
 flat_allowances $report
 
 set setup_margin 3
@@ -49,6 +51,8 @@ set hold_swaps [flat_hold_swaps $report $hold_target $setup_floor]
 puts "eco: $hold_swaps Vt swaps for hold, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 set trades [flat_hold_trades $report $hold_target $setup_margin]
 puts "eco: $trades Vt swaps in hold trades, worst hold slack [format %.1f [sta::worst_slack -min]] ps, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+set clock_trades [clock_hold_trades $report $hold_target $setup_margin]
+puts "eco: $clock_trades Vt swaps in clock trades, worst hold slack [format %.1f [sta::worst_slack -min]] ps, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 set slew_swaps [flat_slew_swaps $report $hold_floor]
 puts "eco: $slew_swaps Vt swaps for slew, [llength [slew_violators]] pins over the slew limit left"
 
