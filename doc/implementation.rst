@@ -333,8 +333,11 @@ ECO. It reads the route SPEF before the SDC, places the tiles' flops at each til
 insertion table at that pin's transition, and takes every register or memory leaf whose earliest or
 latest clock pin lies more than 20 ps (nominal) from them at SS or FF. It first swaps the Vt of the cells
 that clock that leaf alone, one step slower for an early leaf and one step faster for a late one, the
-largest gain first, while each swap brings the leaf closer. It then tries up to two cells above that
+largest gain first, while each swap brings the leaf closer. It then tries up to four cells above that
 chain, each only where every other leaf below comes out within the window or no farther out than it was.
+Two had left leaves 50 and 51 (the east strip's ``tile_reset`` flops and a spare group, clocked through a
+long wire that the estimate reads slow) at -41 ps at SS with the third cell above them, which clocks only
+those two leaves, still at LVT; with four they end at -24 ps on the same routes (flow ffe859a's).
 A swap moves no wire, so the route's extraction stands, and the stage lists every change and every leaf
 left outside the window in ``trim_changes.txt``. Delay buffers would need an incremental route, which at
 the top reroutes the whole die and stopped on pins without access points (DRT-1231) in the first trim
@@ -431,7 +434,15 @@ Flow stages
    shorter at SLVT), or the shared cell takes its slower twin and the cells of the setup path that are not
    on the hold path take their SLVT twins until setup after its allowance is back at its floor; a trade
    that cannot restore setup is taken back whole. An endpoint with nothing left to swap is set aside with
-   its slack, which no later swap may lower, and the swaps go on to the next path. A cell over the slew
+   its slack, which no later swap may lower, and the swaps go on to the next path. A hold miss left after
+   that gets clock trades (``flow/top/clock_trades.tcl``): a cell on the launching register's clock
+   path below the point where it leaves the capturing register's path takes its slower twin, or one on
+   the capturing register's path its faster twin, from the register upwards while the cell clocks at
+   most 64 register and memory pins. Each stands only where the endpoint gains, no other hold path after
+   its allowance falls below the smaller of the target and the endpoint's slack before, every leaf below
+   the cell stays within the trim's window or no farther out, and setup comes back to its floor. On flow
+   ffe859a's routes two such swaps on the mask register's clock buffers took the scan link
+   ``u_collect.mask_q[0]`` into ``u_collect.gen_tile[2].data_q[0]/SI`` from -1.4 to +3.6 ps at FF. A cell over the slew
    limit may take a second step (RVT to LVT, then SLVT). On the sixth run's routes ten such swaps took flat
    hold at FF from -0.8 ps (``u_ingress.blocks_left_q[1]``) to +2.0 ps, the worst endpoint then being a
    scan input inside a tile, and kept flat setup at SS at +4.6 ps (*Top sixth run: flat allowances before
