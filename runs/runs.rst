@@ -799,3 +799,53 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - *Release 1.2: closing the tile*
+   * - ECO with clock trades on the ffe859a trim
+     - top
+     - e321214 (``build/wga_top``, ECO and final only)
+     - ECO: 27 setup swaps, 6 hold swaps, 1 hold trade, 2 clock trades on the mask register's clock
+       buffers; the scan link -1.4 to +3.6 ps at FF
+     - +14.5 (ECO stage)
+     - 0
+     - +3.6 (ECO stage, FF)
+     - 16
+     -
+     -
+     - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
+   * - trim of four levels, ECO with clock trades, on the ffe859a routes
+     - top
+     - e321214 (``build/wga_top_v``, trim, ECO and final run outside make)
+     - trim: 147 swaps, worst leaf 29.3 ps (41.0 ps before); ECO: the same 2 clock trades; sign-off:
+       SIGNOFF PASS wga_top, 31 checks (``-j 6``, ``drc`` 3,672 s), drop 1.109%, 366.05 mW; flat
+       timing passes in both modes (setup +4.6 ps, hold +2.8 ps func and +2.9 ps shift at FF);
+       ``check-layout`` passes, balance -26.1 to +26.7 ps at SS and -7.6 to +23.7 ps at FF
+     - +13.05 (sign-off)
+     - 0
+     - +3.59 (sign-off, FF)
+     - 16
+     - 0 (router), drc and lvs pass
+     - 6,015.8
+     - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
+   * - clean ``make signoff`` of e321214, stopped
+     - both
+     - e321214
+     - the tile's detailed route was killed by the kernel for want of memory beside the runs above;
+       make went on into a second tile route and was stopped; no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
+   * - CI, clock trades
+     - both
+     - b67e7f4
+     - ``.ci/run`` in a fresh clone with an empty HOME: passed in 1,117 s beside the tile's route of
+       the clean run and the sign-off above
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Release 1.2: clock trades for the last hold miss, and a deeper trim*

@@ -18,20 +18,23 @@ six result memories in two stacks of three around the egress window. `runs/wga_t
 sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
 byte for byte the same).*
 
-**Status: release 1.1 (commit 4a37809) is signed off; release 1.2 is not: its tile is signed off,
-and its top misses hold by 1.4 ps at FF on one scan link.** One `make signoff` from a clean checkout
-of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives SIGNOFF PASS wga_tile and SIGNOFF
-PASS wga_top, and every own check passes (*Rebuild from a clean checkout*). Release 1.2 adds spare
-cells for metal-only changes and decaps at both levels, finds the tile's ECO nets by query, moves the
-tile's supply pins to the crossings of the top's M6 straps, and works the top's global-route overflow
-down at placement (157 to 16 in the flow, which stays open after three attempts). The release 1.2 tile
-(flow cfcaa93) gives SIGNOFF PASS wga_tile with 28 checks (*Release 1.2: closing the tile*). The top
-on it now aims its clock tree by the measured error of the placement estimate against extraction,
-balances twice, keeps hold margin at the memories' clock pins and puts repeaters on slow tile scan
-inputs (flow ffe859a, *Release 1.2: the top's tree correlated with extraction*): flat setup passes
-(+4.6 ps), and the top's sign-off, flat hold and the 30 ps balance are given under *Release 1.2, work
-in progress*. No clean `make signoff` of release 1.2 has run to the end. The figures below are
-release 1.1's unless a release 1.2 run is named.
+**Status: release 1.1 (commit 4a37809) is signed off. Release 1.2's tile is signed off, and its top
+now is too in the working checkout: SIGNOFF PASS wga_top, 31 checks, with every own check that was
+run passing (flow e321214 on flow ffe859a's routes). The clean `make signoff` that release 1.2 needs
+has not finished, and the top's global route still ends with 16 overflows (a listed miss).** One
+`make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives
+SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
+checkout*). Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the
+tile's ECO nets by query, moves the tile's supply pins to the crossings of the top's M6 straps, and
+works the top's global-route overflow down at placement (157 to 16 in the flow, which stays open after
+three attempts). The release 1.2 tile (flow cfcaa93) gives SIGNOFF PASS wga_tile with 28 checks
+(*Release 1.2: closing the tile*). The top on it aims its clock tree by the measured error of the
+placement estimate against extraction (flow ffe859a, *Release 1.2: the top's tree correlated with
+extraction*); its ECO now also swaps the clock cells that a failing hold path's two registers do not
+share, and its trim reaches four levels above a leaf (commit e321214, *Release 1.2: clock trades for
+the last hold miss, and a deeper trim*). On flow ffe859a's routes that gives SIGNOFF PASS wga_top
+(setup +13.05 ps, hold +3.59 ps), flat timing passing in both modes and the 30 ps balance passing at
+SS (-26.1 to +26.7 ps) and FF. The figures below are release 1.1's unless a release 1.2 run is named.
 
 ## Targets and measured results
 
@@ -66,24 +69,27 @@ first build with spare cells and decaps*), the release 1.2 tile (flow cfcaa93, `
 signoff/wga_tile.toml -j 6`; *Release 1.2: closing the tile*) and the top on it (flow 325daab,
 `signoff run signoff/wga_top.toml -j 8`; *Release 1.2: the top on the signed-off tile*), and the top
 with the correlated tree on the same tile (flow ffe859a, `signoff run signoff/wga_top.toml -j 8`, own
-checks by make; *Release 1.2: the top's tree correlated with extraction*). Only the release 1.2 tile
-is signed off.
+checks by make; *Release 1.2: the top's tree correlated with extraction*), and the same routes through
+the trim of four levels and the ECO with clock trades (commit e321214, in `build/wga_top_v`: `signoff
+run signoff/wga_top.toml -D top_build=build/wga_top_v -j 6`, flat timing and the layout check by make;
+*Release 1.2: clock trades for the last hold miss, and a deeper trim*). The release 1.2 tile and that
+last top are signed off in the working checkout; the clean release run has not finished.
 
-| target | limit | first tile | release 1.2 tile | first top | top on that tile (325daab) | top, correlated tree (ffe859a) |
-|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | fails `ir` and `clocks` (26 of 28 pass) | SIGNOFF PASS, 28 checks | 15 checks run with `--only`, all pass | fails `slack` (30 of 31 pass) | fails `slack` only (30 of 31 pass), on one scan link |
-| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +2.31 ps / +2.91 ps | +7.71 ps / +2.11 ps | +6.22 ps / -6.01 ps (one memory pin; +8.6 ps at TT) | +13.22 ps / -1.43 ps (one scan link; the final stage reads +10.3 ps of hold at TT) |
-| flat timing, 30 ps balance | 0; 30 ps | | | not run | fail: setup -13.6 ps at SS, hold -6.0 ps at FF; flops -16.4 to +55.7 ps at SS | flat setup +4.6 ps at SS, hold -1.4 ps at FF (one scan link); flops -39.9 to +26.7 ps at SS (fails), -9.2 to +23.7 ps at FF |
-| clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | 29.8 ps | passes | 38.5 ps | 39.4 ps |
-| static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 0.414% (VDD), 0.414% (VSS) | 1.107% (VDD), 1.114% (VSS) | 1.138% (VDD), 1.125% (VSS); summed 1.553% (`make check-ir-sum`) | 1.084% (VDD), 1.109% (VSS); summed 1.523% (`make check-ir-sum`) |
-| power, full load | | 26.06 mW | 26.21 mW | 364.1 mW | 366.1 mW | 366.05 mW |
-| global-route overflow | 0 | 0 | 0 | 10 at the route stage | 18 at the route stage | 16 at the route stage |
-| router markers, DRC, LVS | clean | 0, lvs passes | 0, drc and lvs pass | 0, lvs passes | 0, drc and lvs pass | 0, drc and lvs pass |
-| pins, pin order, outline | release 1.1's | | | `frozen` passes | `frozen` passes | `frozen` passes |
-| spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) | the same; `make check-spares-top` passes | the same; `make check-spares-top` passes |
-| decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 17,088, 2,705 um2, 36.0% of the rows | 154,013, 45,648 um2, 87.1% of the rows | 153,975, 45,631 um2, 87.0% of the rows | 153,803, 45,573 um2, 86.9% of the rows |
-| utilization (routed) | | | 58.8% | | 67.1% | 67% (the route stage's figure) |
-| idle / half power, gated flops | 15%, 58%, 90% | | | | 4.4% (16.2 mW), 55.0% (198.1 mW), 95.7% (`make power-ratios`; memories estimated) | 4.4%, 55.0%, 95.7% (`make power-ratios`; memories estimated) |
+| target | limit | first tile | release 1.2 tile | first top | top on that tile (325daab) | top, correlated tree (ffe859a) | top, clock trades (e321214) |
+|---|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | fails `ir` and `clocks` (26 of 28 pass) | SIGNOFF PASS, 28 checks | 15 checks run with `--only`, all pass | fails `slack` (30 of 31 pass) | fails `slack` only (30 of 31 pass), on one scan link | SIGNOFF PASS, 31 checks |
+| setup at SS / hold at FF | 0 | +3.18 ps / +2.12 ps | +2.31 ps / +2.91 ps | +7.71 ps / +2.11 ps | +6.22 ps / -6.01 ps (one memory pin; +8.6 ps at TT) | +13.22 ps / -1.43 ps (one scan link; the final stage reads +10.3 ps of hold at TT) | +13.05 ps / +3.59 ps |
+| flat timing, 30 ps balance | 0; 30 ps | | | not run | fail: setup -13.6 ps at SS, hold -6.0 ps at FF; flops -16.4 to +55.7 ps at SS | flat setup +4.6 ps at SS, hold -1.4 ps at FF (one scan link); flops -39.9 to +26.7 ps at SS (fails), -9.2 to +23.7 ps at FF | flat setup +4.6 ps at SS, hold +2.8 ps (func) and +2.9 ps (shift) at FF; flops -26.1 to +26.7 ps at SS, -7.6 to +23.7 ps at FF (`make check-layout` passes) |
+| clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | 29.8 ps | passes | 38.5 ps | 39.4 ps | 39.4 ps; port skew 23.7 ps |
+| static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 0.414% (VDD), 0.414% (VSS) | 1.107% (VDD), 1.114% (VSS) | 1.138% (VDD), 1.125% (VSS); summed 1.553% (`make check-ir-sum`) | 1.084% (VDD), 1.109% (VSS); summed 1.523% (`make check-ir-sum`) | 1.109% (sign-off `ir`) |
+| power, full load | | 26.06 mW | 26.21 mW | 364.1 mW | 366.1 mW | 366.05 mW | 366.05 mW |
+| global-route overflow | 0 | 0 | 0 | 10 at the route stage | 18 at the route stage | 16 at the route stage | 16 (the same routes) |
+| router markers, DRC, LVS | clean | 0, lvs passes | 0, drc and lvs pass | 0, lvs passes | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
+| pins, pin order, outline | release 1.1's | | | `frozen` passes | `frozen` passes | `frozen` passes | `frozen` passes |
+| spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) | the same; `make check-spares-top` passes | the same; `make check-spares-top` passes | the same routes |
+| decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 17,088, 2,705 um2, 36.0% of the rows | 154,013, 45,648 um2, 87.1% of the rows | 153,975, 45,631 um2, 87.0% of the rows | 153,803, 45,573 um2, 86.9% of the rows | the same routes |
+| utilization (routed) | | | 58.8% | | 67.1% | 67% (the route stage's figure) | 67% |
+| idle / half power, gated flops | 15%, 58%, 90% | | | | 4.4% (16.2 mW), 55.0% (198.1 mW), 95.7% (`make power-ratios`; memories estimated) | 4.4%, 55.0%, 95.7% (`make power-ratios`; memories estimated) | not run on this build |
 
 ## RTL freeze
 
@@ -132,17 +138,15 @@ Closed:
 
 Open, in the order in which they are to be worked:
 
-1. Release 1.2 is not signed off (section Release 1.2, work in progress). The tile is: SIGNOFF PASS
-   wga_tile on flow cfcaa93 (*Release 1.2: closing the tile*), with thin margins: setup +2.3 ps, hold
-   +2.9 ps, port skew 43.7 ps against 47.15 ps. The top of flow ffe859a misses hold at FF by 1.4 ps on
-   one scan link, `u_collect.mask_q[0]` straight into the `SI` pin of `u_collect.gen_tile[2].data_q[0]`:
-   the two register leaves lie 62 ps apart at FF, each inside the trim's 20 ps window on its own side
-   of the tiles' flops, the link has no cell for the ECO's Vt swaps, and a delay cell needs the ECO's
-   cell mode, which routes the whole die again. The next step is a trim that also moves a leaf for a
-   hold miss across leaves, or a hold margin on scan links in the global-route repair. The balance
-   figure is in the release section. The history memory's hold miss of flow 325daab (-6.0 ps) is
-   closed (+40.5 ps), and so is flat setup (-13.6 ps to +4.6 ps) and the two pins over the slew
-   limit of flow 535d232. The clean `make signoff` with `--release` is still to run.
+1. Release 1.2 needs its clean `make signoff` (from b67e7f4, running), then `signoff run ...
+   --release` at both levels and `--record`. In the working checkout both levels pass: the tile
+   (flow cfcaa93, *Release 1.2: closing the tile*), with thin margins (setup +2.3 ps, hold +2.9 ps,
+   port skew 43.7 ps against 47.15 ps), and the top of commit e321214 on flow ffe859a's routes
+   (*Release 1.2: clock trades for the last hold miss, and a deeper trim*), where the ECO's clock
+   trades took the last hold miss, the scan link `u_collect.mask_q[0]` into
+   `u_collect.gen_tile[2].data_q[0]/SI`, from -1.4 to +3.6 ps at FF, and the trim of four levels
+   took the balance's early end at SS from -39.9 to -26.1 ps. On that build the own power ratios,
+   summed drop, spares, scan and reset checks were not run again; they ran on the ffe859a top.
 2. The top's global route still ends with overflow: 16 wire overflows in the flow's route stage on the
    last two builds (10 and 18 before; 157 in release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
    (region adjustments, layer margins, a blockage) and padding round the overflowed gcells (10 to 11)
@@ -155,10 +159,12 @@ Open, in the order in which they are to be worked:
 5. The farthest top register from a top spare group is `tile_reset[1]` in the north band over column 1,
    102.9 um away (x + y), since that area gets no group; the mean over the top's 4,389 registers is
    15.8 um (`make check-spares-top` on the release 1.2 top).
-6. Repeated code, as the `duplicates` command lists it against the last session's commit: the loading
-   of a routed top in `flow/top/tree_correlation.tcl` repeats that of `flow/top/trim.tcl` (and, by
-   shape, `flow/top/eco.tcl`). Merging them into the shared setup would change every top stage's
-   inputs and rebuild the top, so it waits for the next top build.
+6. Repeated code, as the `duplicates` command lists it: the loading of a routed top in
+   `flow/top/tree_correlation.tcl` repeats that of `flow/top/trim.tcl` (and, by shape,
+   `flow/top/eco.tcl`), and the endpoint loop of `clock_hold_trades` in `flow/top/clock_trades.tcl`
+   repeats that of `flat_hold_trades` in `flow/top/flatfix.tcl` for 16 lines. Merging either into
+   shared code changes the inputs of the global-route stages and rebuilds the top from there, so it
+   waits for the next top build.
 
 ## Release 1.2, work in progress
 
@@ -180,6 +186,8 @@ that judged it:
 | 40 ps more hold at the memory clock pins in the global-route repair | `flow/top/groute.tcl` | history memory hold at FF -6.0 to +40.5 ps (flow 371245b) | same |
 | ECO sets aside an endpoint it cannot mend and goes on; a second Vt step for slew | `flow/top/flatfix.tcl` | final hold at FF -4.6 to +2.8 ps (flow 535d232); no pin over 320 ps (flow ffe859a) | same |
 | repeaters on tile scan inputs over 100 ps | `flow/top/flatfix.tcl` | worst flat setup into a tile -9.3 ps (flow 535d232, a scan input) to +25.1 ps (flow ffe859a) | same |
+| ECO hold trades on the clock cells that the two registers of a hold miss do not share | `flow/top/clock_trades.tcl`, `flow/top/eco.tcl` | the scan link `u_collect.mask_q[0]` into `u_collect.gen_tile[2].data_q[0]/SI` -1.4 to +3.6 ps at FF; top sign-off hold +3.59 ps (commit e321214 on flow ffe859a's routes) | *Release 1.2: clock trades for the last hold miss, and a deeper trim* |
+| the trim reaches four levels above a leaf's own chain | `flow/top/balance.tcl` | leaves 50 and 51 -41.0 to -24 ps at SS; flat balance at SS -39.9 to -26.1 ps on its early end | same |
 | checks: spare groups, read-backs on loaded drivers, spares out of scan and gated counts | `checks/`, `flow/handoff/` | each seen to fail on a bad input | *Own checks on the routed tile and the globally routed top*, *Hand-off views on the third run* |
 
 Spare cells are added after synthesis, so the synthesized counts (26,583 per tile, 14,869 at the top)
@@ -238,6 +246,18 @@ pass on the same checkout. CI (`.ci/run`) passed in a fresh clone with an empty 
 documents. A clean `make signoff` of flow 371245b with the locked limits beside it was
 stopped during the tile's route, once the working top of the same commit had missed hold; no clean
 run of release 1.2 has finished.
+
+The ffe859a routes, taken again through the trim of four levels and the ECO with clock trades
+(commit e321214, in `build/wga_top_v`, since under make a change to `flow/top/balance.tcl` reruns
+the top from global route), give SIGNOFF PASS wga_top with 31 checks (`drc` 3,672 s): setup
++13.05 ps at SS, hold +3.59 ps at FF, clock pin slew 39.4 ps, port skew 23.7 ps, drop 1.109%,
+366.05 mW. Flat timing passes in both modes (setup +4.6 ps at SS; hold +2.8 ps func and +2.9 ps
+shift at FF) and so does `make check-layout` (balance -26.1 to +26.7 ps at SS, -7.6 to +23.7 ps at
+FF; SLVT 6.84% at the top, 14.76% for the chip). `signoff/pending` now holds only the global-route
+overflow. A clean `make signoff` of e321214 was stopped when the kernel killed the tile's router for
+want of memory beside these runs; the clean run was started again from b67e7f4, which changes only
+the pending list and documents. CI (`.ci/run`) passed at b67e7f4 in a fresh clone with an empty
+HOME in 1,117 s. The layout picture is `runs/wga_top_release_1_2_clock_trades.png`.
 
 ## Release 1.1
 
