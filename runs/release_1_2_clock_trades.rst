@@ -73,6 +73,14 @@ sign-off of that build                 ``signoff run signoff/wga_top.toml -D
                                        FF, clock pin slew 39.4 ps at TT, port skew 23.7 ps, drop
                                        1.109%, 366.05 mW; ``frozen``, ``lvs``, ``equiv`` and
                                        ``electrical`` pass
+own checks of that build               ``make -f checks/checks.mk`` with ``CHECK_TOP_BUILD`` on
+                                       that build: ``check-spares-top`` (23 groups, 368 cells),
+                                       ``check-scan-top`` (24 chains) and ``check-ir-sum`` (1.523%,
+                                       top 1.109% and tile 0.414% at VSS) pass;
+                                       ``make -f checks/sta.mk power-ratios``: full load 360.26 mW,
+                                       idle 16.28 mW (4.4% of the standard cells' full load), half
+                                       load 198.08 mW (55.0%), 95.7% of flops gated; memories
+                                       estimated
 =====================================  ===========================================================
 
 A clean ``make signoff`` of commit e321214 was started beside these runs and stopped in the tile's

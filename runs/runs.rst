@@ -817,7 +817,8 @@ fast corner (FF). A blank cell was not measured in that run.
      - trim: 147 swaps, worst leaf 29.3 ps (41.0 ps before); ECO: the same 2 clock trades; sign-off:
        SIGNOFF PASS wga_top, 31 checks (``-j 6``, ``drc`` 3,672 s), drop 1.109%, 366.05 mW; flat
        timing passes in both modes (setup +4.6 ps, hold +2.8 ps func and +2.9 ps shift at FF);
-       ``check-layout`` passes, balance -26.1 to +26.7 ps at SS and -7.6 to +23.7 ps at FF
+       ``check-layout`` passes, balance -26.1 to +26.7 ps at SS and -7.6 to +23.7 ps at FF; spares, scan,
+       summed drop (1.523%) and power ratios (360.26 mW, idle 4.4%, half 55.0%, 95.7% gated) pass
      - +13.05 (sign-off)
      - 0
      - +3.59 (sign-off, FF)

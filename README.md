@@ -89,7 +89,7 @@ last top are signed off in the working checkout; the clean release run has not f
 | spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) | the same; `make check-spares-top` passes | the same; `make check-spares-top` passes | the same routes |
 | decaps | free sites before detailed routing | 16,819, 2,645 um2, 35.2% of the rows | 17,088, 2,705 um2, 36.0% of the rows | 154,013, 45,648 um2, 87.1% of the rows | 153,975, 45,631 um2, 87.0% of the rows | 153,803, 45,573 um2, 86.9% of the rows | the same routes |
 | utilization (routed) | | | 58.8% | | 67.1% | 67% (the route stage's figure) | 67% |
-| idle / half power, gated flops | 15%, 58%, 90% | | | | 4.4% (16.2 mW), 55.0% (198.1 mW), 95.7% (`make power-ratios`; memories estimated) | 4.4%, 55.0%, 95.7% (`make power-ratios`; memories estimated) | not run on this build |
+| idle / half power, gated flops | 15%, 58%, 90% | | | | 4.4% (16.2 mW), 55.0% (198.1 mW), 95.7% (`make power-ratios`; memories estimated) | 4.4%, 55.0%, 95.7% (`make power-ratios`; memories estimated) | 4.4% (16.28 mW), 55.0% (198.08 mW), 95.7%; full load 360.26 mW (`make power-ratios`; memories estimated) |
 
 ## RTL freeze
 
@@ -145,8 +145,9 @@ Open, in the order in which they are to be worked:
    (*Release 1.2: clock trades for the last hold miss, and a deeper trim*), where the ECO's clock
    trades took the last hold miss, the scan link `u_collect.mask_q[0]` into
    `u_collect.gen_tile[2].data_q[0]/SI`, from -1.4 to +3.6 ps at FF, and the trim of four levels
-   took the balance's early end at SS from -39.9 to -26.1 ps. On that build the own power ratios,
-   summed drop, spares, scan and reset checks were not run again; they ran on the ffe859a top.
+   took the balance's early end at SS from -39.9 to -26.1 ps. On that build the own spares, scan,
+   summed-drop and power-ratio checks pass too; the reset checks and the proof of mutant 26 read
+   only the RTL and passed on the ffe859a checkout.
 2. The top's global route still ends with overflow: 16 wire overflows in the flow's route stage on the
    last two builds (10 and 18 before; 157 in release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
    (region adjustments, layer margins, a blockage) and padding round the overflowed gcells (10 to 11)
@@ -253,7 +254,9 @@ the top from global route), give SIGNOFF PASS wga_top with 31 checks (`drc` 3,67
 +13.05 ps at SS, hold +3.59 ps at FF, clock pin slew 39.4 ps, port skew 23.7 ps, drop 1.109%,
 366.05 mW. Flat timing passes in both modes (setup +4.6 ps at SS; hold +2.8 ps func and +2.9 ps
 shift at FF) and so does `make check-layout` (balance -26.1 to +26.7 ps at SS, -7.6 to +23.7 ps at
-FF; SLVT 6.84% at the top, 14.76% for the chip). `signoff/pending` now holds only the global-route
+FF; SLVT 6.84% at the top, 14.76% for the chip), and so do `check-spares-top`, `check-scan-top`,
+`check-ir-sum` (1.523%) and `make power-ratios` (360.26 mW at full load, idle 4.4%, half 55.0%,
+95.7% of flops gated). `signoff/pending` now holds only the global-route
 overflow. A clean `make signoff` of e321214 was stopped when the kernel killed the tile's router for
 want of memory beside these runs; the clean run was started again from b67e7f4, which changes only
 the pending list and documents. CI (`.ci/run`) passed at b67e7f4 in a fresh clone with an empty
