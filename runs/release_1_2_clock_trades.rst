@@ -90,3 +90,13 @@ the sign-off target and was stopped. The clean run was started again from commit
 which changes only ``signoff/pending`` and documents, with the side runs kept under the memory that
 the top's route needs. CI (``.ci/run``) passed at b67e7f4 in a fresh clone with an empty HOME in
 1,117 s.
+
+Release runs
+------------
+
+In the working checkout, after commit b67e7f4 (whose sources and flow are those of e321214):
+
+- ``signoff run signoff/wga_tile.toml --release -j 4`` on the tile of flow cfcaa93 (the tile's flow
+  is unchanged since): SIGNOFF PASS wga_tile, 28 checks, 934 s, setup +2.31 ps, hold +2.91 ps.
+- ``signoff run signoff/wga_top.toml --release -D top_build=build/wga_top_v -j 6``: SIGNOFF PASS
+  wga_top, 31 checks, ``drc`` 4,056 s, with the same figures as the sign-off above.

@@ -850,3 +850,16 @@ fast corner (FF). A blank cell was not measured in that run.
      -
      -
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
+   * - release runs of release 1.2
+     - both
+     - b67e7f4 (flow e321214), working checkout
+     - ``signoff run signoff/wga_tile.toml --release -j 4``: SIGNOFF PASS wga_tile, 28 checks (934 s);
+       ``signoff run signoff/wga_top.toml --release -D top_build=build/wga_top_v -j 6``: SIGNOFF PASS
+       wga_top, 31 checks (``drc`` 4,056 s)
+     - +2.31 (tile), +13.05 (top)
+     - 0
+     - +2.91 (tile), +3.59 (top)
+     - 16 (top)
+     - drc and lvs pass
+     -
+     - *Release 1.2: clock trades for the last hold miss, and a deeper trim*

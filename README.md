@@ -18,10 +18,11 @@ six result memories in two stacks of three around the egress window. `runs/wga_t
 sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
 byte for byte the same).*
 
-**Status: release 1.1 (commit 4a37809) is signed off. Release 1.2's tile is signed off, and its top
-now is too in the working checkout: SIGNOFF PASS wga_top, 31 checks, with every own check that was
-run passing (flow e321214 on flow ffe859a's routes). The clean `make signoff` that release 1.2 needs
-has not finished, and the top's global route still ends with 16 overflows (a listed miss).** One
+**Status: release 1.1 (commit 4a37809) is signed off. Release 1.2 (commit b67e7f4) passes the sign-off
+command's release bars at both levels in the working checkout: SIGNOFF PASS wga_tile (28 checks) and
+SIGNOFF PASS wga_top (31 checks), and every own check passes (section Release 1.2). Its clean `make
+signoff` has not finished, and the top's global route still ends with 16 overflows (a listed
+miss).** One
 `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives
 SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
 checkout*). Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the
@@ -167,7 +168,50 @@ Open, in the order in which they are to be worked:
    shared code changes the inputs of the global-route stages and rebuilds the top from there, so it
    waits for the next top build.
 
-## Release 1.2, work in progress
+## Release 1.2
+
+Release 1.2 is built from commit b67e7f4, whose sources, constraints, flow scripts and makefiles are
+those of e321214 (the tile's are unchanged since cfcaa93). Later commits change only documents, run
+records, the README and the project's own rows of `signoff/pending`.
+
+- `signoff run signoff/wga_tile.toml --release -j 4`: SIGNOFF PASS wga_tile, 28 checks with `lock`
+  (934 s), in the working checkout on the tile of flow cfcaa93: setup +2.31 ps, hold +2.91 ps, drop
+  0.414%, 26.211 mW.
+- `signoff run signoff/wga_top.toml --release -D top_build=build/wga_top_v -j 6`: SIGNOFF PASS wga_top,
+  31 checks with `lock` and `levels` (`drc` 4,056 s), in the working checkout on the top of commit
+  e321214 built on flow ffe859a's routes, its trim, ECO and final stages run outside make with the
+  make target's environment and thread counts (*Release 1.2: clock trades for the last hold miss, and
+  a deeper trim*): setup +13.05 ps at SS, hold +3.59 ps at FF, drop 1.109%, 366.05 mW.
+- Own checks on that top and tile pass: flat timing in both modes, the layout check with the 30 ps
+  balance, spares at both levels, scan shift, summed drop (1.523%), power ratios (360.26 mW at full
+  load, idle 4.4%, half 55.0%, 95.7% of flops gated); four-state reset and the proof of mutant 26 read
+  the RTL, which release 1.2 leaves as it was.
+- One `make signoff` from a clean clone of b67e7f4 with an empty `build/`, an empty HOME and the
+  locked limits beside it: started at 03:37 UTC; the tile repeated the working route's violation count at
+  every iteration down to 0 (2 h 39 min of detailed routing). Its verdict is not in yet.
+- Spare cells: 16 groups of 16 cells in the tile (256 cells, farthest register 23.1 um) and 23 groups
+  at the top (368 cells, farthest register 102.9 um, x + y). Decaps: 17,088 in the tile (2,705 um2,
+  36.0% of the rows) and 153,803 at the top (45,573 um2, 86.9% of the rows), physical-only.
+
+Known limitations:
+
+- The top's global route ends with 16 wire overflows at the route stage, against 0 (`signoff/pending`,
+  three attempts, 3 at best in placement trials); the detailed router clears them.
+- The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
+  keeps allowances for them and flat timing confirms the result.
+- The memories' power comes from a typical-only macro model and is an estimate.
+- The sign-off drop analysis draws each tile's current at its supply pin shapes rather than along
+  the tile's M5 (R21); release 1.2 puts those shapes where the top's M6 straps cross, which took the
+  top's figure from 2.49% to 1.109%.
+- `LANES = 16` is built only through detailed routing, without its ECO or sign-off.
+- The tile's margins are thin: setup +2.3 ps, hold +2.9 ps, port skew 43.7 ps against 47.15 ps.
+- `tile_reset[1]` in the north band over column 1 is 102.9 um from the nearest top spare group.
+- Repeated code listed by the `duplicates` command (open item 6).
+
+Release 1.1 stays buildable: a fresh clone at commit 4a37809, with the locked limits beside it, builds
+and signs off both levels with `make signoff` (section Release 1.1).
+
+## Release 1.2: changes and runs
 
 Release 1.2 keeps release 1.1's outline, pins, RTL and limits. The changes so far, each with the run
 that judged it:
