@@ -137,6 +137,13 @@ Closed:
   and each stage's thread count is pinned; the clean build repeated the tile, and the top's databases,
   DEF and netlist of the working checkout's build of the same commit, exactly.
 
+- Release 1.2's sign-off in the working checkout (section Release 1.2): `--release` runs give SIGNOFF
+  PASS wga_tile (28 checks) and SIGNOFF PASS wga_top (31 checks); the top's last hold miss closed by
+  the ECO's clock trades and the SS balance by the trim of four levels (commit e321214), and every own
+  check passes on that build: flat timing in both modes, the 30 ps balance (-26.1 to +26.7 ps at SS),
+  summed drop 1.523% (top 1.109%, tile 0.414%), power ratios, gated flops 95.7%, spares, scan; SLVT
+  6.84% at the top and 14.76% for the chip.
+
 Open, in the order in which they are to be worked:
 
 1. Release 1.2 needs its clean `make signoff` (from b67e7f4, running), then `signoff run ...
