@@ -149,8 +149,8 @@ tree                                   first pass: 3 balance buffers, 132 pads, 
                                        after the aim; second pass: a fourth balance buffer (tiles'
                                        flops 738.4 to 762.8 ps at SS), 156 more pads, latest leaf
                                        13.7 ps after the aim; 288 pads in all
-groute, regroute                       11 and 18 wire overflows; worst hold 7.2 ps after repair
-route stage                            16 wire overflows at its global route; 0 violations after
+groute, regroute                       18 and 16 wire overflows; worst hold 7.2 ps after repair
+route stage                            11 wire overflows at its global route; 0 violations after
                                        detailed routing (65 minutes); extracted setup -16.4 ps,
                                        hold -15.0 ps
 trim                                   115 of 505 leaves outside 20 ps (216 before), 145 Vt swaps,
@@ -201,3 +201,7 @@ row for the miss went in after this run had read the list, so its verdict is FAI
 
 ``runs/wga_top_release_1_2_correlated.png`` is this build's final layout with its spare groups labelled,
 drawn by its final stage (``flow/top/picture.tcl``).
+
+Correction: this record first gave the ffe859a build's global-route overflows as 11 (groute), 18
+(regroute) and 16 (route stage). Its logs (``groute.log``, ``regroute.log`` and ``route.log``, each
+"Total wire overflow") read 18, 16 and 11; the table above now gives those.

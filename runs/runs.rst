@@ -729,7 +729,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - +13.2 (final stage)
      - 0
      - -1.4 (final stage, FF)
-     - 16
+     - 11
      - 0 (router), drc and lvs pass
      - 6,015.8
      - *Release 1.2: the top's tree correlated with extraction*
@@ -807,7 +807,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - +14.5 (ECO stage)
      - 0
      - +3.6 (ECO stage, FF)
-     - 16
+     - 11
      -
      -
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
@@ -822,7 +822,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - +13.05 (sign-off)
      - 0
      - +3.59 (sign-off, FF)
-     - 16
+     - 11
      - 0 (router), drc and lvs pass
      - 6,015.8
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
@@ -859,7 +859,7 @@ fast corner (FF). A blank cell was not measured in that run.
      - +2.31 (tile), +13.05 (top)
      - 0
      - +2.91 (tile), +3.59 (top)
-     - 16 (top)
+     - 11 (top)
      - drc and lvs pass
      -
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*

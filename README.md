@@ -21,13 +21,13 @@ byte for byte the same).*
 **Status: release 1.1 (commit 4a37809) is signed off. Release 1.2 (commit b67e7f4) passes the sign-off
 command's release bars at both levels in the working checkout: SIGNOFF PASS wga_tile (28 checks) and
 SIGNOFF PASS wga_top (31 checks), and every own check passes (section Release 1.2). Its clean `make
-signoff` has not finished, and the top's global route still ends with 16 overflows (a listed
+signoff` has not finished, and the top's global route still ends with 11 overflows (a listed
 miss).** One
 `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives
 SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
 checkout*). Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the
 tile's ECO nets by query, moves the tile's supply pins to the crossings of the top's M6 straps, and
-works the top's global-route overflow down at placement (157 to 16 in the flow, which stays open after
+works the top's global-route overflow down at placement (157 to 11 in the flow, which stays open after
 three attempts). The release 1.2 tile (flow cfcaa93) gives SIGNOFF PASS wga_tile with 28 checks
 (*Release 1.2: closing the tile*). The top on it aims its clock tree by the measured error of the
 placement estimate against extraction (flow ffe859a, *Release 1.2: the top's tree correlated with
@@ -84,7 +84,7 @@ last top are signed off in the working checkout; the clean release run has not f
 | clock pin slew | 60 ps at TT | fails: 178.7 ps on 4 of 3,897 clock pins (one detoured leaf) | 29.8 ps | passes | 38.5 ps | 39.4 ps | 39.4 ps; port skew 23.7 ps |
 | static IR drop | tile 0.5%, top 2.5%, summed 3% | fails: 0.404% (VDD), 0.526% (VSS) | 0.414% (VDD), 0.414% (VSS) | 1.107% (VDD), 1.114% (VSS) | 1.138% (VDD), 1.125% (VSS); summed 1.553% (`make check-ir-sum`) | 1.084% (VDD), 1.109% (VSS); summed 1.523% (`make check-ir-sum`) | 1.109% (sign-off `ir`) |
 | power, full load | | 26.06 mW | 26.21 mW | 364.1 mW | 366.1 mW | 366.05 mW | 366.05 mW |
-| global-route overflow | 0 | 0 | 0 | 10 at the route stage | 18 at the route stage | 16 at the route stage | 16 (the same routes) |
+| global-route overflow | 0 | 0 | 0 | 10 at the route stage | 18 at the route stage | 11 at the route stage (18 and 16 at the two repair passes) | 11 (the same routes) |
 | router markers, DRC, LVS | clean | 0, lvs passes | 0, drc and lvs pass | 0, lvs passes | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
 | pins, pin order, outline | release 1.1's | | | `frozen` passes | `frozen` passes | `frozen` passes | `frozen` passes |
 | spare cells | groups kept by every stage | 16 groups, 256 cells, farthest register 23.1 um | 16 groups, 256 cells, farthest register 23.1 um | 23 groups, 368 cells, farthest register 102.9 um (x + y) | the same; `make check-spares-top` passes | the same; `make check-spares-top` passes | the same routes |
@@ -156,8 +156,8 @@ Open, in the order in which they are to be worked:
    took the balance's early end at SS from -39.9 to -26.1 ps. On that build the own spares, scan,
    summed-drop and power-ratio checks pass too; the reset checks and the proof of mutant 26 read
    only the RTL and passed on the ffe859a checkout.
-2. The top's global route still ends with overflow: 16 wire overflows in the flow's route stage on the
-   last two builds (10 and 18 before; 157 in release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
+2. The top's global route still ends with overflow: 11 wire overflows in the flow's route stage on the
+   routes of release 1.2 (16 on the two builds before them, 10 and 18 before those; 157 in release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
    (region adjustments, layer margins, a blockage) and padding round the overflowed gcells (10 to 11)
    did not help. After these three attempts it stands in `signoff/pending` as the project's own row;
    every detailed route so far has cleared it.
@@ -202,7 +202,7 @@ records, the README and the project's own rows of `signoff/pending`.
 
 Known limitations:
 
-- The top's global route ends with 16 wire overflows at the route stage, against 0 (`signoff/pending`,
+- The top's global route ends with 11 wire overflows at the route stage, against 0 (`signoff/pending`,
   three attempts, 3 at best in placement trials); the detailed router clears them.
 - The tile's timing models carry scalar constraints and no transition limits (R25); the top's flow
   keeps allowances for them and flat timing confirms the result.
