@@ -100,3 +100,13 @@ In the working checkout, after commit b67e7f4 (whose sources and flow are those 
   is unchanged since): SIGNOFF PASS wga_tile, 28 checks, 934 s, setup +2.31 ps, hold +2.91 ps.
 - ``signoff run signoff/wga_top.toml --release -D top_build=build/wga_top_v -j 6``: SIGNOFF PASS
   wga_top, 31 checks, ``drc`` 4,056 s, with the same figures as the sign-off above.
+- ``signoff run signoff/wga_top.toml -D top_build=build/wga_top_v --record -j 6``: SIGNOFF PASS
+  wga_top, 30 checks; ``signoff run signoff/wga_tile.toml --record -j 4``: SIGNOFF PASS wga_tile,
+  27 checks. They wrote ``runs/signoff.csv``.
+
+The clean ``make signoff`` of b67e7f4 (fresh clone, empty ``build/`` and HOME, locked limits beside
+it) started at 03:37 UTC. Its tile is the working tile: the netlist, the timing views, the LEF, the
+DEF and the SPEF's body are byte for byte the same, and KLayout's layout comparison finds the GDS
+files equal (the GDS and SPEF headers carry dates; the two databases differ in 754 bytes); its
+tile sign-off gave SIGNOFF PASS wga_tile, 28 checks. Its top's global route read 11 wire overflows
+and its detailed route took the working route's violation counts.

@@ -189,6 +189,9 @@ records, the README and the project's own rows of `signoff/pending`.
   e321214 built on flow ffe859a's routes, its trim, ECO and final stages run outside make with the
   make target's environment and thread counts (*Release 1.2: clock trades for the last hold miss, and
   a deeper trim*): setup +13.05 ps at SS, hold +3.59 ps at FF, drop 1.109%, 366.05 mW.
+- `signoff run signoff/wga_top.toml -D top_build=build/wga_top_v --record -j 6` (SIGNOFF PASS wga_top,
+  30 checks) and `signoff run signoff/wga_tile.toml --record -j 4` (SIGNOFF PASS wga_tile, 27 checks)
+  wrote both levels' figures to `runs/signoff.csv`, in place of release 1.1's.
 - Own checks on that top and tile pass: flat timing in both modes, the layout check with the 30 ps
   balance, spares at both levels, scan shift, summed drop (1.523%), power ratios (360.26 mW at full
   load, idle 4.4%, half 55.0%, 95.7% of flops gated); four-state reset and the proof of mutant 26 read
