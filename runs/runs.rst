@@ -840,9 +840,9 @@ fast corner (FF). A blank cell was not measured in that run.
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
    * - CI, clock trades
      - both
-     - b67e7f4
-     - ``.ci/run`` in a fresh clone with an empty HOME: passed in 1,117 s beside the tile's route of
-       the clean run and the sign-off above
+     - b67e7f4 and 4f526ef
+     - ``.ci/run`` in fresh clones with an empty HOME: passed at b67e7f4 in 1,117 s beside the tile's
+       route of the clean run and the sign-off above, and at 4f526ef (the recorded figures) in 1,006 s
      -
      -
      -
