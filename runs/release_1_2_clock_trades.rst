@@ -108,5 +108,8 @@ The clean ``make signoff`` of b67e7f4 (fresh clone, empty ``build/`` and HOME, l
 it) started at 03:37 UTC. Its tile is the working tile: the netlist, the timing views, the LEF, the
 DEF and the SPEF's body are byte for byte the same, and KLayout's layout comparison finds the GDS
 files equal (the GDS and SPEF headers carry dates; the two databases differ in 754 bytes); its
-tile sign-off gave SIGNOFF PASS wga_tile, 28 checks. Its top's global route read 11 wire overflows
-and its detailed route took the working route's violation counts.
+tile sign-off gave SIGNOFF PASS wga_tile, 28 checks. Its top's global route read 11 wire overflows,
+its detailed route took the working route's violation counts, its trim made the same 147 swaps and
+its ECO the same two clock trades, and its final netlist, DEF and SPEF body are byte for byte those
+of ``build/wga_top_v``, the top that the release runs above judged (the top GDS files were not
+compared).

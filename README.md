@@ -197,8 +197,11 @@ records, the README and the project's own rows of `signoff/pending`.
   load, idle 4.4%, half 55.0%, 95.7% of flops gated); four-state reset and the proof of mutant 26 read
   the RTL, which release 1.2 leaves as it was.
 - One `make signoff` from a clean clone of b67e7f4 with an empty `build/`, an empty HOME and the
-  locked limits beside it: started at 03:37 UTC; the tile repeated the working route's violation count at
-  every iteration down to 0 (2 h 39 min of detailed routing). Its verdict is not in yet.
+  locked limits beside it: started at 03:37 UTC. Its tile is the working tile (netlist, views, LEF,
+  DEF and SPEF body the same byte for byte, GDS equal in KLayout's comparison; 2 h 39 min of
+  detailed routing), and its tile sign-off gave SIGNOFF PASS wga_tile (28 checks). Its top's final
+  netlist, DEF and SPEF body are byte for byte those of the top that the release runs judged. Its
+  top sign-off and own checks had not ended when this was written.
 - Spare cells: 16 groups of 16 cells in the tile (256 cells, farthest register 23.1 um) and 23 groups
   at the top (368 cells, farthest register 102.9 um, x + y). Decaps: 17,088 in the tile (2,705 um2,
   36.0% of the rows) and 153,803 at the top (45,573 um2, 86.9% of the rows), physical-only.
