@@ -113,3 +113,9 @@ its detailed route took the working route's violation counts, its trim made the 
 its ECO the same two clock trades, and its final netlist, DEF and SPEF body are byte for byte those
 of ``build/wga_top_v``, the top that the release runs above judged (the top GDS files were not
 compared).
+
+The clean run ended at 09:42 UTC after 6 h 5 min with ``make signoff passed``: SIGNOFF PASS wga_tile
+(28 checks), SIGNOFF PASS wga_top (31 checks, ``drc`` 2,888 s; setup +13.05 ps, hold +3.59 ps, drop
+1.109%, 366.05 mW), and every own check passed: reset, scan and spares at both levels, the layout
+check, the proof of mutant 26, gated flops, the four flat-timing runs, power ratios (idle 4.4%, half
+55.0%, 95.7% gated) and the summed drop (1.523%).

@@ -863,3 +863,16 @@ fast corner (FF). A blank cell was not measured in that run.
      - drc and lvs pass
      -
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
+   * - clean ``make signoff`` of release 1.2
+     - both
+     - b67e7f4 (fresh clone, empty ``build/`` and HOME, locked limits beside it)
+     - ``make signoff passed`` in 6 h 5 min: SIGNOFF PASS wga_tile (28 checks), SIGNOFF PASS wga_top
+       (31 checks), every own check passes; tile identical to the working tile, top's netlist, DEF and
+       SPEF body identical to ``build/wga_top_v``
+     - +2.31 (tile), +13.05 (top)
+     - 0
+     - +2.91 (tile), +3.59 (top)
+     - 11 (top)
+     - 0 (router), drc and lvs pass
+     - 4,387.6 (tile), 6,015.8 (top)
+     - *Release 1.2: clock trades for the last hold miss, and a deeper trim*

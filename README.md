@@ -18,11 +18,11 @@ six result memories in two stacks of three around the egress window. `runs/wga_t
 sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
 byte for byte the same).*
 
-**Status: release 1.1 (commit 4a37809) is signed off. Release 1.2 (commit b67e7f4) passes the sign-off
-command's release bars at both levels in the working checkout: SIGNOFF PASS wga_tile (28 checks) and
-SIGNOFF PASS wga_top (31 checks), and every own check passes (section Release 1.2). Its clean `make
-signoff` has not finished, and the top's global route still ends with 11 overflows (a listed
-miss).** One
+**Status: release 1.2 (commit b67e7f4) is signed off. One `make signoff` from a clean checkout of
+b67e7f4 (empty `build/`, empty HOME, locked limits beside it, 6 h 5 min) gives SIGNOFF PASS wga_tile
+(28 checks) and SIGNOFF PASS wga_top (31 checks), and every own check passes; the `--release` runs
+pass at both levels (section Release 1.2). The top's global route still ends with 11 overflows, a
+listed miss after three attempts. Release 1.1 (commit 4a37809) stays signed off and buildable.** One
 `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives
 SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
 checkout*). Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the
@@ -137,8 +137,9 @@ Closed:
   and each stage's thread count is pinned; the clean build repeated the tile, and the top's databases,
   DEF and netlist of the working checkout's build of the same commit, exactly.
 
-- Release 1.2's sign-off in the working checkout (section Release 1.2): `--release` runs give SIGNOFF
-  PASS wga_tile (28 checks) and SIGNOFF PASS wga_top (31 checks); the top's last hold miss closed by
+- Release 1.2 (commit b67e7f4), section Release 1.2: one clean `make signoff` passed (6 h 5 min),
+  and `--release` runs in the working checkout give SIGNOFF PASS wga_tile (28 checks) and SIGNOFF
+  PASS wga_top (31 checks); the top's last hold miss closed by
   the ECO's clock trades and the SS balance by the trim of four levels (commit e321214), and every own
   check passes on that build: flat timing in both modes, the 30 ps balance (-26.1 to +26.7 ps at SS),
   summed drop 1.523% (top 1.109%, tile 0.414%), power ratios, gated flops 95.7%, spares, scan; SLVT
@@ -146,16 +147,9 @@ Closed:
 
 Open, in the order in which they are to be worked:
 
-1. Release 1.2 needs its clean `make signoff` (from b67e7f4, running), then `signoff run ...
-   --release` at both levels and `--record`. In the working checkout both levels pass: the tile
-   (flow cfcaa93, *Release 1.2: closing the tile*), with thin margins (setup +2.3 ps, hold +2.9 ps,
-   port skew 43.7 ps against 47.15 ps), and the top of commit e321214 on flow ffe859a's routes
-   (*Release 1.2: clock trades for the last hold miss, and a deeper trim*), where the ECO's clock
-   trades took the last hold miss, the scan link `u_collect.mask_q[0]` into
-   `u_collect.gen_tile[2].data_q[0]/SI`, from -1.4 to +3.6 ps at FF, and the trim of four levels
-   took the balance's early end at SS from -39.9 to -26.1 ps. On that build the own spares, scan,
-   summed-drop and power-ratio checks pass too; the reset checks and the proof of mutant 26 read
-   only the RTL and passed on the ffe859a checkout.
+1. The release 1.2 tile's margins are thin: setup +2.3 ps, hold +2.9 ps, port skew 43.7 ps against
+   47.15 ps (flow cfcaa93, *Release 1.2: closing the tile*). Release 1.2 is otherwise signed off
+   (section Release 1.2); the overflow below is its one listed miss.
 2. The top's global route still ends with overflow: 11 wire overflows in the flow's route stage on the
    routes of release 1.2 (16 on the two builds before them, 10 and 18 before those; 157 in release 1.1), 3 in the placement trials (*Global-route overflow of the top*). Routing-side trials
    (region adjustments, layer margins, a blockage) and padding round the overflowed gcells (10 to 11)
@@ -197,11 +191,14 @@ records, the README and the project's own rows of `signoff/pending`.
   load, idle 4.4%, half 55.0%, 95.7% of flops gated); four-state reset and the proof of mutant 26 read
   the RTL, which release 1.2 leaves as it was.
 - One `make signoff` from a clean clone of b67e7f4 with an empty `build/`, an empty HOME and the
-  locked limits beside it: started at 03:37 UTC. Its tile is the working tile (netlist, views, LEF,
-  DEF and SPEF body the same byte for byte, GDS equal in KLayout's comparison; 2 h 39 min of
-  detailed routing), and its tile sign-off gave SIGNOFF PASS wga_tile (28 checks). Its top's final
-  netlist, DEF and SPEF body are byte for byte those of the top that the release runs judged. Its
-  top sign-off and own checks had not ended when this was written.
+  locked limits beside it: 6 h 5 min (03:37 to 09:42 UTC), `make signoff passed`. SIGNOFF PASS
+  wga_tile (28 checks) and SIGNOFF PASS wga_top (31 checks: setup +13.05 ps, hold +3.59 ps, drop
+  1.109%, 366.05 mW, `drc` 2,888 s), and every own check passes: flat timing in both modes, the
+  layout check with the 30 ps balance, spares, scan and reset at both levels, the proof of mutant 26,
+  gated flops, power ratios (idle 4.4%, half 55.0%, 95.7% gated) and the summed drop (1.523%). Its
+  tile is the working tile (netlist, views, LEF, DEF and SPEF body the same byte for byte, GDS equal
+  in KLayout's comparison; 2 h 39 min of detailed routing), and its top's final netlist, DEF and
+  SPEF body are byte for byte those of the top that the `--release` runs judged.
 - Spare cells: 16 groups of 16 cells in the tile (256 cells, farthest register 23.1 um) and 23 groups
   at the top (368 cells, farthest register 102.9 um, x + y). Decaps: 17,088 in the tile (2,705 um2,
   36.0% of the rows) and 153,803 at the top (45,573 um2, 86.9% of the rows), physical-only.
