@@ -74,7 +74,7 @@ checks by make; *Release 1.2: the top's tree correlated with extraction*), and t
 the trim of four levels and the ECO with clock trades (commit e321214, in `build/wga_top_v`: `signoff
 run signoff/wga_top.toml -D top_build=build/wga_top_v -j 6`, flat timing and the layout check by make;
 *Release 1.2: clock trades for the last hold miss, and a deeper trim*). The release 1.2 tile and that
-last top are signed off in the working checkout; the clean release run has not finished.
+last top are signed off, and the clean `make signoff` of b67e7f4 rebuilt and passed both (section Release 1.2).
 
 | target | limit | first tile | release 1.2 tile | first top | top on that tile (325daab) | top, correlated tree (ffe859a) | top, clock trades (e321214) |
 |---|---|---|---|---|---|---|---|
