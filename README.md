@@ -35,11 +35,11 @@ extraction*); its ECO now also swaps the clock cells that a failing hold path's 
 share, and its trim reaches four levels above a leaf (commit e321214, *Release 1.2: clock trades for
 the last hold miss, and a deeper trim*). On flow ffe859a's routes that gives SIGNOFF PASS wga_top
 (setup +13.05 ps, hold +3.59 ps), flat timing passing in both modes and the 30 ps balance passing at
-SS (-26.1 to +26.7 ps) and FF. The figures below are release 1.1's unless a release 1.2 run is named.
+SS (-26.1 to +26.7 ps) and FF. The target table gives release 1.2's figures where its rows name b67e7f4.
 
 ## Targets and measured results
 
-"Sign-off" is the top's sign-off in the clean `make signoff` of commit 4a37809 (*Rebuild from a clean checkout*), whose layout is the sixth run's routes with the ECO's hold trades, and "the clean build" is that run's build, unless another run is named. The tile's figures are from its sign-off (commit d146bef, flow 257c1cd), which every clean build since has repeated exactly.
+Rows that name b67e7f4 are release 1.2's clean `make signoff` (section Release 1.2): its tile is the tile of flow cfcaa93 and its top the routes of flow ffe859a with the trim and ECO of e321214. The other rows (function, throughput, latency, mutants, coverage, cell counts, outlines) are release 1.1's clean `make signoff` of commit 4a37809 (*Rebuild from a clean checkout*) or the run they name; release 1.2 leaves the RTL, outline and pins as they were, and its sign-off passed the same checks.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -49,20 +49,20 @@ SS (-26.1 to +26.7 ps) and FF. The figures below are release 1.1's unless a rele
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 26 proved harmless by k-induction (`make check-mutant-26`) | `mutants` in the tile sign-off (d146bef) and the top sign-off |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
 | cells after synthesis | planned 26,583 (tile) and 14,869 (top) from synthesis at `LANES` = 32; the budgets were set from estimates of 28,000 and 17,000 | 26,583, and 256 spare cells added after synthesis (release 1.2) | 14,869 and 19 macros, and 368 spare cells (release 1.2) | sign-off `size` |
-| setup at SS | 0 | +2.35 ps | +4.51 ps (+3.82 ps before the hold trades) | tile sign-off (flow 257c1cd); top sign-off |
-| hold at FF, TT and SS | 0 | +2.03 ps | +3.25 ps (worst corner, FF; +1.31 ps at SS before the hold trades) | same runs |
-| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.0 ps at FF (-0.8 ps before the hold trades); shift passes | `make flat-timing` in the clean build |
-| global-route overflow | 0 | 0 | 157 wire overflows left by CUGR at the route stage, cleared by the detailed router | sixth run, flow 4c7e899 (*Top sixth run*); the clean build of 4a37809 has the same routes |
-| router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off |
-| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes | passes | top sign-off |
-| clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes | sign-off `clocks` passes; timed flat, top flops and memories from -17.3 to +28.9 ps around the tiles' flops at SS and from -6.3 to +24.7 ps at FF | top sign-off; `make check-layout` in the clean build |
-| SLVT share of cells | at most 25% | 15.68% | 7.07%, chip 14.96% | `make check-layout` in the clean build |
+| setup at SS | 0 | +2.31 ps | +13.05 ps | release 1.2: tile and top sign-off in the clean `make signoff` of b67e7f4 |
+| hold at FF, TT and SS | 0 | +2.91 ps | +3.59 ps (worst corner, FF) | same runs |
+| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.8 ps at FF; shift passes (hold +2.9 ps at FF) | `make flat-timing` in the clean build of b67e7f4 |
+| global-route overflow | 0 | 0 | 11 wire overflows left by CUGR at the route stage (a listed miss), cleared by the detailed router | route stage of the clean build of b67e7f4 (routes of flow ffe859a) |
+| router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off of b67e7f4 |
+| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes; clock pins 29.8 ps | passes; clock pins 39.4 ps | tile and top sign-off of b67e7f4 |
+| clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes; port skew 43.7 ps | sign-off `clocks` passes (port skew 23.7 ps); timed flat, top flops and memories from -26.1 to +26.7 ps around the tiles' flops at SS and from -7.6 to +23.7 ps at FF | top sign-off; `make check-layout` in the clean build of b67e7f4 |
+| SLVT share of cells | at most 25% | 15.49% | 6.84%, chip 14.76% | `make check-layout` in the clean build of b67e7f4 |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
-| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.36% (VDD), 0.43% (VSS) | 2.49% (VDD), 2.33% (VSS); summed 2.92% | sign-off `ir`; `make check-ir-sum` in the clean build |
-| power, full load | | 25.97 mW | 363 mW (sign-off, TT); 357.4 mW in the own gate-level run | sign-off `power`; `make power-ratios` in the clean build |
-| idle / half power, gated flops | 15%, 58%, 90% | | 4.2% (15.3 mW), 54.9% (196.1 mW), 95.7% gated; memories estimated | `make power-ratios` in the clean build |
-| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the clean build's netlists; four-state reset on the RTL (`make own-checks` in the clean build) |
+| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.414% (VDD and VSS) | 1.084% (VDD), 1.109% (VSS); summed 1.523% | sign-off `ir`; `make check-ir-sum` in the clean build of b67e7f4 |
+| power, full load | | 26.21 mW | 366.05 mW (sign-off, TT); 360.26 mW in the own gate-level run | sign-off `power`; `make power-ratios` in the clean build of b67e7f4 |
+| idle / half power, gated flops | 15%, 58%, 90% | | 4.4% (16.28 mW), 55.0% (198.08 mW), 95.7% gated; memories estimated | `make power-ratios` in the clean build of b67e7f4 |
+| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the clean build's netlists; four-state reset on the RTL (`make signoff` of b67e7f4) |
 
 Release 1.2's runs: the first build (tile: flow ebc69dd, `signoff run signoff/wga_tile.toml -j 8`; top:
 flow 57886b3 on that tile's views, `signoff run signoff/wga_top.toml --only` 15 checks; *Release 1.2:
