@@ -840,9 +840,11 @@ fast corner (FF). A blank cell was not measured in that run.
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
    * - CI, clock trades
      - both
-     - b67e7f4 and 4f526ef
+     - b67e7f4, 4f526ef and d8dfa71
      - ``.ci/run`` in fresh clones with an empty HOME: passed at b67e7f4 in 1,117 s beside the tile's
-       route of the clean run and the sign-off above, and at 4f526ef (the recorded figures) in 1,006 s
+       route of the clean run and the sign-off above, and at 4f526ef (the recorded figures) in 1,006 s;
+       at d8dfa71 one run stopped in the tile's placement (a process kill meant for the working
+       checkout matched it, rc 2 in 819 s) and the next passed in 1,093 s
      -
      -
      -

@@ -314,7 +314,9 @@ FF; SLVT 6.84% at the top, 14.76% for the chip), and so do `check-spares-top`, `
 overflow. A clean `make signoff` of e321214 was stopped when the kernel killed the tile's router for
 want of memory beside these runs; the clean run was started again from b67e7f4, which changes only
 the pending list and documents. CI (`.ci/run`) passed in fresh clones with an empty HOME at
-b67e7f4 in 1,117 s and at 4f526ef (with the new `runs/signoff.csv`) in 1,006 s. The layout picture is `runs/wga_top_release_1_2_clock_trades.png`.
+b67e7f4 in 1,117 s, at 4f526ef (with the new `runs/signoff.csv`) in 1,006 s and at d8dfa71 in
+1,093 s; a run at d8dfa71 before that stopped in its tile placement when a process kill meant for
+the working checkout matched it. Later commits change only documents. The layout picture is `runs/wga_top_release_1_2_clock_trades.png`.
 
 ## Release 1.1
 
