@@ -132,20 +132,6 @@ proc read_mode_constraints {mode out} {
     set_propagated_clock [all_clocks]
   }
   puts $out "constraints $sdc, clock $top_clock"
-
-  # sta disables the kit clock gates' CLK to GCLK arc when SE is held at 1, which leaves every
-  # gated flop without a clock in shift. We hold the flops' SE pins at 1 instead of the port
-  # and leave the gates' SE free, so the gates are timed as open, which they are in this mode.
-  # scan_en only reaches SE pins and is static while shifting, so its paths to the gates are
-  # not timed.
-  if {$mode eq "shift"} {
-    set flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects $flops -filter "name == SE"]
-    set_false_path -from [get_ports scan_en] -to [get_pins -of_objects $gates -filter "name == SE"]
-    puts $out "shift: scan_en held at 1 on the SE pins of [llength $flops] scan flops, not at the port"
-  }
   puts $out ""
   return $top_clock
 }

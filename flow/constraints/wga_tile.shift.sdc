@@ -1,8 +1,14 @@
 # wga_tile, scan shift mode
 create_clock -name clk -period 10000 [get_ports clk]
 
-# Scan shift is on in this mode
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift is on in this mode: scan_en is 1 at every scan flop's SE pin.
+# The constant goes on those pins, not on the port. The kit's clock gate has
+# conditional CLK to GCLK arcs, and OpenSTA disables them when the gate's SE
+# is held at 1, which would leave every flop behind a gate without a clock.
+# The gates' SE pins stay free, so each gate is timed as open, which it is
+# while scan_en is 1, and the paths from scan_en to the gates keep the shift
+# budget below. No timing exception comes with this.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 
 source [file join [file dirname [info script]] wga_tile.sdc]
 
