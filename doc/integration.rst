@@ -304,7 +304,7 @@ interface specification.
   of that pass's trailer).
 - ``st_special`` stays high after a trailer that reported a NaN or an infinity until a ``SPECIAL_CLR``
   packet.
-- The east receiver may hold ``e_ready`` low at any time. The block then fills its four result slots and
-  stops the west port at the next pass's first beat, and no word is lost. The latency of 17 cycles, and
-  the bound of 22, hold only while ``e_ready`` is high.
+- The east receiver may hold ``e_ready`` low at any time. The block then stops the west port at beat
+  16(n - 1) of the next pass, with at most three passes in flight, and no word is lost. The latency of 17
+  cycles, and the bound of 22, hold only while ``e_ready`` is high.
 - ``scan_en`` must be 0 in functional operation. Each copy has 24 scan chains.

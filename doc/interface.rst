@@ -163,7 +163,8 @@ strobe registers act when their mask bit is set and bit 0 of their value is 1.
      - ``SUB_STEP``
      - 8
      - 0
-     - added to ``SUB_ID`` (mod 256) each time a pass takes it. A value of 0 holds ``SUB_ID``
+     - added to ``SUB_ID`` (mod 256) each time a pass takes it, with the values staged when that pass's
+       first beat is accepted. A value of 0 holds ``SUB_ID``
    * - 15
      - ``SUB_FIRST``
      - 8
@@ -204,9 +205,10 @@ pass that takes ``SUB_LAST`` itself returns the sweep to ``SUB_FIRST``. A step t
 
 ``HIST_CLR`` is kept pending until the next pass whose first beat is accepted takes it into its descriptor.
 That pass clears all 256 entries just before it reads its own entry, so older passes still in flight update
-the history as it was, and the pass itself and all later ones start from empty entries. When no pass is in
-flight as the packet is decoded, the entries are cleared at once and nothing is left pending, so no
-trailer reports that clear in bit 45.
+the history as it was, and the pass itself and all later ones start from empty entries. A ``HIST_CLR``
+accepted with no pass in flight, and with no trailer accepted at that edge or the edge before it, clears
+the entries at once, so no trailer reports it in bit 45. Any other ``HIST_CLR`` is kept pending. A
+``HIST_CLR`` that clears at once leaves an earlier pending one pending.
 
 East words
 ----------
@@ -269,7 +271,7 @@ use the format's minimum exponent. The E8M0 scale X stands for 2^(X - 127), and 
 3. S is the sum of the A_i, exact in 46-bit two's complement.
 4. The dot product is S x 2^(E_max - 38 + X_a + X_g - 254), rounded to FP32 to nearest, ties to even, with
    an unbounded exponent. A result of magnitude 2^128 or more after rounding is an infinity of its sign,
-   and one of magnitude below 2^-126 is a zero of its sign. S = 0 gives +0.
+   and one of magnitude below 2^-126 after rounding is a zero of its sign. S = 0 gives +0.
 5. A NaN element or NaN scale, an infinity times a zero, or infinities of both signs give NaN, which is
    always 0x7FC00000. Otherwise an E5M2 infinity gives an infinity of its product's sign.
 6. The accumulation is an IEEE FP32 add, to nearest, ties to even, with zeros in place of subnormal inputs
@@ -287,9 +289,10 @@ east pins after edge 16 and is sampled by the receiver at edge 17, so the latenc
 ``LANES`` = 16). It never exceeds 22 cycles while ``e_ready`` is high from that acceptance on, whatever the
 pass length and whatever came before.
 
-The design holds this bound by flow control. Beat 16(n - 1) of a pass is accepted only when every older
-pass has all of its results in the result memories and its trailer ready, and at most 20 older words are
-still unsent. When this holds, older words leave one per cycle ahead of the new pass's first word.
+The design holds this bound by flow control. Beat 16(n - 1) of a pass is accepted no earlier than 26
+edges (27 with ``LANES`` = 16) after the last beat of every older pass is accepted, and only when at most
+20 older words are still unsent. When this holds, older words leave one per cycle ahead of the new pass's
+first word.
 
 With all tiles enabled and passes of n >= 7 K-blocks back to back, the west port accepts one operand
 beat every cycle, which is 384 MACs per cycle. A pass lasts 16n >= 112 cycles and sends 97 words, so the
@@ -312,6 +315,9 @@ beats.
 - It is low while the next operand beat would be beat 16(n - 1) and the latency rule above does not hold.
 - With ``LANES`` = 16 it is low in the second cycle of every operand beat.
 
+``w_ready`` is high in every other cycle, except that the slot and latency conditions can hold it low for
+up to three cycles after they clear at the pins.
+
 When requests meet
 ------------------
 
@@ -323,8 +329,8 @@ When requests meet
   Two ``HIST_CLR`` writes before the next pass start act as one.
 - A pass with no tile enabled still sends 96 words of +0.0 and a trailer with amax 0.
 - ``ERR_CLR`` in the same cycle as a new error leaves the flag set, and this includes an error caused by
-  the packet that carries the ``ERR_CLR``. ``SPECIAL_CLR`` with a new special trailer also leaves the flag
-  set.
+  the packet that carries the ``ERR_CLR``. A special trailer accepted after the edge that accepts
+  ``SPECIAL_CLR`` leaves the flag set, and one accepted at that edge or earlier is cleared.
 - A packet that writes ``SUB_ID`` while a sweep steps always wins, so the next pass takes the written
   value. A packet and a first beat are never accepted in the same cycle.
 - Back-pressure on the east port stalls the west port at beat 16(n - 1) of the next pass, by the latency
@@ -352,7 +358,11 @@ status flops. The outputs therefore follow their events by three cycles.
      - while any error flag is set. Flag 0 is set when an enabled tile's ``res_valid`` disagreed with a
        drain strobe, flag 1 by a refused ``PASS_LEN`` and flag 2 by a write to an address with no register
    * - ``st_special``
-     - from the third cycle after a trailer with bit 46 set is accepted until ``SPECIAL_CLR``
+     - from the third cycle after a trailer with bit 46 set is accepted until the fourth cycle after a
+       ``SPECIAL_CLR`` is accepted
+
+A packet's own effects (error flags 1 and 2, ``ERR_CLR`` and ``SPECIAL_CLR``) show from the fourth cycle
+after the packet is accepted.
 
 Reset
 -----
@@ -368,9 +378,9 @@ it.
 ``e_valid`` and ``w_ready`` are low from the first edge that samples ``rst_n`` low, and ``w_ready`` rises
 no later than the fourth edge after the first edge that samples ``rst_n`` high. At the end of a reset of
 the minimum length, ``e_last`` and the four status outputs are low too, and only ``e_data`` and
-``scan_out`` hold no defined value. A beat may be offered from the first cycle after reset, and it moves
-once ``w_ready`` is high. Scan shift (``scan_en`` = 1) is only used with the functional state discarded
-afterwards, so a reset must follow it before functional use.
+``scan_out`` hold no defined value. A beat may be offered at any time, also while ``rst_n`` is low, and it
+moves once ``w_ready`` is high. Scan shift (``scan_en`` = 1) is only used with the functional state
+discarded afterwards, so a reset must follow it before functional use.
 
 Tile ports
 ----------
