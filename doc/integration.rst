@@ -90,6 +90,14 @@ registers. A consumer that times the netlist with these files needs that file at
 read the SPEF and set ``::clock_tree_built`` to 1 before ``read_sdc``. Without them the budgets count from
 the clock edge at the pin, which misplaces them by the insertion delay.
 
+In ``wga_top.shift.sdc``, ``scan_en`` is held at 1 on the SE pins of the scan flops, at both levels, and
+not on the port. The kit's clock gate has conditional ``CLK`` to ``GCLK`` arcs, and OpenSTA disables them
+when the gate's SE pin is held at 1, which would leave every flop behind a gate without a clock. The
+gates' SE pins stay free, so each gate is timed as open, as it is in this mode, and the paths from
+``scan_en`` to the gates are timed against the shift budget. The file needs no timing exception for
+this. A consumer that times the block flat, with both netlists, gets the constant on the tiles' scan
+flops too, since the SDC finds them by cell name at every level of hierarchy.
+
 The read-back checks are these:
 
 .. list-table::
@@ -108,10 +116,13 @@ The read-back checks are these:
    * - ``wga_top.v``, ``wga_top.spef``, SDC
      - OpenSTA, once for each mode
      - the netlist links with the tile models and the memories at all three corners, every loaded net has
-       parasitics, and the mode's SDC is read
+       parasitics, and with the mode's SDC read, ``check_setup -verbose`` prints nothing (no
+       unconstrained endpoint, no unclocked register) and no clock gate's ``CLK`` to ``GCLK`` arc is
+       disabled by a constant
    * - ``wga_tile.v``, ``wga_tile.spef``
-     - OpenSTA
-     - the netlist links at SS and every driver has parasitics
+     - OpenSTA, once for each mode
+     - the netlist links at SS, every loaded net has parasitics, and the tile's own mode SDC, which
+       sign-off reads and which is not part of the hand-off, passes the same two constraint checks
 
 The checks print the worst slacks that they find, but they do not judge timing, which is left to
 sign-off. In the test design the external delays are zero, so the hold slack at ``w_valid`` comes out

@@ -640,7 +640,9 @@ through tile chains 2(i mod 2) and 2(i mod 2) + 1 of tile i div 2 and then throu
 flops. This uses all 48 tile chains. A chain holds about 2,000 flops (an estimate), so one load takes
 about 20 us at 10 ns.
 
-In ``func``, ``scan_en`` is held at 0 by case analysis, and in ``shift`` at 1, with the clock at 10 ns.
+In ``func``, ``scan_en`` is held at 0 by case analysis on the port. In ``shift``, with the clock at 10 ns,
+it is held at 1 on the scan flops' SE pins and the clock gates' SE pins stay free, because OpenSTA stops
+the kit gate's clock when its SE pin is held at 1; each gate is then timed as open, as it is in this mode.
 
 Spare cells and decoupling capacitance
 --------------------------------------

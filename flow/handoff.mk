@@ -33,9 +33,12 @@ handoff: $(HANDOFF_DIR)/wga_top.lef $(HANDOFF_MODELS) $(HANDOFF_COPIES)
 	    > $(HANDOFF_DIR)/logs/read_netlist_$$mode.log 2>&1 || { tail -5 $(HANDOFF_DIR)/logs/read_netlist_$$mode.log; exit 1; }; \
 	  tail -2 $(HANDOFF_DIR)/logs/read_netlist_$$mode.log; \
 	done
-	VIEWS_DIR=$(HANDOFF_DIR) $(HANDOFF_TIME) sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/read_tile_netlist.tcl \
-	  > $(HANDOFF_DIR)/logs/read_tile_netlist.log 2>&1 || { tail -5 $(HANDOFF_DIR)/logs/read_tile_netlist.log; exit 1; }
-	@tail -2 $(HANDOFF_DIR)/logs/read_tile_netlist.log
+	for mode in func shift; do \
+	  VIEWS_DIR=$(HANDOFF_DIR) TILE_SDC=flow/constraints/wga_tile.$$mode.sdc $(HANDOFF_TIME) \
+	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/read_tile_netlist.tcl \
+	    > $(HANDOFF_DIR)/logs/read_tile_netlist_$$mode.log 2>&1 || { tail -5 $(HANDOFF_DIR)/logs/read_tile_netlist_$$mode.log; exit 1; }; \
+	  tail -2 $(HANDOFF_DIR)/logs/read_tile_netlist_$$mode.log; \
+	done
 
 # Timing models and abstract
 # Each corner's model comes from a session of its own, and the LEF from the last one.

@@ -3,6 +3,7 @@ set views $::env(VIEWS_DIR)
 set mode $::env(HANDOFF_MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] constraints.tcl]
 set corners {slow SS fast FF typical TT}
 
 # Cells, tile models and memories at every corner
@@ -41,7 +42,7 @@ check_driver_parasitics wga_top.spef
 # from the extracted tree only after this flag is set.
 set ::clock_tree_built 1
 read_sdc $views/sdc/wga_top.$mode.sdc
-check_setup
+check_constraint_coverage wga_top.$mode.sdc
 
 # Timing at each corner
 foreach corner [dict keys $corners] {

@@ -1,7 +1,10 @@
-# wga_tile netlist and parasitics from the hand-off, read by OpenSTA at the slow corner
+# wga_tile netlist and parasitics from the hand-off and one mode's SDC from the flow, read by OpenSTA
+# at the slow corner
 set views $::env(VIEWS_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] constraints.tcl]
+set sdc $::env(TILE_SDC)
 
 suppress_msg 1212
 foreach vt {L R SL} {
@@ -15,4 +18,10 @@ puts "wga_tile.v: [llength [get_cells -hierarchical *]] instances, [llength [get
 
 read_spef $views/wga_tile.spef
 check_driver_parasitics wga_tile.spef
-puts "read_tile_netlist: passed"
+
+# The tile's SDC as sign-off reads it. It is not part of the hand-off, which times the tiles
+# through the top's SDC, but the tile was signed off with it.
+set ::clock_tree_built 1
+read_sdc $sdc
+check_constraint_coverage [file tail $sdc]
+puts "read_tile_netlist [file tail $sdc]: passed"
