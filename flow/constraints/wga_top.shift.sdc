@@ -7,8 +7,13 @@ create_clock -name clk -period 10000 [get_ports clk]
 # is held at 1, which would leave every flop behind a gate without a clock.
 # The gates' SE pins stay free, so each gate is timed as open, which it is
 # while scan_en is 1, and the paths from scan_en to the gates keep the shift
-# budget below. No timing exception comes with this.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+# budget below. No timing exception comes with this. A netlist read before
+# scan insertion (the early check's synthesis netlist) has no scan flop, and
+# then nothing is held.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 source [file join [file dirname [info script]] wga_top.sdc]
 
