@@ -168,7 +168,9 @@ from sta and the kit's ICG statetable, not from the flat design. ``scan_en`` dri
 scan flops and of the clock gates, through buffers. The check therefore moves the constant in ``shift``
 from the port to the scan flops' SE pins and leaves the gates' SE free, so sta times the gates as open, and
 takes the static ``scan_en`` paths to the gates out of timing. The report states this on its
-``shift:`` line. The check still counts gates whose clock arc is disabled and fails on any.
+``shift:`` line. The check still counts gates whose clock arc is disabled and fails on any. Since commit
+0e23106 the shift SDCs hold the constant on the scan flops' SE pins themselves, the check reads them as
+delivered and times the paths to the gates (*Shift constraints: the scan enable held at the scan flops*).
 
 .. list-table::
    :header-rows: 1

@@ -878,3 +878,28 @@ fast corner (FF). A blank cell was not measured in that run.
      - 0 (router), drc and lvs pass
      - 4,387.6 (tile), 6,015.8 (top)
      - *Release 1.2: clock trades for the last hold miss, and a deeper trim*
+   * - ``make signoff`` of the shift constraints
+     - both
+     - e4f5a46, working checkout on a new machine, empty ``build/``, locked limits beside it
+     - ``make signoff passed`` in 4 h 37 min: SIGNOFF PASS wga_tile (28 checks), SIGNOFF PASS wga_top
+       (31 checks), both modes; every own check passes; ``make handoff`` passes; tile ``--release``
+       passes (28 checks)
+     - +2.31 (tile), +13.05 (top)
+     - 0
+     - +2.91 (tile), +3.59 (top)
+     - 11 (top)
+     - 0 (router), drc and lvs pass
+     - 4,387.6 (tile), 6,015.8 (top)
+     - *Shift constraints: the scan enable held at the scan flops*
+   * - CI at edd1608
+     - both
+     - edd1608, fresh clone, empty HOME
+     - failed in the top's early check: sign-off ``exceptions``, the shift file's case analysis matched no
+       pin in the synthesis netlist (858 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Shift constraints: the scan enable held at the scan flops*

@@ -12,7 +12,7 @@ wga_tile,period_ns,0.943
 wga_tile,power_mw,26.2111
 wga_tile,setup_slack_ns,0.002314
 wga_tile,synth_cells,26583
-wga_tile,timed_endpoints,15680
+wga_tile,timed_endpoints,15753
 wga_tile,wire_length_um,206348
 wga_top,bench_latency_cycles,17
 wga_top,bench_macs_per_cycle,384

@@ -18,11 +18,14 @@ six result memories in two stacks of three around the egress window. `runs/wga_t
 sixth run with its wires (flow 4c7e899, drawn by its final stage; the clean build of 4a37809 drew it
 byte for byte the same).*
 
-**Status: release 1.2 (commit b67e7f4) is signed off. One `make signoff` from a clean checkout of
-b67e7f4 (empty `build/`, empty HOME, locked limits beside it, 6 h 5 min) gives SIGNOFF PASS wga_tile
-(28 checks) and SIGNOFF PASS wga_top (31 checks), and every own check passes; the `--release` runs
-pass at both levels (section Release 1.2). The top's global route still ends with 11 overflows, a
-listed miss after three attempts. Release 1.1 (commit 4a37809) stays signed off and buildable.** One
+**Status: release 1.2 is signed off with its shift constraints of commit e4f5a46, which hold
+`scan_en` at 1 on the scan flops' SE pins instead of the port, so that OpenSTA clocks every flop
+behind a clock gate in `shift`. One `make signoff` of e4f5a46 from an empty `build/` (locked limits
+beside it, 4 h 37 min) gives SIGNOFF PASS wga_tile (28 checks) and SIGNOFF PASS wga_top (31 checks),
+both modes timed, and every own check passes; `make handoff` passes with its new constraint checks,
+and the tile's `--release` run passes (section Release 1.2). The top's global route still ends with
+11 overflows, a listed miss after three attempts. Release 1.1 (commit 4a37809) stays signed off and
+buildable.** One
 `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives
 SIGNOFF PASS wga_tile and SIGNOFF PASS wga_top, and every own check passes (*Rebuild from a clean
 checkout*). Release 1.2 adds spare cells for metal-only changes and decaps at both levels, finds the
@@ -35,11 +38,11 @@ extraction*); its ECO now also swaps the clock cells that a failing hold path's 
 share, and its trim reaches four levels above a leaf (commit e321214, *Release 1.2: clock trades for
 the last hold miss, and a deeper trim*). On flow ffe859a's routes that gives SIGNOFF PASS wga_top
 (setup +13.05 ps, hold +3.59 ps), flat timing passing in both modes and the 30 ps balance passing at
-SS (-26.1 to +26.7 ps) and FF. The target table gives release 1.2's figures where its rows name b67e7f4.
+SS (-26.1 to +26.7 ps) and FF. The target table gives release 1.2's figures where its rows name e4f5a46.
 
 ## Targets and measured results
 
-Rows that name b67e7f4 are release 1.2's clean `make signoff` (section Release 1.2): its tile is the tile of flow cfcaa93 and its top the routes of flow ffe859a with the trim and ECO of e321214. The other rows (function, throughput, latency, mutants, coverage, cell counts, outlines) are release 1.1's clean `make signoff` of commit 4a37809 (*Rebuild from a clean checkout*) or the run they name; release 1.2 leaves the RTL, outline and pins as they were, and its sign-off passed the same checks.
+Rows that name e4f5a46 are release 1.2's `make signoff` of that commit from an empty `build/` (section Release 1.2): its layout stages run the scripts of b67e7f4 (the tile of flow cfcaa93, the top's routes of flow ffe859a with the trim and ECO of e321214), whose SDCs differ from e4f5a46's only in comments and in the shift files, which no layout stage reads, and its layout and func-mode figures are those of b67e7f4's clean run. The other rows (function, throughput, latency, mutants, coverage, cell counts, outlines) are release 1.1's clean `make signoff` of commit 4a37809 (*Rebuild from a clean checkout*) or the run they name; release 1.2 leaves the RTL, outline and pins as they were, and its sign-off passed the same checks.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -49,20 +52,20 @@ Rows that name b67e7f4 are release 1.2's clean `make signoff` (section Release 1
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 26 proved harmless by k-induction (`make check-mutant-26`) | `mutants` in the tile sign-off (d146bef) and the top sign-off |
 | coverage, lines and branches | 90% | 100%, 100% | 99.6%, 99.2% | `coverage` in the same two runs |
 | cells after synthesis | planned 26,583 (tile) and 14,869 (top) from synthesis at `LANES` = 32; the budgets were set from estimates of 28,000 and 17,000 | 26,583, and 256 spare cells added after synthesis (release 1.2) | 14,869 and 19 macros, and 368 spare cells (release 1.2) | sign-off `size` |
-| setup at SS | 0 | +2.31 ps | +13.05 ps | release 1.2: tile and top sign-off in the clean `make signoff` of b67e7f4 |
-| hold at FF, TT and SS | 0 | +2.91 ps | +3.59 ps (worst corner, FF) | same runs |
-| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | setup +4.6 ps at SS, no pin over its limit; hold +2.8 ps at FF; shift passes (hold +2.9 ps at FF) | `make flat-timing` in the clean build of b67e7f4 |
-| global-route overflow | 0 | 0 | 11 wire overflows left by CUGR at the route stage (a listed miss), cleared by the detailed router | route stage of the clean build of b67e7f4 (routes of flow ffe859a) |
-| router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off of b67e7f4 |
-| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes; clock pins 29.8 ps | passes; clock pins 39.4 ps | tile and top sign-off of b67e7f4 |
-| clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes; port skew 43.7 ps | sign-off `clocks` passes (port skew 23.7 ps); timed flat, top flops and memories from -26.1 to +26.7 ps around the tiles' flops at SS and from -7.6 to +23.7 ps at FF | top sign-off; `make check-layout` in the clean build of b67e7f4 |
-| SLVT share of cells | at most 25% | 15.49% | 6.84%, chip 14.76% | `make check-layout` in the clean build of b67e7f4 |
+| setup at SS | 0 | +2.31 ps (func); +4,692.6 ps (shift) | +13.05 ps (func); +2,545.4 ps (shift) | release 1.2: tile and top sign-off in the `make signoff` of e4f5a46 |
+| hold at FF, TT and SS | 0 | +2.91 ps, both modes | +3.59 ps (worst corner, FF), both modes | same runs |
+| flat timing, top with 12 tile copies | 0; no pin over its transition limit | | func: setup +4.6 ps at SS, hold +2.8 ps at FF; shift: setup +2,545.4 ps, hold +2.8 ps; no pin over its limit, no unconstrained endpoint, no clock gate stopped | `make flat-timing` in the build of e4f5a46 |
+| global-route overflow | 0 | 0 | 11 wire overflows left by CUGR at the route stage (a listed miss), cleared by the detailed router | route stage of the build of e4f5a46 (routes of flow ffe859a) |
+| router markers, DRC, LVS | clean | 0, drc and lvs pass | 0 router markers, drc and lvs pass | tile and top sign-off of e4f5a46 |
+| slew | Liberty limit 320 ps; clock pins 60 ps at TT | passes; clock pins 29.8 ps | passes; clock pins 39.4 ps | tile and top sign-off of e4f5a46 |
+| clock tree | port registers near the mean; top flops and memories within 30 ps of the tiles' flops (plan) | passes; port skew 43.7 ps | sign-off `clocks` passes (port skew 23.7 ps); timed flat, top flops and memories from -26.1 to +26.7 ps around the tiles' flops at SS and from -7.6 to +23.7 ps at FF | top sign-off; `make check-layout` in the build of e4f5a46 |
+| SLVT share of cells | at most 25% | 15.49% | 6.84%, chip 14.76% | `make check-layout` in the build of e4f5a46 |
 | tile outline | square, 52% starting utilization | die 88.83 x 88.83 um (7,890.8 um2), 57.9% routed | | tile sign-off |
 | top outline | 1.3:1, channels at most 10 um | | die 450.144 x 345.6 um (1.3025), channels 9.67 and 8.37 um | top sign-off `goals`; `make check-layout` |
-| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.414% (VDD and VSS) | 1.084% (VDD), 1.109% (VSS); summed 1.523% | sign-off `ir`; `make check-ir-sum` in the clean build of b67e7f4 |
-| power, full load | | 26.21 mW | 366.05 mW (sign-off, TT); 360.26 mW in the own gate-level run | sign-off `power`; `make power-ratios` in the clean build of b67e7f4 |
-| idle / half power, gated flops | 15%, 58%, 90% | | 4.4% (16.28 mW), 55.0% (198.08 mW), 95.7% gated; memories estimated | `make power-ratios` in the clean build of b67e7f4 |
-| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the clean build's netlists; four-state reset on the RTL (`make signoff` of b67e7f4) |
+| static IR drop at full load | 3% (top 2.5%, tile 0.5%) | 0.414% (VDD and VSS) | 1.084% (VDD), 1.109% (VSS); summed 1.523% | sign-off `ir`; `make check-ir-sum` in the build of e4f5a46 |
+| power, full load | | 26.21 mW | 366.05 mW (sign-off, TT); 360.26 mW in the own gate-level run | sign-off `power`; `make power-ratios` in the build of e4f5a46 |
+| idle / half power, gated flops | 15%, 58%, 90% | | 4.4% (16.28 mW), 55.0% (198.08 mW), 95.7% gated; memories estimated | `make power-ratios` in the build of e4f5a46 |
+| scan shift, four-state reset | every chain; no X after reset | 4 chains pass; passes | 24 chains pass; passes | scan on the build's netlists; four-state reset on the RTL (`make signoff` of e4f5a46) |
 
 Release 1.2's runs: the first build (tile: flow ebc69dd, `signoff run signoff/wga_tile.toml -j 8`; top:
 flow 57886b3 on that tile's views, `signoff run signoff/wga_top.toml --only` 15 checks; *Release 1.2:
@@ -144,6 +147,14 @@ Closed:
   check passes on that build: flat timing in both modes, the 30 ps balance (-26.1 to +26.7 ps at SS),
   summed drop 1.523% (top 1.109%, tile 0.414%), power ratios, gated flops 95.7%, spares, scan; SLVT
   6.84% at the top and 14.76% for the chip.
+- Shift constraints (commit e4f5a46): both levels' shift SDCs hold `scan_en` at 1 on the scan flops'
+  SE pins and leave the port and the clock gates' SE pins free, so that OpenSTA with the kit's Liberty
+  clocks every gated flop in `shift` and times every scan link. The hand-off read-back of each mode
+  SDC fails when `check_setup` prints anything or a clock gate passes no clock; it fails on the old
+  shift files (top 12,115 unconstrained endpoints and 129 of 129 gates stopped; tile 5,327 and 73 of
+  73) and passes on the new ones. `make signoff` of e4f5a46 from an empty `build/` passes at both
+  levels in both modes, with the same layout figures as b67e7f4 (*Shift constraints: the scan enable
+  held at the scan flops*).
 
 Open, in the order in which they are to be worked:
 
@@ -168,12 +179,40 @@ Open, in the order in which they are to be worked:
    repeats that of `flat_hold_trades` in `flow/top/flatfix.tcl` for 16 lines. Merging either into
    shared code changes the inputs of the global-route stages and rebuilds the top from there, so it
    waits for the next top build.
+7. The layout stages of both levels hash every mode SDC into their stamps, the shift files too, which
+   none of them reads, so a change to a shift file alone rebuilds the tile from placement and the top
+   from synthesis. Leaving
+   the spare flops out of the shift files' SE constant (STA-1521 warnings above) waits for the next
+   build for that reason.
 
 ## Release 1.2
 
-Release 1.2 is built from commit b67e7f4, whose sources, constraints, flow scripts and makefiles are
-those of e321214 (the tile's are unchanged since cfcaa93). Later commits change only documents, run
-records, the README and the project's own rows of `signoff/pending`.
+Release 1.2 is signed off at commit e4f5a46. Its RTL, flow scripts and makefiles are those of
+b67e7f4 (the flow of e321214; the tile's unchanged since cfcaa93). e4f5a46 changes the shift SDCs of
+both levels, comments of the flow SDCs, the flat timing check and the hand-off read-back (*Shift
+constraints: the scan enable held at the scan flops*). The new constraints asked for no repair, so no
+ECO or metal change was made, and no script or patch became unneeded. Later commits change only
+documents, run records and the README.
+
+- `make signoff` of e4f5a46 in the working checkout on a new machine, with an empty `build/` and the
+  locked limits beside it: 4 h 37 min (15:57 to 20:34 UTC), `make signoff passed`. SIGNOFF PASS
+  wga_tile (28 checks: setup +2.31 ps, hold +2.91 ps, 26.211 mW) and SIGNOFF PASS wga_top (31 checks:
+  setup +13.05 ps, hold +3.59 ps at FF in both modes, drop 1.109%, 366.05 mW, `drc` 2,147 s), and every
+  own check passes, flat timing in both modes with no unconstrained endpoint and no stopped clock gate
+  among them. The layout and func-mode figures are those of b67e7f4's clean run, and the top's final
+  picture is byte for byte `runs/wga_top_release_1_2_clock_trades.png`; the earlier builds were not on
+  this machine, so the files themselves were not compared. Timed endpoints: tile 15,753 (15,680 with
+  the old files), top 32,339 (32,198), the added ones being the SE pins of the clock gates and the
+  tiles' `scan_en` pins, which the shift files now time from `scan_en`.
+- `make handoff` on that build: every view built and read back, the new constraint checks passing in
+  both modes at both levels.
+- `signoff run signoff/wga_tile.toml --release -j 4`: SIGNOFF PASS wga_tile, 28 checks with `lock`;
+  `--record` (SIGNOFF PASS, 27 checks) changed only the tile's `timed_endpoints` in `runs/signoff.csv`.
+- `signoff run signoff/wga_top.toml --release -j 8` on the same build had not finished when this
+  was written.
+- CI (`.ci/run`) in a fresh clone with an empty HOME passed at e4f5a46 in 892 s.
+
+The runs below are of b67e7f4, on the previous machine.
 
 - `signoff run signoff/wga_tile.toml --release -j 4`: SIGNOFF PASS wga_tile, 28 checks with `lock`
   (934 s), in the working checkout on the tile of flow cfcaa93: setup +2.31 ps, hold +2.91 ps, drop
@@ -217,6 +256,9 @@ Known limitations:
 - The tile's margins are thin: setup +2.3 ps, hold +2.9 ps, port skew 43.7 ps against 47.15 ps.
 - `tile_reset[1]` in the north band over column 1 is 102.9 um from the nearest top spare group.
 - Repeated code listed by the `duplicates` command (open item 6).
+- The shift SDCs hold every `SDF*` cell's SE pin, the spare flops' too, whose SE is tied low, so
+  OpenSTA warns (STA-1521) once for each spare flop: 32 in the tile, 46 at the top. The spare flops have
+  no timed path either way (open item 7).
 
 Release 1.1 stays buildable: a fresh clone at commit 4a37809, with the locked limits beside it, builds
 and signs off both levels with `make signoff` (section Release 1.1).
@@ -244,6 +286,7 @@ that judged it:
 | ECO hold trades on the clock cells that the two registers of a hold miss do not share | `flow/top/clock_trades.tcl`, `flow/top/eco.tcl` | the scan link `u_collect.mask_q[0]` into `u_collect.gen_tile[2].data_q[0]/SI` -1.4 to +3.6 ps at FF; top sign-off hold +3.59 ps (commit e321214 on flow ffe859a's routes) | *Release 1.2: clock trades for the last hold miss, and a deeper trim* |
 | the trim reaches four levels above a leaf's own chain | `flow/top/balance.tcl` | leaves 50 and 51 -41.0 to -24 ps at SS; flat balance at SS -39.9 to -26.1 ps on its early end | same |
 | checks: spare groups, read-backs on loaded drivers, spares out of scan and gated counts | `checks/`, `flow/handoff/` | each seen to fail on a bad input | *Own checks on the routed tile and the globally routed top*, *Hand-off views on the third run* |
+| shift SDCs hold `scan_en` at the scan flops' SE pins, not the port; the hand-off read-back judges `check_setup` and stopped clock gates in each mode at both levels | `flow/constraints/*.shift.sdc`, `flow/handoff/constraints.tcl` | read-back fails on the old files, passes on the new; `make signoff` of e4f5a46 passes at both levels in both modes | *Shift constraints: the scan enable held at the scan flops* |
 
 Spare cells are added after synthesis, so the synthesized counts (26,583 per tile, 14,869 at the top)
 are unchanged; the specification now carries them as the planned size.
@@ -358,7 +401,8 @@ command's function checks (lock, design, bench, coverage, mutants) at both level
 through global placement with its floorplan and scan targets, and `signoff run --early` on the placed
 tile and the synthesized top. In a clean clone with an empty HOME it passed in 831 s (14 minutes) on
 this machine, at commit b9540d3 (later commits change only documents and run records), in 891 s at
-4a37809, in 1,146 s at 3cb6905 and in 958 s at f769fc0 (release 1.2 work).
+4a37809, in 1,146 s at 3cb6905 and in 958 s at f769fc0 (release 1.2 work), and in 892 s at e4f5a46 on
+the present machine.
 
 ## Tools
 
