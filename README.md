@@ -181,16 +181,15 @@ Open, in the order in which they are to be worked:
    waits for the next top build.
 7. The layout stages of both levels hash every mode SDC into their stamps, the shift files too, which
    none of them reads, so a change to a shift file alone rebuilds the tile from placement and the top
-   from synthesis. Leaving
-   the spare flops out of the shift files' SE constant (STA-1521 warnings above) waits for the next
-   build for that reason.
+   from synthesis. Leaving the spare flops out of the shift files' SE constant (the STA-1521 warnings
+   under Known limitations) waits for the next build for that reason.
 
 ## Release 1.2
 
-Release 1.2 is signed off at commit e4f5a46. Its RTL, flow scripts and makefiles are those of
-b67e7f4 (the flow of e321214; the tile's unchanged since cfcaa93). e4f5a46 changes the shift SDCs of
-both levels, comments of the flow SDCs, the flat timing check and the hand-off read-back (*Shift
-constraints: the scan enable held at the scan flops*). The new constraints asked for no repair, so no
+Release 1.2 is signed off at commit e4f5a46. Its RTL and layout scripts are those of b67e7f4 (the
+flow of e321214; the tile's unchanged since cfcaa93). e4f5a46 changes the shift SDCs of both levels,
+comments of the flow SDCs, the flat timing check and the hand-off read-back (`flow/handoff.mk`,
+`flow/handoff/`; *Shift constraints: the scan enable held at the scan flops*). The new constraints asked for no repair, so no
 ECO or metal change was made, and no script or patch became unneeded. Later commits change only
 documents, run records and the README.
 
