@@ -882,8 +882,8 @@ fast corner (FF). A blank cell was not measured in that run.
      - both
      - e4f5a46, working checkout on a new machine, empty ``build/``, locked limits beside it
      - ``make signoff passed`` in 4 h 37 min: SIGNOFF PASS wga_tile (28 checks), SIGNOFF PASS wga_top
-       (31 checks), both modes; every own check passes; ``make handoff`` passes; tile ``--release``
-       passes (28 checks)
+       (31 checks), both modes; every own check passes; ``make handoff`` passes; ``--release`` passes
+       at both levels (28 and 31 checks)
      - +2.31 (tile), +13.05 (top)
      - 0
      - +2.91 (tile), +3.59 (top)

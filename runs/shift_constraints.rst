@@ -166,9 +166,10 @@ folder outside the checkout) and the locked limits beside the checkout.
   (longest check 736 s).
 - ``signoff run signoff/wga_tile.toml --record -j 4``: SIGNOFF PASS wga_tile, 27 checks; in
   ``runs/signoff.csv`` only ``timed_endpoints`` changed (15,680 to 15,753).
-- ``signoff run signoff/wga_top.toml --release -j 8`` on the same build had not finished when this
-  record was written.
+- ``signoff run signoff/wga_top.toml --release -j 8``: SIGNOFF PASS wga_top, 31 checks with ``lock``
+  and ``levels`` (``drc`` 2,235 s), setup +13.048 ps, hold +3.585 ps.
 - CI (``.ci/run``) in fresh clones with an empty HOME: at edd1608 it failed in the top's early check
-  (``exceptions``, the empty case analysis above, 858 s); at e4f5a46 it passed in 892 s.
+  (``exceptions``, the empty case analysis above, 858 s); at e4f5a46 it passed in 892 s, and at 7c568da
+  (documents only since e4f5a46) in 854 s.
 
 The new constraints asked for no repair, so no ECO or metal change was made.

@@ -23,7 +23,7 @@ byte for byte the same).*
 behind a clock gate in `shift`. One `make signoff` of e4f5a46 from an empty `build/` (locked limits
 beside it, 4 h 37 min) gives SIGNOFF PASS wga_tile (28 checks) and SIGNOFF PASS wga_top (31 checks),
 both modes timed, and every own check passes; `make handoff` passes with its new constraint checks,
-and the tile's `--release` run passes (section Release 1.2). The top's global route still ends with
+and the `--release` runs pass at both levels (section Release 1.2). The top's global route still ends with
 11 overflows, a listed miss after three attempts. Release 1.1 (commit 4a37809) stays signed off and
 buildable.** One
 `make signoff` from a clean checkout of commit 4a37809 (empty `build/`, empty HOME, 3 h 37 min) gives
@@ -207,9 +207,10 @@ documents, run records and the README.
   both modes at both levels.
 - `signoff run signoff/wga_tile.toml --release -j 4`: SIGNOFF PASS wga_tile, 28 checks with `lock`;
   `--record` (SIGNOFF PASS, 27 checks) changed only the tile's `timed_endpoints` in `runs/signoff.csv`.
-- `signoff run signoff/wga_top.toml --release -j 8` on the same build had not finished when this
-  was written.
-- CI (`.ci/run`) in a fresh clone with an empty HOME passed at e4f5a46 in 892 s.
+- `signoff run signoff/wga_top.toml --release -j 8` on the same build: SIGNOFF PASS wga_top, 31 checks
+  with `lock` and `levels` (`drc` 2,235 s): setup +13.05 ps, hold +3.59 ps.
+- CI (`.ci/run`) in fresh clones with an empty HOME passed at e4f5a46 in 892 s and at 7c568da in
+  854 s.
 
 The runs below are of b67e7f4, on the previous machine.
 
