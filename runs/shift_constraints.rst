@@ -166,6 +166,8 @@ folder outside the checkout) and the locked limits beside the checkout.
   (longest check 736 s).
 - ``signoff run signoff/wga_tile.toml --record -j 4``: SIGNOFF PASS wga_tile, 27 checks; in
   ``runs/signoff.csv`` only ``timed_endpoints`` changed (15,680 to 15,753).
+- ``signoff run signoff/wga_top.toml --record -j 8``: SIGNOFF PASS wga_top, 30 checks; in
+  ``runs/signoff.csv`` only ``timed_endpoints`` changed (32,198 to 32,339).
 - ``signoff run signoff/wga_top.toml --release -j 8``: SIGNOFF PASS wga_top, 31 checks with ``lock``
   and ``levels`` (``drc`` 2,235 s), setup +13.048 ps, hold +3.585 ps.
 - CI (``.ci/run``) in fresh clones with an empty HOME: at edd1608 it failed in the top's early check

@@ -27,5 +27,5 @@ wga_top,period_ns,0.943
 wga_top,power_mw,366.053
 wga_top,setup_slack_ns,0.013048
 wga_top,synth_cells,14869
-wga_top,timed_endpoints,32198
+wga_top,timed_endpoints,32339
 wga_top,wire_length_um,1.04097e+06

@@ -205,8 +205,9 @@ documents, run records and the README.
   tiles' `scan_en` pins, which the shift files now time from `scan_en`.
 - `make handoff` on that build: every view built and read back, the new constraint checks passing in
   both modes at both levels.
-- `signoff run signoff/wga_tile.toml --release -j 4`: SIGNOFF PASS wga_tile, 28 checks with `lock`;
-  `--record` (SIGNOFF PASS, 27 checks) changed only the tile's `timed_endpoints` in `runs/signoff.csv`.
+- `signoff run signoff/wga_tile.toml --release -j 4`: SIGNOFF PASS wga_tile, 28 checks with `lock`.
+  `--record` at both levels (SIGNOFF PASS, 27 and 30 checks) changed only `timed_endpoints` in
+  `runs/signoff.csv` (tile 15,680 to 15,753, top 32,198 to 32,339).
 - `signoff run signoff/wga_top.toml --release -j 8` on the same build: SIGNOFF PASS wga_top, 31 checks
   with `lock` and `levels` (`drc` 2,235 s): setup +13.05 ps, hold +3.59 ps.
 - CI (`.ci/run`) in fresh clones with an empty HOME passed at e4f5a46 in 892 s and at 7c568da in
