@@ -883,7 +883,8 @@ fast corner (FF). A blank cell was not measured in that run.
      - e4f5a46, working checkout on a new machine, empty ``build/``, locked limits beside it
      - ``make signoff passed`` in 4 h 37 min: SIGNOFF PASS wga_tile (28 checks), SIGNOFF PASS wga_top
        (31 checks), both modes; every own check passes; ``make handoff`` passes; ``--release`` passes
-       at both levels (28 and 31 checks)
+       at both levels (28 and 31 checks); ``--record`` at both levels (27 and 30 checks) changed only
+       ``timed_endpoints`` in ``runs/signoff.csv``
      - +2.31 (tile), +13.05 (top)
      - 0
      - +2.91 (tile), +3.59 (top)
@@ -896,6 +897,18 @@ fast corner (FF). A blank cell was not measured in that run.
      - edd1608, fresh clone, empty HOME
      - failed in the top's early check: sign-off ``exceptions``, the shift file's case analysis matched no
        pin in the synthesis netlist (858 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Shift constraints: the scan enable held at the scan flops*
+   * - hand-off read-back on the old shift files
+     - both
+     - e4f5a46's read-back on the e4f5a46 build, with the shift SDCs of ff23b1d
+     - fails as it should: top 12,115 unconstrained endpoints, 129 of 129 clock gates passing no clock;
+       tile 5,327 and 73 of 73; the new files pass
      -
      -
      -
