@@ -211,7 +211,8 @@ documents, run records and the README.
 - `signoff run signoff/wga_top.toml --release -j 8` on the same build: SIGNOFF PASS wga_top, 31 checks
   with `lock` and `levels` (`drc` 2,235 s): setup +13.05 ps, hold +3.59 ps.
 - CI (`.ci/run`) in fresh clones with an empty HOME passed at e4f5a46 in 892 s, at 7c568da in 854 s
-  and at a4624a7 (with the new `runs/signoff.csv`) in 1,115 s.
+  at a4624a7 (with the new `runs/signoff.csv`) in 1,115 s and at c46f1c2 (the pending row's new text)
+  in 1,062 s.
 
 The runs below are of b67e7f4, on the previous machine.
 
